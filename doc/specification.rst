@@ -1,0 +1,278 @@
+.. ====================================================================
+.. specification.rst
+.. Bauru-CLS functional specification
+.. ====================================================================
+
+==============================
+Bauru-CLS Specification
+==============================
+
+1 Design
+========
+
+Bauru-CLS is the counting engine of an electron microscope camera's
+readout chip. It receives one sensor tile of 768 rows by 768 columns as
+six column strips of 128 columns, finds the connected clusters of pixels
+above a threshold in each strip, splits each cluster into electrons by
+steepest ascent from its local maxima, and emits one 64-bit record per
+electron on a valid/ready bus. Configuration and counters are reached
+over APB3 on a clock of their own.
+
+The block is one flat digital block in IHP SG13G2. The core clock
+``clk`` runs at 156.25 MHz (6.4 ns), set by the sensor's row time, and
+the APB clock ``apb_clk`` at 40 MHz, asynchronous to it. The top module
+is ``bauru_cls``. Its parameter ``STRIPS`` (3 to 6, default 6) gives the
+number of strips; every figure below is for six.
+
+2 Function
+==========
+
+2.1 Tile, strips and lanes
+--------------------------
+
+Strip k (0 to 5) owns tile columns 128k to 128k+127. Its lane carries
+rows of 134 samples, lane column j (0 to 133) holding tile column
+128k - 3 + j. Lane columns 0 to 2 and 131 to 133 are the halo, sent by
+the digitizer from the neighbouring strips. The halo beyond the tile
+edge (lane columns 0 to 2 of strip 0, 131 to 133 of strip 5) carries
+whatever the digitizer sends, zero in normal use.
+
+A frame is 768 rows of 134 samples, 102,912 samples a lane. At one
+sample per cycle a frame takes 102,912 cycles, which is 1,518 frames per
+second. Each strip processes its lane alone, so a cluster is always the
+cluster as that strip sees it, cut at its lane's edges.
+
+2.2 Active pixels and clusters
+------------------------------
+
+A sample s is active when s is greater than the strip's threshold
+``THRESHOLD[k]`` (strictly greater, so an active sample is at least 1).
+A cluster is a set of active pixels of one frame of one strip that is
+connected through the eight neighbours of each pixel.
+
+For every cluster the strip keeps its pixel count n, its charge Q (the
+sum of its samples), and its bounding box (lane columns jmin to jmax,
+rows rmin to rmax).
+
+A cluster is *truncated* when it holds a pixel in lane column 0 or 133,
+or when a frame error closed it (section 2.6).
+
+A cluster is *oversize* when n is greater than 32.
+
+A cluster is *dropped* when at least one of its active pixels could not
+be stored in the pixel list (section 2.7).
+
+2.3 Pixel order, peaks and assignment
+-------------------------------------
+
+Pixels are compared by one total order, which every strip and the
+reference model use. Pixel p ranks above pixel q when
+
+1. the sample of p is greater than that of q, or
+2. the samples are equal and p lies in a lower row, or
+3. samples and rows are equal and p lies in a lower column.
+
+Rows and columns here are tile coordinates, so two strips that see the
+same pixels rank them alike.
+
+A *peak* is a pixel of the cluster that ranks above every one of its
+eight neighbours that belongs to the cluster. A cluster of one pixel is
+one peak. Every cluster has at least one peak, its highest pixel.
+
+Each pixel that is not a peak points to its highest-ranked neighbour in
+the cluster, which ranks above it. Following these pointers from any
+pixel ends at a peak, and the pixel is assigned to that peak. A peak is
+assigned to itself.
+
+2.4 Records
+-----------
+
+A cluster that is neither oversize nor dropped gives one record for
+each of its peaks that lies in the strip's own columns (lane columns 3
+to 130). A peak in a halo column gives no record, because the
+neighbouring strip reports it.
+
+For a peak P with assigned pixels i (sample s_i, lane column j_i, row
+r_i), with Q_P the sum of s_i:
+
+- ``charge`` is Q_P, saturated at 524,287.
+- ``x`` is 8 (128k - 3) + 8 jmin + floor(8 sum(s_i (j_i - jmin)) / Q_P),
+  set to 0 if negative.
+- ``y`` is 8 rmin + floor(8 sum(s_i (r_i - rmin)) / Q_P).
+- ``pixels`` is the number of assigned pixels.
+- ``peaks`` is the number of peaks in the cluster, halo peaks included.
+
+Position is in eighths of a pixel, with the centre of tile column c at
+x = 8c and of row r at y = 8r.
+
+A cluster that is oversize or dropped gives at most one record. It is
+emitted when floor((jmin + jmax) / 2) lies in the own columns (3 to
+130), so that exactly one of two strips that share the cluster reports
+it. Its ``charge`` is Q saturated at 524,287, ``x`` is
+8 (128k - 3) + 4 (jmin + jmax), ``y`` is 4 (rmin + rmax), ``pixels`` is
+n saturated at 63, and ``peaks`` is 0.
+
+2.5 Record format
+-----------------
+
+The record is 64 bits.
+
+======== =========== ====================================================
+Bits     Field       Meaning
+======== =========== ====================================================
+63       oversize    cluster over 32 pixels, not split
+62       truncated   cluster touches lane column 0 or 133, or was cut by
+                     a frame error
+61       dropped     pixels of the cluster were not stored, not split
+60       parity      bit 0 of the strip's frame count (section 2.6)
+59:57    strip       strip index k
+56:44    y           row in eighths of a pixel
+43:31    x           tile column in eighths of a pixel
+30:12    charge      sum of the assigned samples, saturating
+11:6     pixels      assigned pixels, saturating at 63
+5:0      peaks       peaks in the cluster, 0 when not split
+======== =========== ====================================================
+
+Records of one frame and of the next may interleave on the bus, since
+strips close clusters at different times. The parity bit tells them
+apart. The order of records is otherwise free.
+
+2.6 Frames and frame errors
+---------------------------
+
+A strip counts samples from the ``pix_sof`` sample, which is lane column
+0 of row 0. Each accepted frame toggles the strip's frame parity, and
+the first frame after a core reset has parity 0.
+
+A strip accepts a frame at ``pix_sof`` when it is idle (the previous
+frame has received all its 102,912 samples, or none was started) and it
+holds a configuration (section 3.4). A frame that starts without a
+configuration is dropped whole and counted in ``FRAMES_DROPPED``.
+
+A ``pix_sof`` that arrives before the frame in progress has all its
+samples is a frame error. A short row or a lost sample shows in this
+way, since the lane carries no row marker. The strip then closes every
+live cluster of the cut frame with the truncated flag, drops the new
+frame (counted in ``FRAME_ERRORS``), ignores its samples, and accepts a
+frame again at the next ``pix_sof``.
+
+A valid sample without ``pix_sof`` while the strip is idle is dropped and
+counted in ``SAMPLES_DROPPED``. This covers samples after a reset and
+before the first ``pix_sof``, a frame sent without ``pix_sof``, and the
+samples of a dropped frame.
+
+After the last sample of row 767 the strip runs a closing pass over row
+767 as if an empty row followed, driven by its own column counter, so
+that the last row's clusters close without waiting for another frame.
+When the next frame follows at once, the pass runs alongside its row 0.
+
+2.7 Limits under overload
+-------------------------
+
+The pixel list holds 256 pixels a strip. When it is full, or its join
+queue is full, an active pixel is not stored and is counted in
+``PIXELS_DROPPED``, and its cluster is flagged dropped. A cluster keeps
+storing pixels only while it holds at most 32, although its count and
+charge still grow.
+
+A closed cluster that finds the strip's closure queue full gives no
+record, is counted in ``CLOSURES_DROPPED``, and its stored pixels are
+freed. A record that finds the strip's record queue full is dropped and
+counted in ``RECORDS_DROPPED``. Stored pixels are never lost, so the
+pixel list is empty again (``LIST_FREE`` reads 256) once every cluster
+of a frame has closed and been processed, whatever the back-pressure.
+
+2.8 Throughput and latency
+--------------------------
+
+Each strip takes one sample every cycle and never stalls its lane. The
+sustained workload is one electron per 100 own-column pixels on every
+strip, with electron footprints of 1 to 25 active pixels and a mean of
+about 9. At that rate and with ``rec_ready`` high, no pixel, closure or
+record is dropped.
+
+A cluster of up to 25 pixels, isolated from other clusters, yields all
+its records within 360 cycles of its last sample, with ``rec_ready``
+high and no other traffic on the bus.
+
+Traffic of 5x5 electrons only, at the same rate, exceeds the pixel
+list, and pixels are then dropped and counted. This is a limit of the
+design. The largest cluster that is split has 32 pixels.
+
+3 Interfaces
+============
+
+The port list, the lane and record bus handshakes and the APB3 register
+map are given in the interface description. This section states the
+behaviour that spans several ports.
+
+3.1 Lanes
+---------
+
+Lane k uses bit k of ``pix_valid`` and ``pix_sof`` and bits 12k+11 to
+12k of ``pix_data``. A sample is taken at a rising edge of ``clk`` when
+its ``pix_valid`` bit is high. ``pix_sof`` is read only with
+``pix_valid``. The lanes never stall, and their samples need not be
+aligned between lanes.
+
+3.2 Record bus
+--------------
+
+A record moves at a rising edge of ``clk`` when ``rec_valid`` and
+``rec_ready`` are both high. While ``rec_valid`` is high and
+``rec_ready`` low, ``rec_data`` and ``rec_valid`` hold. The merger
+serves the strips' record queues round robin. The record FIFO holds 16
+records.
+
+3.3 Resets
+----------
+
+``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Each
+is asserted asynchronously and released through a two-flop synchronizer
+of its own domain. The minimum length of each is 8 cycles of
+``apb_clk`` (200 ns) with both clocks running, which clears both
+synchronizers of every handshake between the domains.
+
+While ``rst_n`` is asserted, and for the synchronizer's release cycles,
+the lanes' samples are neither processed nor counted, and ``rec_valid``
+is low. The core comes out of reset with no configuration and asks the
+APB side for it. Meanwhile APB reads of counter registers and snapshot
+requests complete with ``apb_slverr`` high, and ``STATUS.CORE_RESET``
+reads 1. Configuration written during a core reset is kept on the APB
+side and sent when the core asks for it.
+
+While ``apb_rst_n`` is asserted, ``apb_ready`` is low, so no APB
+transfer completes. The core keeps running with the configuration it
+holds, and records keep flowing. After an APB reset the staging
+registers read their reset values, and the core's configuration is
+replaced only by the next commit.
+
+3.4 Configuration transfer
+--------------------------
+
+Software writes the staging registers (``THRESHOLD[k]``) and then
+writes 1 to ``CTRL.COMMIT``. The APB side copies the staging registers
+into a held set and passes it to the core by a four-phase request and
+acknowledge. ``STATUS.CONFIG_BUSY`` is 1 from the commit until the
+acknowledge has returned. A commit while busy is ignored (the write
+completes without error), and staging registers written while busy are
+sent by the next commit.
+
+The core captures the held set on a rising request and applies it to
+each strip at that strip's next accepted ``pix_sof``. A strip holds no
+configuration after a core reset until its first capture, and drops
+frames until then.
+
+After a core reset the core raises a synchronized request for the whole
+configuration. If software has committed at least once since the last
+APB reset, the APB side sends the held set again without a new commit.
+
+3.5 Counters
+------------
+
+Every counter is 32 bits and wraps. Counters are cleared by the core
+reset. Software writes 1 to ``CTRL.SNAPSHOT``, and the core copies every
+counter into a snapshot set in one core cycle, through a four-phase
+handshake. ``STATUS.SNAPSHOT_BUSY`` is 1 until the snapshot has landed.
+Counter registers read the snapshot set. An event in the cycle of the
+copy is counted after it.
