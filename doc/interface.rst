@@ -138,6 +138,8 @@ resource.
   with ``apb_slverr`` high and starts nothing.
 - A counter event in the cycle in which the snapshot is copied is
   counted after the copy.
+- Until ``SNAPSHOT_VALID`` is 1, a counter register reads an undefined
+  value, and the read completes without error.
 - A configuration captured by the core while a frame is in progress is
   applied at the strip's next accepted ``pix_sof``.
 - In the label and accumulator tables, a read of an address written in

@@ -192,8 +192,9 @@ about 9. At that rate and with ``rec_ready`` high, no pixel, closure or
 record is dropped.
 
 A cluster of up to 25 pixels, isolated from other clusters, yields all
-its records within 360 cycles of its last sample, with ``rec_ready``
-high and no other traffic on the bus.
+its records within 360 cycles of the cycle in which its last sample is
+taken at the port, with ``rec_ready`` high and no other traffic on the
+bus.
 
 Traffic of 5x5 electrons only, at the same rate, exceeds the pixel
 list, and pixels are then dropped and counted. This is a limit of the
@@ -242,7 +243,11 @@ reads 1. Configuration written during a core reset is kept on the APB
 side and sent when the core asks for it.
 
 While ``apb_rst_n`` is asserted, ``apb_ready`` is low, so no APB
-transfer completes. The core keeps running with the configuration it
+transfer completes. An APB access that begins within two ``apb_clk``
+cycles after ``apb_rst_n`` rises is held with ``apb_ready`` low until the
+APB domain leaves reset, and then completes. ``STATUS.CORE_RESET`` reads
+1 from at most three ``apb_clk`` cycles after ``rst_n`` falls until at
+most three cycles after the core leaves reset. The core keeps running with the configuration it
 holds, and records keep flowing. After an APB reset the staging
 registers read their reset values, and the core's configuration is
 replaced only by the next commit.

@@ -1,0 +1,314 @@
+.. ====================================================================
+.. design_review.rst
+.. Review findings on the plan and their cover
+.. ====================================================================
+
+==============================
+Bauru-CLS Design Review
+==============================
+
+1 Review of the plan
+====================
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below
+is a fault shown by a concrete case, with the fix now in the plan and
+the test or run that covers it. Bench runs are named as in the
+testbench. The review also found these sound: the 67-run bound against a
+bank of 85, the two-write forwarding against the macro's two-cycle read,
+the record bus load, halo handling of own-column peaks, the pin counts
+on every edge, every port budget before and after the late change, the
+label table loop and the macro input hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 30 30 26
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - high
+     - A 4-pixel cluster in rows 766 and 767 closes only when row 0 of
+       the next frame passes it, about 1,550 cycles later, and never
+       after the last frame.
+     - Closing pass over row 767, driven by a free-running column
+       counter and sharing row 0's cycles.
+     - latency (rows 766 and 767, an idle gap of 1,255 cycles, no
+       frame after the last)
+   * - DR-02
+     - high
+     - With ``rec_ready`` low for a frame, dropped closures keep their
+       chains, and about 28 drops exhaust the 256-entry list for good.
+     - A record may be dropped, a chain never. Walks go on under
+       back-pressure, and a closure that meets a full queue is freed
+       without a record and counted.
+     - backpressure (frame 0 lossy, frame 1 exact, ``LIST_FREE`` 256)
+   * - DR-03
+     - high
+     - With toggle handshakes, an APB reset alone returns the request
+       toggle to 0, which the core takes as a new request.
+     - Four-phase request and acknowledge, capture on a rising request,
+       no reset on the held data, and a request from the core after its
+       own reset.
+     - resets, config
+   * - DR-04
+     - high
+     - The reset synchronizer's second stage is in a chain, and the
+       first 0 shifted into it resets the core domain.
+     - Each synchronizer passes its reset pin through in ``test_mode``,
+       with the resets held released during shift.
+     - scan shift simulation through every chain on the routed netlist
+   * - DR-05
+     - high
+     - A strip closes a cluster about every 97 cycles, and isolated
+       25-pixel clusters take 100 to 140 cycles, so the backlog grows
+       all frame.
+     - Footprint specified (1 to 25 pixels, mean about 9), walk budgeted
+       at two cycles a link, closure queue sized from the reference
+       model's statistics.
+     - workload (``electrons_per_100_pixels``), the model's queue
+       statistics
+   * - DR-06
+     - high
+     - Two 5x5 electrons two columns and one row apart form a 38-pixel
+       cluster, which gives one oversize record.
+     - None to the scratch. 64 pixels would cost about 6,000 flops, such
+       clusters are rare at the specified footprint, and the limit is
+       stated.
+     - stress5x5 (oversize rate, 38-pixel pairs)
+   * - DR-07
+     - high
+     - Isolated 5x5 electrons hold 240 to 255 list entries at peak, and
+       overlapping ones 480 to 780.
+     - The list size is fixed, so the sustained rate is specified for
+       the footprint, and a cluster stops storing at 32 pixels.
+     - workload (``LIST_MIN_FREE``), stress5x5 (``PIXELS_DROPPED``)
+   * - DR-08
+     - medium
+     - With two banks, a run ending in column 132 is handed on in row
+       r + 2, when its bank already allocates label 0 again.
+     - Three banks of 85 by row modulo 3.
+     - edges (columns 127 to 133, new clusters two rows later), resolver
+       pipeline model
+   * - DR-09
+     - medium
+     - ``pix_sof`` at row 400 starts a new row 0 while clusters of rows
+       399 and 400 are open.
+     - Frame error. The frame is dropped and counted, live clusters close
+       truncated, and the strip restarts at the next ``pix_sof``.
+     - frame_errors
+   * - DR-10
+     - medium
+     - 67 single pixels over a full row need 134 pixel writes and 66
+       joins in 134 cycles of a single port.
+     - Joins wait in a queue within the port budget, a cluster is handed
+       on after its joins, and pixels are dropped when the queue is full.
+     - comb
+   * - DR-11
+     - medium
+     - With 4 row bits, rows 100 and 116 of a 20-row track alias.
+     - Replaced by DR-22 (five bits of column and row).
+     - edges (20-row tracks)
+   * - DR-12
+     - medium
+     - 25 links need 50 cycles, and an 18-peak cluster needs 36
+       divisions, about 436 cycles in all.
+     - Two cycles a link and 4 cycles a peak, for 346 cycles (348 with
+       DR-31).
+     - latency (``record_latency_cycles``, 18-peak lattice)
+   * - DR-13
+     - medium
+     - The 256x32 macros give 5.35 to 5.44 ns clock to data at the slow
+       corner, leaving 0.19 to 0.29 ns.
+     - Budget with that figure, capture flops by the pins, macro clock
+       slew at most 0.2 ns, a later capture clock where slack allows.
+       Refined by DR-26.
+     - routed slow-corner timing of every macro read path, per macro
+   * - DR-14
+     - medium
+     - 23,000 scan flops take 1.46 mm\ :sup:`2`, leaving 5.3 um\ :sup:`2`
+       for each other cell.
+     - Area from the register count (2.25 mm\ :sup:`2`) and the L sized
+       at 62%, fixed from the first synthesis.
+     - first synthesis area, utilization over the L at first placement
+   * - DR-15
+     - medium
+     - The label table and pixel list fill an 837 um group and leave 23
+       um between groups.
+     - 920 um columns, an 857 um group with the macros 20 um apart,
+       63 um gaps.
+     - floorplan check (keep-outs and spacing)
+   * - DR-16
+     - medium
+     - A 60 um channel with 20 um halos leaves five rows for 208 flops
+       and about 80 delay cells.
+     - 100 um channel with 5 um halos, merge arithmetic beside the pair.
+     - first placement density, floorplan check
+   * - DR-17
+     - low
+     - The sample drop counter is held in reset with the logic it counts.
+     - Samples during a core reset and its release cycles are neither
+       processed nor counted.
+     - resets (counters)
+
+2 Second review
+===============
+
+A second review worked six cases through the plan. Each held for the
+plan and is settled as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 30 30 26
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-18
+     - high
+     - A 13-pixel cluster with columns {1,2,3}, {0,4}, {0,2,4}, {0,2,3},
+       {0,2} in rows 0 to 4. After the row 3 merge and the row 4 move,
+       column 2 reads its stored label, which is no longer a root.
+     - On every move or merge the old root is replaced in every stored
+       row label and every lookup in flight, so every stored label is a
+       root.
+     - merges (13-pixel staircase), resolver pipeline model
+   * - DR-19
+     - high
+     - Samples 90, 200, 200, 80 give no strict maximum, or two peaks
+       with greater-or-equal, and two strips may choose differently.
+     - One total order (higher sample, then lower row, then lower tile
+       column) for peaks and ascent, in every strip and the model.
+     - edges (equal highest pixels across each strip boundary), random
+   * - DR-20
+     - medium
+     - A single pixel at the start of frame N+1 is recorded before the
+       last records of a many-peak cluster of frame N.
+     - Frame parity bit in the record, and records of adjacent frames may
+       interleave.
+     - every run checks each record's parity
+   * - DR-21
+     - medium
+     - The held configuration is random at power-up, and a
+       ``pix_sof`` five cycles after a core reset starts a frame before
+       the configuration returns.
+     - Valid flags on both sides. The APB side sends only a committed
+       set, and strips drop and count frames until they hold one.
+     - config (frame 0 before any configuration), resets
+   * - DR-22
+     - medium
+     - A 20-pixel vertical line with two peaks is taller than 4 row bits
+       address and gives one oversize record.
+     - Low five bits of column and row in the entry, positions against
+       the bounding box, oversize only above 32 pixels.
+     - edges (20-row tracks with two peaks)
+   * - DR-23
+     - medium
+     - A 33-pixel cluster in tile columns 128 to 130 is oversize in
+       strips 0 and 1, and both report it.
+     - An oversize or dropped record comes only from the strip that owns
+       the column of the bounding box's centre.
+     - edges (33-pixel cluster)
+
+3 Derivations of the implementation plan
+========================================
+
+Deriving the plan's sizes and margins again from the kit's LEF and
+Liberty views gave the faults below. The Bauru-CLS Implementation holds
+the fixed figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 30 30 26
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-24
+     - low
+     - The notch is given as 1,228 um by 818 um, but the region table
+       starts it at 2,455 um, which makes it 1,225 um wide. 1,228 um is
+       its lower edge.
+     - Notch from (2,455, 1,228) to (3,680, 2,046). The L covers
+       6,527,230 um\ :sup:`2` and the utilization stays 62.0%.
+     - floorplan check (outline, utilization over the L)
+   * - DR-25
+     - low
+     - The merge arithmetic is put in "the 63 um beside the pair", but
+       the 702.83 um pair leaves 153.76 um beside it in the 856.59 um
+       group. The 63 um is the lane gap.
+     - Merge arithmetic beside the pair inside the group (133.76 um
+       clear of the halo). The gap stays for the lanes.
+     - first placement density, floorplan check
+   * - DR-26
+     - medium
+     - The capture flop's setup is taken as 0.30 ns. At the macro's own
+       read-data slew (0.08 to 0.15 ns) it is 0.30 to 0.36 ns, which
+       leaves 0.13 to 0.29 ns on the accumulator, 0.31 to 0.47 ns on the
+       label table and 0.26 to 0.42 ns on the pixel list.
+     - Read-data nets under 10 fF and macro clock slew at most 0.2 ns,
+       which leave at least 0.25 ns on the accumulator.
+     - routed slow-corner timing of every macro read path, per macro
+   * - DR-27
+     - low
+     - Above a 20 um halo, one row lies within 25 um of the pins and
+       holds about 23 flops across the pixel list's 396 um of data pins,
+       against 32 capture flops.
+     - The rule becomes a read-data net under 10 fF, which the first two
+       rows (up to 27.6 um) meet.
+     - routed timing and extracted read-data nets, per macro
+   * - DR-28
+     - medium
+     - ``u_config`` (about 3,700 flops, 0.27 mm\ :sup:`2`) has no
+       region, and the counter read multiplexer in the APB region pulls
+       1,868 snapshot bits across the die.
+     - ``u_config`` joins the output stage (about 73% full), and the
+       counter read multiplexer moves beside the snapshot set, so that
+       32 bits cross.
+     - first placement (region utilization, congestion), crossing
+       bounds at routing
+   * - DR-29
+     - medium
+     - The farthest sink is 3,886 um of wire from the ``clk`` pin, 2.9 mm
+       of it in the trunk. ``sg13g2_buf_4`` every 200 um takes 1.1 ns/mm,
+       3.2 ns for the trunk alone, over the 3.0 ns target.
+     - Trunk of ``sg13g2_buf_16`` about every 600 um on Metal5, about
+       1.0 ns, for about 2.3 ns of insertion delay.
+     - clock tree report, the project's insertion and skew script
+   * - DR-30
+     - medium
+     - The plan gave no strap widths or pitches, so the static drop was
+       unchecked, and its share with the top level was not set.
+     - Grid derived for 100 mW/mm\ :sup:`2`, about 1.7 mV against the
+       block's 1% share. The top level keeps 2% and runs TopMetal2 at
+       most 150 um apart.
+     - sign-off static drop on the routed block, fed at the TopMetal2
+       crossings
+   * - DR-31
+     - low
+     - The latency budget starts at the strip, while the bench counts
+       from the pin, before the lane's two register stages.
+     - A row of 2 cycles is added, for 348 of 360.
+     - latency (``record_latency_cycles``)
+   * - DR-32
+     - low
+     - The cell estimate leaves out the relabelling of stored labels
+       (about 2,500 cells a strip) and the macro input delay cells, about
+       16,000 cells in all.
+     - None now. The first synthesis's cell area resets the outline
+       before RTL freeze.
+     - first synthesis area report
+   * - DR-33
+     - low
+     - If the bounding-box outline is used, a LEF with the notch
+       obstructed on every layer keeps the top level's DAC and monitor
+       out of the notch.
+     - The LEF gives the L by an OVERLAP obstruction.
+     - not covered yet, and needed only if the polygon outline fails
