@@ -115,7 +115,8 @@ i   Name                  Counts
 5   ``CLOSURES_DROPPED``  closed clusters freed without a record
 6   ``RECORDS``           records queued by the strip
 7   ``RECORDS_DROPPED``   records dropped at a full record queue
-8   ``CLUSTERS``          clusters closed
+8   ``CLUSTERS``          clusters closed, halo-only clusters and those
+                          freed without a record included
 9   ``LIST_FREE``         free pixel-list entries at the snapshot
 10  ``LIST_MIN_FREE``     fewest free entries since the core reset
 === ===================== ================================================

@@ -156,10 +156,15 @@ live cluster of the cut frame with the truncated flag, drops the new
 frame (counted in ``FRAME_ERRORS``), ignores its samples, and accepts a
 frame again at the next ``pix_sof``.
 
-A valid sample without ``pix_sof`` while the strip is idle is dropped and
-counted in ``SAMPLES_DROPPED``. This covers samples after a reset and
-before the first ``pix_sof``, a frame sent without ``pix_sof``, and the
-samples of a dropped frame.
+A valid sample outside an accepted frame is dropped and counted in
+``SAMPLES_DROPPED``, except the ``pix_sof`` sample of a dropped frame,
+which is counted in ``FRAMES_DROPPED`` or ``FRAME_ERRORS``. This covers
+samples after a reset and before the first ``pix_sof``, a frame sent
+without ``pix_sof``, and the samples of a dropped frame.
+
+A cluster is live at a frame error, and closes truncated, when lane
+column min(c + 1, 133) of the row after its last row had not been
+received, where c is the last column of its last row.
 
 After the last sample of row 767 the strip runs a closing pass over row
 767 as if an empty row followed, driven by its own column counter, so
@@ -171,9 +176,10 @@ When the next frame follows at once, the pass runs alongside its row 0.
 
 The pixel list holds 256 pixels a strip. When it is full, or its join
 queue is full, an active pixel is not stored and is counted in
-``PIXELS_DROPPED``, and its cluster is flagged dropped. A cluster keeps
-storing pixels only while it holds at most 32, although its count and
-charge still grow.
+``PIXELS_DROPPED``, and its cluster is flagged dropped. A cluster stores a
+new pixel only while it holds fewer than 32 stored pixels, although its
+count and charge still grow. A pixel not stored for this reason is not
+counted in ``PIXELS_DROPPED`` and does not flag the cluster dropped.
 
 A closed cluster that finds the strip's closure queue full gives no
 record, is counted in ``CLOSURES_DROPPED``, and its stored pixels are

@@ -1,0 +1,630 @@
+# ====================================================================
+# cls_model.py
+# Reference model of the strips, records and counters
+# ====================================================================
+
+import math
+from collections import deque
+from dataclasses import dataclass, field
+
+
+# ====================================================================
+# Geometry and limits
+# ====================================================================
+
+STRIPS        = 6
+LANE_COLS     = 134
+HALO          = 3
+OWN_FIRST     = 3
+OWN_LAST      = 130
+FRAME_ROWS    = 768
+FRAME_SAMPLES = FRAME_ROWS * LANE_COLS
+TILE_COLS     = 128 * STRIPS
+PADDED_COLS   = TILE_COLS + 2 * HALO
+SAMPLE_MAX    = (1 << 12) - 1
+SPLIT_MAX     = 32
+CHARGE_MAX    = (1 << 19) - 1
+COUNT_MAX     = (1 << 6) - 1
+LIST_ENTRIES  = 256
+
+# Frame flags
+FLAG_LOSSY        = 1 << 0
+FLAG_READY_LOW    = 1 << 1
+FLAG_READY_RANDOM = 1 << 2
+FLAG_CORE_RESET   = 1 << 3
+FLAG_APB_RESET    = 1 << 4
+FLAG_LANE_IDLE    = 1 << 5
+FLAG_THRESHOLDS   = 1 << 6
+
+# Case flags
+CASE_NO_CONFIG = 1 << 0
+
+# Lane errors
+ERROR_CUT    = 1
+ERROR_NO_SOF = 2
+
+# Counter indices
+FRAMES           = 0
+FRAMES_DROPPED   = 1
+FRAME_ERRORS     = 2
+SAMPLES_DROPPED  = 3
+PIXELS_DROPPED   = 4
+CLOSURES_DROPPED = 5
+RECORDS          = 6
+RECORDS_DROPPED  = 7
+CLUSTERS         = 8
+LIST_FREE        = 9
+LIST_MIN_FREE    = 10
+COUNTERS         = 11
+UNPREDICTED      = 0xFFFFFFFF
+
+# Case file markers
+MAGIC         = 0xCA5E0001
+FRAME_MARK    = 0xF0000000
+EXPECTED_MARK = 0xEEEE0000
+COUNTER_MARK  = 0xC0C00000
+END_MARK      = 0xE0F00000
+MAX_WORDS     = 1 << 21
+
+
+# ====================================================================
+# Case description
+# ====================================================================
+
+@dataclass
+class Frame:
+    pixels: dict = field(default_factory=dict)
+    flags: int = 0
+    idle: int = 0
+    thresholds: list = None
+    reset_point: int = 0
+    reset_length: int = 0
+    errors: dict = field(default_factory=dict)
+
+
+@dataclass
+class Case:
+    name: str
+    thresholds: list
+    frames: list
+    flags: int = 0
+
+
+@dataclass
+class Expected:
+    frame: int
+    strip: int
+    last: int
+    value: int
+
+
+@dataclass
+class Result:
+    records: list
+    counters: list
+    records_out: int
+
+
+@dataclass
+class Cluster:
+    pixels: list
+    truncated: bool = False
+
+    @property
+    def size(self):
+        return len(self.pixels)
+
+    @property
+    def charge(self):
+        return sum(sample for _, _, sample in self.pixels)
+
+    @property
+    def last(self):
+        return max((row, col) for row, col, _ in self.pixels)
+
+    @property
+    def close_index(self):
+        row, _ = self.last
+        end = max(col for r, col, _ in self.pixels if r == row)
+        return LANE_COLS * (row + 1) + end + 1
+
+
+# ====================================================================
+# Record fields
+# ====================================================================
+
+def pack_record(oversize, truncated, dropped, parity, strip, y, x, charge,
+                pixels, peaks):
+    value = int(oversize) << 63
+    value |= int(truncated) << 62
+    value |= int(dropped) << 61
+    value |= (parity & 1) << 60
+    value |= (strip & 0x7) << 57
+    value |= (y & 0x1FFF) << 44
+    value |= (x & 0x1FFF) << 31
+    value |= (charge & CHARGE_MAX) << 12
+    value |= (pixels & COUNT_MAX) << 6
+    value |= peaks & 0x3F
+    return value
+
+
+def unpack_record(value):
+    return {
+        "oversize":  (value >> 63) & 1,
+        "truncated": (value >> 62) & 1,
+        "dropped":   (value >> 61) & 1,
+        "parity":    (value >> 60) & 1,
+        "strip":     (value >> 57) & 0x7,
+        "y":         (value >> 44) & 0x1FFF,
+        "x":         (value >> 31) & 0x1FFF,
+        "charge":    (value >> 12) & CHARGE_MAX,
+        "pixels":    (value >> 6) & COUNT_MAX,
+        "peaks":     value & 0x3F,
+    }
+
+
+# ====================================================================
+# Strip view and clusters
+# ====================================================================
+
+def lane_view(pixels, strip, threshold, received=FRAME_SAMPLES):
+    first = 128 * strip
+    active = {}
+    for (row, padded), sample in pixels.items():
+        col = padded - first
+        if not 0 <= col < LANE_COLS:
+            continue
+        if row * LANE_COLS + col >= received:
+            continue
+        if sample > threshold:
+            active[(row, col)] = sample
+    return active
+
+
+def find_clusters(active):
+    seen = set()
+    clusters = []
+    for start in sorted(active):
+        if start in seen:
+            continue
+        seen.add(start)
+        queue = deque([start])
+        members = []
+        while queue:
+            row, col = queue.popleft()
+            members.append((row, col, active[(row, col)]))
+            for dr in (-1, 0, 1):
+                for dc in (-1, 0, 1):
+                    neighbour = (row + dr, col + dc)
+                    if neighbour in active and neighbour not in seen:
+                        seen.add(neighbour)
+                        queue.append(neighbour)
+        members.sort()
+        clusters.append(Cluster(members))
+    clusters.sort(key=lambda cluster: cluster.close_index)
+    return clusters
+
+
+# ====================================================================
+# Peaks and assignment
+# ====================================================================
+
+def rank(pixel):
+    row, col, sample = pixel
+    return (sample, -row, -col)
+
+
+def find_peaks(cluster):
+    where = {(row, col): (row, col, sample)
+             for row, col, sample in cluster.pixels}
+    pointer = {}
+    peaks = []
+    for pixel in cluster.pixels:
+        row, col, _ = pixel
+        best = None
+        for dr in (-1, 0, 1):
+            for dc in (-1, 0, 1):
+                if dr == 0 and dc == 0:
+                    continue
+                neighbour = where.get((row + dr, col + dc))
+                if neighbour is not None and (best is None or rank(neighbour) > rank(best)):
+                    best = neighbour
+        if best is None or rank(pixel) > rank(best):
+            peaks.append(pixel)
+        else:
+            pointer[pixel] = best
+    return peaks, pointer
+
+
+def assign(cluster):
+    peaks, pointer = find_peaks(cluster)
+    owner = {peak: peak for peak in peaks}
+    for pixel in cluster.pixels:
+        path = []
+        step = pixel
+        while step not in owner:
+            path.append(step)
+            step = pointer[step]
+        for visited in path:
+            owner[visited] = owner[step]
+    groups = {peak: [] for peak in peaks}
+    for pixel in cluster.pixels:
+        groups[owner[pixel]].append(pixel)
+    return peaks, groups
+
+
+# ====================================================================
+# Records of one cluster
+# ====================================================================
+
+def cluster_records(cluster, strip, parity, dropped=False):
+    rows = [row for row, _, _ in cluster.pixels]
+    cols = [col for _, col, _ in cluster.pixels]
+    row_min, row_max = min(rows), max(rows)
+    col_min, col_max = min(cols), max(cols)
+    origin = 8 * (128 * strip - HALO)
+    truncated = cluster.truncated or col_min == 0 or col_max == LANE_COLS - 1
+
+    # Oversize or dropped cluster at its box centre
+    if cluster.size > SPLIT_MAX or dropped:
+        if not OWN_FIRST <= (col_min + col_max) // 2 <= OWN_LAST:
+            return []
+        x = max(0, origin + 4 * (col_min + col_max))
+        y = 4 * (row_min + row_max)
+        return [pack_record(cluster.size > SPLIT_MAX, truncated, dropped,
+                            parity, strip, y, x,
+                            min(cluster.charge, CHARGE_MAX),
+                            min(cluster.size, COUNT_MAX), 0)]
+
+    # One record per own-column peak
+    peaks, groups = assign(cluster)
+    records = []
+    for peak in sorted(peaks):
+        if not OWN_FIRST <= peak[1] <= OWN_LAST:
+            continue
+        members = groups[peak]
+        charge = sum(sample for _, _, sample in members)
+        moment_x = sum(sample * (col - col_min) for _, col, sample in members)
+        moment_y = sum(sample * (row - row_min) for row, _, sample in members)
+        x = max(0, origin + 8 * col_min + (8 * moment_x) // charge)
+        y = 8 * row_min + (8 * moment_y) // charge
+        records.append(pack_record(False, truncated, False, parity, strip,
+                                   y, x, min(charge, CHARGE_MAX),
+                                   min(len(members), COUNT_MAX), len(peaks)))
+    return records
+
+
+def last_pixel(cluster):
+    row, col = cluster.last
+    return (row << 8) | col
+
+
+# ====================================================================
+# One frame of one strip
+# ====================================================================
+
+def strip_frame(pixels, strip, threshold, received=FRAME_SAMPLES):
+    clusters = find_clusters(lane_view(pixels, strip, threshold, received))
+    if received < FRAME_SAMPLES:
+        for cluster in clusters:
+            row, _ = cluster.last
+            end = max(c for r, c, _ in cluster.pixels if r == row)
+            closing = LANE_COLS * (row + 1) + min(end + 1, LANE_COLS - 1)
+            cluster.truncated = closing >= received
+    return clusters
+
+
+# ====================================================================
+# Whole case
+# ====================================================================
+
+class _Strip:
+    def __init__(self):
+        self.counters = [0] * COUNTERS
+        self.accepted = 0
+        self.cut_pending = False
+
+
+def run_case(case):
+    strips = [_Strip() for _ in range(STRIPS)]
+    committed = not case.flags & CASE_NO_CONFIG
+    held = list(case.thresholds)
+    core_config = list(held) if committed else None
+    records = []
+    records_out = 0
+    lossy_since_reset = False
+    core_reset_seen = False
+
+    for index, frame in enumerate(case.frames):
+        if frame.flags & FLAG_THRESHOLDS:
+            held = list(frame.thresholds)
+            committed = True
+            core_config = list(held)
+
+        for strip, state in enumerate(strips):
+            kind, count = frame.errors.get(strip, (0, FRAME_SAMPLES))
+            sent = count if kind == ERROR_CUT else FRAME_SAMPLES
+            counters = state.counters
+
+            # Frame sent without pix_sof
+            if kind == ERROR_NO_SOF:
+                if state.cut_pending:
+                    raise ValueError("frame without pix_sof after a cut frame")
+                counters[SAMPLES_DROPPED] += FRAME_SAMPLES
+                continue
+
+            # Early pix_sof ends the cut frame
+            if state.cut_pending:
+                if kind == ERROR_CUT:
+                    raise ValueError("cut frame right after a cut frame")
+                state.cut_pending = False
+                counters[FRAME_ERRORS] += 1
+                counters[SAMPLES_DROPPED] += sent - 1
+                continue
+
+            # No configuration yet
+            if core_config is None:
+                counters[FRAMES_DROPPED] += 1
+                counters[SAMPLES_DROPPED] += sent - 1
+                continue
+
+            # Accepted frame
+            parity = state.accepted & 1
+            state.accepted += 1
+            counters[FRAMES] += 1
+            clusters = strip_frame(frame.pixels, strip, core_config[strip], sent)
+            strip_records = 0
+            for cluster in clusters:
+                for value in cluster_records(cluster, strip, parity):
+                    records.append(Expected(index, strip, last_pixel(cluster), value))
+                    strip_records += 1
+            counters[CLUSTERS] += len(clusters)
+            counters[RECORDS] += strip_records
+            records_out += strip_records
+            if kind == ERROR_CUT:
+                if index == len(case.frames) - 1:
+                    raise ValueError("the last frame cannot be cut")
+                state.cut_pending = True
+
+        # Resets in mid-frame
+        if frame.flags & FLAG_APB_RESET:
+            committed = False
+        if frame.flags & FLAG_CORE_RESET:
+            core_reset_seen = True
+            lossy_since_reset = False
+            records_out = 0
+            core_config = list(held) if committed else None
+            for state in strips:
+                state.counters = [0] * COUNTERS
+                state.accepted = 0
+                state.cut_pending = False
+        elif frame.flags & FLAG_LOSSY:
+            lossy_since_reset = True
+
+    # Final counter values
+    final = []
+    for state in strips:
+        values = list(state.counters)
+        values[LIST_FREE] = LIST_ENTRIES
+        values[LIST_MIN_FREE] = UNPREDICTED
+        if core_reset_seen:
+            values[SAMPLES_DROPPED] = UNPREDICTED
+        if lossy_since_reset:
+            for counter in (PIXELS_DROPPED, CLOSURES_DROPPED, RECORDS,
+                            RECORDS_DROPPED):
+                values[counter] = UNPREDICTED
+        final.append(values)
+    if lossy_since_reset:
+        records_out = UNPREDICTED
+
+    records.sort(key=lambda item: (item.frame, item.strip, item.last, item.value))
+    return Result(records, final, records_out)
+
+
+# ====================================================================
+# Case file
+# ====================================================================
+
+def encode_case(case, result):
+    words = [MAGIC, 0, len(case.frames)]
+    words += list(case.thresholds)
+    words.append(case.flags)
+
+    for frame in case.frames:
+        words.append(FRAME_MARK | frame.flags)
+        words.append(frame.idle)
+        if frame.flags & FLAG_THRESHOLDS:
+            words += list(frame.thresholds)
+        words.append(frame.reset_point)
+        words.append(frame.reset_length)
+        words.append(len(frame.errors))
+        for strip in sorted(frame.errors):
+            kind, count = frame.errors[strip]
+            words.append((strip << 29) | (kind << 27) | count)
+        words.append(len(frame.pixels))
+        for (row, padded) in sorted(frame.pixels):
+            words.append((row << 22) | (padded << 12) | frame.pixels[(row, padded)])
+
+    words += [EXPECTED_MARK, len(result.records)]
+    for item in result.records:
+        words += [item.frame, item.last, item.value >> 32, item.value & 0xFFFFFFFF]
+
+    words.append(COUNTER_MARK)
+    for values in result.counters:
+        words += values
+    words.append(result.records_out)
+    words.append(END_MARK)
+
+    words[1] = len(words)
+    if len(words) > MAX_WORDS:
+        raise ValueError("case file too long")
+    return words
+
+
+def decode_case(words, name="case"):
+    def take(count=1):
+        nonlocal position
+        chunk = words[position:position + count]
+        if len(chunk) != count:
+            raise ValueError("case file ends early")
+        position += count
+        return chunk if count > 1 else chunk[0]
+
+    position = 0
+    if take() != MAGIC:
+        raise ValueError("bad magic word")
+    if take() != len(words):
+        raise ValueError("word count does not match the file")
+    frame_count = take()
+    thresholds = take(STRIPS)
+    case = Case(name, list(thresholds), [], take())
+
+    for _ in range(frame_count):
+        head = take()
+        if head & 0xFFFF0000 != FRAME_MARK:
+            raise ValueError("bad frame header")
+        frame = Frame(flags=head & 0xFFFF, idle=take())
+        if frame.flags & FLAG_THRESHOLDS:
+            frame.thresholds = list(take(STRIPS))
+        frame.reset_point = take()
+        frame.reset_length = take()
+        for _ in range(take()):
+            word = take()
+            frame.errors[word >> 29] = ((word >> 27) & 0x3, word & 0xFFFFF)
+        for _ in range(take()):
+            word = take()
+            frame.pixels[(word >> 22, (word >> 12) & 0x3FF)] = word & 0xFFF
+        case.frames.append(frame)
+
+    if take() != EXPECTED_MARK:
+        raise ValueError("expected section missing")
+    records = []
+    for _ in range(take()):
+        frame, last, high, low = take(4)
+        records.append(Expected(frame, (high >> 25) & 0x7, last, (high << 32) | low))
+    if take() != COUNTER_MARK:
+        raise ValueError("counter section missing")
+    counters = [list(take(COUNTERS)) for _ in range(STRIPS)]
+    records_out = take()
+    if take() != END_MARK or position != len(words):
+        raise ValueError("bad end of file")
+    return case, Result(records, counters, records_out)
+
+
+def write_hex(path, words):
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write(f"{word:08x}\n")
+
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
+# ====================================================================
+# Closure queue and pixel list statistics
+# ====================================================================
+
+def service_cycles(cluster):
+    stored = min(cluster.size, SPLIT_MAX)
+    peaks = 0 if cluster.size > SPLIT_MAX else len(find_peaks(cluster)[0])
+    return 2 * stored + 2 * stored + 4 * peaks + 10
+
+
+def percentile(values, fraction):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, int(math.ceil(fraction * len(ordered))) - 1)]
+
+
+def weighted_percentile(histogram, fraction):
+    total = sum(histogram.values())
+    running = 0
+    for value in sorted(histogram):
+        running += histogram[value]
+        if running >= fraction * total:
+            return value
+    return max(histogram)
+
+
+def queue_one_strip(clusters):
+    # Peak-and-split serves one closure at a time, in closing order
+    free_at = 0
+    depth_events = []
+    list_events = []
+    waits = []
+    latencies = []
+    for cluster in sorted(clusters, key=lambda item: item.close_index):
+        arrival = cluster.close_index
+        start = max(arrival, free_at)
+        free_at = start + service_cycles(cluster)
+        waits.append(start - arrival)
+        row, col = cluster.last
+        latencies.append(free_at - (LANE_COLS * row + col))
+        depth_events += [(arrival, 1), (start, -1)]
+        for row, col, _ in sorted(cluster.pixels)[:SPLIT_MAX]:
+            list_events.append((LANE_COLS * row + col, 1))
+        list_events.append((free_at, -min(cluster.size, SPLIT_MAX)))
+    return depth_events, list_events, waits, latencies, free_at
+
+
+def level_profile(events, end):
+    # Cycles spent at each level, and the highest level reached
+    histogram = {}
+    level = 0
+    peak = 0
+    now = 0
+    for time, change in sorted(events):
+        if time > now:
+            histogram[level] = histogram.get(level, 0) + time - now
+            now = time
+        level += change
+        peak = max(peak, level)
+    if end > now:
+        histogram[level] = histogram.get(level, 0) + end - now
+    return histogram, peak
+
+
+def closure_statistics(strip_clusters):
+    intervals = []
+    depth_histogram = {}
+    depth_peak = 0
+    list_peak = 0
+    waits = []
+    latencies = []
+    drain = 0
+    busy = 0
+    end = FRAME_SAMPLES + LANE_COLS
+    for clusters in strip_clusters:
+        closes = sorted(cluster.close_index for cluster in clusters)
+        intervals += [b - a for a, b in zip(closes, closes[1:])]
+        depth_events, list_events, strip_waits, strip_latencies, finish = queue_one_strip(clusters)
+        latencies += strip_latencies
+        drain = max(drain, finish - FRAME_SAMPLES)
+        histogram, peak = level_profile(depth_events, max(end, finish))
+        for level, cycles in histogram.items():
+            depth_histogram[level] = depth_histogram.get(level, 0) + cycles
+        depth_peak = max(depth_peak, peak)
+        list_peak = max(list_peak, level_profile(list_events, finish)[1])
+        waits += strip_waits
+        busy += sum(service_cycles(cluster) for cluster in clusters)
+    sizes = [cluster.size for clusters in strip_clusters for cluster in clusters]
+    services = [service_cycles(cluster) for clusters in strip_clusters for cluster in clusters]
+    return {
+        "clusters":         [len(clusters) for clusters in strip_clusters],
+        "sizes":            sizes,
+        "interval_mean":    sum(intervals) / len(intervals),
+        "interval_p99":     percentile(intervals, 0.99),
+        "interval_min":     min(intervals),
+        "service_mean":     sum(services) / len(services),
+        "service_max":      max(services),
+        "utilization":      busy / (len(strip_clusters) * FRAME_SAMPLES),
+        "wait_mean":        sum(waits) / len(waits),
+        "wait_max":         max(waits),
+        "latency_max":      max(latencies),
+        "drain":            drain,
+        "depth_p9999":      weighted_percentile(depth_histogram, 0.9999),
+        "depth_max":        depth_peak,
+        "list_peak":        list_peak,
+        "oversize":         sum(1 for size in sizes if size > SPLIT_MAX),
+    }

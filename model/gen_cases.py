@@ -1,0 +1,640 @@
+#!/usr/bin/env python3
+# ====================================================================
+# gen_cases.py
+# Testbench case files and workload statistics
+# ====================================================================
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import cls_model as model
+from cls_model import Case, Frame
+
+
+CASE_DIR      = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+THRESHOLD     = 20
+PEAK_LOW      = 300
+PEAK_HIGH     = 4000
+WORKLOAD_RATE = 1010
+STRESS_RATE   = 983
+NEIGHBOURS    = [(dr, dc) for dr in (-1, 0, 1) for dc in (-1, 0, 1) if dr or dc]
+
+# Footprint sizes 1 to 25, weighted for a mean of about 9 once placed
+SIZE_WEIGHTS  = [math.exp(-(size - 1) / 15) for size in range(1, 26)]
+
+
+# ====================================================================
+# Shapes
+# ====================================================================
+
+def grow_footprint(rng, size):
+    members = {(0, 0)}
+    while len(members) < size:
+        candidates = {}
+        for row, col in members:
+            for dr, dc in NEIGHBOURS:
+                spot = (row + dr, col + dc)
+                if spot in members or abs(spot[0]) > 2 or abs(spot[1]) > 2:
+                    continue
+                touching = sum((spot[0] + r, spot[1] + c) in members
+                               for r, c in ((0, 1), (0, -1), (1, 0), (-1, 0)))
+                candidates[spot] = touching * touching + 1
+        spots = sorted(candidates)
+        members.add(rng.choices(spots, [candidates[s] for s in spots])[0])
+    return members
+
+
+def ring_distances(members):
+    distance = {(0, 0): 0}
+    frontier = [(0, 0)]
+    while frontier:
+        following = []
+        for row, col in frontier:
+            for dr, dc in NEIGHBOURS:
+                spot = (row + dr, col + dc)
+                if spot in members and spot not in distance:
+                    distance[spot] = distance[(row, col)] + 1
+                    following.append(spot)
+        frontier = following
+    return distance
+
+
+def single_peak(rng, members, threshold=THRESHOLD, peak=None):
+    # Samples fall by at least one step a ring, so the seed is the only peak.
+    distance = ring_distances(members)
+    rings = max(distance.values()) + 1
+    if peak is None:
+        peak = rng.randint(max(PEAK_LOW, threshold + 2 * rings + 2), PEAK_HIGH)
+    step = (peak - threshold - 1) // rings
+    shape = {}
+    for spot, ring in distance.items():
+        shape[spot] = peak if ring == 0 else peak - ring * step - rng.randrange(step)
+    return shape
+
+
+def electron(rng, size=None, threshold=THRESHOLD):
+    if size is None:
+        size = rng.choices(range(1, 26), SIZE_WEIGHTS)[0]
+    return single_peak(rng, grow_footprint(rng, size), threshold)
+
+
+def square(rng, side=5, threshold=THRESHOLD):
+    half = side // 2
+    members = {(r, c) for r in range(-half, side - half) for c in range(-half, side - half)}
+    return single_peak(rng, members, threshold)
+
+
+def random_samples(rng, members, low=THRESHOLD + 1, high=PEAK_HIGH):
+    return {spot: rng.randint(low, high) for spot in sorted(members)}
+
+
+def lattice():
+    # Peaks on even rows and columns, joined by seven diagonal connectors
+    connectors = [(1, 1), (1, 3), (3, 5), (3, 7), (5, 9), (5, 11), (5, 13)]
+    shape = {}
+    for index, (row, col) in enumerate(connectors):
+        shape[(row, col)] = 100 + index
+        for dr in (-1, 1):
+            for dc in (-1, 1):
+                shape[(row + dr, col + dc)] = 0
+    peaks = sorted(spot for spot, value in shape.items() if value == 0)
+    for index, spot in enumerate(peaks):
+        shape[spot] = 1000 + 37 * index
+    return shape
+
+
+def spiral(rng, arm=6):
+    row, col = 0, 0
+    spots = [(0, 0)]
+    lengths = [arm, arm, arm - 2, arm - 2, arm - 4, arm - 4]
+    for turn, length in enumerate(lengths):
+        dr, dc = [(0, 1), (1, 0), (0, -1), (-1, 0)][turn % 4]
+        for _ in range(length):
+            row, col = row + dr, col + dc
+            spots.append((row, col))
+    return random_samples(rng, spots)
+
+
+def u_shape(rng, height=5, width=5):
+    spots = {(r, 0) for r in range(height)} | {(r, width - 1) for r in range(height)}
+    spots |= {(height - 1, c) for c in range(width)}
+    return random_samples(rng, spots)
+
+
+def comb_shape(rng, teeth=4, height=4):
+    spots = {(r, 2 * t) for t in range(teeth) for r in range(height)}
+    spots |= {(height, c) for c in range(2 * teeth - 1)}
+    return random_samples(rng, spots)
+
+
+def staircase(rng):
+    # Columns of rows 0 to 4 that merge a leg into an already merged root
+    rows = [{1, 2, 3}, {0, 4}, {0, 2, 4}, {0, 2, 3}, {0, 2}]
+    spots = {(r, c) for r, cols in enumerate(rows) for c in cols}
+    return random_samples(rng, spots)
+
+
+def dense_blob(rng, height, width, fill=0.6):
+    spots = {(r, c) for r in range(height) for c in range(width) if rng.random() < fill}
+    spots.add((0, 0))
+    return random_samples(rng, spots)
+
+
+def track(peaks, length=20, low=200, high=2000):
+    shape = {}
+    for row in range(length):
+        nearest = min(abs(row - peak) for peak in peaks)
+        shape[(row, 0)] = max(low, high - 150 * nearest) - row % 2
+    return shape
+
+
+# ====================================================================
+# Placement
+# ====================================================================
+
+class Canvas:
+    def __init__(self):
+        self.pixels = {}
+        self.blocked = set()
+
+    def fits(self, shape, row, col, low=model.HALO, high=model.HALO + model.TILE_COLS - 1,
+             isolated=True):
+        for (dr, dc) in shape:
+            spot = (row + dr, col + dc)
+            if not 0 <= spot[0] < model.FRAME_ROWS or not low <= spot[1] <= high:
+                return False
+            if isolated and spot in self.blocked:
+                return False
+            if not isolated and spot in self.pixels:
+                return False
+        return True
+
+    def place(self, shape, row, col):
+        if not self.fits(shape, row, col, low=0, high=model.PADDED_COLS - 1):
+            raise RuntimeError(f"directed shape at row {row} column {col} does not fit")
+        self.put(shape, row, col)
+
+    def put(self, shape, row, col):
+        for (dr, dc), sample in shape.items():
+            spot = (row + dr, col + dc)
+            self.pixels[spot] = sample
+            for nr, nc in NEIGHBOURS + [(0, 0)]:
+                self.blocked.add((spot[0] + nr, spot[1] + nc))
+
+    def add(self, shape, row, col):
+        for (dr, dc), sample in shape.items():
+            spot = (row + dr, col + dc)
+            self.pixels[spot] = min(model.SAMPLE_MAX, self.pixels.get(spot, 0) + sample)
+
+
+def peak_spot(shape):
+    return max(shape, key=lambda spot: (shape[spot], -spot[0], -spot[1]))
+
+
+def scatter(rng, canvas, count, make, strip=None, isolated=True, rows=(0, model.FRAME_ROWS)):
+    placed = []
+    attempts = 0
+    while len(placed) < count:
+        attempts += 1
+        if attempts > 200 * count:
+            raise RuntimeError("cannot place shapes at this density")
+        shape = make(rng)
+        peak_row, peak_col = peak_spot(shape)
+        if strip is None:
+            padded = rng.randrange(model.HALO, model.HALO + model.TILE_COLS)
+        else:
+            padded = 128 * strip + rng.randrange(model.OWN_FIRST, model.OWN_LAST + 1)
+        row = rng.randrange(rows[0], rows[1])
+        if not canvas.fits(shape, row - peak_row, padded - peak_col, isolated=isolated):
+            continue
+        canvas.put(shape, row - peak_row, padded - peak_col)
+        placed.append((row, padded, shape))
+    return placed
+
+
+# ====================================================================
+# Cases
+# ====================================================================
+
+def workload_frame(seed, rate=WORKLOAD_RATE):
+    rng = random.Random(seed)
+    canvas = Canvas()
+    electrons = []
+    for strip in range(model.STRIPS):
+        electrons += scatter(rng, canvas, rate, electron, strip)
+    return canvas.pixels, electrons
+
+
+def check_one_record_each(case, result, electrons):
+    # Each electron must give one record, from the strip that owns its peak
+    records = [item for item in result.records if item.frame == 0]
+    per_strip = [0] * model.STRIPS
+    for row, padded, _ in electrons:
+        per_strip[(padded - model.HALO) // 128] += 1
+    for strip in range(model.STRIPS):
+        got = sum(1 for item in records if item.strip == strip)
+        if got != per_strip[strip]:
+            raise RuntimeError(f"strip {strip}: {got} records for {per_strip[strip]} electrons")
+    positions = sorted((model.unpack_record(item.value)["strip"], item.last) for item in records)
+    if len(set(positions)) != len(positions):
+        raise RuntimeError("two records from one cluster")
+
+
+def case_workload():
+    pixels, electrons = workload_frame(101)
+    case = Case("workload", [THRESHOLD] * 6, [Frame(pixels, idle=100)])
+    return case, electrons
+
+
+def case_latency():
+    rng = random.Random(202)
+    makers = [
+        lambda: lattice(),
+        lambda: square(rng),
+        lambda: electron(rng, 25),
+        lambda: random_samples(rng, grow_footprint(rng, 25)),
+        lambda: spiral(rng),
+        lambda: random_samples(rng, grow_footprint(rng, rng.randint(1, 25))),
+        lambda: electron(rng),
+        lambda: dense_blob(rng, 5, 5, 0.9),
+    ]
+    frames = []
+    for index in range(2):
+        canvas = Canvas()
+        for slot in range(94):
+            shape = makers[slot % len(makers)]()
+            strip = slot % model.STRIPS
+            rows = [r for r, _ in shape]
+            cols = [c for _, c in shape]
+            col = 128 * strip + rng.randint(10, 120 - (max(cols) - min(cols))) - min(cols)
+            canvas.place(shape, 8 * slot - min(rows), col)
+
+        # Four pixels in rows 766 and 767 of every strip
+        for strip in range(model.STRIPS):
+            square_2x2 = {(0, 0): 900, (0, 1): 700, (1, 0): 650, (1, 1): 400}
+            canvas.place(square_2x2, 766, 128 * strip + 40 + 11 * index)
+        frames.append(Frame(canvas.pixels, idle=100 if index == 0 else 1255))
+    return Case("latency", [THRESHOLD] * 6, frames)
+
+
+def random_traffic(rng, count, isolated=True, sizes=(1, 25)):
+    canvas = Canvas()
+    make = lambda r: random_samples(r, grow_footprint(r, r.randint(*sizes)))
+    for strip in range(model.STRIPS):
+        scatter(rng, canvas, count, make, strip, isolated=isolated)
+    return canvas.pixels
+
+
+def case_backpressure():
+    rng = random.Random(303)
+    first = Frame(random_traffic(rng, 700), flags=model.FLAG_LOSSY | model.FLAG_READY_LOW, idle=100)
+    second = Frame(workload_frame(304)[0])
+    return Case("backpressure", [THRESHOLD] * 6, [first, second])
+
+
+def case_resets():
+    rng = random.Random(404)
+    lossy = model.FLAG_LOSSY
+    frames = [
+        Frame(random_traffic(rng, 300), flags=lossy | model.FLAG_CORE_RESET, idle=100,
+              reset_point=41017, reset_length=8),
+        Frame(random_traffic(rng, 300), flags=model.FLAG_APB_RESET, idle=0,
+              reset_point=52003, reset_length=8),
+        Frame(random_traffic(rng, 300),
+              flags=lossy | model.FLAG_CORE_RESET | model.FLAG_APB_RESET, idle=0,
+              reset_point=30011, reset_length=8),
+        Frame(random_traffic(rng, 300), flags=model.FLAG_THRESHOLDS, idle=600,
+              thresholds=[THRESHOLD] * 6),
+    ]
+    return Case("resets", [THRESHOLD] * 6, frames)
+
+
+def stress_traffic(rng):
+    canvas = Canvas()
+    centres = []
+    for strip in range(model.STRIPS):
+        for _ in range(STRESS_RATE):
+            row = rng.randrange(2, model.FRAME_ROWS - 2)
+            col = 128 * strip + rng.randrange(model.OWN_FIRST, model.OWN_LAST + 1)
+            canvas.add(square(rng), row, col)
+            centres.append((row, col))
+    return canvas.pixels, centres
+
+
+def case_stress():
+    rng = random.Random(505)
+    pixels, _ = stress_traffic(rng)
+    stress = Frame(pixels, flags=model.FLAG_LOSSY, idle=100)
+
+    # Pairs of 5x5 electrons two columns and one row apart
+    canvas = Canvas()
+    for strip in range(model.STRIPS):
+        for slot in range(4):
+            first = square(rng)
+            second = square(rng)
+            pair = {(r, c): s for (r, c), s in first.items()}
+            for (r, c), s in second.items():
+                spot = (r + 1, c + 2)
+                pair[spot] = max(pair.get(spot, 0), s)
+            canvas.place(pair, 120 + 150 * slot + 7 * strip, 128 * strip + 30 + 20 * slot)
+        scatter(rng, canvas, 30, lambda r: square(r), strip, rows=(100, 760))
+    return Case("stress5x5", [THRESHOLD] * 6, [stress, Frame(canvas.pixels)])
+
+
+def case_edges():
+    rng = random.Random(606)
+    canvas = Canvas()
+
+    # Clusters ending in lane columns 127 to 133, then new ones in columns 0 to 3
+    for strip in range(model.STRIPS):
+        base = 128 * strip
+        for slot, end in enumerate(range(127, 134)):
+            row = 20 + 12 * slot + 2 * strip
+            run = {(0, -c): 900 - 100 * abs(c - 4) for c in range(7)}
+            run[(-1, -3)] = 250
+            canvas.place(run, row, base + end)
+            start = rng.randint(0, 2)
+            canvas.place({(0, 0): 600, (0, 1): 900, (1, 1): 300}, row + 2, base + start)
+
+    # Oversize cluster in tile columns 128 to 130 over 11 rows
+    tall = {(r, c): 500 + 10 * r + c for r in range(11) for c in range(3)}
+    canvas.place(tall, 200, 128 + model.HALO)
+
+    # Equal highest pixels on both sides of every boundary
+    for strip in range(1, model.STRIPS):
+        pair = {(0, -1): 1500, (0, 0): 1500, (0, -2): 400, (0, 1): 300, (1, 0): 200}
+        canvas.place(pair, 260 + 4 * strip, 128 * strip + model.HALO)
+
+    # Vertical tracks of 20 rows with two peaks
+    for strip in range(model.STRIPS):
+        canvas.place(track([4, 14]), 300, 128 * strip + 60)
+
+    # Clusters touching the outer halo, peaks in own columns
+    slab = {(r, c) for r in (-1, 0, 1) for c in range(-5, 2)}
+    for row in range(400, 740, 40):
+        edge = row // 40 % 3
+        canvas.place(single_peak(rng, slab), row, edge + 5)
+        mirrored = {(r, -c) for r, c in slab}
+        canvas.place(single_peak(rng, mirrored), row + 10, model.PADDED_COLS - 6 - edge)
+
+    # Clusters across the inner boundaries
+    for strip in range(1, model.STRIPS):
+        for step, offset in enumerate(range(-6, 7, 3)):
+            canvas.place(electron(rng, 9), 402 + 64 * strip + 8 * step,
+                         128 * strip + model.HALO + offset)
+        tail = {(0, 0): 1200, (0, 1): 800, (0, 2): 500, (0, 3): 300, (1, 1): 200}
+        canvas.place(tail, 430 + 64 * strip, 128 * strip + model.HALO - 1)
+        canvas.place({(r, -c): v for (r, c), v in tail.items()}, 440 + 64 * strip,
+                     128 * strip + model.HALO)
+
+    # Ordinary traffic between the directed clusters
+    for strip in range(model.STRIPS):
+        scatter(rng, canvas, 150, electron, strip)
+    return Case("edges", [THRESHOLD] * 6, [Frame(canvas.pixels, idle=100)])
+
+
+CUT_EARLY = 400 * model.LANE_COLS + 50
+CUT_SHORT = model.FRAME_SAMPLES - 7
+
+
+def case_frame_errors():
+    rng = random.Random(707)
+    frames = []
+    for index in range(3):
+        canvas = Canvas()
+        if index == 0:
+            # Clusters live across both cut points, and one closed just before each
+            directed = [(1, 399, 30), (1, 399, 50), (1, 399, 75), (1, 394, 90),
+                        (3, 765, 20), (3, 765, 60), (3, 765, 110), (3, 759, 90)]
+            for strip, row, col in directed:
+                canvas.place(square(rng), row, 128 * strip + col)
+
+            # Keep other clusters clear of the cut rows
+            for row in list(range(390, 404)) + list(range(755, 768)):
+                for col in range(model.PADDED_COLS):
+                    canvas.blocked.add((row, col))
+        for strip in range(model.STRIPS):
+            scatter(rng, canvas, 400, electron, strip)
+        frames.append(Frame(canvas.pixels, idle=100 if index == 0 else 0))
+    frames[0].errors = {1: (model.ERROR_CUT, CUT_EARLY), 3: (model.ERROR_CUT, CUT_SHORT),
+                        4: (model.ERROR_NO_SOF, 0)}
+
+    # A closure just before a cut would depend on the pipeline depth, so keep a row clear
+    for strip, (_, cut) in frames[0].errors.items():
+        for cluster in model.strip_frame(frames[0].pixels, strip, THRESHOLD):
+            if cut - model.LANE_COLS <= cluster.close_index < cut:
+                raise RuntimeError(f"cluster of strip {strip} closes near its cut")
+    return Case("frame_errors", [THRESHOLD] * 6, frames)
+
+
+def case_comb():
+    rng = random.Random(808)
+    canvas = Canvas()
+    for slot in range(64):
+        row = 12 * slot
+        singles = range(slot % 2, model.PADDED_COLS, 2)
+        if slot % 4 == 3:
+            full, comb = row, row + 1
+        else:
+            comb, full = row, row + 1
+        for col in range(model.PADDED_COLS):
+            canvas.pixels[(full, col)] = rng.randint(100, 4000)
+        for col in singles:
+            canvas.pixels[(comb, col)] = rng.randint(100, 4000)
+    return Case("comb", [THRESHOLD] * 6, [Frame(canvas.pixels, idle=100)])
+
+
+def case_merges():
+    rng = random.Random(909)
+    canvas = Canvas()
+    makers = [
+        lambda r: staircase(r),
+        lambda r: u_shape(r, r.randint(3, 7), r.randint(3, 7)),
+        lambda r: spiral(r, r.choice((4, 6))),
+        lambda r: comb_shape(r, r.randint(2, 5), r.randint(2, 5)),
+        lambda r: dense_blob(r, r.randint(3, 8), r.randint(3, 8)),
+    ]
+    for strip in range(model.STRIPS):
+        for maker in makers:
+            scatter(rng, canvas, 80, maker, strip)
+    return Case("merges", [THRESHOLD] * 6, [Frame(canvas.pixels, idle=100)])
+
+
+def case_random():
+    rng = random.Random(1010)
+    flags = model.FLAG_READY_RANDOM | model.FLAG_LANE_IDLE
+    return Case("random", [THRESHOLD] * 6,
+                [Frame(random_traffic(rng, 600, isolated=False), flags=flags, idle=100)])
+
+
+def case_config():
+    rng = random.Random(1111)
+    thresholds = [20, 35, 60, 100, 250, 600]
+    frames = []
+    for index in range(2):
+        canvas = Canvas()
+        make = lambda r: random_samples(r, grow_footprint(r, r.randint(1, 25)), 1, 1500)
+        for strip in range(model.STRIPS):
+            scatter(rng, canvas, 400, make, strip)
+        frames.append(Frame(canvas.pixels, idle=100))
+    frames[1].flags = model.FLAG_THRESHOLDS
+    frames[1].thresholds = thresholds
+    frames[1].idle = 600
+    return Case("config", [THRESHOLD] * 6, frames, flags=model.CASE_NO_CONFIG)
+
+
+CASES = {
+    "workload":     lambda: case_workload()[0],
+    "latency":      case_latency,
+    "backpressure": case_backpressure,
+    "resets":       case_resets,
+    "stress5x5":    case_stress,
+    "edges":        case_edges,
+    "frame_errors": case_frame_errors,
+    "comb":         case_comb,
+    "merges":       case_merges,
+    "random":       case_random,
+    "config":       case_config,
+}
+
+
+# ====================================================================
+# Statistics
+# ====================================================================
+
+def strip_clusters(pixels):
+    return [model.strip_frame(pixels, strip, THRESHOLD) for strip in range(model.STRIPS)]
+
+
+def own_clusters(clusters_by_strip):
+    # Count a cluster once, in the strip that owns the centre of its box
+    owned = []
+    for strip, clusters in enumerate(clusters_by_strip):
+        for cluster in clusters:
+            cols = [col for _, col, _ in cluster.pixels]
+            if model.OWN_FIRST <= (min(cols) + max(cols)) // 2 <= model.OWN_LAST:
+                owned.append((strip, cluster))
+    return owned
+
+
+def print_statistics(frames):
+    pixels, electrons = workload_frame(101)
+    clusters = strip_clusters(pixels)
+    stats = model.closure_statistics(clusters)
+    sizes = stats["sizes"]
+    print("sustained workload, frame 0 of the workload case")
+    print(f"  electrons a strip              {len(electrons) // model.STRIPS}")
+    print(f"  clusters a strip               {min(stats['clusters'])} to {max(stats['clusters'])}")
+    print(f"  cluster size mean              {sum(sizes) / len(sizes):.2f}")
+    for low, high in ((1, 1), (2, 4), (5, 9), (10, 16), (17, 25), (26, 10 ** 6)):
+        share = sum(1 for size in sizes if low <= size <= high) / len(sizes)
+        print(f"  size {low:2d} to {min(high, 999):3d}                {100 * share:5.1f} %")
+    print(f"  closure interval mean          {stats['interval_mean']:.1f}")
+    print(f"  closure interval 99th pct      {stats['interval_p99']}")
+    print(f"  service mean, max              {stats['service_mean']:.1f}, {stats['service_max']}")
+    print(f"  peak-and-split utilization     {100 * stats['utilization']:.1f} %")
+    print(f"  wait mean, max                 {stats['wait_mean']:.1f}, {stats['wait_max']}")
+    print(f"  last pixel to service end, max {stats['latency_max']}")
+    print(f"  frame end to last service end  {stats['drain']}")
+    print(f"  closure queue 99.99th pct      {stats['depth_p9999']}")
+    print(f"  closure queue max              {stats['depth_max']}")
+    print(f"  pixel list peak occupancy      {stats['list_peak']}")
+
+    depths = []
+    occupancy = []
+    for seed in range(101, 101 + frames):
+        stats = model.closure_statistics(strip_clusters(workload_frame(seed)[0]))
+        depths.append(stats["depth_max"])
+        occupancy.append(stats["list_peak"])
+    print(f"sustained workload, {frames} frames (seeds 101 to {100 + frames})")
+    for depth in sorted(set(depths)):
+        print(f"  closure queue max {depth:2d}           {depths.count(depth)} frames")
+    print(f"  pixel list peak occupancy      {min(occupancy)} to {max(occupancy)}")
+
+    rng = random.Random(505)
+    pixels, centres = stress_traffic(rng)
+    clusters = strip_clusters(pixels)
+    stats = model.closure_statistics(clusters)
+    owned = own_clusters(clusters)
+    oversize = [(strip, cluster) for strip, cluster in owned if cluster.size > model.SPLIT_MAX]
+    inside = set()
+    for strip, cluster in oversize:
+        inside |= {(strip, row, col) for row, col, _ in cluster.pixels}
+    lost = 0
+    for row, col in centres:
+        strip = (col - model.HALO) // 128
+        lost += (strip, row, col - 128 * strip) in inside
+    print("5x5 stress, frame 0 of the stress5x5 case")
+    print(f"  electrons a strip              {len(centres) // model.STRIPS}")
+    print(f"  clusters (owned)               {len(owned)}")
+    print(f"  oversize clusters              {len(oversize)} ({100 * len(oversize) / len(owned):.1f} %)")
+    print(f"  electrons in oversize clusters {lost} ({100 * lost / len(centres):.1f} %)")
+    print(f"  peak-and-split utilization     {100 * stats['utilization']:.1f} %")
+    print(f"  closure queue max              {stats['depth_max']}")
+    print(f"  pixel list peak occupancy      {stats['list_peak']}")
+
+    print("frames of the cases")
+    for name, make in CASES.items():
+        case = make()
+        for index, frame in enumerate(case.frames):
+            thresholds = frame.thresholds or case.thresholds
+            clusters = [model.strip_frame(frame.pixels, strip, thresholds[strip])
+                        for strip in range(model.STRIPS)]
+            stats = model.closure_statistics(clusters)
+            print(f"  {name:13s} {index}  lossy {frame.flags & model.FLAG_LOSSY}  "
+                  f"utilization {100 * stats['utilization']:3.0f} %  "
+                  f"queue max {stats['depth_max']}  list peak {stats['list_peak']:3d}  "
+                  f"last pixel to service end {stats['latency_max']}")
+
+
+# ====================================================================
+# Main
+# ====================================================================
+
+def build(name):
+    if name == "workload":
+        case, electrons = case_workload()
+        result = model.run_case(case)
+        check_one_record_each(case, result, electrons)
+    else:
+        case = CASES[name]()
+        result = model.run_case(case)
+    return case, result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", default=CASE_DIR)
+    parser.add_argument("--summary", action="store_true")
+    parser.add_argument("--statistics", action="store_true")
+    parser.add_argument("--frames", type=int, default=32, help="workload frames for the statistics")
+    arguments = parser.parse_args()
+
+    if arguments.statistics:
+        print_statistics(arguments.frames)
+        return
+
+    names = arguments.names or list(CASES)
+    for name in names:
+        if name not in CASES:
+            parser.error(f"unknown case {name}")
+    os.makedirs(arguments.out, exist_ok=True)
+
+    for name in names:
+        case, result = build(name)
+        words = model.encode_case(case, result)
+        model.write_hex(os.path.join(arguments.out, name + ".hex"), words)
+        if arguments.summary:
+            pixels = sum(len(frame.pixels) for frame in case.frames)
+            print(f"{name:14s} frames {len(case.frames)}  pixels {pixels:7d}  "
+                  f"records {len(result.records):6d}  words {len(words):7d}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,258 @@
+# ====================================================================
+# test_model.py
+# Unit tests of the reference model and case files
+# ====================================================================
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import cls_model as model
+import gen_cases
+from cls_model import Case, Frame
+
+
+def one_frame(pixels, thresholds=None, **options):
+    case = Case("test", thresholds or [20] * model.STRIPS, [Frame(dict(pixels), **options)])
+    return model.run_case(case)
+
+
+def tile(row, col, sample):
+    return (row, col + model.HALO), sample
+
+
+def fields(result, strip=None):
+    return [model.unpack_record(item.value) for item in result.records
+            if strip is None or item.strip == strip]
+
+
+# ====================================================================
+# Record layout
+# ====================================================================
+
+class RecordLayout(unittest.TestCase):
+
+    def test_field_positions(self):
+        value = model.pack_record(True, False, True, 1, 5, 0x1ABC, 0x0123,
+                                  model.CHARGE_MAX, 63, 17)
+        self.assertEqual(value >> 63, 1)
+        self.assertEqual((value >> 62) & 1, 0)
+        self.assertEqual((value >> 61) & 1, 1)
+        self.assertEqual((value >> 60) & 1, 1)
+        self.assertEqual((value >> 57) & 7, 5)
+        self.assertEqual((value >> 44) & 0x1FFF, 0x1ABC)
+        self.assertEqual((value >> 31) & 0x1FFF, 0x0123)
+        self.assertEqual((value >> 12) & 0x7FFFF, model.CHARGE_MAX)
+        self.assertEqual((value >> 6) & 0x3F, 63)
+        self.assertEqual(value & 0x3F, 17)
+
+    def test_unpack_inverts_pack(self):
+        record = model.unpack_record(model.pack_record(0, 1, 0, 0, 3, 6143, 6100, 1234, 25, 18))
+        self.assertEqual(record, {"oversize": 0, "truncated": 1, "dropped": 0, "parity": 0,
+                                  "strip": 3, "y": 6143, "x": 6100, "charge": 1234,
+                                  "pixels": 25, "peaks": 18})
+
+
+# ====================================================================
+# Clusters, peaks and records
+# ====================================================================
+
+class Splitting(unittest.TestCase):
+
+    def test_threshold_is_strictly_greater(self):
+        result = one_frame([tile(10, 10, 20), tile(10, 12, 21)])
+        self.assertEqual(len(result.records), 1)
+        self.assertEqual(fields(result)[0]["charge"], 21)
+
+    def test_single_pixel_centroid(self):
+        result = one_frame([tile(100, 300, 500)])
+        record = fields(result)[0]
+        self.assertEqual((record["x"], record["y"]), (8 * 300, 8 * 100))
+        self.assertEqual((record["strip"], record["pixels"], record["peaks"]), (2, 1, 1))
+
+    def test_centroid_rounds_down_from_box_corner(self):
+        # x = 8 * 50 + floor(8 * 300 / 400), y = 8 * 7
+        result = one_frame([tile(7, 50, 100), tile(7, 51, 300)])
+        record = fields(result)[0]
+        self.assertEqual((record["x"], record["y"], record["charge"]), (406, 56, 400))
+
+    def test_equal_highest_pixels_give_one_record(self):
+        pixels = [tile(5, 20, 90), tile(5, 21, 200), tile(5, 22, 200), tile(5, 23, 80)]
+        records = fields(one_frame(pixels))
+        self.assertEqual(len(records), 1)
+        self.assertEqual((records[0]["peaks"], records[0]["pixels"], records[0]["charge"]),
+                         (1, 4, 570))
+
+    def test_equal_pair_on_boundary_reported_once(self):
+        pixels = [tile(40, 127, 700), tile(40, 128, 700), tile(41, 128, 100)]
+        result = one_frame(pixels)
+        self.assertEqual([item.strip for item in result.records], [0])
+
+    def test_lattice_has_eighteen_peaks(self):
+        lattice = gen_cases.lattice()
+        pixels = [tile(200 + r, 20 + c, s) for (r, c), s in lattice.items()]
+        records = fields(one_frame(pixels))
+        self.assertEqual(len(lattice), 25)
+        self.assertEqual(len(records), 18)
+        self.assertTrue(all(record["peaks"] == 18 for record in records))
+        self.assertEqual(sum(record["pixels"] for record in records), 25)
+
+    def test_merged_staircase_is_one_cluster(self):
+        rows = [{1, 2, 3}, {0, 4}, {0, 2, 4}, {0, 2, 3}, {0, 2}]
+        pixels = [tile(r, 60 + c, 100 + 10 * r + c) for r, cols in enumerate(rows) for c in cols]
+        result = one_frame(pixels)
+        self.assertEqual(result.counters[0][model.CLUSTERS], 1)
+        self.assertEqual(sum(record["pixels"] for record in fields(result)), 13)
+
+    def test_tall_track_gives_two_records(self):
+        track = gen_cases.track([4, 14])
+        pixels = [tile(300 + r, 60, s) for (r, _), s in track.items()]
+        records = fields(one_frame(pixels))
+        self.assertEqual(len(records), 2)
+        self.assertEqual(sorted(record["pixels"] for record in records), [10, 10])
+
+    def test_offset_pair_of_squares_is_oversize(self):
+        spots = {(r, c) for r in range(5) for c in range(5)}
+        spots |= {(r + 1, c + 2) for r in range(5) for c in range(5)}
+        pixels = [tile(100 + r, 40 + c, 100) for r, c in spots]
+        records = fields(one_frame(pixels))
+        self.assertEqual(len(spots), 38)
+        self.assertEqual(len(records), 1)
+        self.assertEqual((records[0]["oversize"], records[0]["pixels"], records[0]["peaks"]),
+                         (1, 38, 0))
+        self.assertEqual((records[0]["x"], records[0]["y"]), (8 * 43, 4 * (100 + 105)))
+
+    def test_oversize_reported_by_strip_owning_centre(self):
+        pixels = [tile(200 + r, 128 + c, 500) for r in range(11) for c in range(3)]
+        result = one_frame(pixels)
+        self.assertEqual([item.strip for item in result.records], [1])
+        self.assertEqual(result.counters[0][model.CLUSTERS], 1)
+
+    def test_oversize_saturates_charge_and_pixels(self):
+        pixels = [tile(r, c, 4095) for r in (10, 11) for c in range(10, 140)]
+        record = fields(one_frame(pixels), strip=0)[0]
+        self.assertEqual((record["charge"], record["pixels"]), (model.CHARGE_MAX, 63))
+        self.assertEqual(record["truncated"], 1)
+
+    def test_halo_peak_gives_no_record(self):
+        pixels = [tile(50, 129, 900), tile(50, 130, 400)]
+        result = one_frame(pixels)
+        self.assertEqual([item.strip for item in result.records], [1])
+
+    def test_outer_column_sets_truncated(self):
+        pixels = [tile(60, 127, 900), tile(60, 128, 500), tile(60, 129, 300), tile(60, 130, 200)]
+        flags = {item.strip: model.unpack_record(item.value)["truncated"]
+                 for item in one_frame(pixels).records}
+        self.assertEqual(flags, {0: 1})
+
+    def test_last_pixel_in_strip_raster_order(self):
+        pixels = [tile(10, 20, 300), tile(11, 19, 200), tile(11, 21, 100)]
+        item = one_frame(pixels).records[0]
+        self.assertEqual(item.last, (11 << 8) | (21 + model.HALO))
+
+
+# ====================================================================
+# Frames, errors, configuration and resets
+# ====================================================================
+
+class Frames(unittest.TestCase):
+
+    def test_cut_frame_truncates_live_clusters(self):
+        cut = 400 * model.LANE_COLS + 50
+        pixels = dict([tile(399, 128 - 3 + 30, 500), tile(400, 128 - 3 + 30, 400),
+                       tile(300, 128 + 60, 700)])
+        frames = [Frame(pixels, errors={1: (model.ERROR_CUT, cut)}), Frame(pixels), Frame(pixels)]
+        result = model.run_case(Case("cut", [20] * 6, frames))
+        first = [model.unpack_record(item.value) for item in result.records
+                 if item.strip == 1 and item.frame == 0]
+        self.assertEqual(sorted((r["truncated"], r["pixels"]) for r in first), [(0, 1), (1, 2)])
+        self.assertFalse([item for item in result.records if item.strip == 1 and item.frame == 1])
+        counters = result.counters[1]
+        self.assertEqual(counters[model.FRAMES], 2)
+        self.assertEqual(counters[model.FRAME_ERRORS], 1)
+        self.assertEqual(counters[model.SAMPLES_DROPPED], model.FRAME_SAMPLES - 1)
+
+    def test_frame_without_sof_is_not_accepted(self):
+        frames = [Frame({(5, 300): 400}, errors={2: (model.ERROR_NO_SOF, 0)}),
+                  Frame({(5, 300): 400})]
+        result = model.run_case(Case("nosof", [20] * 6, frames))
+        self.assertEqual(result.counters[2][model.SAMPLES_DROPPED], model.FRAME_SAMPLES)
+        self.assertEqual(result.counters[2][model.FRAMES], 1)
+        parity = [model.unpack_record(item.value)["parity"] for item in result.records]
+        self.assertEqual(parity, [0])
+
+    def test_last_frame_cannot_be_cut(self):
+        case = Case("bad", [20] * 6, [Frame({}, errors={0: (model.ERROR_CUT, 100)})])
+        with self.assertRaises(ValueError):
+            model.run_case(case)
+
+    def test_unconfigured_frame_is_dropped(self):
+        frames = [Frame({(5, 300): 400}),
+                  Frame({(5, 300): 400}, flags=model.FLAG_THRESHOLDS, thresholds=[500] * 6),
+                  Frame({(5, 300): 600})]
+        result = model.run_case(Case("config", [20] * 6, frames, flags=model.CASE_NO_CONFIG))
+        self.assertEqual([item.frame for item in result.records], [2])
+        self.assertEqual(result.counters[2][model.FRAMES_DROPPED], 1)
+        self.assertEqual(result.counters[2][model.FRAMES], 2)
+
+    def test_core_reset_restarts_counters_and_parity(self):
+        frames = [Frame({(5, 300): 400}),
+                  Frame({(5, 300): 400}, flags=model.FLAG_LOSSY | model.FLAG_CORE_RESET),
+                  Frame({(5, 300): 400})]
+        result = model.run_case(Case("reset", [20] * 6, frames))
+        parity = [model.unpack_record(item.value)["parity"] for item in result.records]
+        self.assertEqual(parity, [0, 1, 0])
+        self.assertEqual(result.counters[2][model.FRAMES], 1)
+        self.assertEqual(result.counters[2][model.SAMPLES_DROPPED], model.UNPREDICTED)
+        self.assertEqual(result.records_out, 1)
+
+    def test_both_resets_lose_the_configuration(self):
+        both = model.FLAG_LOSSY | model.FLAG_CORE_RESET | model.FLAG_APB_RESET
+        frames = [Frame({(5, 300): 400}, flags=both), Frame({(5, 300): 400})]
+        result = model.run_case(Case("reset", [20] * 6, frames))
+        self.assertEqual(result.counters[2][model.FRAMES_DROPPED], 1)
+
+
+# ====================================================================
+# Case files
+# ====================================================================
+
+class CaseFiles(unittest.TestCase):
+
+    def test_encode_decode_round_trip(self):
+        case = gen_cases.case_edges()
+        result = model.run_case(case)
+        words = model.encode_case(case, result)
+        decoded, expected = model.decode_case(words)
+        self.assertEqual(expected.counters, result.counters)
+        self.assertEqual([(i.frame, i.last, i.value) for i in expected.records],
+                         [(i.frame, i.last, i.value) for i in result.records])
+        self.assertEqual(model.encode_case(decoded, model.run_case(decoded)), words)
+
+    def test_generation_is_repeatable(self):
+        first = model.encode_case(*gen_cases.build("latency"))
+        second = model.encode_case(*gen_cases.build("latency"))
+        self.assertEqual(first, second)
+
+    def test_bad_files_are_refused(self):
+        case = Case("small", [20] * 6, [Frame({(5, 300): 400})])
+        words = model.encode_case(case, model.run_case(case))
+        with self.assertRaises(ValueError):
+            model.decode_case([0] + words[1:])
+        with self.assertRaises(ValueError):
+            model.decode_case(words[:-1])
+
+    def test_missing_record_fails_the_workload_check(self):
+        case = Case("small", [20] * 6, [Frame({(5, 300): 400, (9, 500): 300})])
+        result = model.run_case(case)
+        electrons = [(5, 300, None), (9, 500, None)]
+        gen_cases.check_one_record_each(case, result, electrons)
+        result.records.pop()
+        with self.assertRaises(RuntimeError):
+            gen_cases.check_one_record_each(case, result, electrons)
+
+
+if __name__ == "__main__":
+    unittest.main()
