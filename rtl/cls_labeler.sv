@@ -1,0 +1,687 @@
+// ====================================================================
+// cls_labeler.sv
+// Raster labeler over the previous row's labels
+// ====================================================================
+
+module cls_labeler (
+  input  logic                        clk,
+  // The assertions' disable iff reads rst_n as a plain signal
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+
+  // Sample stream from the threshold front end
+  input  logic                        px_valid,
+  input  logic                        px_active,
+  input  logic [11:0]                 px_sample,
+  input  logic [7:0]                  px_col,
+  input  logic [9:0]                  px_row,
+  input  logic [1:0]                  px_bank,
+  input  logic                        px_parity,
+  input  logic                        px_last,
+  input  logic                        px_cut,
+  output logic                        accept_ready,
+
+  // Store port of the pixel list
+  input  logic                        free_avail,
+  input  logic [7:0]                  free_index,
+  input  logic                        join_full,
+  input  logic                        join_busy,
+  output logic                        store_valid,
+  output cls_pkg::entry_t             store_entry,
+
+  // Events to the resolver, slot 0 first
+  output logic [1:0]                  event_valid,
+  output cls_label_pkg::event_t       event_data [2],
+
+  output logic                        ev_pixels_dropped
+);
+
+  import cls_label_pkg::*;
+
+  localparam int         COLS     = cls_pkg::LANE_COLS;
+  localparam logic [7:0] LAST_COL = 8'(COLS - 1);
+  localparam logic [7:0] ALL_COLS = 8'(COLS);
+
+  // ------------------------------------------------------------------
+  // Row label shift register
+  // ------------------------------------------------------------------
+
+  // Entry 0 is the next column of the previous row. A processed pixel of
+  // row 1 or later shifts the register by one and enters its own label
+  // at entry 133, so after 134 pixels the register holds the new row.
+  // Row 0 writes in place, because the closing pass of the frame before
+  // may be shifting the register at the same time.
+  logic [7:0] row_label [COLS];
+  logic       row_flag  [COLS];
+  logic [7:0] nw_label;
+  logic       nw_flag;
+
+  // ------------------------------------------------------------------
+  // Pending relabel
+  // ------------------------------------------------------------------
+
+  // A run start between two previous-row runs of different labels needs
+  // two relabels. The second waits here for one cycle, and the window
+  // reads through it. The pixel after such a start never needs a relabel
+  // of its own (its NE is the second run or empty), so one entry is enough.
+  logic       pend_valid;
+  logic [7:0] pend_old;
+  logic [7:0] pend_new;
+
+  function automatic logic [7:0] through_pend(input logic [7:0] label);
+    through_pend = (pend_valid && label == pend_old) ? pend_new : label;
+  endfunction
+
+  function automatic logic flag_through_pend(input logic [7:0] label,
+                                             input logic       flag);
+    flag_through_pend = flag && !(pend_valid && label == pend_old);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Frame position and pass state
+  // ------------------------------------------------------------------
+
+  logic       row_zero;
+  logic       pixel;
+  logic       active;
+  logic [1:0] prev_bank;
+
+  assign row_zero  = px_row == 10'd0;
+  assign pixel     = px_valid;
+  assign active    = px_valid && px_active;
+  assign prev_bank = bank_before(px_bank);
+
+  logic [7:0] next_col;
+  logic [9:0] next_row;
+  logic [1:0] next_bank;
+  logic       frame_parity;
+
+  logic       pass_active;
+  logic [7:0] pass_step;
+  logic [7:0] pass_limit;
+  logic [9:0] pass_row_prev;
+  logic [9:0] pass_row_cur;
+  logic [1:0] pass_bank_prev;
+  logic       pass_parity;
+  logic       pass_cut;
+  logic       defer_valid;
+  logic       defer_parity;
+
+  assign accept_ready = !defer_valid && !(px_cut && pass_active);
+
+  // ------------------------------------------------------------------
+  // Window
+  // ------------------------------------------------------------------
+
+  logic [7:0] win_nw;
+  logic [7:0] win_n;
+  logic [7:0] win_ne;
+  logic       win_nw_flag;
+  logic       win_n_flag;
+
+  always_comb begin
+    win_nw      = through_pend(nw_label);
+    win_n       = through_pend(row_label[0]);
+    win_ne      = through_pend(row_label[1]);
+    win_nw_flag = flag_through_pend(nw_label, nw_flag);
+    win_n_flag  = flag_through_pend(row_label[0], row_flag[0]);
+
+    if (row_zero || px_col == 8'd0) begin
+      win_nw = NO_LABEL;
+    end
+
+    if (row_zero) begin
+      win_n = NO_LABEL;
+    end
+
+    if (row_zero || px_col == LAST_COL) begin
+      win_ne = NO_LABEL;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Current run
+  // ------------------------------------------------------------------
+
+  logic        run_active;
+  logic [7:0]  run_label;
+  logic        run_fresh;
+  logic [9:0]  run_row;
+  logic [5:0]  run_count;
+  logic [18:0] run_charge;
+  logic [7:0]  run_first;
+  logic [7:0]  run_last;
+  logic        run_edge;
+  logic        run_dropped;
+  logic        run_has_chain;
+  logic [7:0]  run_head;
+  logic [7:0]  run_tail;
+
+  // ------------------------------------------------------------------
+  // Label decision
+  // ------------------------------------------------------------------
+
+  logic [6:0] alloc_index;
+  logic [6:0] alloc_base;
+  logic [7:0] alloc_label;
+
+  assign alloc_base = (px_col == 8'd0) ? 7'd0 : alloc_index;
+
+  always_comb begin
+    unique case (px_bank)
+      2'd0:    alloc_label = {1'b0, alloc_base};
+      2'd1:    alloc_label = 8'(BANK_SIZE) + {1'b0, alloc_base};
+      default: alloc_label = 8'(2 * BANK_SIZE) + {1'b0, alloc_base};
+    endcase
+  end
+
+  logic [7:0] side_a;
+  logic [7:0] side_b;
+  logic       side_a_cur;
+  logic       side_b_cur;
+  logic [7:0] label;
+  logic       fresh;
+  logic       op_valid;
+  logic [7:0] op_old;
+  logic [7:0] op_new;
+  logic       next_pend_valid;
+  logic [7:0] next_pend_old;
+  logic       fold_valid [2];
+  logic [7:0] fold_label [2];
+
+  always_comb begin
+    side_a = (win_n != NO_LABEL) ? win_n : win_nw;
+    side_b = (win_n != NO_LABEL) ? NO_LABEL : win_ne;
+    if (side_a == NO_LABEL || side_b == side_a) begin
+      side_a = (side_a == NO_LABEL) ? side_b : side_a;
+      side_b = NO_LABEL;
+    end
+    side_a_cur = side_a != NO_LABEL && bank_of(side_a) == px_bank;
+    side_b_cur = side_b != NO_LABEL && bank_of(side_b) == px_bank;
+
+    label           = run_label;
+    fresh           = 1'b0;
+    op_valid        = 1'b0;
+    op_old          = NO_LABEL;
+    op_new          = NO_LABEL;
+    next_pend_valid = 1'b0;
+    next_pend_old   = NO_LABEL;
+    fold_valid[0]   = 1'b0;
+    fold_label[0]   = NO_LABEL;
+    fold_valid[1]   = 1'b0;
+    fold_label[1]   = NO_LABEL;
+
+    if (active && run_active) begin
+      // Continuation: only the NE neighbour can be new
+      if (win_ne != NO_LABEL && win_ne != run_label) begin
+        op_valid      = 1'b1;
+        op_old        = win_ne;
+        op_new        = run_label;
+        fold_valid[0] = 1'b1;
+        fold_label[0] = win_ne;
+      end
+    end else if (active) begin
+      // Run start: keep a current-row label, else allocate
+      if (side_a_cur) begin
+        label = side_a;
+      end else if (side_b_cur) begin
+        label = side_b;
+      end else begin
+        label = alloc_label;
+        fresh = 1'b1;
+      end
+
+      // The relabel of the run's own label, which only clears its
+      // flags, goes first, so the pending one never matches the new entry
+      if (side_b != NO_LABEL && side_b == label) begin
+        op_valid        = 1'b1;
+        op_old          = side_b;
+        op_new          = label;
+        next_pend_valid = side_a != NO_LABEL;
+        next_pend_old   = side_a;
+      end else if (side_a != NO_LABEL) begin
+        op_valid        = 1'b1;
+        op_old          = side_a;
+        op_new          = label;
+        next_pend_valid = side_b != NO_LABEL;
+        next_pend_old   = side_b;
+      end
+
+      fold_valid[0] = side_a != NO_LABEL && side_a != label;
+      fold_label[0] = side_a;
+      fold_valid[1] = side_b != NO_LABEL && side_b != label;
+      fold_label[1] = side_b;
+    end
+  end
+
+  // The pending relabel takes this cycle's slot
+  logic       apply_valid;
+  logic [7:0] apply_old;
+  logic [7:0] apply_new;
+
+  assign apply_valid = pend_valid || (pixel && op_valid);
+  assign apply_old   = pend_valid ? pend_old : op_old;
+  assign apply_new   = pend_valid ? pend_new : op_new;
+
+  // ------------------------------------------------------------------
+  // Pixel store
+  // ------------------------------------------------------------------
+
+  logic store_room;
+  logic store_wanted;
+  logic dropped;
+
+  assign store_room   = free_avail && !join_full && !join_busy;
+  assign store_wanted = active && !(run_active && run_count > 6'd32);
+  assign store_valid  = store_wanted && store_room;
+  assign dropped      = store_wanted && !store_room;
+
+  always_comb begin
+    store_entry         = '0;
+    store_entry.sample  = px_sample;
+    store_entry.col_low = px_col[4:0];
+    store_entry.row_low = px_row[4:0];
+    store_entry.link    = (run_active && run_has_chain) ? run_head : 8'd0;
+  end
+
+  // ------------------------------------------------------------------
+  // Run after this pixel
+  // ------------------------------------------------------------------
+
+  logic [5:0]  grown_count;
+  logic [18:0] grown_charge;
+  logic [7:0]  grown_first;
+  logic        grown_edge;
+  logic        grown_dropped;
+  logic        grown_has_chain;
+  logic [7:0]  grown_head;
+  logic [7:0]  grown_tail;
+  logic        edge_pixel;
+
+  assign edge_pixel = px_col == 8'd0 || px_col == LAST_COL;
+
+  always_comb begin
+    if (run_active) begin
+      grown_count     = count_add(run_count, 6'd1);
+      grown_charge    = charge_add(run_charge, {7'd0, px_sample});
+      grown_first     = run_first;
+      grown_edge      = run_edge || edge_pixel;
+      grown_dropped   = run_dropped || dropped;
+      grown_has_chain = run_has_chain || store_valid;
+      grown_head      = store_valid ? free_index : run_head;
+      grown_tail      = (store_valid && !run_has_chain) ? free_index : run_tail;
+    end else begin
+      grown_count     = 6'd1;
+      grown_charge    = {7'd0, px_sample};
+      grown_first     = px_col;
+      grown_edge      = edge_pixel;
+      grown_dropped   = dropped;
+      grown_has_chain = store_valid;
+      grown_head      = free_index;
+      grown_tail      = free_index;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Events
+  // ------------------------------------------------------------------
+
+  logic   run_ends;
+  logic   run_ends_here;
+  event_t run_event;
+
+  // A run ends at the first inactive pixel after it, at the row's last
+  // column, or at a frame error
+  assign run_ends_here = active && px_col == LAST_COL;
+  assign run_ends      = (pixel && !px_active && run_active) || run_ends_here
+                      || (px_cut && run_active);
+
+  always_comb begin
+    run_event        = '0;
+    run_event.kind   = EVENT_RUN;
+    run_event.parity = frame_parity;
+    if (run_ends_here) begin
+      run_event.label     = label;
+      run_event.fresh     = run_active ? run_fresh : fresh;
+      run_event.row       = px_row;
+      run_event.count     = grown_count;
+      run_event.charge    = grown_charge;
+      run_event.col_first = grown_first;
+      run_event.col_last  = px_col;
+      run_event.edge_col  = grown_edge;
+      run_event.dropped   = grown_dropped;
+      run_event.has_chain = grown_has_chain;
+      run_event.head      = grown_head;
+      run_event.tail      = grown_tail;
+    end else begin
+      run_event.label     = run_label;
+      run_event.fresh     = run_fresh;
+      run_event.row       = run_row;
+      run_event.count     = run_count;
+      run_event.charge    = run_charge;
+      run_event.col_first = run_first;
+      run_event.col_last  = run_last;
+      run_event.edge_col  = run_edge;
+      run_event.dropped   = run_dropped;
+      run_event.has_chain = run_has_chain;
+      run_event.head      = run_head;
+      run_event.tail      = run_tail;
+    end
+  end
+
+  // Closure of a previous-row label whose last column leaves the window
+  logic close_nw;
+  logic close_n;
+  logic close_cut;
+  logic close_pass;
+  logic pass_in_prev;
+
+  assign close_nw = pixel && !row_zero && px_col != 8'd0 && !px_active
+                 && win_nw != NO_LABEL && bank_of(win_nw) == prev_bank
+                 && win_nw_flag;
+
+  assign close_n  = pixel && !row_zero && px_col == LAST_COL && !px_active
+                 && win_n != NO_LABEL && bank_of(win_n) == prev_bank
+                 && win_n_flag;
+
+  // A frame error cuts row r at next_col, so NW still waits for its pixel
+  assign close_cut = px_cut && !pass_active && next_row != 10'd0
+                  && next_col != 8'd0 && win_nw != NO_LABEL
+                  && bank_of(win_nw) == bank_before(next_bank) && win_nw_flag;
+
+  // The pass judges each entry as it leaves entry 0. Entries ahead of
+  // pass_limit belong to the previous row, the rest to the cut row.
+  assign pass_in_prev = pass_step < pass_limit;
+  assign close_pass   = pass_active && row_flag[0] && row_label[0] != NO_LABEL
+                     && (!pass_in_prev || bank_of(row_label[0]) == pass_bank_prev);
+
+  event_t candidate       [5];
+  logic   candidate_valid [5];
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      candidate[i]        = '0;
+      candidate[i].parity = frame_parity;
+    end
+
+    candidate_valid[0]    = pixel && fold_valid[0];
+    candidate[0].kind     = EVENT_FOLD;
+    candidate[0].label    = fold_label[0];
+    candidate[0].target   = label;
+
+    candidate_valid[1]    = pixel && fold_valid[1];
+    candidate[1].kind     = EVENT_FOLD;
+    candidate[1].label    = fold_label[1];
+    candidate[1].target   = label;
+
+    candidate_valid[2]    = run_ends;
+    candidate[2]          = run_event;
+
+    candidate_valid[3]    = close_nw || close_n || close_cut;
+    candidate[3].kind     = EVENT_CLOSE;
+    candidate[3].label    = close_n ? win_n : win_nw;
+    candidate[3].row      = px_cut ? next_row - 10'd1 : px_row - 10'd1;
+    candidate[3].cut      = px_cut;
+
+    candidate_valid[4]    = close_pass;
+    candidate[4].kind     = EVENT_CLOSE;
+    candidate[4].label    = row_label[0];
+    candidate[4].row      = pass_in_prev ? pass_row_prev : pass_row_cur;
+    candidate[4].parity   = pass_parity;
+    candidate[4].cut      = pass_cut;
+  end
+
+  always_comb begin
+    event_valid   = '0;
+    event_data[0] = '0;
+    event_data[1] = '0;
+    for (int i = 0; i < 5; i++) begin
+      if (candidate_valid[i]) begin
+        if (!event_valid[0]) begin
+          event_valid[0] = 1'b1;
+          event_data[0]  = candidate[i];
+        end else if (!event_valid[1]) begin
+          event_valid[1] = 1'b1;
+          event_data[1]  = candidate[i];
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Shift register update
+  // ------------------------------------------------------------------
+
+  logic       shift;
+  logic       write_en;
+  logic [7:0] write_pos;
+  logic [7:0] write_label;
+  logic       clear_prev;
+  logic       hit [COLS];
+  logic       nw_hit;
+
+  // Row 0 writes its column's slot wherever the pass has moved it
+  assign shift       = (pixel && !row_zero) || pass_active;
+  assign write_en    = pixel;
+  assign write_pos   = row_zero ? px_col + (pass_active ? LAST_COL : ALL_COLS) - pass_step
+                                : LAST_COL;
+  assign write_label = active ? label : NO_LABEL;
+  assign clear_prev  = active && run_active;
+
+  always_comb begin
+    for (int k = 0; k < COLS; k++) begin
+      hit[k] = apply_valid && row_label[k] == apply_old;
+    end
+    nw_hit = apply_valid && nw_label == apply_old;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < COLS; k++) begin
+        row_label[k] <= NO_LABEL;
+        row_flag[k]  <= 1'b0;
+      end
+      nw_label <= NO_LABEL;
+      nw_flag  <= 1'b0;
+    end else begin
+      for (int k = 0; k < COLS; k++) begin
+        logic [7:0] source_label;
+        logic       source_flag;
+        logic       source_hit;
+
+        if (!shift) begin
+          source_label = row_label[k];
+          source_flag  = row_flag[k];
+          source_hit   = hit[k];
+        end else if (k == COLS - 1) begin
+          source_label = NO_LABEL;
+          source_flag  = 1'b0;
+          source_hit   = 1'b0;
+        end else begin
+          source_label = row_label[k+1];
+          source_flag  = row_flag[k+1];
+          source_hit   = hit[k+1];
+        end
+
+        if (write_en && write_pos == 8'(k)) begin
+          row_label[k] <= write_label;
+          row_flag[k]  <= active;
+        end else begin
+          row_label[k] <= source_hit ? apply_new : source_label;
+          row_flag[k]  <= source_flag && !source_hit
+                       && !(clear_prev && write_pos == 8'(k + 1));
+        end
+      end
+
+      if (pixel && !row_zero) begin
+        nw_label <= hit[0] ? apply_new : row_label[0];
+        nw_flag  <= row_flag[0] && !hit[0];
+      end else if (pass_active) begin
+        nw_label <= NO_LABEL;
+        nw_flag  <= 1'b0;
+      end else begin
+        nw_label <= nw_hit ? apply_new : nw_label;
+        nw_flag  <= nw_flag && !nw_hit;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Control registers
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_valid  <= 1'b0;
+      pend_old    <= NO_LABEL;
+      pend_new    <= NO_LABEL;
+      run_active  <= 1'b0;
+      alloc_index <= '0;
+      next_col    <= '0;
+      next_row    <= '0;
+      next_bank   <= '0;
+    end else begin
+      pend_valid <= pixel && next_pend_valid;
+      pend_old   <= next_pend_old;
+      pend_new   <= label;
+
+      if (px_cut) begin
+        run_active <= 1'b0;
+      end else if (pixel) begin
+        run_active <= active && px_col != LAST_COL;
+      end
+
+      if (pixel) begin
+        alloc_index <= alloc_base + {6'd0, fresh};
+        next_col    <= (px_col == LAST_COL) ? 8'd0 : px_col + 8'd1;
+        next_row    <= (px_col == LAST_COL) ? px_row + 10'd1 : px_row;
+        if (px_col == LAST_COL) begin
+          next_bank <= (px_bank == 2'd2) ? 2'd0 : px_bank + 2'd1;
+        end else begin
+          next_bank <= px_bank;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pixel) begin
+      frame_parity <= px_parity;
+    end
+
+    if (active) begin
+      if (!run_active) begin
+        run_label <= label;
+        run_fresh <= fresh;
+        run_row   <= px_row;
+      end
+      run_count     <= grown_count;
+      run_charge    <= grown_charge;
+      run_first     <= grown_first;
+      run_last      <= px_col;
+      run_edge      <= grown_edge;
+      run_dropped   <= grown_dropped;
+      run_has_chain <= grown_has_chain;
+      run_head      <= grown_head;
+      run_tail      <= grown_tail;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Closing pass
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_active    <= 1'b0;
+      pass_step      <= ALL_COLS;
+      pass_limit     <= '0;
+      pass_row_prev  <= '0;
+      pass_row_cur   <= '0;
+      pass_bank_prev <= '0;
+      pass_parity    <= 1'b0;
+      pass_cut       <= 1'b0;
+      defer_valid    <= 1'b0;
+      defer_parity   <= 1'b0;
+    end else begin
+      if (pixel && px_last) begin
+        // Row 767 is followed by an empty row
+        pass_active    <= 1'b1;
+        pass_step      <= '0;
+        pass_limit     <= ALL_COLS;
+        pass_row_prev  <= px_row;
+        pass_row_cur   <= px_row + 10'd1;
+        pass_bank_prev <= px_bank;
+        pass_parity    <= px_parity;
+        pass_cut       <= 1'b0;
+      end else if (px_cut && !pass_active) begin
+        pass_active    <= 1'b1;
+        pass_step      <= '0;
+        pass_limit     <= (next_row == 10'd0) ? 8'd0 : ALL_COLS - next_col;
+        pass_row_prev  <= next_row - 10'd1;
+        pass_row_cur   <= next_row;
+        pass_bank_prev <= bank_before(next_bank);
+        pass_parity    <= frame_parity;
+        pass_cut       <= 1'b1;
+      end else if (pass_active && pass_step == LAST_COL && (defer_valid || px_cut)) begin
+        // A frame of under one row was cut during the pass. Its row 0 is
+        // in place once the pass ends, so a second pass closes it.
+        pass_step    <= '0;
+        pass_limit   <= '0;
+        pass_row_cur <= '0;
+        pass_parity  <= defer_valid ? defer_parity : frame_parity;
+        pass_cut     <= 1'b1;
+        defer_valid  <= 1'b0;
+      end else if (pass_active && pass_step == LAST_COL) begin
+        pass_active <= 1'b0;
+        pass_step   <= ALL_COLS;
+      end else if (pass_active) begin
+        pass_step <= pass_step + 8'd1;
+        if (px_cut) begin
+          defer_valid  <= 1'b1;
+          defer_parity <= frame_parity;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_pixels_dropped <= 1'b0;
+    end else begin
+      ev_pixels_dropped <= dropped;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------
+
+  // Bank reuse: a label of row r is last seen in the window while row
+  // r+1 is processed, as its NW or as the pass's entry 0, and its last
+  // event is queued then. Row r+3 allocates it again no earlier than
+  // 134 pixels later, when the resolver has long taken every event of it.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   pixel && active && fresh |-> alloc_base < 7'(BANK_SIZE));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   pend_valid && pixel |-> !op_valid);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   pixel && !row_zero |-> !pass_active);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   pass_active |-> !pend_valid);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   pixel && row_zero |-> px_col <= pass_step);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(candidate_valid[0] && candidate_valid[1] && candidate_valid[2]));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (32'(candidate_valid[0]) + 32'(candidate_valid[1]) + 32'(candidate_valid[2])
+                    + 32'(candidate_valid[3]) + 32'(candidate_valid[4])) <= 2);
+
+endmodule

@@ -1,0 +1,583 @@
+// ====================================================================
+// cls_resolver.sv
+// Cluster accumulators, chain joins and closure queue
+// ====================================================================
+
+module cls_resolver (
+  input  logic                        clk,
+  // The assertions' disable iff reads rst_n as a plain signal
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+
+  // Events from the labeler
+  input  logic [1:0]                  event_valid,
+  input  cls_label_pkg::event_t       event_data [2],
+
+  // Join port of the pixel list
+  output logic                        join_valid,
+  output logic [7:0]                  join_index,
+  output logic [7:0]                  join_link,
+  input  logic                        join_full,
+  input  logic [4:0]                  join_count,
+  output logic                        join_busy,
+
+  // Closed clusters to peak-and-split
+  output logic                        close_valid,
+  input  logic                        close_ready,
+  output cls_pkg::closure_t           close_entry,
+
+  // Counter events
+  output logic                        ev_closures_dropped,
+  output logic                        ev_clusters
+);
+
+  import cls_label_pkg::*;
+
+  localparam int EVENT_DEPTH   = 4;
+  localparam int JOIN_DEPTH    = 8;
+  localparam int CLOSURE_DEPTH = 8;
+
+  localparam acc_t EMPTY_ACC = '{
+    spare:     2'd0,
+    head:      8'd0,
+    has_chain: 1'b0,
+    dropped:   1'b0,
+    truncated: 1'b0,
+    row_min:   10'h3FF,
+    col_max:   8'd0,
+    col_min:   8'hFF,
+    charge:    19'd0,
+    count:     6'd0
+  };
+
+  // ------------------------------------------------------------------
+  // Event queue
+  // ------------------------------------------------------------------
+
+  // A pixel queues two events at most, and two only at a run start
+  // between two previous-row runs (two folds) or at the last column (a
+  // fold and the run). A two-fold start needs its NW run untouched, so
+  // the two pixels before it were inactive with no event at all: the one
+  // before it has no run to end and its NW is not a run's last column.
+  // Each pair of events is therefore preceded by an empty cycle, and
+  // with one event taken every cycle the queue holds at most two. The
+  // closing pass adds at most one event a cycle beside row 0's runs, at
+  // most one in two cycles. Four entries leave room for join stalls.
+  event_t             event_queue [EVENT_DEPTH];
+  logic [1:0]         event_read;
+  logic [1:0]         event_write;
+  logic [2:0]         event_count;
+  logic               event_pop;
+  logic [2:0]         event_pushes;
+
+  assign event_pushes = {2'd0, event_valid[0]} + {2'd0, event_valid[1]};
+
+  always_ff @(posedge clk) begin
+    if (event_valid[0]) begin
+      event_queue[event_write] <= event_data[0];
+    end
+
+    if (event_valid[1]) begin
+      event_queue[event_write + 2'd1] <= event_data[1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_read  <= '0;
+      event_write <= '0;
+      event_count <= '0;
+    end else begin
+      event_write <= event_write + event_pushes[1:0];
+      event_read  <= event_read + {1'b0, event_pop};
+      event_count <= event_count + event_pushes - {2'd0, event_pop};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   event_count + event_pushes - {2'd0, event_pop} <= 3'(EVENT_DEPTH));
+
+  // ------------------------------------------------------------------
+  // Stage 0: issue table reads
+  // ------------------------------------------------------------------
+
+  event_t     head_event;
+  logic       s1_valid;
+  event_t     s1_event;
+  logic       s2_valid;
+  event_t     s2_event;
+  logic [3:0] join_fill;
+  logic       join_credit;
+
+  assign head_event = event_queue[event_read];
+
+  // Every event adds two joins at most, so leave room for the two in
+  // flight and this one
+  assign join_credit = 5'(join_fill) + 5'(2 * (32'(s1_valid) + 32'(s2_valid))) + 5'd2
+                    <= 5'(JOIN_DEPTH);
+  assign event_pop   = event_count != 3'd0 && join_credit;
+
+  logic       read_en;
+  logic [7:0] read_addr;
+
+  assign read_en   = event_pop && !(head_event.kind == EVENT_RUN && head_event.fresh);
+  assign read_addr = head_event.label;
+
+  // ------------------------------------------------------------------
+  // Tables
+  // ------------------------------------------------------------------
+
+  logic [31:0] acc_rd_low;
+  logic [31:0] acc_rd_high;
+  logic [15:0] link_rd;
+  logic        acc_wr_en;
+  logic [7:0]  acc_wr_addr;
+  acc_t        acc_wr_data;
+  logic        link_wr_en;
+  logic [7:0]  link_wr_addr;
+  link_t       link_wr_data;
+
+  cls_ram_label u_label_ram (
+    .clk     (clk),
+    .rd_en   (read_en),
+    .rd_addr (read_addr),
+    .rd_data (link_rd),
+    .wr_en   (link_wr_en),
+    .wr_addr (link_wr_addr),
+    .wr_data (link_wr_data)
+  );
+
+  cls_ram_acc u_acc_ram0 (
+    .clk     (clk),
+    .rd_en   (read_en),
+    .rd_addr (read_addr),
+    .rd_data (acc_rd_low),
+    .wr_en   (acc_wr_en),
+    .wr_addr (acc_wr_addr),
+    .wr_data (acc_wr_data[31:0])
+  );
+
+  cls_ram_acc u_acc_ram1 (
+    .clk     (clk),
+    .rd_en   (read_en),
+    .rd_addr (read_addr),
+    .rd_data (acc_rd_high),
+    .wr_en   (acc_wr_en),
+    .wr_addr (acc_wr_addr),
+    .wr_data (acc_wr_data[63:32])
+  );
+
+  // ------------------------------------------------------------------
+  // Stage 1: forwarding selects
+  // ------------------------------------------------------------------
+
+  // The macro returns no defined word for a read and a write of one
+  // address in the same cycle, and a stale one for a write in the cycle
+  // after the read. Both writes are kept and replace the read data. The
+  // selects are compared here, one cycle early, against the write of
+  // this cycle and the one before.
+  logic        acc_last_valid;
+  logic [7:0]  acc_last_addr;
+  acc_t        acc_last_data;
+  acc_t        acc_older_data;
+  logic        link_last_valid;
+  logic [7:0]  link_last_addr;
+  link_t       link_last_data;
+  link_t       link_older_data;
+
+  logic        acc_use_last;
+  logic        acc_use_older;
+  logic        link_use_last;
+  logic        link_use_older;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+    end else begin
+      s1_valid <= event_pop;
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_event       <= head_event;
+    s2_event       <= s1_event;
+    acc_use_last   <= acc_wr_en && acc_wr_addr == s1_event.label;
+    acc_use_older  <= acc_last_valid && acc_last_addr == s1_event.label;
+    link_use_last  <= link_wr_en && link_wr_addr == s1_event.label;
+    link_use_older <= link_last_valid && link_last_addr == s1_event.label;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_last_valid  <= 1'b0;
+      link_last_valid <= 1'b0;
+    end else begin
+      acc_last_valid  <= acc_wr_en;
+      link_last_valid <= link_wr_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    acc_last_addr   <= acc_wr_addr;
+    acc_last_data   <= acc_wr_data;
+    acc_older_data  <= acc_last_data;
+    link_last_addr  <= link_wr_addr;
+    link_last_data  <= link_wr_data;
+    link_older_data <= link_last_data;
+  end
+
+  // ------------------------------------------------------------------
+  // Stage 2: fold, write back, close
+  // ------------------------------------------------------------------
+
+  acc_t  base_acc;
+  link_t base_link;
+
+  always_comb begin
+    if (acc_use_last) begin
+      base_acc = acc_last_data;
+    end else if (acc_use_older) begin
+      base_acc = acc_older_data;
+    end else begin
+      base_acc = acc_t'({acc_rd_high, acc_rd_low});
+    end
+
+    if (link_use_last) begin
+      base_link = link_last_data;
+    end else if (link_use_older) begin
+      base_link = link_older_data;
+    end else begin
+      base_link = link_t'(link_rd);
+    end
+  end
+
+  // Folds of the current run wait here until the run's own event
+  acc_t       pend_acc;
+  logic [7:0] pend_tail;
+
+  acc_t       run_acc;
+  acc_t       prior_acc;
+  logic [7:0] prior_tail;
+
+  always_comb begin
+    run_acc           = '0;
+    run_acc.count     = s2_event.count;
+    run_acc.charge    = s2_event.charge;
+    run_acc.col_min   = s2_event.col_first;
+    run_acc.col_max   = s2_event.col_last;
+    run_acc.row_min   = s2_event.row;
+    run_acc.truncated = s2_event.edge_col;
+    run_acc.dropped   = s2_event.dropped;
+    run_acc.has_chain = s2_event.has_chain;
+    run_acc.head      = s2_event.head;
+
+    prior_acc  = s2_event.fresh ? EMPTY_ACC : base_acc;
+    prior_tail = base_link.tail;
+  end
+
+  // Chain fields are set by the caller
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic acc_t merge_three(input acc_t a, input acc_t b, input acc_t c);
+    logic [7:0]  count_sum;
+    logic [20:0] charge_sum;
+    acc_t        result;
+
+    count_sum  = {2'd0, a.count} + {2'd0, b.count} + {2'd0, c.count};
+    charge_sum = {2'd0, a.charge} + {2'd0, b.charge} + {2'd0, c.charge};
+
+    result           = a;
+    result.count     = (count_sum > 8'd63) ? 6'd63 : count_sum[5:0];
+    result.charge    = (charge_sum > 21'h7FFFF) ? 19'h7FFFF : charge_sum[18:0];
+    result.col_min   = (b.col_min < a.col_min) ? b.col_min : a.col_min;
+    result.col_min   = (c.col_min < result.col_min) ? c.col_min : result.col_min;
+    result.col_max   = (b.col_max > a.col_max) ? b.col_max : a.col_max;
+    result.col_max   = (c.col_max > result.col_max) ? c.col_max : result.col_max;
+    result.row_min   = (b.row_min < a.row_min) ? b.row_min : a.row_min;
+    result.row_min   = (c.row_min < result.row_min) ? c.row_min : result.row_min;
+    result.truncated = a.truncated || b.truncated || c.truncated;
+    result.dropped   = a.dropped || b.dropped || c.dropped;
+    result.spare     = 2'd0;
+    return result;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic       is_run;
+  logic       is_fold;
+  logic       is_close;
+  acc_t       merged;
+  acc_t       folded;
+  logic [7:0] merged_tail;
+  logic [7:0] folded_tail;
+
+  logic       join_a_valid;
+  logic [7:0] join_a_index;
+  logic [7:0] join_a_link;
+  logic       join_b_valid;
+  logic [7:0] join_b_index;
+  logic [7:0] join_b_link;
+
+  assign is_run   = s2_valid && s2_event.kind == EVENT_RUN;
+  assign is_fold  = s2_valid && s2_event.kind == EVENT_FOLD;
+  assign is_close = s2_valid && s2_event.kind == EVENT_CLOSE;
+
+  // Closure queue and garbage chain state, used below
+  logic       closure_full;
+  logic       garbage_valid;
+  logic [7:0] garbage_head;
+  logic [7:0] garbage_tail;
+  logic       close_push;
+  logic       close_lost;
+
+  assign close_push = is_close && !closure_full;
+  assign close_lost = is_close && closure_full;
+
+  always_comb begin
+    merged       = merge_three(prior_acc, pend_acc, run_acc);
+    folded       = merge_three(pend_acc, base_acc, EMPTY_ACC);
+    join_a_valid = 1'b0;
+    join_a_index = '0;
+    join_a_link  = '0;
+    join_b_valid = 1'b0;
+    join_b_index = '0;
+    join_b_link  = '0;
+
+    // Run event: the run's chain, then the folds', then the label's own
+    merged.has_chain = run_acc.has_chain || pend_acc.has_chain || prior_acc.has_chain;
+    if (run_acc.has_chain) begin
+      merged.head = run_acc.head;
+    end else if (pend_acc.has_chain) begin
+      merged.head = pend_acc.head;
+    end else begin
+      merged.head = prior_acc.head;
+    end
+
+    if (prior_acc.has_chain) begin
+      merged_tail = prior_tail;
+    end else if (pend_acc.has_chain) begin
+      merged_tail = pend_tail;
+    end else begin
+      merged_tail = s2_event.tail;
+    end
+
+    // Fold event: the folds so far, then the folded label's chain
+    folded.has_chain = pend_acc.has_chain || base_acc.has_chain;
+    folded.head      = pend_acc.has_chain ? pend_acc.head : base_acc.head;
+    folded_tail      = base_acc.has_chain ? base_link.tail : pend_tail;
+
+    if (is_run) begin
+      join_a_valid = run_acc.has_chain && pend_acc.has_chain;
+      join_a_index = s2_event.tail;
+      join_a_link  = pend_acc.head;
+      join_b_valid = prior_acc.has_chain && (run_acc.has_chain || pend_acc.has_chain);
+      join_b_index = pend_acc.has_chain ? pend_tail : s2_event.tail;
+      join_b_link  = prior_acc.head;
+    end else if (is_fold) begin
+      join_a_valid = pend_acc.has_chain && base_acc.has_chain;
+      join_a_index = pend_tail;
+      join_a_link  = base_acc.head;
+    end else if (close_lost && base_acc.has_chain && garbage_valid) begin
+      join_a_valid = 1'b1;
+      join_a_index = base_link.tail;
+      join_a_link  = garbage_head;
+    end
+  end
+
+  assign acc_wr_en           = is_run;
+  assign acc_wr_addr         = s2_event.label;
+  assign acc_wr_data         = merged;
+  assign link_wr_en          = is_run || is_fold;
+  assign link_wr_addr        = s2_event.label;
+  assign link_wr_data.parent = is_run ? s2_event.label : s2_event.target;
+  assign link_wr_data.tail   = is_run ? merged_tail : base_link.tail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_acc <= EMPTY_ACC;
+    end else if (is_run) begin
+      pend_acc <= EMPTY_ACC;
+    end else if (is_fold) begin
+      pend_acc <= folded;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (is_fold) begin
+      pend_tail <= folded_tail;
+    end
+  end
+
+  // Every label read is a root, because the labeler replaces a folded
+  // label in every row entry in the cycle of the fold
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   s2_valid && !(s2_event.kind == EVENT_RUN && s2_event.fresh)
+                   |-> base_link.parent == s2_event.label);
+
+  // ------------------------------------------------------------------
+  // Join queue
+  // ------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [7:0] index;
+    logic [7:0] link;
+  } join_t;
+
+  join_t      join_queue [JOIN_DEPTH];
+  logic [2:0] join_read;
+  logic [2:0] join_write;
+  logic [4:0] join_pushed;
+  logic [4:0] join_pushed_next;
+  logic       join_pop;
+  logic [1:0] join_pushes;
+  join_t      join_first;
+  join_t      join_second;
+
+  always_comb begin
+    join_first  = join_t'({join_a_index, join_a_link});
+    join_second = join_t'({join_b_index, join_b_link});
+    if (!join_a_valid) begin
+      join_first = join_second;
+    end
+  end
+
+  assign join_pushes      = {1'b0, join_a_valid} + {1'b0, join_b_valid};
+  assign join_pushed_next = join_pushed + {3'd0, join_pushes};
+  assign join_pop         = join_fill != 4'd0 && !join_full;
+  assign join_valid       = join_pop;
+  assign join_index       = join_queue[join_read].index;
+  assign join_link        = join_queue[join_read].link;
+  assign join_busy        = join_fill >= 4'd2;
+
+  always_ff @(posedge clk) begin
+    if (join_pushes != 2'd0) begin
+      join_queue[join_write] <= join_first;
+    end
+
+    if (join_pushes == 2'd2) begin
+      join_queue[join_write + 3'd1] <= join_second;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      join_read   <= '0;
+      join_write  <= '0;
+      join_fill   <= '0;
+      join_pushed <= '0;
+    end else begin
+      join_write  <= join_write + {1'b0, join_pushes};
+      join_read   <= join_read + {2'd0, join_pop};
+      join_fill   <= join_fill + {2'd0, join_pushes} - {3'd0, join_pop};
+      join_pushed <= join_pushed_next;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   join_fill + {2'd0, join_pushes} <= 4'(JOIN_DEPTH));
+
+  // ------------------------------------------------------------------
+  // Closure queue
+  // ------------------------------------------------------------------
+
+  typedef struct packed {
+    cls_pkg::closure_t closure;
+    logic [4:0]        joins;
+  } waiting_t;
+
+  waiting_t   closure_queue [CLOSURE_DEPTH];
+  logic [2:0] closure_read;
+  logic [2:0] closure_write;
+  logic [3:0] closure_fill;
+  logic       closure_push;
+  logic       closure_pop;
+  logic       garbage_push;
+  waiting_t   closure_new;
+  logic [4:0] joins_behind;
+  logic       joins_written;
+
+  assign closure_full = closure_fill == 4'(CLOSURE_DEPTH);
+  assign garbage_push = garbage_valid && !close_push && !closure_full;
+  assign closure_push = close_push || garbage_push;
+
+  always_comb begin
+    closure_new                   = '0;
+    closure_new.joins             = join_pushed_next;
+    if (close_push) begin
+      closure_new.closure.has_chain = base_acc.has_chain;
+      closure_new.closure.head      = base_acc.head;
+      closure_new.closure.tail      = base_link.tail;
+      closure_new.closure.charge    = base_acc.charge;
+      closure_new.closure.count     = base_acc.count;
+      closure_new.closure.col_min   = base_acc.col_min;
+      closure_new.closure.col_max   = base_acc.col_max;
+      closure_new.closure.row_min   = base_acc.row_min;
+      closure_new.closure.row_max   = s2_event.row;
+      closure_new.closure.truncated = base_acc.truncated || s2_event.cut;
+      closure_new.closure.dropped   = base_acc.dropped;
+      closure_new.closure.parity    = s2_event.parity;
+    end else begin
+      closure_new.closure.has_chain = 1'b1;
+      closure_new.closure.no_record = 1'b1;
+      closure_new.closure.head      = garbage_head;
+      closure_new.closure.tail      = garbage_tail;
+    end
+  end
+
+  // Hand a closure on once the pixel list has written its joins
+  assign joins_behind  = join_count - closure_queue[closure_read].joins;
+  assign joins_written = joins_behind < 5'd16;
+  assign close_valid   = closure_fill != 4'd0 && joins_written;
+  assign close_entry  = closure_queue[closure_read].closure;
+  assign closure_pop  = close_valid && close_ready;
+
+  always_ff @(posedge clk) begin
+    if (closure_push) begin
+      closure_queue[closure_write] <= closure_new;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closure_read  <= '0;
+      closure_write <= '0;
+      closure_fill  <= '0;
+    end else begin
+      closure_write <= closure_write + {2'd0, closure_push};
+      closure_read  <= closure_read + {2'd0, closure_pop};
+      closure_fill  <= closure_fill + {3'd0, closure_push} - {3'd0, closure_pop};
+    end
+  end
+
+  // A lost closure's chain goes onto the garbage chain with one join
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      garbage_valid <= 1'b0;
+    end else if (close_lost && base_acc.has_chain) begin
+      garbage_valid <= 1'b1;
+    end else if (garbage_push) begin
+      garbage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_lost && base_acc.has_chain) begin
+      garbage_head <= base_acc.head;
+      if (!garbage_valid) begin
+        garbage_tail <= base_link.tail;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_closures_dropped <= 1'b0;
+      ev_clusters         <= 1'b0;
+    end else begin
+      ev_closures_dropped <= close_lost;
+      ev_clusters         <= is_close;
+    end
+  end
+
+endmodule
