@@ -21,8 +21,11 @@ over APB3 on a clock of their own.
 The block is one flat digital block in IHP SG13G2. The core clock
 ``clk`` runs at 156.25 MHz (6.4 ns), set by the sensor's row time, and
 the APB clock ``apb_clk`` at 40 MHz, asynchronous to it. The top module
-is ``bauru_cls``. Its parameter ``STRIPS`` (3 to 6, default 6) gives the
-number of strips; every figure below is for six.
+is ``bauru_cls``. Its parameter ``STRIPS`` (3 to 6) gives the number of
+strips. It is set to 3, which reads columns 0 to 383 of the tile, because
+three strips come nearest to the planned size of the block (about
+132,000 synthesized cells at three strips, 259,000 at six). Figures below
+are per strip unless they say otherwise.
 
 2 Function
 ==========
@@ -154,7 +157,9 @@ samples is a frame error. A short row or a lost sample shows in this
 way, since the lane carries no row marker. The strip then closes every
 live cluster of the cut frame with the truncated flag, drops the new
 frame (counted in ``FRAME_ERRORS``), ignores its samples, and accepts a
-frame again at the next ``pix_sof``.
+frame again at the next ``pix_sof``. A ``pix_sof`` that arrives while the
+closing pass of a cut frame is still pending is refused in the same way
+and counted in ``FRAME_ERRORS``.
 
 A valid sample outside an accepted frame is dropped and counted in
 ``SAMPLES_DROPPED``, except the ``pix_sof`` sample of a dropped frame,
@@ -184,7 +189,8 @@ counted in ``PIXELS_DROPPED`` and does not flag the cluster dropped.
 A closed cluster that finds the strip's closure queue full gives no
 record, is counted in ``CLOSURES_DROPPED``, and its stored pixels are
 freed. A record that finds the strip's record queue full is dropped and
-counted in ``RECORDS_DROPPED``. Stored pixels are never lost, so the
+counted in ``RECORDS_DROPPED``, even when a record leaves the queue in
+the same cycle. Stored pixels are never lost, so the
 pixel list is empty again (``LIST_FREE`` reads 256) once every cluster
 of a frame has closed and been processed, whatever the back-pressure.
 
@@ -287,3 +293,32 @@ counter into a snapshot set in one core cycle, through a four-phase
 handshake. ``STATUS.SNAPSHOT_BUSY`` is 1 until the snapshot has landed.
 Counter registers read the snapshot set. An event in the cycle of the
 copy is counted after it.
+
+4 Resolver protocol
+===================
+
+The label and accumulator tables are updated by one in-order stream of
+events from the labeler: a run start, the fold of another label into the
+run's label, and a closure. The rules below were settled by the model
+check (Bauru-CLS Resolver Model Check) and are followed by the RTL.
+
+- Every label held in the previous-row and current-row flops is a
+  root. On each move or merge the old label is replaced in every entry in
+  the same cycle, so a table read never has to follow a parent pointer.
+  The label table holds each label's parent pointer, written as the label
+  itself at a run start and as the new root at a fold, and the chain
+  tail.
+- The rightmost-occurrence flags are cleared after the same cycle's
+  replacement, never before it, or a live cluster closes early (rows
+  {1,3}, {0,2}, {3} form one cluster of five pixels).
+- Both tables are read two cycles before the data is used. The newest of
+  the writes of the two previous cycles is forwarded, and the macro's
+  word is never used for a read and write of one address in one cycle.
+  Both forwarded writes are needed (rows {0,1,2,3}, {0,3}).
+- Two folds at one pixel are taken north-west first. One waiting slot
+  besides the one in flight is enough, provided that a column without a
+  table read merges into the waiting slot.
+- Labels come from three banks by row modulo 3. Two banks fail when a
+  label is still being read out at closure while its bank is allocated
+  again (row r {133}, row r+2 {0}).
+- A closed cluster is handed on only after its chain joins are written.
