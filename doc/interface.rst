@@ -139,8 +139,18 @@ resource.
   with ``apb_slverr`` high and starts nothing.
 - A counter event in the cycle in which the snapshot is copied is
   counted after the copy.
-- Until ``SNAPSHOT_VALID`` is 1, a counter register reads an undefined
-  value, and the read completes without error.
+- Until ``SNAPSHOT_VALID`` is 1, a counter register reads 0, and the
+  read completes without error.
+- A write to ``CTRL`` with ``SNAPSHOT`` set while ``CORE_RESET`` is 1
+  completes with ``apb_slverr`` high and changes nothing, ``COMMIT``
+  included.
+- A commit while ``CORE_RESET`` is 1 starts a transfer that completes
+  after the core reset. ``CONFIG_BUSY`` stays 1 until then, and a further
+  commit is ignored.
+- After a core reset, ``CONFIG_BUSY`` is 1 while the held set is sent
+  again.
+- A snapshot in flight when a core reset begins completes after it, with
+  the counts since that reset.
 - A configuration captured by the core while a frame is in progress is
   applied at the strip's next accepted ``pix_sof``.
 - In the label and accumulator tables, a read of an address written in

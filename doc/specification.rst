@@ -234,8 +234,9 @@ aligned between lanes.
 A record moves at a rising edge of ``clk`` when ``rec_valid`` and
 ``rec_ready`` are both high. While ``rec_valid`` is high and
 ``rec_ready`` low, ``rec_data`` and ``rec_valid`` hold. The merger
-serves the strips' record queues round robin. The record FIFO holds 16
-records.
+serves the strips' record queues round robin. Between the strips'
+record queues and the pins the block buffers 16 records in the record
+FIFO, 2 in the output register and 2 in the skid buffer of each strip.
 
 3.3 Resets
 ----------
