@@ -1,0 +1,66 @@
+# ====================================================================
+# tools.mk
+# Tool commands and options for each step
+# ====================================================================
+
+THREADS          ?= 6
+
+# Commands that CI expects on the path
+TOOL_COMMANDS     = gatesyn laypnr poppy eqcheck
+
+# --------------------------------------------------------------------
+# Synthesis step
+# --------------------------------------------------------------------
+
+SYNTH_TOOL        = gatesyn
+SYNTH_SCRIPT      = tools/synth.tcl
+SYNTH_CMD         = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+REFERENCE_CMD     = $(SYNTH_TOOL) ref --top $(DESIGN_NAME) --threads $(THREADS)
+
+# --------------------------------------------------------------------
+# Layout step
+# --------------------------------------------------------------------
+
+LAYOUT_TOOL       = laypnr
+LAYOUT_CMD        = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
+
+# --------------------------------------------------------------------
+# Simulation step
+# --------------------------------------------------------------------
+
+SIM_TOOL          = poppy
+SIM_CMD           = $(SIM_TOOL) sim
+
+# --------------------------------------------------------------------
+# Equivalence step
+# --------------------------------------------------------------------
+
+EQUIV_TOOL        = eqcheck
+EQUIV_WALL        = 1200
+
+# Scan is held off and its outputs are taken off both sides. The two
+# clocks are asynchronous, so the pulse rule is turned off and the
+# crossings are left to the sign-off crossing check.
+define EQUIV_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/netlist.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(DESIGN_NAME)'
+verilog_design2_top: '$(DESIGN_NAME)'
+liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIB_FILES),'$(lib)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'apb_clk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+reset: {rst_n: 0, apb_rst_n: 0}
+reset_cycles: 4
+hints: ['in/stages']
+threads: $(THREADS)
+budget_wall_s: $(EQUIV_WALL)
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+
+EQUIV_CMD         = $(EQUIV_TOOL) --config job.yaml
