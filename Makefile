@@ -1,0 +1,168 @@
+# ====================================================================
+# Makefile
+# Build, layout and checks of bauru_cls
+# ====================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -ec
+empty        :=
+space        := $(empty) $(empty)
+comma        := ,
+
+include flow/config.mk
+include tools/tools.mk
+
+BUILD        ?= build
+B             = $(BUILD)/$(DESIGN_NAME)
+LOGS          = $(B)/logs
+PYTHON       ?= python3
+
+RTL_FILES    ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC      = constraints/func.sdc
+SDC_SHIFT     = constraints/shift.sdc
+SIGNOFF_CFG   = signoff/bauru_cls.toml
+
+export THREADS
+export EQUIV_JOB
+export FLOW_SDC        = $(SDC_FUNC)
+export SIGNOFF_SDC_DIR = /opt/signoff
+
+# --------------------------------------------------------------------
+# Stage keys
+# --------------------------------------------------------------------
+
+# A stage runs again only when the hash of its inputs changes. Each key
+# holds the key of the stage before it, so a change restarts the flow
+# from the first stage that reads the changed file.
+hash_files    = $(shell cat $(1) | sha256sum | cut -c1-32)
+hash_text     = $(shell printf '%s' '$(1)' | sha256sum | cut -c1-32)
+section       = $(shell awk -v title='# $(2)' '/^# [A-Z]/ { on = ($$0 == title) } on' $(1) | sha256sum | cut -c1-32)
+settings      = $(call section,flow/config.mk,$(1))
+
+KIT_KEY       = $(call settings,Kit views) $(call settings,Synthesis)
+KEY_synth     = $(call hash_files,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT)) $(call section,tools/tools.mk,Synthesis step) $(KIT_KEY)
+KEY_floorplan = $(KEY_synth) $(call hash_files,flow/floorplan.tcl flow/common.tcl) $(call settings,Floorplan) $(call section,tools/tools.mk,Layout step)
+KEY_pdn       = $(KEY_floorplan) $(call hash_files,flow/pdn.tcl) $(call settings,Power grid)
+KEY_scan      = $(KEY_pdn) $(call hash_files,flow/scan.tcl) $(call settings,Scan)
+KEY_place     = $(KEY_scan) $(call hash_files,flow/place.tcl $(SDC_FUNC)) $(call settings,Placement)
+KEY_cts       = $(KEY_place) $(call hash_files,flow/cts.tcl) $(call settings,Clock tree and routing)
+KEY_route     = $(KEY_cts) $(call hash_files,flow/route.tcl)
+
+STAGES        = synth floorplan pdn scan place cts route
+
+.PHONY: all $(STAGES) model bench check-floorplan check-floorplan-bad early equivalence tools-check signoff ci ci-checks picture clean FORCE
+
+all: place
+
+$(B)/%.key: FORCE
+	@mkdir -p $(LOGS)
+	@key='$(call hash_text,$(KEY_$*))'; \
+	 if [ "$$(cat $@ 2>/dev/null)" != "$$key" ]; then echo "$$key" > $@; fi
+
+# --------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------
+
+synth: $(B)/1_synth.v
+
+$(B)/1_synth.v: $(B)/synth.key
+	rm -rf $(B)/synth_stages
+	SYNTH_TOP=$(DESIGN_NAME) SYNTH_FILES='$(RTL_FILES)' SYNTH_SDC=$(SDC_FUNC) \
+	CELL_LIBS='$(word 1,$(SLOW_LIB_FILES))' MACRO_LIBS='$(wordlist 2,99,$(SLOW_LIB_FILES))' \
+	SYNTH_STAGES=$(B)/synth_stages SYNTH_NETLIST=$@.tmp \
+	  $(SYNTH_CMD) > $(LOGS)/1_synth.log 2>&1
+	mv $@.tmp $@
+
+# --------------------------------------------------------------------
+# Layout stages
+# --------------------------------------------------------------------
+
+floorplan: $(B)/2_floorplan.odb
+pdn:       $(B)/3_pdn.odb
+scan:      $(B)/4_scan.odb
+place:     $(B)/5_place.odb
+cts:       $(B)/6_cts.odb
+route:     $(B)/7_route.odb
+
+# stage number, stage name, input database
+define layout_stage
+$(B)/$(1)_$(2).odb: $(B)/$(2).key $(3)
+	SYNTH_NETLIST=$(B)/1_synth.v INPUT_ODB=$(3) RESULT_ODB=$(B)/$(1)_$(2).tmp.odb \
+	RESULT_DEF=$(B)/$(1)_$(2).def RESULT_DIR=$(B) \
+	  $(LAYOUT_CMD) -log $(LOGS)/$(1)_$(2).log flow/$(2).tcl > /dev/null
+	mv $(B)/$(1)_$(2).tmp.odb $$@
+endef
+
+$(eval $(call layout_stage,2,floorplan,$(B)/1_synth.v))
+$(eval $(call layout_stage,3,pdn,$(B)/2_floorplan.odb))
+$(eval $(call layout_stage,4,scan,$(B)/3_pdn.odb))
+$(eval $(call layout_stage,5,place,$(B)/4_scan.odb))
+$(eval $(call layout_stage,6,cts,$(B)/5_place.odb))
+$(eval $(call layout_stage,7,route,$(B)/6_cts.odb))
+
+picture: $(B)/5_place.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(B)/5_place.def PICTURE=$(B)/5_place.png \
+	  openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# --------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------
+
+LEF_ARGS      = $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
+
+check-floorplan: $(B)/5_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(B)/5_place.def --chains $(B)/scan_chains.txt $(LEF_ARGS)
+
+# The bad case must fail, with the faults that it was built to show.
+check-floorplan-bad:
+	mkdir -p $(LOGS)
+	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
+	    --chains tests/cases/floorplan_bad_chains.txt $(LEF_ARGS) > $(LOGS)/check_floorplan_bad.log 2>&1
+	grep -q "FAIL orientation" $(LOGS)/check_floorplan_bad.log
+	grep -q "FAIL pin_side" $(LOGS)/check_floorplan_bad.log
+	@echo "check-floorplan-bad: failed as expected"
+
+early: $(B)/5_place.odb
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --early $(B)/5_place.def
+
+equivalence: $(B)/1_synth.v
+	rm -rf $(B)/equivalence
+	mkdir -p $(B)/equivalence/in
+	cp $(B)/1_synth.v $(B)/equivalence/in/netlist.v
+	cp -r $(B)/synth_stages $(B)/equivalence/in/stages
+	$(REFERENCE_CMD) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) -o $(B)/equivalence/in/ref.v $(RTL_FILES) \
+	  > $(LOGS)/equivalence_ref.log 2>&1
+	printf '%s\n' "$$EQUIV_JOB" > $(B)/equivalence/job.yaml
+	cd $$(realpath $(B)/equivalence) && $(EQUIV_CMD) > ../logs/equivalence.log 2>&1
+
+tools-check:
+	@for tool in signoff $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
+	done
+
+model:
+	$(MAKE) -C model/murphi
+
+bench:
+	scripts/run_bench.sh
+
+signoff: $(B)/7_route.odb
+	signoff run $(SIGNOFF_CFG) -j $(THREADS)
+
+ci:
+	.ci/run
+
+# The sequence that CI runs, each step failing the whole
+ci-checks:
+	mkdir -p $(LOGS)
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only mutants
+	$(PYTHON) -m unittest discover -s model
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) equivalence
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+
+clean:
+	rm -rf $(B)

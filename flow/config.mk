@@ -1,0 +1,106 @@
+# ====================================================================
+# config.mk
+# Layout settings of bauru_cls by stage
+# ====================================================================
+
+export DESIGN_NAME        = bauru_cls
+export PLATFORM           = ihp-sg13g2
+
+# --------------------------------------------------------------------
+# Kit views
+# --------------------------------------------------------------------
+
+# The cell and technology views are the platform's copies, which
+# sign-off reads too. Its technology LEF names other via rules than the
+# kit's own, and a DEF made with one does not read with the other.
+KIT_CELLS                 = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM                  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS                    = RM_IHPSG13_2P_256x16_c2_bm_bist \
+                            RM_IHPSG13_2P_256x32_c2_bm_bist \
+                            RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export TECH_LEF           = $(KIT_CELLS)/lef/sg13g2_tech.lef
+export SC_LEF             = $(KIT_CELLS)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS    = $(foreach m,$(MACROS),$(KIT_SRAM)/lef/$(m).lef)
+export SLOW_LIB_FILES     = $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                            $(foreach m,$(MACROS),$(KIT_SRAM)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES     = $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                            $(foreach m,$(MACROS),$(KIT_SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# --------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------
+
+export SYNTH_KEEP_MODULES ?= cls_strip cls_merger cls_record_fifo cls_apb_regs
+
+# --------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------
+
+export PLACE_SITE         = CoreSite
+export CORE_UTILIZATION   = 62
+export CORE_ASPECT_RATIO  = 1.8
+export NOTCH_WIDTH_SHARE  = 0.3333333
+export NOTCH_HEIGHT_SHARE = 0.4
+export CORE_MARGIN        = 10.08 11.34
+export STRIP_COLUMNS      = 4
+export MACRO_PLACE_HALO   = 20
+export CHANNEL_HALO       = 5
+export ACC_CHANNEL        = 100
+export MACRO_PAIR_GAP     = 20
+export RECORD_PIN_SPAN    = 300
+export APB_REGION         = 200
+export GUIDE_DENSITY      = 0.55
+export MIN_ROUTING_LAYER  = Metal1
+export MAX_ROUTING_LAYER  = Metal5
+export HOR_PIN_LAYER      = Metal3
+export VER_PIN_LAYER      = Metal2
+
+# --------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------
+
+# Static drop is far inside 3% (36 mV at 1.2 V). At 0.2 W over the L,
+# a rail drops under 0.1 mV between TopMetal1 straps and a strap under
+# 0.3 mV between top-level feeds 300 um apart. The straps are this wide
+# for current density and for the stacked vias down to the rails.
+export RAIL_WIDTH         = 0.44
+export TM1_STRAP_WIDTH    = 4.0
+export TM1_STRAP_PITCH    = 151.2
+export M5_STRAP_WIDTH     = 2.0
+export M5_STRAP_PITCH     = 204.12
+export MACRO_STRAP_WIDTH  = 2.0
+export MACRO_STRAP_PITCH  = 20.0
+
+# --------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------
+
+export SCAN_CHAINS        = 32
+export SCAN_MAX_LENGTH    = 1000
+export SCAN_CELL          = sg13g2_sdfrbpq_1
+export SCAN_SYNC_FIRST_STAGE = [.]stage1\y
+
+# --------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------
+
+export PLACE_DENSITY      = 0.72
+export MIN_SIGNAL_LAYER   = Metal2
+export DONT_USE_CELLS     = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* \
+                            sg13g2_ebufn_* sg13g2_einvn_* sg13g2_decap_* sg13g2_fill_* \
+                            sg13g2_antennanp sg13g2_dfrbp_* sg13g2_sdfbbp_1
+export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
+export TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN  = 0.1
+
+# --------------------------------------------------------------------
+# Clock tree and routing
+# --------------------------------------------------------------------
+
+export CTS_BUF_LIST       = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+export CTS_CLUSTER_SIZE   = 8
+export CTS_BUF_DISTANCE   = 100
+export CTS_MAX_SKEW       = 0.3
+export FILL_CELLS         = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,357 @@
+# ====================================================================
+# floorplan.tcl
+# L outline, macro groups, pins and region guides
+# ====================================================================
+
+source flow/common.tcl
+
+# --------------------------------------------------------------------
+# Helpers
+# --------------------------------------------------------------------
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  list [to_um [$master getWidth]] [to_um [$master getHeight]]
+}
+
+# Places a macro with its lower-left corner at x y, on the
+# manufacturing grid, and fixes it.
+proc place_macro_at {inst x y orient} {
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set x [expr {round([to_dbu $x] / double($grid)) * $grid}]
+  set y [expr {round([to_dbu $y] / double($grid)) * $grid}]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {[$box xMin] != $x || [$box yMin] != $y} {
+    error "floorplan: [$inst getName] landed at [$box xMin] [$box yMin]"
+  }
+}
+
+proc block_placement {x1 y1 x2 y2} {
+  set core [[ord::get_db_block] getCoreArea]
+  set x1 [expr {max($x1, [to_um [$core xMin]])}]
+  set y1 [expr {max($y1, [to_um [$core yMin]])}]
+  set x2 [expr {min($x2, [to_um [$core xMax]])}]
+  set y2 [expr {min($y2, [to_um [$core yMax]])}]
+  odb::dbBlockage_create [ord::get_db_block] [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
+}
+
+# Spreads the named ports evenly over one stretch of an edge, in order.
+proc place_pin_row {names edge from to} {
+  set die   [[ord::get_db_block] getDieArea]
+  set count [llength $names]
+  set step  [expr {($to - $from) / max(1, $count - 1)}]
+  set index 0
+  foreach name $names {
+    set along [expr {$count == 1 ? ($from + $to) / 2.0 : $from + $index * $step}]
+    switch $edge {
+      south { set layer $::env(VER_PIN_LAYER); set xy [list $along [to_um [$die yMin]]] }
+      west  { set layer $::env(HOR_PIN_LAYER); set xy [list [to_um [$die xMin]] $along] }
+      east  { set layer $::env(HOR_PIN_LAYER); set xy [list [to_um [$die xMax]] $along] }
+    }
+    place_pin -pin_name $name -layer $layer -location $xy -force_to_die_boundary
+    incr index
+  }
+}
+
+# A fence for the cells whose names match, sized for them at the guide
+# density and grown from one corner (x y) toward the core (dx dy).
+proc fence_region {name pattern x y dx dy {aspect 1.0}} {
+  set block [ord::get_db_block]
+  set cells {}
+  set area  0.0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [plain_name $inst]]} {
+      lappend cells $inst
+      set master [$inst getMaster]
+      if {[string match sg13g2_dfrbpq_* [$master getName]]} {
+        set area [expr {$area + $::scan_area}]
+      } else {
+        set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+      }
+    }
+  }
+  if {![llength $cells]} {
+    error "floorplan: no cell for region $name"
+  }
+  set area   [expr {$area / $::env(GUIDE_DENSITY)}]
+  set height [snap_up [expr {sqrt($area / $aspect)}] 3.78]
+  set width  [snap_up [expr {$area / $height}] 0.48]
+  set x2 [expr {$x + $dx * $width}]
+  set y2 [expr {$y + $dy * $height}]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [to_dbu [expr {min($x, $x2)}]] [to_dbu [expr {min($y, $y2)}]] \
+    [to_dbu [expr {max($x, $x2)}]] [to_dbu [expr {max($y, $y2)}]]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts [format "floorplan: region %s holds %d cells in %.1f x %.1f um" $name [llength $cells] $width $height]
+}
+
+# --------------------------------------------------------------------
+# Design
+# --------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_timing_views
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_NAME)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------
+# Outline from the synthesized area
+# --------------------------------------------------------------------
+
+# Flops are counted at the area of their scan twin, which replaces
+# them before placement.
+set scan_master [[ord::get_db] findMaster $::env(SCAN_CELL)]
+set scan_area   [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
+set cell_area   0.0
+set macro_area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match sg13g2_dfrbpq_* [$master getName]]} {
+    set cell_area [expr {$cell_area + $scan_area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  if {[set site [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set columns    $::env(STRIP_COLUMNS)
+
+set l_area     [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set box_area   [expr {$l_area / (1.0 - $::env(NOTCH_WIDTH_SHARE) * $::env(NOTCH_HEIGHT_SHARE))}]
+set core_h     [expr {sqrt($box_area / $::env(CORE_ASPECT_RATIO))}]
+set column_w   [snap_up [expr {$core_h * $::env(CORE_ASPECT_RATIO) / $columns}] $site_width]
+set core_w     [expr {$column_w * $columns}]
+set core_h     [snap_up $core_h [expr {2 * $row_height}]]
+set notch_w    [snap_up [expr {$core_w * $::env(NOTCH_WIDTH_SHARE)}] $site_width]
+set notch_h    [snap_up [expr {$core_h * $::env(NOTCH_HEIGHT_SHARE)}] $row_height]
+set lower_h    [expr {$core_h - $notch_h}]
+set inner_x    [expr {$core_w - $notch_w}]
+
+lassign $::env(CORE_MARGIN) margin_x margin_y
+set die_w [expr {$core_w + 2 * $margin_x}]
+set die_h [expr {$core_h + 2 * $margin_y}]
+
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, L %.0f um2" $cell_area $macro_area $l_area]
+puts [format "floorplan: core %.2f x %.2f um, notch %.2f x %.2f um, columns of %.2f um" \
+  $core_w $core_h $notch_w $notch_h $column_w]
+
+# --------------------------------------------------------------------
+# Die and rows
+# --------------------------------------------------------------------
+
+# The die is the L itself. Its notch edges stand one margin inside the
+# core's, as every other edge does.
+set die_outline [list \
+  0 0 \
+  $die_w 0 \
+  $die_w [expr {$lower_h + 2 * $margin_y}] \
+  [expr {$inner_x + 2 * $margin_x}] [expr {$lower_h + 2 * $margin_y}] \
+  [expr {$inner_x + 2 * $margin_x}] $die_h \
+  0 $die_h]
+set core_outline [list \
+  $margin_x $margin_y \
+  [expr {$margin_x + $core_w}] $margin_y \
+  [expr {$margin_x + $core_w}] [expr {$margin_y + $lower_h}] \
+  [expr {$margin_x + $inner_x}] [expr {$margin_y + $lower_h}] \
+  [expr {$margin_x + $inner_x}] [expr {$margin_y + $core_h}] \
+  $margin_x [expr {$margin_y + $core_h}]]
+
+initialize_floorplan -die_area $die_outline -core_area $core_outline -site $::env(PLACE_SITE)
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset 0 -y_offset 0
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+align_tracks
+
+# --------------------------------------------------------------------
+# Macro groups
+# --------------------------------------------------------------------
+
+# Strip to column and edge, from the data flow: strips 1, 3, 4 and 5
+# on the south edge, 0 and 2 on the north edge west of the notch.
+set strip_place {
+  0 {0 north}
+  1 {0 south}
+  2 {1 north}
+  3 {1 south}
+  4 {2 south}
+  5 {3 south}
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![regexp {^g_strip\[(\d+)\]\.u_strip\.(u_resolver\.u_label_ram|u_resolver\.u_acc_ram0|u_resolver\.u_acc_ram1|u_pixel_list\.u_pixel_ram)\.u_macro$} \
+        [plain_name $inst] -> strip role]} {
+    error "floorplan: macro [$inst getName] belongs to no strip group"
+  }
+  dict set macros $strip [lindex [split $role .] end] $inst
+}
+if {[dict size $macros] != [dict size $strip_place]} {
+  error "floorplan: found macro groups for strips [dict keys $macros]"
+}
+
+set halo    $::env(MACRO_PLACE_HALO)
+set channel $::env(ACC_CHANNEL)
+set gap     $::env(MACRO_PAIR_GAP)
+set group_w 0.0
+set group_h 0.0
+
+dict for {strip roles} $macros {
+  lassign [dict get $strip_place $strip] column edge
+  set label [dict get $roles u_label_ram]
+  set pixel [dict get $roles u_pixel_ram]
+  set acc0  [dict get $roles u_acc_ram0]
+  set acc1  [dict get $roles u_acc_ram1]
+  lassign [macro_size $label] label_w label_h
+  lassign [macro_size $pixel] pixel_w pixel_h
+  lassign [macro_size $acc0]  acc_w acc_h
+
+  # The group is flush with the east side of its column, so the gap for
+  # the lanes stays on the west side.
+  set east     [expr {$margin_x + ($column + 1) * $column_w}]
+  set pair_h   [expr {2 * $acc_h + $channel}]
+  set group_h  [expr {$pair_h + $gap + max($label_h, $pixel_h)}]
+  set group_w  [expr {$label_w + $gap + $pixel_w}]
+  set label_x  [expr {$east - $label_w}]
+  set pixel_x  [expr {$label_x - $gap - $pixel_w}]
+  set acc_x    [expr {$east - $acc_w}]
+
+  # Accumulator pins face each other across the channel. Label table and
+  # pixel list turn their pins away from the pair, toward the logic.
+  if {$edge eq "south"} {
+    set base [expr {$margin_y}]
+    set top  [expr {$base + $group_h}]
+    place_macro_at $acc0  $acc_x $base MX
+    place_macro_at $acc1  $acc_x [expr {$base + $acc_h + $channel}] R0
+    place_macro_at $label $label_x [expr {$top - $label_h}] MX
+    place_macro_at $pixel $pixel_x [expr {$top - $pixel_h}] MX
+  } else {
+    set top  [expr {$margin_y + $core_h}]
+    set base [expr {$top - $group_h}]
+    place_macro_at $acc0  $acc_x [expr {$top - $acc_h}] R0
+    place_macro_at $acc1  $acc_x [expr {$top - $pair_h}] MX
+    place_macro_at $label $label_x $base R0
+    place_macro_at $pixel $pixel_x $base R0
+  }
+
+  # Halos as placement blockages, narrow on the channel side
+  foreach inst [list $acc0 $acc1 $label $pixel] {
+    lassign [inst_box $inst] x1 y1 x2 y2
+    set below $halo
+    set above $halo
+    if {$inst eq $acc0 || $inst eq $acc1} {
+      if {[$inst getOrient] eq "MX"} {
+        set above $::env(CHANNEL_HALO)
+      } else {
+        set below $::env(CHANNEL_HALO)
+      }
+    }
+    block_placement [expr {$x1 - $halo}] [expr {$y1 - $below}] [expr {$x2 + $halo}] [expr {$y2 + $above}]
+  }
+}
+
+cut_rows -halo_width_x $::env(CHANNEL_HALO) -halo_width_y $::env(CHANNEL_HALO) -row_min_width 20
+
+puts [format "floorplan: macro group %.2f x %.2f um, lane gap %.2f um" \
+  $group_w $group_h [expr {$column_w - $group_w}]]
+
+# --------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------
+
+set lane_gap [expr {$column_w - $group_w}]
+set gap_pins {}
+foreach lane {0 1 2 3 4 5} {
+  set column [expr {$lane < 4 ? $lane / 2 : $lane - 2}]
+  dict lappend gap_pins $column pix_valid\[$lane\] pix_sof\[$lane\]
+  for {set bit 0} {$bit < 12} {incr bit} {
+    dict lappend gap_pins $column pix_data\[[expr {12 * $lane + $bit}]\]
+  }
+}
+dict lappend gap_pins 2 clk rst_n
+
+# Lanes in strip order, each gap from west to east
+dict for {column names} $gap_pins {
+  set x0 [expr {$margin_x + $column * $column_w}]
+  place_pin_row $names south [expr {$x0 + 2}] [expr {$x0 + $lane_gap - 2}]
+}
+
+# Record bus on the east edge, in the top span below the notch
+set record_pins [list rec_valid rec_ready]
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend record_pins rec_data\[$bit\]
+}
+set record_top [expr {$lower_h + 2 * $margin_y - 10}]
+place_pin_row $record_pins east [expr {$record_top - $::env(RECORD_PIN_SPAN) + 20}] $record_top
+
+# APB beside its region at mid-height of the west edge
+set apb_pins [list apb_clk apb_rst_n apb_sel apb_enable apb_write apb_ready apb_slverr]
+foreach {bus width} {apb_addr 12 apb_wdata 32 apb_rdata 32} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend apb_pins $bus\[$bit\]
+  }
+}
+set apb_low  [expr {$margin_y + $core_h / 2 - $::env(APB_REGION) / 2}]
+set apb_high [expr {$apb_low + $::env(APB_REGION)}]
+place_pin_row $apb_pins west $apb_low $apb_high
+
+# Scan and test pins on the west edge between the south group and APB
+set test_pins [list scan_en test_mode]
+foreach port [$block getBTerms] {
+  if {[string match scan_in* [$port getName]] || [string match scan_out* [$port getName]]} {
+    lappend test_pins [$port getName]
+  }
+}
+set test_pins [lsort -dictionary $test_pins]
+place_pin_row $test_pins west [expr {$margin_y + $group_h + $halo + 10}] [expr {$apb_low - 10}]
+
+foreach port [$block getBTerms] {
+  if {[$port getFirstPinPlacementStatus] eq "NONE"} {
+    error "floorplan: port [$port getName] has no place"
+  }
+}
+
+# --------------------------------------------------------------------
+# Regions
+# --------------------------------------------------------------------
+
+# The placer keeps every region closed to other cells, so only the two
+# small stages are fenced: the output stage in the notch's inside corner
+# and the APB completer beside its pins. Strips follow their own lanes
+# and macro groups.
+fence_region output_stage {^(u_merger|u_record_fifo)[./]} \
+  [expr {$margin_x + $inner_x}] [expr {$margin_y + $lower_h}] -1 1
+fence_region apb {^u_apb_regs[./]} $margin_x $apb_low 1 1
+
+# --------------------------------------------------------------------
+# Results
+# --------------------------------------------------------------------
+
+write_stage

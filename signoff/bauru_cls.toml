@@ -1,0 +1,126 @@
+# ------------------------------------------------------------------
+# bauru_cls.toml
+# Sign-off configuration of the base revision
+# ------------------------------------------------------------------
+
+include  = "signoff/bauru_cls.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/bauru_cls/1_synth.v"
+def   = "build/bauru_cls/7_route.def"
+gds   = "build/bauru_cls/bauru_cls.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched into chains after placement"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "apb_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through cls_reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "apb_rst_n"]
+modes  = ["shift"]
+reason = "in test mode each reset synchronizer passes its pin through, and the tester holds both resets released"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.config_request", "u_apb_regs.snapshot_request"]
+reason = "four-phase requests from apb_clk, each through cls_sync in the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.config_ack", "u_config.config_wanted", "u_config.snapshot_ack", "u_config.core_reset_n"]
+reason = "acknowledges and levels from clk, each through cls_sync on the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.held_threshold"]
+reason = "held configuration, captured by the core only on a rising synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.snapshot_*"]
+reason = "counter snapshot, read on the APB side only after the synchronized acknowledge"
+
+# ------------------------------------------------------------------
+# Ports outside the specification's budgets
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name     = "pix_*"
+modes    = ["shift"]
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name     = "rec_ready"
+modes    = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "rec_*"
+modes     = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["apb_addr", "apb_sel", "apb_enable", "apb_write", "apb_wdata", "apb_rdata", "apb_ready", "apb_slverr"]
+modes     = ["shift"]
+input_ns  = [0.0, 11.0]
+output_ns = [0.0, 11.0]
