@@ -11,7 +11,7 @@ Bauru-CLS Interface
 =======
 
 The ports are grouped by interface, and every port of an interface
-carries its prefix. ``STRIPS`` is 6 and ``SCAN_CHAINS`` is 32.
+carries its prefix. ``STRIPS`` is 3 and ``SCAN_CHAINS`` is 32.
 
 =============== ===== ============== ========= ====== ===================================
 Port            Dir   Width          Clock     Edge   Function
@@ -82,7 +82,7 @@ Offset            Name               Access Reset      Content
 0x004             ``CTRL``           W1     0          bit 0 ``COMMIT``, bit 1 ``SNAPSHOT``;
                                                        reads 0
 0x008             ``STATUS``         RO     0          see below
-0x00C             ``STRIPS``         RO     6          number of strips
+0x00C             ``STRIPS``         RO     3          number of strips
 0x040 + 4k        ``THRESHOLD[k]``   RW     0          bits 11:0, threshold of strip k
 0x100 + 0x40k+4i  counter i of strip RO     --         snapshot of counter i of strip k
                   k

@@ -4,7 +4,7 @@
 // ====================================================================
 
 module bauru_cls #(
-  parameter int STRIPS      = 6,
+  parameter int STRIPS      = 3,
   parameter int SCAN_CHAINS = 32
 ) (
   // Core clock and reset
