@@ -181,10 +181,14 @@ When the next frame follows at once, the pass runs alongside its row 0.
 
 The pixel list holds 256 pixels a strip. When it is full, or its join
 queue is full, an active pixel is not stored and is counted in
-``PIXELS_DROPPED``, and its cluster is flagged dropped. A cluster stores a
-new pixel only while it holds fewer than 32 stored pixels, although its
-count and charge still grow. A pixel not stored for this reason is not
-counted in ``PIXELS_DROPPED`` and does not flag the cluster dropped.
+``PIXELS_DROPPED``, and its cluster is flagged dropped. A cluster stops
+storing pixels once a lower bound of its pixel count reaches 32,
+although its count and charge still grow. The bound counts the current
+run's pixels and the labels folded into it, so a cluster over 32 pixels
+may store a few more than 32 entries. A pixel not stored for this reason
+is not counted in ``PIXELS_DROPPED`` and does not flag the cluster
+dropped. The join queue counts as full when four joins wait in the
+resolver, with up to seven more in the pixel list's queue.
 
 A closed cluster that finds the strip's closure queue full gives no
 record, is counted in ``CLOSURES_DROPPED``, and its stored pixels are

@@ -25,7 +25,6 @@ module cls_labeler (
   // Store port of the pixel list
   input  logic                        free_avail,
   input  logic [7:0]                  free_index,
-  input  logic                        join_full,
   input  logic                        join_busy,
   output logic                        store_valid,
   output cls_pkg::entry_t             store_entry,
@@ -33,6 +32,10 @@ module cls_labeler (
   // Events to the resolver, slot 0 first
   output logic [1:0]                  event_valid,
   output cls_label_pkg::event_t       event_data [2],
+
+  // Clusters that the resolver knows to hold 32 pixels or more
+  input  logic                        cap_valid,
+  input  logic [7:0]                  cap_label,
 
   output logic                        ev_pixels_dropped
 );
@@ -52,8 +55,8 @@ module cls_labeler (
   // at entry 133, so after 134 pixels the register holds the new row.
   // Row 0 writes in place, because the closing pass of the frame before
   // may be shifting the register at the same time.
-  logic [7:0] row_label [COLS];
-  logic       row_flag  [COLS];
+  logic [7:0]      row_label [COLS];
+  logic [COLS-1:0] row_flag;
   logic [7:0] nw_label;
   logic       nw_flag;
 
@@ -157,6 +160,8 @@ module cls_labeler (
   logic        run_has_chain;
   logic [7:0]  run_head;
   logic [7:0]  run_tail;
+  logic [5:0]  run_known;
+  logic        run_capped;
 
   // ------------------------------------------------------------------
   // Label decision
@@ -268,12 +273,33 @@ module cls_labeler (
   // Pixel store
   // ------------------------------------------------------------------
 
-  logic store_room;
-  logic store_wanted;
-  logic dropped;
+  // The cluster's size is bounded from below by the run's own pixels,
+  // one pixel for every label folded into it and one for a label kept
+  // from earlier in the row. The resolver adds what its tables know, a
+  // few cycles late. A cluster known to hold 32 pixels is oversize
+  // whatever follows, so its further pixels are counted but not stored,
+  // and they neither flag it dropped nor count as dropped pixels.
+  logic       store_room;
+  logic       store_wanted;
+  logic       dropped;
+  logic [1:0] new_parts;
+  logic [5:0] known_before;
+  logic       capped;
 
-  assign store_room   = free_avail && !join_full && !join_busy;
-  assign store_wanted = active && !(run_active && run_count > 6'd32);
+  assign new_parts = {1'b0, fold_valid[0]} + {1'b0, fold_valid[1]};
+
+  always_comb begin
+    if (run_active) begin
+      known_before = count_add(run_known, {4'd0, new_parts});
+      capped       = run_capped || (cap_valid && cap_label == run_label);
+    end else begin
+      known_before = count_add({5'd0, !fresh}, {4'd0, new_parts});
+      capped       = 1'b0;
+    end
+  end
+
+  assign store_room   = free_avail && !join_busy;
+  assign store_wanted = active && known_before < 6'(cls_pkg::SPLIT_MAX) && !capped;
   assign store_valid  = store_wanted && store_room;
   assign dropped      = store_wanted && !store_room;
 
@@ -453,13 +479,15 @@ module cls_labeler (
   // Shift register update
   // ------------------------------------------------------------------
 
-  logic       shift;
-  logic       write_en;
-  logic [7:0] write_pos;
-  logic [7:0] write_label;
-  logic       clear_prev;
-  logic       hit [COLS];
-  logic       nw_hit;
+  logic             shift;
+  logic             write_en;
+  logic [7:0]       write_pos;
+  logic [7:0]       write_label;
+  logic             clear_prev;
+  logic [COLS-1:0]  hit;
+  logic             nw_hit;
+  logic [7:0]       label_next [COLS];
+  logic [COLS-1:0]  flag_next;
 
   // Row 0 writes its column's slot wherever the pass has moved it
   assign shift       = (pixel && !row_zero) || pass_active;
@@ -468,51 +496,50 @@ module cls_labeler (
                                 : LAST_COL;
   assign write_label = active ? label : NO_LABEL;
   assign clear_prev  = active && run_active;
+  assign nw_hit      = apply_valid && nw_label == apply_old;
 
+  // One compare per entry serves the relabel and the flag clear, and the
+  // whole register is written at once
   always_comb begin
+    logic [7:0] relabeled [COLS];
+
     for (int k = 0; k < COLS; k++) begin
-      hit[k] = apply_valid && row_label[k] == apply_old;
+      hit[k]       = apply_valid && row_label[k] == apply_old;
+      relabeled[k] = hit[k] ? apply_new : row_label[k];
     end
-    nw_hit = apply_valid && nw_label == apply_old;
+
+    if (shift) begin
+      for (int k = 0; k < COLS - 1; k++) begin
+        label_next[k] = relabeled[k+1];
+      end
+      label_next[COLS-1] = NO_LABEL;
+      flag_next          = {1'b0, row_flag[COLS-1:1] & ~hit[COLS-1:1]};
+    end else begin
+      label_next = relabeled;
+      flag_next  = row_flag & ~hit;
+    end
+
+    // The run continues, so the entry before the new one is no longer
+    // the rightmost of its label
+    if (clear_prev && write_pos != 8'd0) begin
+      flag_next[write_pos - 8'd1] = 1'b0;
+    end
+
+    if (write_en) begin
+      label_next[write_pos] = write_label;
+      flag_next[write_pos]  = active;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < COLS; k++) begin
-        row_label[k] <= NO_LABEL;
-        row_flag[k]  <= 1'b0;
-      end
+      row_label <= '{default: NO_LABEL};
+      row_flag  <= '0;
       nw_label <= NO_LABEL;
       nw_flag  <= 1'b0;
     end else begin
-      for (int k = 0; k < COLS; k++) begin
-        logic [7:0] source_label;
-        logic       source_flag;
-        logic       source_hit;
-
-        if (!shift) begin
-          source_label = row_label[k];
-          source_flag  = row_flag[k];
-          source_hit   = hit[k];
-        end else if (k == COLS - 1) begin
-          source_label = NO_LABEL;
-          source_flag  = 1'b0;
-          source_hit   = 1'b0;
-        end else begin
-          source_label = row_label[k+1];
-          source_flag  = row_flag[k+1];
-          source_hit   = hit[k+1];
-        end
-
-        if (write_en && write_pos == 8'(k)) begin
-          row_label[k] <= write_label;
-          row_flag[k]  <= active;
-        end else begin
-          row_label[k] <= source_hit ? apply_new : source_label;
-          row_flag[k]  <= source_flag && !source_hit
-                       && !(clear_prev && write_pos == 8'(k + 1));
-        end
-      end
+      row_label <= label_next;
+      row_flag  <= flag_next;
 
       if (pixel && !row_zero) begin
         nw_label <= hit[0] ? apply_new : row_label[0];
@@ -585,6 +612,13 @@ module cls_labeler (
       run_has_chain <= grown_has_chain;
       run_head      <= grown_head;
       run_tail      <= grown_tail;
+      run_known     <= count_add(known_before, 6'd1);
+    end
+
+    if (active && !run_active) begin
+      run_capped <= cap_valid && cap_label == label && !fresh;
+    end else if (active) begin
+      run_capped <= capped;
     end
   end
 
@@ -658,29 +692,42 @@ module cls_labeler (
   // Assertions
   // ------------------------------------------------------------------
 
+  // Checks start at the first reset. The flag has no load in the
+  // netlist, and its initial value keeps a random start state from
+  // tripping them before that reset.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Bank reuse: a label of row r is last seen in the window while row
   // r+1 is processed, as its NW or as the pass's entry 0, and its last
   // event is queued then. Row r+3 allocates it again no earlier than
   // 134 pixels later, when the resolver has long taken every event of it.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    pixel && active && fresh |-> alloc_base < 7'(BANK_SIZE));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    pend_valid && pixel |-> !op_valid);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    pixel && !row_zero |-> !pass_active);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    pass_active |-> !pend_valid);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    pixel && row_zero |-> px_col <= pass_step);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    !(candidate_valid[0] && candidate_valid[1] && candidate_valid[2]));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    (32'(candidate_valid[0]) + 32'(candidate_valid[1]) + 32'(candidate_valid[2])
                     + 32'(candidate_valid[3]) + 32'(candidate_valid[4])) <= 2);
 

@@ -638,32 +638,45 @@ module cls_peak_split #(
   // Invariants
   // ------------------------------------------------------------------
 
+  // Checks start at the first reset. The flag has no load in the
+  // netlist, and its initial value keeps a random start state from
+  // tripping them before that reset.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   split_chain_fits : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     arrive && split |-> !walk_count[5]);
 
   split_chain_length : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     arrive && arrive_last && split |-> walk_count + 1'b1 == cluster_count);
 
   one_read_in_flight : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     walk_grant |-> !inflight[0]);
 
   walk_request_held : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     walk_req && !walk_grant |=> walk_req && walk_addr == $past(walk_addr));
 
   scratch_room : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     insert |-> !cell_valid[SLOTS - 1]);
 
   chain_or_reason : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     accept && !close_entry.has_chain |-> close_entry.dropped || close_entry.no_record);
 
   split_has_peak : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     phase == PHASE_SUM |-> peak_total != '0);
 
 endmodule

@@ -209,24 +209,37 @@ module cls_pixel_list (
   // Invariants
   // ------------------------------------------------------------------
 
+  // Checks start at the first reset. The flag has no load in the
+  // netlist, and its initial value keeps a random start state from
+  // tripping them before that reset.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   store_to_free_entry : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     store_valid |-> free_avail && free_map[free_index]);
 
   free_of_used_entry : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     free_valid |-> !free_map[free_addr]);
 
   join_to_used_entry : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     join_write |-> !free_map[queued_index[join_read_pointer]]);
 
   join_queue_room : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     join_valid |-> join_used < 4'(JOIN_DEPTH));
 
   free_count_matches_map : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     list_free == 9'($countones(free_map)));
 
 endmodule

@@ -22,6 +22,10 @@ module cls_resolver (
   input  logic [4:0]                  join_count,
   output logic                        join_busy,
 
+  // Clusters known to hold 32 pixels or more
+  output logic                        cap_valid,
+  output logic [7:0]                  cap_label,
+
   // Closed clusters to peak-and-split
   output logic                        close_valid,
   input  logic                        close_ready,
@@ -50,6 +54,19 @@ module cls_resolver (
     charge:    19'd0,
     count:     6'd0
   };
+
+  // Checks start at the first reset. The flag has no load in the
+  // netlist, and its initial value keeps a random start state from
+  // tripping them before that reset.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // ------------------------------------------------------------------
   // Event queue
@@ -95,7 +112,7 @@ module cls_resolver (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    event_count + event_pushes - {2'd0, event_pop} <= 3'(EVENT_DEPTH));
 
   // ------------------------------------------------------------------
@@ -411,7 +428,7 @@ module cls_resolver (
 
   // Every label read is a root, because the labeler replaces a folded
   // label in every row entry in the cycle of the fold
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    s2_valid && !(s2_event.kind == EVENT_RUN && s2_event.fresh)
                    |-> base_link.parent == s2_event.label);
 
@@ -448,7 +465,11 @@ module cls_resolver (
   assign join_valid       = join_pop;
   assign join_index       = join_queue[join_read].index;
   assign join_link        = join_queue[join_read].link;
-  assign join_busy        = join_fill >= 4'd2;
+
+  // The pixel list writes a join only in a cycle without a pixel store,
+  // and its own queue fills first. Stores stop once this queue is half
+  // full, which leaves the events room to flow while the port catches up.
+  assign join_busy        = join_fill >= 4'(JOIN_DEPTH / 2);
 
   always_ff @(posedge clk) begin
     if (join_pushes != 2'd0) begin
@@ -474,7 +495,7 @@ module cls_resolver (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    join_fill + {2'd0, join_pushes} <= 4'(JOIN_DEPTH));
 
   // ------------------------------------------------------------------
@@ -494,8 +515,8 @@ module cls_resolver (
   logic       closure_pop;
   logic       garbage_push;
   waiting_t   closure_new;
-  logic [4:0] joins_behind;
-  logic       joins_written;
+  logic [CLOSURE_DEPTH-1:0] joins_done;
+  logic [CLOSURE_DEPTH-1:0] joins_done_next;
 
   assign closure_full = closure_fill == 4'(CLOSURE_DEPTH);
   assign garbage_push = garbage_valid && !close_push && !closure_full;
@@ -525,10 +546,20 @@ module cls_resolver (
     end
   end
 
-  // Hand a closure on once the pixel list has written its joins
-  assign joins_behind  = join_count - closure_queue[closure_read].joins;
-  assign joins_written = joins_behind < 5'd16;
-  assign close_valid   = closure_fill != 4'd0 && joins_written;
+  // Hand a closure on once the pixel list has written its joins. The
+  // stamps are compared modulo 32, which holds only while fewer than 16
+  // joins are outstanding, so every entry latches its result the cycle
+  // its joins are done. A stamp left to age behind a busy head would
+  // otherwise wrap and hold the queue for good.
+  always_comb begin
+    for (int slot = 0; slot < CLOSURE_DEPTH; slot++) begin
+      logic [4:0] behind;
+      behind                = join_count - closure_queue[slot].joins;
+      joins_done_next[slot] = joins_done[slot] || behind < 5'd16;
+    end
+  end
+
+  assign close_valid   = closure_fill != 4'd0 && joins_done_next[closure_read];
   assign close_entry  = closure_queue[closure_read].closure;
   assign closure_pop  = close_valid && close_ready;
 
@@ -543,12 +574,24 @@ module cls_resolver (
       closure_read  <= '0;
       closure_write <= '0;
       closure_fill  <= '0;
+      joins_done    <= '0;
     end else begin
       closure_write <= closure_write + {2'd0, closure_push};
       closure_read  <= closure_read + {2'd0, closure_pop};
       closure_fill  <= closure_fill + {3'd0, closure_push} - {3'd0, closure_pop};
+      joins_done    <= joins_done_next;
+      if (closure_pop) begin
+        joins_done[closure_read] <= 1'b0;
+      end
+      if (closure_push) begin
+        joins_done[closure_write] <= 1'b0;
+      end
     end
   end
+
+  // Joins outstanding between the two queues stay under the stamp range
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                   5'(join_pushed - join_count) < 5'd16);
 
   // A lost closure's chain goes onto the garbage chain with one join
   always_ff @(posedge clk or negedge rst_n) begin
@@ -568,6 +611,25 @@ module cls_resolver (
         garbage_tail <= base_link.tail;
       end
     end
+  end
+
+  // ------------------------------------------------------------------
+  // Size feedback to the labeler
+  // ------------------------------------------------------------------
+
+  // Counts only grow, so a merged count of 32 or more means the cluster
+  // is already too large to split and its later pixels need no storage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_valid <= 1'b0;
+    end else begin
+      cap_valid <= (is_run && merged.count >= 6'(cls_pkg::SPLIT_MAX))
+                || (is_fold && folded.count >= 6'(cls_pkg::SPLIT_MAX));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cap_label <= is_fold ? s2_event.target : s2_event.label;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

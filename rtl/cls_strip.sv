@@ -78,6 +78,8 @@ module cls_strip #(
   cls_pkg::entry_t       store_entry;
   logic                  join_full;
   logic                  join_busy;
+  logic                  cap_valid;
+  logic [7:0]            cap_label;
   logic [1:0]            event_valid;
   cls_label_pkg::event_t event_data [2];
 
@@ -96,12 +98,13 @@ module cls_strip #(
     .accept_ready      (accept_ready),
     .free_avail        (free_avail),
     .free_index        (free_index),
-    .join_full         (join_full),
     .join_busy         (join_busy),
     .store_valid       (store_valid),
     .store_entry       (store_entry),
     .event_valid       (event_valid),
     .event_data        (event_data),
+    .cap_valid         (cap_valid),
+    .cap_label         (cap_label),
     .ev_pixels_dropped (events[cls_pkg::EV_PIXELS_DROPPED])
   );
 
@@ -128,6 +131,8 @@ module cls_strip #(
     .join_full           (join_full),
     .join_count          (join_count),
     .join_busy           (join_busy),
+    .cap_valid           (cap_valid),
+    .cap_label           (cap_label),
     .close_valid         (close_valid),
     .close_ready         (close_ready),
     .close_entry         (close_entry),

@@ -452,6 +452,29 @@ module cls_strip_tb;
     idle(3000);
   endtask
 
+  task automatic scenario_queue();
+    // Diagonal pairs three columns apart close faster than peak-and-split
+    // serves them, while each pair writes one join. Closures wait and are
+    // lost at a full queue, and the joins written meanwhile age the
+    // stamps of the closures that wait.
+    for (int row = 400; row < 440; row += 3) begin
+      for (int col = 0; col < COLS - 1; col += 3) begin
+        put(row, col, 200);
+        put(row + 1, col + 1, 150);
+      end
+    end
+    add_expected(COLS * ROWS, 1'b0, 1'b0);
+    send_frame(COLS * ROWS);
+
+    // A quiet frame after it must still be labeled and split
+    image.delete();
+    put_row(100, 20, 24, 300);
+    put(101, 22, 310);
+    add_expected(COLS * ROWS, 1'b1, 1'b0);
+    send_frame(COLS * ROWS);
+    idle(3000);
+  endtask
+
   // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
@@ -467,7 +490,7 @@ module cls_strip_tb;
       test = "shapes";
     end
     gaps          = test == "gaps";
-    drops_allowed = test == "list";
+    drops_allowed = test == "list" || test == "queue";
 
     repeat (10) @(posedge clk);
     rst_n <= 1'b1;
@@ -484,6 +507,8 @@ module cls_strip_tb;
     end else if (test == "list") begin
       scenario_list();
       frames_expected = 1;
+    end else if (test == "queue") begin
+      scenario_queue();
     end else begin
       scenario_shapes();
     end
@@ -519,9 +544,17 @@ module cls_strip_tb;
       errors++;
     end
 
-    if (drops_allowed && event_total[cls_pkg::EV_PIXELS_DROPPED] == 0) begin
+    if (test == "list" && event_total[cls_pkg::EV_PIXELS_DROPPED] == 0) begin
       $display("ERROR the list never filled");
       errors++;
+    end
+
+    if (test == "queue") begin
+      string quiet = name_of(1'b1, 100, 20, 101, 24);
+      if (lost == 0 || !expected[quiet].seen) begin
+        $display("ERROR closure queue never overflowed, or the quiet frame was lost");
+        errors++;
+      end
     end
 
     $display("test %s: %0d closures, %0d lost, %0d garbage chains, %0d stores, %0d pixels dropped",
