@@ -35,7 +35,7 @@ The queue figures rest on the following model of the strip.
   peak-and-split, not counting the one in service.
 
 Every figure in this document is printed by the following command,
-which takes about three minutes.
+which takes about a minute at three strips.
 
 .. code-block:: sh
 
@@ -45,16 +45,16 @@ which takes about three minutes.
 =======================
 
 The cluster and closure figures of frame 0 of the workload case, over
-all six strips, are listed below.
+all three strips, are listed below.
 
 =========================================== ==============
 Figure                                      Value
 =========================================== ==============
 Electrons a strip                           1,010
-Clusters a strip, halo clusters included    1,031 to 1,084
-Mean cluster size                           8.85 pixels
-Mean interval between closures of a strip   96.4 cycles
-99th percentile of that interval            404 cycles
+Clusters a strip, halo clusters included    1,031 to 1,070
+Mean cluster size                           8.95 pixels
+Mean interval between closures of a strip   97.8 cycles
+99th percentile of that interval            405 cycles
 =========================================== ==============
 
 The cluster sizes are distributed as follows.
@@ -62,11 +62,11 @@ The cluster sizes are distributed as follows.
 ============ ========
 Pixels       Clusters
 ============ ========
-1            10.2 %
-2 to 4       23.3 %
-5 to 9       27.5 %
-10 to 16     23.6 %
-17 to 25     15.5 %
+1            9.8 %
+2 to 4       23.4 %
+5 to 9       27.1 %
+10 to 16     23.5 %
+17 to 25     16.2 %
 over 25      0.0 %
 ============ ========
 
@@ -78,14 +78,14 @@ The queue figures of the same frame are listed below.
 ============================================== ==============
 Figure                                         Value
 ============================================== ==============
-Mean service time                              49.4 cycles
+Mean service time                              49.8 cycles
 Longest service time                           114 cycles
-Peak-and-split utilization                     51.1 %
-Mean wait in the closure queue                 26.3 cycles
-Longest wait in the closure queue              398 cycles
-Longest time from last pixel to service end    568 cycles
+Peak-and-split utilization                     50.8 %
+Mean wait in the closure queue                 26.4 cycles
+Longest wait in the closure queue              281 cycles
+Longest time from last pixel to service end    480 cycles
 Last sample of the frame to last service end   260 cycles
-Closure queue depth, 99.99th percentile        6
+Closure queue depth, 99.99th percentile        5
 Closure queue depth, maximum                   6
 ============================================== ==============
 
@@ -96,12 +96,13 @@ distributed as follows.
 =============== ======
 Maximum depth   Frames
 =============== ======
-5               4
-6               24
-7               4
+4               1
+5               14
+6               16
+7               1
 =============== ======
 
-The second frame of the backpressure case, which is the same traffic
+The exact frame of the backpressure case, which is the same traffic
 from seed 304, reaches a depth of 8.
 
 Peak-and-split is busy for about half of the frame, so the walk of the
@@ -109,7 +110,7 @@ next cluster does not need to overlap the split of the current one. The
 closure queue, however, must hold at least 8 waiting closures besides
 the one in service, and that leaves no margin at all. A queue of 12 is
 advised. Bursts come from runs of large clusters that close within a
-few rows of each other, and a cluster may then wait up to 398 cycles.
+few rows of each other, and a cluster may then wait up to 281 cycles.
 Under the sustained workload a record can therefore leave more than 360
 cycles after its last pixel. The 360-cycle bound of section 2.8 of the
 specification is stated for isolated clusters only, and the last
@@ -119,8 +120,9 @@ service of a frame ends 260 cycles after its last sample.
 ============
 
 Under the sustained workload at most 164 of the 256 entries are live in
-any of the 32 frames, which leaves 92 entries for joins that wait in
-the join queue and for variation between frames.
+any of the 32 frames (117 in the workload case itself), which leaves 92
+entries for joins that wait in the join queue and for variation between
+frames.
 
 5 Stress traffic of 5x5 electrons
 =================================
@@ -133,10 +135,10 @@ in the strip that owns the centre of their bounding box.
 ============================================== ==============
 Figure                                         Value
 ============================================== ==============
-Clusters                                       3,099
-Oversize clusters (over 32 pixels)             1,325 (42.8 %)
-Electrons inside oversize clusters             4,085 (69.3 %)
-Peak-and-split utilization                     65.2 %
+Clusters                                       1,558
+Oversize clusters (over 32 pixels)             648 (41.6 %)
+Electrons inside oversize clusters             2,018 (68.4 %)
+Peak-and-split utilization                     64.8 %
 Closure queue depth, maximum                   5
 Pixel-list peak occupancy, unlimited list      295
 ============================================== ==============

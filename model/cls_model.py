@@ -12,7 +12,8 @@ from dataclasses import dataclass, field
 # Geometry and limits
 # ====================================================================
 
-STRIPS        = 6
+STRIPS        = 3
+SLOTS         = 6
 LANE_COLS     = 134
 HALO          = 3
 OWN_FIRST     = 3
@@ -35,6 +36,15 @@ FLAG_CORE_RESET   = 1 << 3
 FLAG_APB_RESET    = 1 << 4
 FLAG_LANE_IDLE    = 1 << 5
 FLAG_THRESHOLDS   = 1 << 6
+FLAG_JOIN_DROPS   = 1 << 7
+
+# Expected record marks
+MAY_BE_LOST    = 1 << 31
+MAY_BE_DROPPED = 1 << 30
+
+# Records of a reset frame that close this many samples before the
+# reset must have left the block before it
+RESET_MARGIN = 2000
 
 # Case flags
 CASE_NO_CONFIG = 1 << 0
@@ -59,7 +69,7 @@ COUNTERS         = 11
 UNPREDICTED      = 0xFFFFFFFF
 
 # Case file markers
-MAGIC         = 0xCA5E0001
+MAGIC         = 0xCA5E0002
 FRAME_MARK    = 0xF0000000
 EXPECTED_MARK = 0xEEEE0000
 COUNTER_MARK  = 0xC0C00000
@@ -96,6 +106,7 @@ class Expected:
     strip: int
     last: int
     value: int
+    marks: int = 0
 
 
 @dataclass
@@ -318,6 +329,17 @@ def strip_frame(pixels, strip, threshold, received=FRAME_SAMPLES):
 # Whole case
 # ====================================================================
 
+def record_marks(frame, cluster):
+    # Which records of a lossy frame the testbench may miss
+    if not frame.flags & FLAG_LOSSY:
+        return 0
+    if frame.flags & FLAG_CORE_RESET and cluster.close_index + RESET_MARGIN <= frame.reset_point:
+        return 0
+    if frame.flags & FLAG_JOIN_DROPS and cluster.size > SPLIT_MAX:
+        return MAY_BE_DROPPED
+    return MAY_BE_LOST
+
+
 class _Strip:
     def __init__(self):
         self.counters = [0] * COUNTERS
@@ -333,6 +355,7 @@ def run_case(case):
     records = []
     records_out = 0
     lossy_since_reset = False
+    drops_since_reset = False
     core_reset_seen = False
 
     for index, frame in enumerate(case.frames):
@@ -343,20 +366,19 @@ def run_case(case):
 
         for strip, state in enumerate(strips):
             kind, count = frame.errors.get(strip, (0, FRAME_SAMPLES))
-            sent = count if kind == ERROR_CUT else FRAME_SAMPLES
+            sent = count if kind and count else FRAME_SAMPLES
             counters = state.counters
 
             # Frame sent without pix_sof
             if kind == ERROR_NO_SOF:
                 if state.cut_pending:
                     raise ValueError("frame without pix_sof after a cut frame")
-                counters[SAMPLES_DROPPED] += FRAME_SAMPLES
+                counters[SAMPLES_DROPPED] += sent
                 continue
 
-            # Early pix_sof ends the cut frame
+            # Early pix_sof ends the cut frame, and the refused frame may
+            # itself be short, since the strip waits for the next pix_sof.
             if state.cut_pending:
-                if kind == ERROR_CUT:
-                    raise ValueError("cut frame right after a cut frame")
                 state.cut_pending = False
                 counters[FRAME_ERRORS] += 1
                 counters[SAMPLES_DROPPED] += sent - 1
@@ -375,14 +397,15 @@ def run_case(case):
             clusters = strip_frame(frame.pixels, strip, core_config[strip], sent)
             strip_records = 0
             for cluster in clusters:
+                marks = record_marks(frame, cluster)
                 for value in cluster_records(cluster, strip, parity):
-                    records.append(Expected(index, strip, last_pixel(cluster), value))
+                    records.append(Expected(index, strip, last_pixel(cluster), value, marks))
                     strip_records += 1
             counters[CLUSTERS] += len(clusters)
             counters[RECORDS] += strip_records
             records_out += strip_records
             if kind == ERROR_CUT:
-                if index == len(case.frames) - 1:
+                if index == len(case.frames) - 1 and not frame.flags & FLAG_CORE_RESET:
                     raise ValueError("the last frame cannot be cut")
                 state.cut_pending = True
 
@@ -392,6 +415,7 @@ def run_case(case):
         if frame.flags & FLAG_CORE_RESET:
             core_reset_seen = True
             lossy_since_reset = False
+            drops_since_reset = False
             records_out = 0
             core_config = list(held) if committed else None
             for state in strips:
@@ -399,7 +423,11 @@ def run_case(case):
                 state.accepted = 0
                 state.cut_pending = False
         elif frame.flags & FLAG_LOSSY:
-            lossy_since_reset = True
+            # A frame that may only flag its records keeps the record counts
+            drops_since_reset = True
+            if any(item.frame == index and item.marks & MAY_BE_LOST for item in records) \
+               or not frame.flags & FLAG_JOIN_DROPS:
+                lossy_since_reset = True
 
     # Final counter values
     final = []
@@ -409,6 +437,8 @@ def run_case(case):
         values[LIST_MIN_FREE] = UNPREDICTED
         if core_reset_seen:
             values[SAMPLES_DROPPED] = UNPREDICTED
+        if drops_since_reset:
+            values[PIXELS_DROPPED] = UNPREDICTED
         if lossy_since_reset:
             for counter in (PIXELS_DROPPED, CLOSURES_DROPPED, RECORDS,
                             RECORDS_DROPPED):
@@ -425,16 +455,24 @@ def run_case(case):
 # Case file
 # ====================================================================
 
+def slots(values, empty):
+    # Strips that the design does not have keep their slots in the file
+    if len(values) != STRIPS:
+        raise ValueError(f"{len(values)} strip values, expected {STRIPS}")
+    return list(values) + [empty] * (SLOTS - STRIPS)
+
+
 def encode_case(case, result):
     words = [MAGIC, 0, len(case.frames)]
-    words += list(case.thresholds)
+    words += slots(case.thresholds, 0)
     words.append(case.flags)
+    words.append(STRIPS)
 
     for frame in case.frames:
         words.append(FRAME_MARK | frame.flags)
         words.append(frame.idle)
         if frame.flags & FLAG_THRESHOLDS:
-            words += list(frame.thresholds)
+            words += slots(frame.thresholds, 0)
         words.append(frame.reset_point)
         words.append(frame.reset_length)
         words.append(len(frame.errors))
@@ -447,10 +485,10 @@ def encode_case(case, result):
 
     words += [EXPECTED_MARK, len(result.records)]
     for item in result.records:
-        words += [item.frame, item.last, item.value >> 32, item.value & 0xFFFFFFFF]
+        words += [item.frame | item.marks, item.last, item.value >> 32, item.value & 0xFFFFFFFF]
 
     words.append(COUNTER_MARK)
-    for values in result.counters:
+    for values in slots(result.counters, [UNPREDICTED] * COUNTERS):
         words += values
     words.append(result.records_out)
     words.append(END_MARK)
@@ -475,9 +513,17 @@ def decode_case(words, name="case"):
         raise ValueError("bad magic word")
     if take() != len(words):
         raise ValueError("word count does not match the file")
+    def threshold_slots():
+        values = list(take(SLOTS))
+        if any(values[STRIPS:]):
+            raise ValueError("values for strips that the design does not have")
+        return values[:STRIPS]
+
     frame_count = take()
-    thresholds = take(STRIPS)
-    case = Case(name, list(thresholds), [], take())
+    thresholds = threshold_slots()
+    case = Case(name, thresholds, [], take())
+    if take() != STRIPS:
+        raise ValueError(f"case file not made for {STRIPS} strips")
 
     for _ in range(frame_count):
         head = take()
@@ -485,7 +531,7 @@ def decode_case(words, name="case"):
             raise ValueError("bad frame header")
         frame = Frame(flags=head & 0xFFFF, idle=take())
         if frame.flags & FLAG_THRESHOLDS:
-            frame.thresholds = list(take(STRIPS))
+            frame.thresholds = threshold_slots()
         frame.reset_point = take()
         frame.reset_length = take()
         for _ in range(take()):
@@ -500,11 +546,15 @@ def decode_case(words, name="case"):
         raise ValueError("expected section missing")
     records = []
     for _ in range(take()):
-        frame, last, high, low = take(4)
-        records.append(Expected(frame, (high >> 25) & 0x7, last, (high << 32) | low))
+        head, last, high, low = take(4)
+        marks = head & (MAY_BE_LOST | MAY_BE_DROPPED)
+        records.append(Expected(head & 0xFFFF, (high >> 25) & 0x7, last, (high << 32) | low, marks))
     if take() != COUNTER_MARK:
         raise ValueError("counter section missing")
-    counters = [list(take(COUNTERS)) for _ in range(STRIPS)]
+    blocks = [list(take(COUNTERS)) for _ in range(SLOTS)]
+    if any(block != [UNPREDICTED] * COUNTERS for block in blocks[STRIPS:]):
+        raise ValueError("counters for strips that the design does not have")
+    counters = blocks[:STRIPS]
     records_out = take()
     if take() != END_MARK or position != len(words):
         raise ValueError("bad end of file")
@@ -613,9 +663,9 @@ def closure_statistics(strip_clusters):
     return {
         "clusters":         [len(clusters) for clusters in strip_clusters],
         "sizes":            sizes,
-        "interval_mean":    sum(intervals) / len(intervals),
-        "interval_p99":     percentile(intervals, 0.99),
-        "interval_min":     min(intervals),
+        "interval_mean":    sum(intervals) / max(1, len(intervals)),
+        "interval_p99":     percentile(intervals, 0.99) if intervals else 0,
+        "interval_min":     min(intervals, default=0),
         "service_mean":     sum(services) / len(services),
         "service_max":      max(services),
         "utilization":      busy / (len(strip_clusters) * FRAME_SAMPLES),

@@ -247,7 +247,7 @@ def check_one_record_each(case, result, electrons):
 
 def case_workload():
     pixels, electrons = workload_frame(101)
-    case = Case("workload", [THRESHOLD] * 6, [Frame(pixels, idle=100)])
+    case = Case("workload", [THRESHOLD] * model.STRIPS, [Frame(pixels, idle=100)])
     return case, electrons
 
 
@@ -263,55 +263,84 @@ def case_latency():
         lambda: electron(rng),
         lambda: dense_blob(rng, 5, 5, 0.9),
     ]
-    frames = []
-    for index in range(2):
-        canvas = Canvas()
-        for slot in range(94):
-            shape = makers[slot % len(makers)]()
-            strip = slot % model.STRIPS
-            rows = [r for r, _ in shape]
-            cols = [c for _, c in shape]
-            col = 128 * strip + rng.randint(10, 120 - (max(cols) - min(cols))) - min(cols)
-            canvas.place(shape, 8 * slot - min(rows), col)
+    canvas = Canvas()
+    for slot in range(94):
+        shape = makers[slot % len(makers)]()
+        strip = slot % model.STRIPS
+        rows = [r for r, _ in shape]
+        cols = [c for _, c in shape]
+        col = 128 * strip + rng.randint(10, 120 - (max(cols) - min(cols))) - min(cols)
+        canvas.place(shape, 8 * slot - min(rows), col)
 
-        # Four pixels in rows 766 and 767 of every strip
-        for strip in range(model.STRIPS):
-            square_2x2 = {(0, 0): 900, (0, 1): 700, (1, 0): 650, (1, 1): 400}
-            canvas.place(square_2x2, 766, 128 * strip + 40 + 11 * index)
-        frames.append(Frame(canvas.pixels, idle=100 if index == 0 else 1255))
-    return Case("latency", [THRESHOLD] * 6, frames)
+    # Four pixels in rows 766 and 767 of every strip, in the last frame
+    for strip in range(model.STRIPS):
+        square_2x2 = {(0, 0): 900, (0, 1): 700, (1, 0): 650, (1, 1): 400}
+        canvas.place(square_2x2, 766, 128 * strip + 40)
+    return Case("latency", [THRESHOLD] * model.STRIPS, [Frame(canvas.pixels, idle=100)])
 
 
-def random_traffic(rng, count, isolated=True, sizes=(1, 25)):
+def random_traffic(rng, count, isolated=True, sizes=(1, 25), rows=(0, model.FRAME_ROWS)):
     canvas = Canvas()
     make = lambda r: random_samples(r, grow_footprint(r, r.randint(*sizes)))
     for strip in range(model.STRIPS):
-        scatter(rng, canvas, count, make, strip, isolated=isolated)
+        scatter(rng, canvas, count, make, strip, isolated=isolated, rows=rows)
     return canvas.pixels
+
+
+# A refused or unconfigured frame is sent short, because the strip
+# ignores its samples and takes the next pix_sof. Ten rows leave the
+# closing pass of a cut frame time to finish first.
+SHORT_FRAME = 10 * model.LANE_COLS
+
+
+def every_lane(kind, count):
+    return {strip: (kind, count) for strip in range(model.STRIPS)}
+
+
+HELD_ROWS        = 256
+CAPACITY_ROWS    = 48
+CAPACITY_RECORDS = 16 + 2 + 2
 
 
 def case_backpressure():
     rng = random.Random(303)
-    first = Frame(random_traffic(rng, 700), flags=model.FLAG_LOSSY | model.FLAG_READY_LOW, idle=100)
-    second = Frame(workload_frame(304)[0])
-    return Case("backpressure", [THRESHOLD] * 6, [first, second])
+
+    # Twenty single pixels of strip 0 fill exactly the buffers that the
+    # specification gives for one strip, so none of their records may be lost.
+    buffered = Canvas()
+    for slot in range(CAPACITY_RECORDS):
+        buffered.place({(0, 0): 500 + slot}, 2 + 2 * slot, model.HALO + 10 + 5 * slot)
+    capacity = Frame(buffered.pixels, flags=model.FLAG_READY_LOW, idle=100,
+                     errors=every_lane(model.ERROR_CUT, CAPACITY_ROWS * model.LANE_COLS))
+
+    # rec_ready is then held low over enough rows to fill every queue,
+    # and the frame is cut
+    held = Frame(random_traffic(rng, 240, rows=(0, HELD_ROWS - 2)),
+                 flags=model.FLAG_LOSSY | model.FLAG_READY_LOW,
+                 errors=every_lane(model.ERROR_CUT, HELD_ROWS * model.LANE_COLS))
+    refused = Frame({}, errors=every_lane(model.ERROR_CUT, SHORT_FRAME))
+    return Case("backpressure", [THRESHOLD] * model.STRIPS,
+                [capacity, refused, held, refused, Frame(workload_frame(304)[0])])
+
+
+def reset_frame(rng, flags, point, idle=0):
+    # Samples after a core reset are dropped, so the lanes stop soon after it
+    rows = (0, point // model.LANE_COLS + 8)
+    count = 300 * rows[1] // model.FRAME_ROWS
+    return Frame(random_traffic(rng, count, rows=rows), flags=model.FLAG_LOSSY | flags,
+                 idle=idle, reset_point=point, reset_length=8,
+                 errors=every_lane(model.ERROR_CUT, point + SHORT_FRAME))
 
 
 def case_resets():
     rng = random.Random(404)
-    lossy = model.FLAG_LOSSY
     frames = [
-        Frame(random_traffic(rng, 300), flags=lossy | model.FLAG_CORE_RESET, idle=100,
-              reset_point=41017, reset_length=8),
+        reset_frame(rng, model.FLAG_CORE_RESET, 20117, idle=100),
         Frame(random_traffic(rng, 300), flags=model.FLAG_APB_RESET, idle=0,
               reset_point=52003, reset_length=8),
-        Frame(random_traffic(rng, 300),
-              flags=lossy | model.FLAG_CORE_RESET | model.FLAG_APB_RESET, idle=0,
-              reset_point=30011, reset_length=8),
-        Frame(random_traffic(rng, 300), flags=model.FLAG_THRESHOLDS, idle=600,
-              thresholds=[THRESHOLD] * 6),
+        reset_frame(rng, model.FLAG_CORE_RESET | model.FLAG_APB_RESET, 30011),
     ]
-    return Case("resets", [THRESHOLD] * 6, frames)
+    return Case("resets", [THRESHOLD] * model.STRIPS, frames)
 
 
 def stress_traffic(rng):
@@ -330,20 +359,7 @@ def case_stress():
     rng = random.Random(505)
     pixels, _ = stress_traffic(rng)
     stress = Frame(pixels, flags=model.FLAG_LOSSY, idle=100)
-
-    # Pairs of 5x5 electrons two columns and one row apart
-    canvas = Canvas()
-    for strip in range(model.STRIPS):
-        for slot in range(4):
-            first = square(rng)
-            second = square(rng)
-            pair = {(r, c): s for (r, c), s in first.items()}
-            for (r, c), s in second.items():
-                spot = (r + 1, c + 2)
-                pair[spot] = max(pair.get(spot, 0), s)
-            canvas.place(pair, 120 + 150 * slot + 7 * strip, 128 * strip + 30 + 20 * slot)
-        scatter(rng, canvas, 30, lambda r: square(r), strip, rows=(100, 760))
-    return Case("stress5x5", [THRESHOLD] * 6, [stress, Frame(canvas.pixels)])
+    return Case("stress5x5", [THRESHOLD] * model.STRIPS, [stress])
 
 
 def case_edges():
@@ -374,6 +390,23 @@ def case_edges():
     for strip in range(model.STRIPS):
         canvas.place(track([4, 14]), 300, 128 * strip + 60)
 
+    # Clusters that hold the pix_sof sample of every lane
+    for strip in range(model.STRIPS):
+        canvas.place({(0, c): 300 + 100 * c for c in range(5)}, 0, 128 * strip)
+
+    # Horizontal tracks with their second peak on the strip's east edge,
+    # 18 columns from the start of the track, in lane columns 129 to 132
+    flat = {(0, c): s for (c, _), s in track([4, 18]).items()}
+    for strip in range(model.STRIPS):
+        for step, edge in enumerate(range(129, 133)):
+            canvas.place(flat, 350 + 4 * (4 * strip + step), 128 * strip + edge - 18)
+
+    # Plateaus of up to 32 pixels whose samples tie often
+    for strip in range(model.STRIPS):
+        for slot, (height, width) in enumerate(((4, 8), (3, 8), (4, 7), (5, 6), (4, 5), (2, 8))):
+            block = {(r, c): rng.choice((400, 401)) for r in range(height) for c in range(width)}
+            canvas.place(block, 130 + 30 * (slot // 3), 128 * strip + 20 + 30 * (slot % 3))
+
     # Clusters touching the outer halo, peaks in own columns
     slab = {(r, c) for r in (-1, 0, 1) for c in range(-5, 2)}
     for row in range(400, 740, 40):
@@ -392,10 +425,22 @@ def case_edges():
         canvas.place({(r, -c): v for (r, c), v in tail.items()}, 440 + 64 * strip,
                      128 * strip + model.HALO)
 
-    # Ordinary traffic between the directed clusters
+    # Pairs of 5x5 electrons two columns and one row apart
     for strip in range(model.STRIPS):
+        for slot in range(4):
+            first = square(rng)
+            second = square(rng)
+            pair = {(r, c): s for (r, c), s in first.items()}
+            for (r, c), s in second.items():
+                spot = (r + 1, c + 2)
+                pair[spot] = max(pair.get(spot, 0), s)
+            canvas.place(pair, 620 + 30 * slot + 7 * strip, 128 * strip + 30 + 20 * slot)
+
+    # Isolated 5x5 electrons and ordinary traffic between the directed clusters
+    for strip in range(model.STRIPS):
+        scatter(rng, canvas, 30, lambda r: square(r), strip, rows=(100, 760))
         scatter(rng, canvas, 150, electron, strip)
-    return Case("edges", [THRESHOLD] * 6, [Frame(canvas.pixels, idle=100)])
+    return Case("edges", [THRESHOLD] * model.STRIPS, [Frame(canvas.pixels, idle=100)])
 
 
 CUT_EARLY = 400 * model.LANE_COLS + 50
@@ -410,7 +455,7 @@ def case_frame_errors():
         if index == 0:
             # Clusters live across both cut points, and one closed just before each
             directed = [(1, 399, 30), (1, 399, 50), (1, 399, 75), (1, 394, 90),
-                        (3, 765, 20), (3, 765, 60), (3, 765, 110), (3, 759, 90)]
+                        (2, 765, 20), (2, 765, 60), (2, 765, 110), (2, 759, 90)]
             for strip, row, col in directed:
                 canvas.place(square(rng), row, 128 * strip + col)
 
@@ -421,15 +466,21 @@ def case_frame_errors():
         for strip in range(model.STRIPS):
             scatter(rng, canvas, 400, electron, strip)
         frames.append(Frame(canvas.pixels, idle=100 if index == 0 else 0))
-    frames[0].errors = {1: (model.ERROR_CUT, CUT_EARLY), 3: (model.ERROR_CUT, CUT_SHORT),
-                        4: (model.ERROR_NO_SOF, 0)}
+
+    # Lane 0 sends 20 rows without pix_sof and then two good frames. Lanes
+    # 1 and 2 are cut, send the refused frame short, and end on a good one.
+    frames[0].errors = {0: (model.ERROR_NO_SOF, 20 * model.LANE_COLS),
+                        1: (model.ERROR_CUT, CUT_EARLY), 2: (model.ERROR_CUT, CUT_SHORT)}
+    frames[1].errors = {1: (model.ERROR_CUT, SHORT_FRAME), 2: (model.ERROR_CUT, SHORT_FRAME)}
 
     # A closure just before a cut would depend on the pipeline depth, so keep a row clear
-    for strip, (_, cut) in frames[0].errors.items():
+    for strip, (kind, cut) in frames[0].errors.items():
+        if kind != model.ERROR_CUT:
+            continue
         for cluster in model.strip_frame(frames[0].pixels, strip, THRESHOLD):
             if cut - model.LANE_COLS <= cluster.close_index < cut:
                 raise RuntimeError(f"cluster of strip {strip} closes near its cut")
-    return Case("frame_errors", [THRESHOLD] * 6, frames)
+    return Case("frame_errors", [THRESHOLD] * model.STRIPS, frames)
 
 
 def case_comb():
@@ -446,7 +497,9 @@ def case_comb():
             canvas.pixels[(full, col)] = rng.randint(100, 4000)
         for col in singles:
             canvas.pixels[(comb, col)] = rng.randint(100, 4000)
-    return Case("comb", [THRESHOLD] * 6, [Frame(canvas.pixels, idle=100)])
+    # Pixels are dropped at the full join queue, so records may be flagged
+    frame = Frame(canvas.pixels, flags=model.FLAG_LOSSY | model.FLAG_JOIN_DROPS, idle=100)
+    return Case("comb", [THRESHOLD] * model.STRIPS, [frame])
 
 
 def case_merges():
@@ -462,30 +515,30 @@ def case_merges():
     for strip in range(model.STRIPS):
         for maker in makers:
             scatter(rng, canvas, 80, maker, strip)
-    return Case("merges", [THRESHOLD] * 6, [Frame(canvas.pixels, idle=100)])
+    return Case("merges", [THRESHOLD] * model.STRIPS, [Frame(canvas.pixels, idle=100)])
 
 
 def case_random():
     rng = random.Random(1010)
     flags = model.FLAG_READY_RANDOM | model.FLAG_LANE_IDLE
-    return Case("random", [THRESHOLD] * 6,
+    return Case("random", [THRESHOLD] * model.STRIPS,
                 [Frame(random_traffic(rng, 600, isolated=False), flags=flags, idle=100)])
 
 
 def case_config():
+    # Frame 0 comes before any configuration, so it is dropped and sent short
     rng = random.Random(1111)
-    thresholds = [20, 35, 60, 100, 250, 600]
-    frames = []
-    for index in range(2):
-        canvas = Canvas()
-        make = lambda r: random_samples(r, grow_footprint(r, r.randint(1, 25)), 1, 1500)
-        for strip in range(model.STRIPS):
-            scatter(rng, canvas, 400, make, strip)
-        frames.append(Frame(canvas.pixels, idle=100))
-    frames[1].flags = model.FLAG_THRESHOLDS
-    frames[1].thresholds = thresholds
-    frames[1].idle = 600
-    return Case("config", [THRESHOLD] * 6, frames, flags=model.CASE_NO_CONFIG)
+    make = lambda r: random_samples(r, grow_footprint(r, r.randint(1, 25)), 1, 1500)
+    unconfigured = Canvas()
+    for strip in range(model.STRIPS):
+        scatter(rng, unconfigured, 4, make, strip, rows=(0, 6))
+    configured = Canvas()
+    for strip in range(model.STRIPS):
+        scatter(rng, configured, 400, make, strip)
+    frames = [Frame(unconfigured.pixels, idle=100, errors=every_lane(model.ERROR_CUT, SHORT_FRAME)),
+              Frame(configured.pixels, flags=model.FLAG_THRESHOLDS, idle=600,
+                    thresholds=[35, 250, 600])]
+    return Case("config", [THRESHOLD] * model.STRIPS, frames, flags=model.CASE_NO_CONFIG)
 
 
 CASES = {
@@ -582,9 +635,14 @@ def print_statistics(frames):
     for name, make in CASES.items():
         case = make()
         for index, frame in enumerate(case.frames):
+            if not frame.pixels:
+                continue
             thresholds = frame.thresholds or case.thresholds
-            clusters = [model.strip_frame(frame.pixels, strip, thresholds[strip])
-                        for strip in range(model.STRIPS)]
+            clusters = []
+            for strip in range(model.STRIPS):
+                kind, count = frame.errors.get(strip, (0, 0))
+                received = count if kind == model.ERROR_CUT else model.FRAME_SAMPLES
+                clusters.append(model.strip_frame(frame.pixels, strip, thresholds[strip], received))
             stats = model.closure_statistics(clusters)
             print(f"  {name:13s} {index}  lossy {frame.flags & model.FLAG_LOSSY}  "
                   f"utilization {100 * stats['utilization']:3.0f} %  "

@@ -164,7 +164,7 @@ class Frames(unittest.TestCase):
         pixels = dict([tile(399, 128 - 3 + 30, 500), tile(400, 128 - 3 + 30, 400),
                        tile(300, 128 + 60, 700)])
         frames = [Frame(pixels, errors={1: (model.ERROR_CUT, cut)}), Frame(pixels), Frame(pixels)]
-        result = model.run_case(Case("cut", [20] * 6, frames))
+        result = model.run_case(Case("cut", [20] * model.STRIPS, frames))
         first = [model.unpack_record(item.value) for item in result.records
                  if item.strip == 1 and item.frame == 0]
         self.assertEqual(sorted((r["truncated"], r["pixels"]) for r in first), [(0, 1), (1, 2)])
@@ -177,22 +177,68 @@ class Frames(unittest.TestCase):
     def test_frame_without_sof_is_not_accepted(self):
         frames = [Frame({(5, 300): 400}, errors={2: (model.ERROR_NO_SOF, 0)}),
                   Frame({(5, 300): 400})]
-        result = model.run_case(Case("nosof", [20] * 6, frames))
+        result = model.run_case(Case("nosof", [20] * model.STRIPS, frames))
         self.assertEqual(result.counters[2][model.SAMPLES_DROPPED], model.FRAME_SAMPLES)
         self.assertEqual(result.counters[2][model.FRAMES], 1)
         parity = [model.unpack_record(item.value)["parity"] for item in result.records]
         self.assertEqual(parity, [0])
 
+    def test_refused_frame_may_be_short(self):
+        cut = 400 * model.LANE_COLS + 50
+        pixels = {(300, 128 + 60): 700}
+        frames = [Frame(pixels, errors={1: (model.ERROR_CUT, cut)}),
+                  Frame(pixels, errors={1: (model.ERROR_CUT, 1340)}), Frame(pixels)]
+        result = model.run_case(Case("short", [20] * model.STRIPS, frames))
+        counters = result.counters[1]
+        self.assertEqual(counters[model.FRAMES], 2)
+        self.assertEqual(counters[model.FRAME_ERRORS], 1)
+        self.assertEqual(counters[model.SAMPLES_DROPPED], 1339)
+        self.assertEqual([item.frame for item in result.records if item.strip == 1], [0, 2])
+
+    def test_short_frame_without_sof(self):
+        frames = [Frame({(5, 300): 400}, errors={2: (model.ERROR_NO_SOF, 2680)}),
+                  Frame({(5, 300): 400})]
+        result = model.run_case(Case("nosof", [20] * model.STRIPS, frames))
+        self.assertEqual(result.counters[2][model.SAMPLES_DROPPED], 2680)
+        self.assertEqual(result.counters[2][model.FRAMES], 1)
+
+    def test_last_frame_cut_by_core_reset(self):
+        flags = model.FLAG_LOSSY | model.FLAG_CORE_RESET
+        frames = [Frame({(5, 300): 400}),
+                  Frame({(5, 300): 400}, flags=flags, reset_point=2000,
+                        errors={k: (model.ERROR_CUT, 3340) for k in range(model.STRIPS)})]
+        result = model.run_case(Case("reset", [20] * model.STRIPS, frames))
+        self.assertEqual(result.counters[2][model.FRAMES], 0)
+        self.assertEqual(result.counters[2][model.LIST_FREE], 256)
+        self.assertEqual(result.records_out, 0)
+
+    def test_records_before_a_core_reset_are_required(self):
+        flags = model.FLAG_LOSSY | model.FLAG_CORE_RESET
+        pixels = {(5, 300): 400, (300, 300): 500}
+        frames = [Frame(pixels, flags=flags, reset_point=200 * model.LANE_COLS),
+                  Frame(pixels)]
+        result = model.run_case(Case("reset", [20] * model.STRIPS, frames))
+        marks = [(item.frame, item.marks) for item in result.records]
+        self.assertEqual(marks, [(0, 0), (0, model.MAY_BE_LOST), (1, 0), (1, 0)])
+
+    def test_oversize_records_of_a_comb_may_be_flagged(self):
+        flags = model.FLAG_LOSSY | model.FLAG_JOIN_DROPS
+        pixels = {(10, c): 300 for c in range(200, 240)}
+        pixels[(40, 300)] = 500
+        result = model.run_case(Case("comb", [20] * model.STRIPS, [Frame(pixels, flags=flags)]))
+        marks = sorted(item.marks for item in result.records)
+        self.assertEqual(marks, [model.MAY_BE_DROPPED, model.MAY_BE_LOST])
+
     def test_last_frame_cannot_be_cut(self):
-        case = Case("bad", [20] * 6, [Frame({}, errors={0: (model.ERROR_CUT, 100)})])
+        case = Case("bad", [20] * model.STRIPS, [Frame({}, errors={0: (model.ERROR_CUT, 100)})])
         with self.assertRaises(ValueError):
             model.run_case(case)
 
     def test_unconfigured_frame_is_dropped(self):
         frames = [Frame({(5, 300): 400}),
-                  Frame({(5, 300): 400}, flags=model.FLAG_THRESHOLDS, thresholds=[500] * 6),
+                  Frame({(5, 300): 400}, flags=model.FLAG_THRESHOLDS, thresholds=[500] * model.STRIPS),
                   Frame({(5, 300): 600})]
-        result = model.run_case(Case("config", [20] * 6, frames, flags=model.CASE_NO_CONFIG))
+        result = model.run_case(Case("config", [20] * model.STRIPS, frames, flags=model.CASE_NO_CONFIG))
         self.assertEqual([item.frame for item in result.records], [2])
         self.assertEqual(result.counters[2][model.FRAMES_DROPPED], 1)
         self.assertEqual(result.counters[2][model.FRAMES], 2)
@@ -201,7 +247,7 @@ class Frames(unittest.TestCase):
         frames = [Frame({(5, 300): 400}),
                   Frame({(5, 300): 400}, flags=model.FLAG_LOSSY | model.FLAG_CORE_RESET),
                   Frame({(5, 300): 400})]
-        result = model.run_case(Case("reset", [20] * 6, frames))
+        result = model.run_case(Case("reset", [20] * model.STRIPS, frames))
         parity = [model.unpack_record(item.value)["parity"] for item in result.records]
         self.assertEqual(parity, [0, 1, 0])
         self.assertEqual(result.counters[2][model.FRAMES], 1)
@@ -211,7 +257,7 @@ class Frames(unittest.TestCase):
     def test_both_resets_lose_the_configuration(self):
         both = model.FLAG_LOSSY | model.FLAG_CORE_RESET | model.FLAG_APB_RESET
         frames = [Frame({(5, 300): 400}, flags=both), Frame({(5, 300): 400})]
-        result = model.run_case(Case("reset", [20] * 6, frames))
+        result = model.run_case(Case("reset", [20] * model.STRIPS, frames))
         self.assertEqual(result.counters[2][model.FRAMES_DROPPED], 1)
 
 
@@ -227,8 +273,8 @@ class CaseFiles(unittest.TestCase):
         words = model.encode_case(case, result)
         decoded, expected = model.decode_case(words)
         self.assertEqual(expected.counters, result.counters)
-        self.assertEqual([(i.frame, i.last, i.value) for i in expected.records],
-                         [(i.frame, i.last, i.value) for i in result.records])
+        self.assertEqual([(i.frame, i.last, i.value, i.marks) for i in expected.records],
+                         [(i.frame, i.last, i.value, i.marks) for i in result.records])
         self.assertEqual(model.encode_case(decoded, model.run_case(decoded)), words)
 
     def test_generation_is_repeatable(self):
@@ -237,17 +283,37 @@ class CaseFiles(unittest.TestCase):
         self.assertEqual(first, second)
 
     def test_bad_files_are_refused(self):
-        case = Case("small", [20] * 6, [Frame({(5, 300): 400})])
+        case = Case("small", [20] * model.STRIPS, [Frame({(5, 300): 400})])
         words = model.encode_case(case, model.run_case(case))
         with self.assertRaises(ValueError):
             model.decode_case([0] + words[1:])
         with self.assertRaises(ValueError):
             model.decode_case(words[:-1])
 
+    def test_strip_slots_of_the_file(self):
+        case = Case("small", [20] * model.STRIPS, [Frame({(5, 300): 400})])
+        words = model.encode_case(case, model.run_case(case))
+        self.assertEqual(words[3:10], [20] * model.STRIPS + [0] * (model.SLOTS - model.STRIPS) + [0])
+        self.assertEqual(words[10], model.STRIPS)
+        self.assertEqual(words[-2 - (model.SLOTS - model.STRIPS) * model.COUNTERS:-2],
+                         [model.UNPREDICTED] * ((model.SLOTS - model.STRIPS) * model.COUNTERS))
+
+    def test_case_for_other_strip_count_is_refused(self):
+        case = Case("small", [20] * model.STRIPS, [Frame({(5, 300): 400})])
+        words = model.encode_case(case, model.run_case(case))
+        other = list(words)
+        other[10] = 6
+        with self.assertRaises(ValueError):
+            model.decode_case(other)
+        other = list(words)
+        other[3 + model.STRIPS] = 20
+        with self.assertRaises(ValueError):
+            model.decode_case(other)
+
     def test_missing_record_fails_the_workload_check(self):
-        case = Case("small", [20] * 6, [Frame({(5, 300): 400, (9, 500): 300})])
+        case = Case("small", [20] * model.STRIPS, [Frame({(5, 300): 400, (9, 350): 300})])
         result = model.run_case(case)
-        electrons = [(5, 300, None), (9, 500, None)]
+        electrons = [(5, 300, None), (9, 350, None)]
         gen_cases.check_one_record_each(case, result, electrons)
         result.records.pop()
         with self.assertRaises(RuntimeError):

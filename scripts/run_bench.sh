@@ -79,7 +79,7 @@ declare -A result
 # A run passes on exit status 0, no failure line, and BENCH PASS as
 # the last line once the simulator's own closing report is left out.
 judge() {
-  local name=$1 log=$2 status=$3
+  local name=$1 log=$2 status=$3 elapsed_ms=$4
   local last
   last=$(grep -v '^- \|^\s*$' "$log" | tail -n 1)
   if [ "$status" -ne 0 ] || grep -q 'BENCH FAIL\|%Error\|Assertion failed\|[Ee]rror:' "$log" \
@@ -89,7 +89,8 @@ judge() {
   else
     result[$name]="pass"
   fi
-  printf '%-28s %-5s %s\n' "$name" "${result[$name]}" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+  printf '%-28s %-5s %4d.%d s  %s\n' "$name" "${result[$name]}" $((elapsed_ms / 1000)) $((elapsed_ms % 1000 / 100)) \
+    "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
 }
 
 # --------------------------------------------------------------------
@@ -117,7 +118,7 @@ if [ $run_verilator -eq 1 ]; then
       status=$?
       end_ms=$(date +%s%3N)
       [ "$start" = "zero" ] && total_ms=$((total_ms + end_ms - begin_ms))
-      judge "verilator $name $start" "$log" $status
+      judge "verilator $name $start" "$log" $status $((end_ms - begin_ms))
     done
   done
   printf 'Verilator run time of all cases: %d.%03d s\n' $((total_ms / 1000)) $((total_ms % 1000))
@@ -141,9 +142,12 @@ if [ $run_simulator -eq 1 ]; then
         log="$build/logs/sim_${name}_${start}.log"
         start_seed=""
         [ "$start" = "random" ] && start_seed=$random_seed
+        begin_ms=$(date +%s%3N)
         timeout $run_limit_s "$sim_hook" "$build/files.f" "$top" "$design_top" "$log" 1 "$start_seed" \
           "+case=$name" "+period_ns=$period_ns" > /dev/null 2>&1
-        judge "simulator $name $start" "$log" $?
+        status=$?
+        end_ms=$(date +%s%3N)
+        judge "simulator $name $start" "$log" $status $((end_ms - begin_ms))
       done
     done
   fi

@@ -135,6 +135,7 @@ module tb_bauru_cls;
   // Case file
   logic [31:0] case_words [CASE_WORDS];
   int          case_flags = 0;
+  int          case_strips = 0;
   int          frame_count = 0;
   logic [11:0] case_threshold [MAX_STRIPS];
   logic [11:0] active_threshold [MAX_STRIPS];
@@ -155,6 +156,8 @@ module tb_bauru_cls;
   int unsigned expected_frame [];
   int unsigned expected_last [];
   logic [63:0] expected_value [];
+  bit          expected_required [];
+  bit          expected_drop_allowed [];
 
   // Keep MAX_FRAMES a power of two: Verilator 5.046 mixes up the
   // entries of an array of queues of any other size.
@@ -291,7 +294,7 @@ module tb_bauru_cls;
     case_words[0] = '0;
     case_words[1] = '0;
     $readmemh(path, case_words);
-    if (case_words[0] !== 32'hCA5E_0001) begin
+    if (case_words[0] !== 32'hCA5E_0002) begin
       report_error($sformatf("%s missing or without the case magic word", path));
       finish_run();
     end
@@ -311,7 +314,8 @@ module tb_bauru_cls;
       case_threshold[k] = case_words[3+k][11:0];
     end
     case_flags = int'(case_words[9]);
-    word = 10;
+    case_strips = int'(case_words[10]);
+    word = 11;
 
     // Frame blocks
     for (int f = 0; f < frame_count; f++) begin
@@ -349,11 +353,8 @@ module tb_bauru_cls;
           report_error($sformatf("%s: frame %0d lane error word %08h", path, f, case_words[word+e]));
           finish_run();
         end
-        if (kind == 1) begin
-          frame_cut[f][strip] = int'(case_words[word+e][19:0]);
-        end else begin
-          frame_no_sof[f][strip] = 1'b1;
-        end
+        frame_cut[f][strip] = int'(case_words[word+e][19:0]);
+        frame_no_sof[f][strip] = (kind == 2);
       end
       word += errors;
       frame_pixel_count[f] = int'(case_words[word]);
@@ -375,6 +376,8 @@ module tb_bauru_cls;
     expected_frame = new[records];
     expected_last = new[records];
     expected_value = new[records];
+    expected_required = new[records];
+    expected_drop_allowed = new[records];
     for (int f = 0; f < MAX_FRAMES; f++) begin
       for (int k = 0; k < MAX_STRIPS; k++) begin
         outstanding[f][k] = 0;
@@ -386,7 +389,7 @@ module tb_bauru_cls;
       int          f;
       int          strip;
       logic [63:0] value;
-      f = int'(case_words[word]);
+      f = int'(case_words[word][15:0]);
       value = {case_words[word+2], case_words[word+3]};
       strip = int'(value[59:57]);
       if (f >= frame_count || strip >= MAX_STRIPS || word + 4 >= total) begin
@@ -396,6 +399,13 @@ module tb_bauru_cls;
       expected_frame[r] = f;
       expected_last[r] = case_words[word+1];
       expected_value[r] = value;
+      expected_required[r] = !case_words[word][31];
+      expected_drop_allowed[r] = case_words[word][30];
+      if (case_words[word][29:16] != 0 || ((case_words[word][31] || case_words[word][30])
+          && !frame_flags[f][FLAG_LOSSY])) begin
+        report_error($sformatf("%s: expected record %0d has marks %04h", path, r, case_words[word][31:16]));
+        finish_run();
+      end
       record_slots[f][value].push_back(r);
       outstanding[f][strip]++;
       if (parity_known[f][strip] && parity_value[f][strip] != value[60]) begin
@@ -427,9 +437,14 @@ module tb_bauru_cls;
     $display("BENCH case %s: %0d frames, %0d expected records, flags %0h", case_name, frame_count, records, case_flags);
   endtask
 
-  // A case made for more strips than the design has cannot pass
+  // A case made for another strip count has other halo pixels at the
+  // east edge of the tile, so it cannot pass.
   task automatic check_case_fits();
     int beyond;
+    if (case_strips != strips) begin
+      report_error($sformatf("the case is made for %0d strips, and the design has %0d", case_strips, strips), 1'b1);
+      finish_run();
+    end
     beyond = 0;
     for (int r = 0; r < expected_value.size(); r++) begin
       if (int'(expected_value[r][59:57]) >= strips) begin
@@ -465,7 +480,7 @@ module tb_bauru_cls;
     int column;
     row = int'(pixel[31:22]);
     column = int'(pixel[21:12]);
-    if (row >= FRAME_ROWS || column > 128 * MAX_STRIPS + 5) begin
+    if (row >= FRAME_ROWS || column > 128 * strips + 5) begin
       report_error($sformatf("frame %0d pixel word %08h is out of the tile", f, pixel));
       return;
     end
@@ -479,7 +494,7 @@ module tb_bauru_cls;
   endfunction
 
   function automatic bit lane_idle_draw(int f);
-    return frame_flags[f][FLAG_LANE_IDLES] && (next_random() % 4 == 0);
+    return frame_flags[f][FLAG_LANE_IDLES] && (next_random() % 8 == 0);
   endfunction
 
   always @(posedge clk) begin
@@ -636,8 +651,9 @@ module tb_bauru_cls;
   endfunction
 
   function automatic void take_record(logic [63:0] value, int unsigned edge_index);
-    int strip;
-    int found;
+    int          strip;
+    int          found;
+    logic [63:0] key;
     strip = int'(value[59:57]);
     records_received++;
     records_since_reset++;
@@ -654,6 +670,7 @@ module tb_bauru_cls;
 
     // Listed record, frames without loss first
     found = -1;
+    key = value;
     for (int pass = 0; pass < 2 && found < 0; pass++) begin
       for (int f = 0; f <= lane_started[strip] && f < frame_count && found < 0; f++) begin
         if (frame_flags[f][FLAG_LOSSY] == (pass == 1) && record_slots[f].exists(value)) begin
@@ -663,10 +680,22 @@ module tb_bauru_cls;
         end
       end
     end
+
+    // Listed record with the dropped flag added, where the case allows it
+    if (found < 0 && value[61]) begin
+      key = value & ~(64'h1 << 61);
+      for (int f = 0; f <= lane_started[strip] && f < frame_count && found < 0; f++) begin
+        if (frame_flags[f][FLAG_LOSSY] && record_slots[f].exists(key)) begin
+          if (record_slots[f][key].size() > 0 && expected_drop_allowed[record_slots[f][key][0]]) begin
+            found = f;
+          end
+        end
+      end
+    end
     if (found >= 0) begin
       int unsigned index;
       int          position;
-      index = record_slots[found][value].pop_front();
+      index = record_slots[found][key].pop_front();
       outstanding[found][strip]--;
       records_matched++;
       for (int f = 0; f < found; f++) begin
@@ -718,6 +747,22 @@ module tb_bauru_cls;
     ready = ready_draw();
     rec_ready <= ready;
   end
+
+  function automatic int required_missing(int f, int k);
+    int     count;
+    longint key;
+    count = 0;
+    if (record_slots[f].first(key)) begin
+      do begin
+        for (int i = 0; i < record_slots[f][key].size(); i++) begin
+          if (int'(key[59:57]) == k && expected_required[record_slots[f][key][i]]) begin
+            count++;
+          end
+        end
+      end while (record_slots[f].next(key));
+    end
+    return count;
+  endfunction
 
   // ==================================================================
   // Protocol assertions
@@ -937,7 +982,8 @@ module tb_bauru_cls;
       if (value[k][COUNTER_LIST_MIN] > value[k][COUNTER_LIST_FREE] || value[k][COUNTER_LIST_FREE] > 256) begin
         report_error($sformatf("strip %0d LIST_FREE %0d, LIST_MIN_FREE %0d", k, value[k][COUNTER_LIST_FREE], value[k][COUNTER_LIST_MIN]));
       end
-      if (frame_cut[frame_count-1][k] == 0 && value[k][COUNTER_LIST_FREE] !== 32'd256) begin
+      if ((frame_cut[frame_count-1][k] == 0 || frame_flags[frame_count-1][FLAG_CORE_RESET])
+          && value[k][COUNTER_LIST_FREE] !== 32'd256) begin
         report_error($sformatf("strip %0d LIST_FREE %0d after the drain, expected 256", k, value[k][COUNTER_LIST_FREE]), 1'b1);
       end
     end
@@ -1233,6 +1279,20 @@ module tb_bauru_cls;
     shown_missing = 0;
     for (int f = 0; f < frame_count; f++) begin
       for (int k = 0; k < strips; k++) begin
+        if (frame_flags[f][FLAG_LOSSY] && required_missing(f, k) > 0) begin
+          report_error($sformatf("frame %0d strip %0d: %0d records required in a lossy frame never arrived",
+                                 f, k, required_missing(f, k)), 1'b1);
+          if (record_slots[f].first(key)) begin
+            do begin
+              for (int i = 0; i < record_slots[f][key].size(); i++) begin
+                if (int'(key[59:57]) == k && expected_required[record_slots[f][key][i]] && shown_missing < ERROR_PRINT_LIMIT) begin
+                  shown_missing++;
+                  $display("BENCH   missing %s", record_text(key));
+                end
+              end
+            end while (record_slots[f].next(key));
+          end
+        end
         if (!frame_flags[f][FLAG_LOSSY] && outstanding[f][k] > 0) begin
           report_error($sformatf("frame %0d strip %0d: %0d expected records never arrived", f, k, outstanding[f][k]), 1'b1);
           if (record_slots[f].first(key)) begin
