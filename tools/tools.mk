@@ -3,7 +3,7 @@
 # Tool commands and options for each step
 # ====================================================================
 
-THREADS          ?= 6
+THREADS          ?= 8
 
 # Commands that CI expects on the path
 TOOL_COMMANDS     = gatesyn laypnr poppy eqcheck
