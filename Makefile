@@ -50,7 +50,7 @@ KEY_route     = $(KEY_cts) $(call hash_files,flow/route.tcl)
 
 STAGES        = synth floorplan pdn scan place cts route
 
-.PHONY: all $(STAGES) model bench check-floorplan check-floorplan-bad early equivalence tools-check signoff ci ci-checks picture clean FORCE
+.PHONY: all $(STAGES) model bench check-floorplan check-floorplan-bad early equivalence tools-check signoff ci ci-checks picture doc-picture report clean FORCE
 
 all: place
 
@@ -100,9 +100,24 @@ $(eval $(call layout_stage,5,place,$(B)/4_scan.odb))
 $(eval $(call layout_stage,6,cts,$(B)/5_place.odb))
 $(eval $(call layout_stage,7,route,$(B)/6_cts.odb))
 
-picture: $(B)/5_place.odb
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(B)/5_place.def PICTURE=$(B)/5_place.png \
-	  openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
+# Timing of any stage that has run, with the worst read path of each
+# macro kind
+REPORT_STAGE ?= 5_place
+
+report: $(B)/$(REPORT_STAGE).odb
+	INPUT_ODB=$< $(LAYOUT_CMD) -log $(LOGS)/report_$(REPORT_STAGE).log flow/report.tcl > /dev/null
+
+# A picture of any stage that has run, such as PICTURE_STAGE=2_floorplan
+PICTURE_STAGE ?= 5_place
+
+picture: $(B)/$(PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(B)/$(PICTURE_STAGE).def PICTURE=$(B)/$(PICTURE_STAGE).png \
+	  openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture_$(PICTURE_STAGE).log 2>&1
+
+# The placement picture of the documents, cut to a few colours
+doc-picture:
+	$(MAKE) picture PICTURE_STAGE=5_place
+	convert $(B)/5_place.png -resize 900x -colors 32 -strip doc/layout_place.png
 
 # --------------------------------------------------------------------
 # Checks
@@ -158,7 +173,7 @@ ci-checks:
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only mutants
 	$(PYTHON) -m unittest discover -s model
-	$(MAKE) place
+	$(MAKE) cts
 	$(MAKE) early
 	$(MAKE) equivalence
 	$(MAKE) check-floorplan

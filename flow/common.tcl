@@ -55,6 +55,101 @@ proc plain_name {inst} {
 }
 
 # --------------------------------------------------------------------
+# Macro read paths
+# --------------------------------------------------------------------
+
+# Cells that a net drives, or that drive it
+proc net_loads {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  return $cells
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Repair rebuilds the gates between a macro's read data pin and its
+# capture flop as new cells, which belong to no region and may stand far
+# from both. Every gate on that way is put beside its flop, in the
+# flop's band, ahead of legalization.
+proc gather_read_gates {} {
+  set block    [ord::get_db_block]
+  set gathered 0
+  set macros   {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set macros [string map {.u_macro {}} [plain_name $inst]] $inst
+    }
+  }
+  foreach flop [$block getInsts] {
+    set group [$flop getGroup]
+    if {$group eq "NULL" || ![string match *_band [$group getName]]
+        || ![[$flop getMaster] isSequential]
+        || ![regexp {^(.*)\.rd_data\[(\d+)\]\$} [plain_name $flop] -> wrapper bit]
+        || ![dict exists $macros $wrapper]} {
+      continue
+    }
+    set macro [dict get $macros $wrapper]
+
+    # Cells within five gates after the data pin
+    set after {}
+    set nets [list [[$macro findITerm "A_DOUT\[$bit\]"] getNet]]
+    for {set depth 0} {$depth < 5} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach cell [net_loads $net] {
+          if {![[$cell getMaster] isSequential]} {
+            lappend after $cell
+            foreach iterm [$cell getITerms] {
+              if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend next [$iterm getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+
+    # Those of them within five gates before the flop's D pin
+    lassign [$flop getLocation] x y
+    set net [[$flop findITerm D] getNet]
+    for {set depth 0} {$depth < 5 && $net ne "NULL"} {incr depth} {
+      set cell [net_driver $net]
+      if {$cell eq "NULL" || [lsearch -exact $after $cell] < 0} {
+        break
+      }
+      if {[$cell getGroup] ne $group} {
+        if {[$cell getGroup] ne "NULL"} {
+          [$cell getGroup] removeInst $cell
+        }
+        $group addInst $cell
+      }
+      $cell setLocation $x $y
+      incr gathered
+      set net NULL
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+            && [lsearch -exact [concat $after $macro] [net_driver [$iterm getNet]]] >= 0} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+  }
+  puts "read paths: $gathered gates set beside their capture flops"
+}
+
+# --------------------------------------------------------------------
 # Results
 # --------------------------------------------------------------------
 

@@ -31,7 +31,8 @@ export FAST_LIB_FILES     = $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
 # Synthesis
 # --------------------------------------------------------------------
 
-export SYNTH_KEEP_MODULES ?= cls_strip cls_merger cls_record_fifo cls_apb_regs
+export SYNTH_KEEP_MODULES ?= cls_strip cls_merger cls_record_fifo cls_apb_regs cls_config cls_skid \
+                             cls_ram_acc cls_ram_label cls_ram_pixel
 
 # --------------------------------------------------------------------
 # Floorplan
@@ -43,7 +44,9 @@ export CORE_ASPECT_RATIO  = 1.8
 export NOTCH_WIDTH_SHARE  = 0.3333333
 export NOTCH_HEIGHT_SHARE = 0.4
 export CORE_MARGIN        = 10.08 11.34
-export STRIP_COLUMNS      = 4
+export STRIP_COLUMNS      = 3
+export STRIP_COLUMN       = 0 1 2
+export CLOCK_PIN_COLUMN   = 1
 export MACRO_PLACE_HALO   = 20
 export CHANNEL_HALO       = 5
 export ACC_CHANNEL        = 100
@@ -99,8 +102,17 @@ export HOLD_SLACK_MARGIN  = 0.1
 # Clock tree and routing
 # --------------------------------------------------------------------
 
+# The trunk from the clk pin to the taps is placed by the flow, and the
+# tree builder works below the taps only.
+export CTS_TRUNK_CELL     = sg13g2_buf_16
+export CTS_TAP_CELL       = sg13g2_buf_16
+export CTS_TRUNK_SPACING  = 400
+
+# The output stage's fence is the densest part of the die, and its own
+# tree comes out about 0.4 ns slower than a strip's. Its branch from the
+# hub therefore has two buffers fewer.
+export CTS_BRANCH_LEAD    = output 2
 export CTS_BUF_LIST       = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 export CTS_CLUSTER_SIZE   = 8
-export CTS_BUF_DISTANCE   = 100
 export CTS_MAX_SKEW       = 0.3
 export FILL_CELLS         = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -56,39 +56,76 @@ proc place_pin_row {names edge from to} {
   }
 }
 
-# A fence for the cells whose names match, sized for them at the guide
-# density and grown from one corner (x y) toward the core (dx dy).
-proc fence_region {name pattern x y dx dy {aspect 1.0}} {
-  set block [ord::get_db_block]
+# Cells whose names match, and their area with flops counted at the
+# size of their scan twin
+proc unit_cells {pattern} {
   set cells {}
   set area  0.0
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [plain_name $inst]]} {
-      lappend cells $inst
-      set master [$inst getMaster]
-      if {[string match sg13g2_dfrbpq_* [$master getName]]} {
-        set area [expr {$area + $::scan_area}]
-      } else {
-        set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
-      }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp $pattern [plain_name $inst]]} {
+      continue
+    }
+    lappend cells $inst
+    if {[string match sg13g2_dfrbpq_* [$master getName]]} {
+      set area [expr {$area + $::scan_area}]
+    } else {
+      set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
     }
   }
   if {![llength $cells]} {
-    error "floorplan: no cell for region $name"
+    error "floorplan: no cell matches $pattern"
   }
-  set area   [expr {$area / $::env(GUIDE_DENSITY)}]
-  set height [snap_up [expr {sqrt($area / $aspect)}] 3.78]
-  set width  [snap_up [expr {$area / $height}] 0.48]
-  set x2 [expr {$x + $dx * $width}]
-  set y2 [expr {$y + $dy * $height}]
+  list $cells $area
+}
+
+proc make_region {name cells x1 y1 x2 y2} {
+  set block  [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [to_dbu [expr {min($x, $x2)}]] [to_dbu [expr {min($y, $y2)}]] \
-    [to_dbu [expr {max($x, $x2)}]] [to_dbu [expr {max($y, $y2)}]]
+  odb::dbBox_create $region [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
   set group [odb::dbGroup_create $region $name]
   foreach inst $cells {
     $group addInst $inst
   }
-  puts [format "floorplan: region %s holds %d cells in %.1f x %.1f um" $name [llength $cells] $width $height]
+  puts [format "floorplan: region %s holds %d cells in %.1f x %.1f um" $name [llength $cells] \
+    [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
+
+# A fence sized for its cells at the guide density and grown from one
+# corner (x y) toward the core (dx dy). It is square unless that would
+# pass the height limit.
+proc fence_region {name pattern x y dx dy {height_limit {}}} {
+  lassign [unit_cells $pattern] cells area
+  set area   [expr {$area / $::env(GUIDE_DENSITY)}]
+  set height [expr {sqrt($area)}]
+  if {$height_limit ne "" && $height > $height_limit} {
+    set height $height_limit
+  }
+  set height [snap_up $height 3.78]
+  set width  [snap_up [expr {$area / $height}] 0.48]
+  set x2 [expr {$x + $dx * $width}]
+  set y2 [expr {$y + $dy * $height}]
+  make_region $name $cells [expr {min($x, $x2)}] [expr {min($y, $y2)}] [expr {max($x, $x2)}] [expr {max($y, $y2)}]
+}
+
+# A band of rows along the pin edge of a macro, just outside its halo,
+# for the cells of its wrapper: the read data capture flops and their
+# load enables. The macro's read data leaves only 0.2 to 0.3 ns for
+# the wire, so these flops must not drift into the strip's logic.
+proc pin_band {macro keepout} {
+  set name   [string map {.u_macro {}} [plain_name $macro]]
+  set prefix [string map {[ \\[ ] \\] . \\.} $name]
+  lassign [unit_cells "^${prefix}\[./\]"] cells area
+  lassign [inst_box $macro] x1 y1 x2 y2
+  set rows   [expr {max(2, int(ceil($area / $::env(GUIDE_DENSITY) / ($x2 - $x1) / $::row_height)))}]
+  set height [expr {$rows * $::row_height}]
+  if {[$macro getOrient] eq "MX"} {
+    set low [snap_up [expr {$y2 + $keepout}] $::row_height]
+    make_region [string map {. _ [ _ ] _} $name]_band $cells $x1 $low $x2 [expr {$low + $height}]
+  } else {
+    set high [expr {floor(($y1 - $keepout) / $::row_height + 1e-9) * $::row_height}]
+    make_region [string map {. _ [ _ ] _} $name]_band $cells $x1 [expr {$high - $height}] $x2 $high
+  }
 }
 
 # --------------------------------------------------------------------
@@ -191,16 +228,8 @@ align_tracks
 # Macro groups
 # --------------------------------------------------------------------
 
-# Strip to column and edge, from the data flow: strips 1, 3, 4 and 5
-# on the south edge, 0 and 2 on the north edge west of the notch.
-set strip_place {
-  0 {0 north}
-  1 {0 south}
-  2 {1 north}
-  3 {1 south}
-  4 {2 south}
-  5 {3 south}
-}
+# Strip k stands in column [lindex $STRIP_COLUMN k], from west to east.
+set strip_column $::env(STRIP_COLUMN)
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -213,7 +242,7 @@ foreach inst [$block getInsts] {
   }
   dict set macros $strip [lindex [split $role .] end] $inst
 }
-if {[dict size $macros] != [dict size $strip_place]} {
+if {[dict size $macros] != [llength $strip_column]} {
   error "floorplan: found macro groups for strips [dict keys $macros]"
 }
 
@@ -224,11 +253,11 @@ set group_w 0.0
 set group_h 0.0
 
 dict for {strip roles} $macros {
-  lassign [dict get $strip_place $strip] column edge
-  set label [dict get $roles u_label_ram]
-  set pixel [dict get $roles u_pixel_ram]
-  set acc0  [dict get $roles u_acc_ram0]
-  set acc1  [dict get $roles u_acc_ram1]
+  set column [lindex $strip_column $strip]
+  set label  [dict get $roles u_label_ram]
+  set pixel  [dict get $roles u_pixel_ram]
+  set acc0   [dict get $roles u_acc_ram0]
+  set acc1   [dict get $roles u_acc_ram1]
   lassign [macro_size $label] label_w label_h
   lassign [macro_size $pixel] pixel_w pixel_h
   lassign [macro_size $acc0]  acc_w acc_h
@@ -244,22 +273,13 @@ dict for {strip roles} $macros {
   set acc_x    [expr {$east - $acc_w}]
 
   # Accumulator pins face each other across the channel. Label table and
-  # pixel list turn their pins away from the pair, toward the logic.
-  if {$edge eq "south"} {
-    set base [expr {$margin_y}]
-    set top  [expr {$base + $group_h}]
-    place_macro_at $acc0  $acc_x $base MX
-    place_macro_at $acc1  $acc_x [expr {$base + $acc_h + $channel}] R0
-    place_macro_at $label $label_x [expr {$top - $label_h}] MX
-    place_macro_at $pixel $pixel_x [expr {$top - $pixel_h}] MX
-  } else {
-    set top  [expr {$margin_y + $core_h}]
-    set base [expr {$top - $group_h}]
-    place_macro_at $acc0  $acc_x [expr {$top - $acc_h}] R0
-    place_macro_at $acc1  $acc_x [expr {$top - $pair_h}] MX
-    place_macro_at $label $label_x $base R0
-    place_macro_at $pixel $pixel_x $base R0
-  }
+  # pixel list turn their pins north, toward the strip's logic.
+  set base [expr {$margin_y}]
+  set top  [expr {$base + $group_h}]
+  place_macro_at $acc0  $acc_x $base MX
+  place_macro_at $acc1  $acc_x [expr {$base + $acc_h + $channel}] R0
+  place_macro_at $label $label_x [expr {$top - $label_h}] MX
+  place_macro_at $pixel $pixel_x [expr {$top - $pixel_h}] MX
 
   # Halos as placement blockages, narrow on the channel side
   foreach inst [list $acc0 $acc1 $label $pixel] {
@@ -275,6 +295,12 @@ dict for {strip roles} $macros {
     }
     block_placement [expr {$x1 - $halo}] [expr {$y1 - $below}] [expr {$x2 + $halo}] [expr {$y2 + $above}]
   }
+
+  # Capture flops along each pin edge
+  pin_band $acc0  $::env(CHANNEL_HALO)
+  pin_band $acc1  $::env(CHANNEL_HALO)
+  pin_band $label $halo
+  pin_band $pixel $halo
 }
 
 cut_rows -halo_width_x $::env(CHANNEL_HALO) -halo_width_y $::env(CHANNEL_HALO) -row_min_width 20
@@ -288,14 +314,20 @@ puts [format "floorplan: macro group %.2f x %.2f um, lane gap %.2f um" \
 
 set lane_gap [expr {$column_w - $group_w}]
 set gap_pins {}
-foreach lane {0 1 2 3 4 5} {
-  set column [expr {$lane < 4 ? $lane / 2 : $lane - 2}]
+set lanes    [llength [get_ports pix_valid*]]
+if {$lanes != [llength $strip_column]} {
+  error "floorplan: $lanes lanes against [llength $strip_column] strips in STRIP_COLUMN"
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set column [lindex $strip_column $lane]
   dict lappend gap_pins $column pix_valid\[$lane\] pix_sof\[$lane\]
   for {set bit 0} {$bit < 12} {incr bit} {
     dict lappend gap_pins $column pix_data\[[expr {12 * $lane + $bit}]\]
   }
 }
-dict lappend gap_pins 2 clk rst_n
+
+# The clock trunk starts from the middle column, east of that gap's lane
+dict lappend gap_pins $::env(CLOCK_PIN_COLUMN) clk rst_n
 
 # Lanes in strip order, each gap from west to east
 dict for {column names} $gap_pins {
@@ -342,12 +374,16 @@ foreach port [$block getBTerms] {
 # Regions
 # --------------------------------------------------------------------
 
-# The placer keeps every region closed to other cells, so only the two
-# small stages are fenced: the output stage in the notch's inside corner
-# and the APB completer beside its pins. Strips follow their own lanes
-# and macro groups.
-fence_region output_stage {^(u_merger|u_record_fifo)[./]} \
-  [expr {$margin_x + $inner_x}] [expr {$margin_y + $lower_h}] -1 1
+# The placer keeps every region closed to other cells, so only the small
+# stages are fenced and the strips follow their own lanes and macro
+# groups. The output stage stands in the notch's inside corner, no
+# taller than the notch, and the record output register by the east
+# pins, so that only registered signals cross the notch's south side.
+set corner_x [expr {$margin_x + $inner_x}]
+set corner_y [expr {$margin_y + $lower_h}]
+fence_region output_stage {^(u_merger|u_record_fifo|u_config)[./]} $corner_x $corner_y -1 1 \
+  [expr {$notch_h - $row_height}]
+fence_region record_output {^u_record_output[./]} [expr {$margin_x + $core_w}] $corner_y -1 -1
 fence_region apb {^u_apb_regs[./]} $margin_x $apb_low 1 1
 
 # --------------------------------------------------------------------

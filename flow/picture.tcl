@@ -10,4 +10,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(LAYOUT_DEF)
 
-save_image -resolution 2.0 $::env(PICTURE)
+# The supply grid covers the cells at this scale, so it is left out.
+save_image -width 1200 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PICTURE)

@@ -35,7 +35,54 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
-global_placement -incremental -density $::env(PLACE_DENSITY)
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+
+# --------------------------------------------------------------------
+# Capture flops at their data pins
+# --------------------------------------------------------------------
+
+# The placer keeps each read data flop inside its macro's band but not
+# at its own pin, which left flops up to 340 um from the macro's data
+# pin. Each one is put at the foot of its pin and held there, since the
+# macro's read data leaves only 0.2 to 0.3 ns for the wire.
+set block  [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [string map {.u_macro {}} [plain_name $inst]] $inst
+  }
+}
+
+set capture {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*)\.rd_data\[(\d+)\]\$} [plain_name $inst] -> wrapper bit]
+      || ![dict exists $macros $wrapper] || [$inst getGroup] eq "NULL"
+      || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set pin [[dict get $macros $wrapper] findITerm "A_DOUT\[$bit\]"]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set band   [lindex [[[$inst getGroup] getRegion] getBoundaries] 0]
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set y [expr {min(max($pin_y, [$band yMin]), [$band yMax] - $height)}]
+  $inst setLocation [expr {$pin_x - $width / 2}] $y
+  lappend capture $inst
+}
+puts "place: [llength $capture] capture flops set at their data pins"
+
+detailed_placement
+foreach inst $capture {
+  $inst setPlacementStatus FIRM
+}
+
+# --------------------------------------------------------------------
+# Setup repair
+# --------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+gather_read_gates
 detailed_placement
 check_placement
 
@@ -47,6 +94,7 @@ estimate_parasitics -placement
 report_design_area
 report_wns
 report_tns
+report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max

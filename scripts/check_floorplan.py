@@ -242,6 +242,24 @@ def check_macros(report, design, sizes, settings):
                   f"{len(groups)} groups of four macros, at least 40 um apart" +
                   (f"; strips {close[0][0]} and {close[0][1]} are {close[0][2]:.1f} um apart" if close else ""))
 
+    # Each group on the south edge, flush with the east side of its column
+    margin_x, margin_y = (float(value) for value in settings["CORE_MARGIN"].split())
+    core = inset(design["die"], margin_x, margin_y)
+    left, bottom = min(x for x, _ in core), min(y for _, y in core)
+    width = (max(x for x, _ in core) - left) / int(settings["STRIP_COLUMNS"])
+    column_of = [int(word) for word in settings["STRIP_COLUMN"].split()]
+    misplaced = []
+    for strip, (x1, y1, x2, y2) in sorted(extents.items()):
+        if strip >= len(column_of):
+            misplaced.append(f"strip {strip} has no column")
+            continue
+        east = left + (column_of[strip] + 1) * width
+        if abs(x2 - east) > 1 or x1 < east - width or abs(y1 - bottom) > 1:
+            misplaced.append(f"strip {strip} at {x1:.0f} {y1:.0f} to {x2:.0f}, column edge {east:.0f}")
+    report.result("columns", not misplaced and len(extents) == len(column_of),
+                  f"{len(extents)} groups on the south edge, each flush east in its column "
+                  f"of {width:.2f} um" + (f"; {'; '.join(misplaced[:3])}" if misplaced else ""))
+
 
 def check_pins(report, design, settings):
     die = design["die"]
@@ -305,7 +323,9 @@ def check_layers(report, design, settings):
 
 
 def source_of(design, net_of, net):
-    """The net that drives this one through buffers and delay cells."""
+    """The net that drives this one through buffers, delay cells and pairs
+    of inverters, which timing repair puts on scan paths."""
+    inverted = False
     for _ in range(64):
         if net is None:
             return None
@@ -314,8 +334,11 @@ def source_of(design, net_of, net):
             master = design["components"].get(inst, ("", None))[0]
             if pin == "X" and master.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
                 driver = inst
+            elif pin == "Y" and master.startswith("sg13g2_inv_"):
+                driver = inst
+                inverted = not inverted
         if driver is None:
-            return net
+            return None if inverted else net
         net = net_of.get((driver, "A"))
     return None
 
@@ -362,7 +385,9 @@ def check_chains(report, design, settings, path):
         else:
             if source_of(design, net_of, net_of.get(("PIN", f"scan_out[{chain}]"))) != previous:
                 problems.append(f"chain {chain} does not reach scan_out[{chain}]")
-    flops = {name for name, (master, place) in design["components"].items() if master == settings["SCAN_CELL"]}
+    # Repair may give a scan flop another drive strength
+    family = settings["SCAN_CELL"].rsplit("_", 1)[0] + "_"
+    flops = {name for name, (master, place) in design["components"].items() if master.startswith(family)}
     listed = [instance for _, _, _, instance in rows]
     if set(listed) != flops or len(listed) != len(set(listed)):
         problems.append(f"{len(set(listed))} flops listed of {len(flops)} in the layout")

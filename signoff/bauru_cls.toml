@@ -7,9 +7,14 @@ include  = "signoff/bauru_cls.limits.toml"
 design   = "design.json"
 patience = 3
 
+# The layout judged is the routed one unless a run names an earlier
+# stage, such as -D layout=5_place for the crossing check on placement.
+[vars]
+layout = "7_route"
+
 [files]
 synth = "build/bauru_cls/1_synth.v"
-def   = "build/bauru_cls/7_route.def"
+def   = "build/bauru_cls/$layout.def"
 gds   = "build/bauru_cls/bauru_cls.gds"
 
 # ------------------------------------------------------------------
@@ -70,8 +75,13 @@ reason = "four-phase requests from apb_clk, each through cls_sync in the core"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_config.config_ack", "u_config.config_wanted", "u_config.snapshot_ack", "u_config.core_reset_n"]
-reason = "acknowledges and levels from clk, each through cls_sync on the APB side"
+from   = ["u_config.config_ack", "u_config.config_wanted", "u_config.snapshot_ack"]
+reason = "acknowledge and request levels from clk, each through cls_sync on the APB side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.stage2"]
+reason = "released core reset (net core_reset_n), read as a level through cls_sync for STATUS.CORE_RESET"
 
 [[crossing]]
 scheme = "qualified"

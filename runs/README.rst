@@ -1,0 +1,34 @@
+.. ====================================================================
+.. README.rst
+.. Table of the recorded runs
+.. ====================================================================
+
+====================
+Bauru-CLS Runs
+====================
+
+1 Runs
+======
+
+Each run that decided something has a record in this folder, named by
+its date and subject. The table below gives one row for each run.
+Timing is at the slow corner (1.08 V, 125 C) with 5% derates. Before
+the clock tree it is timed with ideal clocks, and before routing on
+wires estimated from the placement. Overflow and DRC count stay empty
+until the design is routed. Area includes the 0.899 mm2 of macros at
+three strips (1.797 mm2 at six).
+
+============================= ========= ========= ============ ========= ======== ===== ===========
+Run                           Stage     WNS (ns)  TNS (ns)     Hold (ns) Overflow DRC   Area (mm2)
+============================= ========= ========= ============ ========= ======== ===== ===========
+first_synthesis, STRIPS = 6   synthesis -0.32     n/a          n/a       n/a      n/a   5.749
+first_synthesis, STRIPS = 3   synthesis 0.004     n/a          n/a       n/a      n/a   2.900
+place_3strips, first          placement -1.51     -1,175.56    -0.45     n/a      n/a   3.336
+place_3strips, final          placement 0.00      0.00         -0.35     n/a      n/a   3.282
+cts_trunk, stock tree         cts       -0.04     -0.22        +0.10     n/a      n/a   n/a
+cts_trunk, trunk and taps     cts       0.00      0.00         +0.10     n/a      n/a   3.345
+============================= ========= ========= ============ ========= ======== ===== ===========
+
+The worst setup slack of the final placement is +0.08 ns and that after
+the clock tree +0.18 ns. Hold before the clock tree is read with ideal
+clocks and is repaired in the clock tree stage.
