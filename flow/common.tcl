@@ -1,6 +1,6 @@
 # ====================================================================
 # common.tcl
-# Libraries, wire models and helpers for every stage
+# Libraries, wire models and procedures for every stage
 # ====================================================================
 
 set_thread_count $::env(THREADS)

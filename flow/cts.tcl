@@ -14,7 +14,7 @@ set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
 # --------------------------------------------------------------------
-# Helpers
+# Procedures
 # --------------------------------------------------------------------
 
 # Centre of the named pins, in microns

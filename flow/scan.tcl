@@ -6,7 +6,7 @@
 source flow/common.tcl
 
 # --------------------------------------------------------------------
-# Helpers
+# Procedures
 # --------------------------------------------------------------------
 
 # Clock port that reaches a register, traced back through buffers,

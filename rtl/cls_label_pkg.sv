@@ -74,7 +74,7 @@ package cls_label_pkg;
   } link_t;
 
   // ------------------------------------------------------------------
-  // Helpers
+  // Functions
   // ------------------------------------------------------------------
 
   function automatic logic [1:0] bank_of(input logic [7:0] label);

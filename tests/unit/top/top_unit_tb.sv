@@ -422,7 +422,7 @@ module top_unit_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // Configuration helpers
+  // Configuration tasks
   // ------------------------------------------------------------------
 
   typedef logic [11:0] threshold_set_t [STRIPS];
