@@ -64,3 +64,9 @@ log_file: 'eqcheck.log'
 endef
 
 EQUIV_CMD         = $(EQUIV_TOOL) --config job.yaml
+
+# --------------------------------------------------------------------
+# Hooks
+# --------------------------------------------------------------------
+
+export REPAIR_HOOK = tools/hooks/repair.tcl
