@@ -11,6 +11,7 @@ comma        := ,
 
 include flow/config.mk
 include tools/tools.mk
+include flow/route.mk
 
 BUILD        ?= build
 B             = $(BUILD)/$(DESIGN_NAME)
@@ -46,11 +47,13 @@ KEY_pdn       = $(KEY_floorplan) $(call hash_files,flow/pdn.tcl) $(call settings
 KEY_scan      = $(KEY_pdn) $(call hash_files,flow/scan.tcl) $(call settings,Scan)
 KEY_place     = $(KEY_scan) $(call hash_files,flow/place.tcl $(SDC_FUNC)) $(call settings,Placement)
 KEY_cts       = $(KEY_place) $(call hash_files,flow/cts.tcl) $(call settings,Clock tree and routing)
-KEY_route     = $(KEY_cts) $(call hash_files,flow/route.tcl)
+KEY_grt       = $(KEY_cts) $(call hash_files,flow/grt.tcl flow/views.tcl flow/route.mk tools/hooks/repair.tcl)
+KEY_route     = $(KEY_grt) $(call hash_files,flow/route.tcl)
+KEY_eco       = $(KEY_route) $(call hash_files,flow/eco.tcl)
 
-STAGES        = synth floorplan pdn scan place cts route
+STAGES        = synth floorplan pdn scan place cts grt route eco
 
-.PHONY: all $(STAGES) model bench check-floorplan check-floorplan-bad early equivalence tools-check signoff ci ci-checks picture doc-picture report clean FORCE
+.PHONY: all $(STAGES) gds power-sources scan-shift scan-shift-bad four-state four-state-bad model bench check-floorplan check-floorplan-bad early equivalence tools-check signoff ci ci-checks picture doc-picture report clean FORCE
 
 all: place
 
@@ -82,12 +85,14 @@ pdn:       $(B)/3_pdn.odb
 scan:      $(B)/4_scan.odb
 place:     $(B)/5_place.odb
 cts:       $(B)/6_cts.odb
-route:     $(B)/7_route.odb
+grt:       $(B)/7_grt.odb
+route:     $(B)/8_route.odb
+eco:       $(B)/9_eco.odb
 
 # stage number, stage name, input database
 define layout_stage
 $(B)/$(1)_$(2).odb: $(B)/$(2).key $(3)
-	SYNTH_NETLIST=$(B)/1_synth.v INPUT_ODB=$(3) RESULT_ODB=$(B)/$(1)_$(2).tmp.odb \
+	SYNTH_NETLIST=$(B)/1_synth.v INPUT_ODB=$(3) INPUT_SPEF=$(3:.odb=.spef) RESULT_ODB=$(B)/$(1)_$(2).tmp.odb \
 	RESULT_DEF=$(B)/$(1)_$(2).def RESULT_DIR=$(B) \
 	  $(LAYOUT_CMD) -log $(LOGS)/$(1)_$(2).log flow/$(2).tcl > /dev/null
 	mv $(B)/$(1)_$(2).tmp.odb $$@
@@ -98,7 +103,33 @@ $(eval $(call layout_stage,3,pdn,$(B)/2_floorplan.odb))
 $(eval $(call layout_stage,4,scan,$(B)/3_pdn.odb))
 $(eval $(call layout_stage,5,place,$(B)/4_scan.odb))
 $(eval $(call layout_stage,6,cts,$(B)/5_place.odb))
-$(eval $(call layout_stage,7,route,$(B)/6_cts.odb))
+$(eval $(call layout_stage,7,grt,$(B)/6_cts.odb))
+$(eval $(call layout_stage,8,route,$(B)/7_grt.odb))
+$(eval $(call layout_stage,9,eco,$(B)/8_route.odb))
+
+# --------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------
+
+FINAL_STAGE   = 9_eco
+KLAYOUT_PY   ?= $(or $(PYTHON_EXE),python3)
+GDS_FILES     = $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(KIT_SRAM)/gds/$(m).gds)
+
+gds: $(B)/$(DESIGN_NAME).gds
+
+$(B)/$(DESIGN_NAME).gds: $(B)/$(FINAL_STAGE).odb scripts/def2gds.py
+	$(KLAYOUT_PY) scripts/def2gds.py --def $(B)/$(FINAL_STAGE).def --top $(DESIGN_NAME) \
+	  --map $(KIT_CELLS)/sg13g2.map $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(GDS_FILES),--gds $(gds)) --out $@.tmp.gds > $(LOGS)/gds.log 2>&1
+	mv $@.tmp.gds $@
+
+# Feed points of the drop analysis, from the grid's DEF
+TM2_PITCH     = 150
+TM2_OFFSET    = 37.5 112.5
+
+power-sources: $(B)/3_pdn.odb
+	$(PYTHON) scripts/power_sources.py --def $(B)/3_pdn.def --pitch $(TM2_PITCH) \
+	  --offset $(TM2_OFFSET) --out signoff/bauru_cls.power.toml
 
 # Timing of any stage that has run, with the worst read path of each
 # macro kind
@@ -140,15 +171,62 @@ check-floorplan-bad:
 early: $(B)/5_place.odb
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --early $(B)/5_place.def
 
-equivalence: $(B)/1_synth.v
-	rm -rf $(B)/equivalence
-	mkdir -p $(B)/equivalence/in
-	cp $(B)/1_synth.v $(B)/equivalence/in/netlist.v
-	cp -r $(B)/synth_stages $(B)/equivalence/in/stages
-	$(REFERENCE_CMD) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) -o $(B)/equivalence/in/ref.v $(RTL_FILES) \
-	  > $(LOGS)/equivalence_ref.log 2>&1
-	printf '%s\n' "$$EQUIV_JOB" > $(B)/equivalence/job.yaml
-	cd $$(realpath $(B)/equivalence) && $(EQUIV_CMD) > ../logs/equivalence.log 2>&1
+# The synthesized netlist, or with EQUIV_STAGE=9_eco the routed one, is
+# proved equal to the RTL.
+EQUIV_STAGE  ?= 1_synth
+EQUIV_DIR     = $(B)/equivalence_$(EQUIV_STAGE)
+
+equivalence: $(B)/$(EQUIV_STAGE).v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(B)/$(EQUIV_STAGE).v $(EQUIV_DIR)/in/netlist.v
+	cp -r $(B)/synth_stages $(EQUIV_DIR)/in/stages
+	$(REFERENCE_CMD) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(LOGS)/equivalence_ref_$(EQUIV_STAGE).log 2>&1
+	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_CMD) > ../logs/equivalence_$(EQUIV_STAGE).log 2>&1
+
+$(B)/$(FINAL_STAGE).v: $(B)/$(FINAL_STAGE).odb
+
+# --------------------------------------------------------------------
+# Scan shift and four-state runs
+# --------------------------------------------------------------------
+
+SCAN_NETLIST       ?= $(B)/$(FINAL_STAGE).v
+FOUR_STATE_NETLIST ?= $(B)/1_synth.v
+
+scan-shift: $(B)/$(FINAL_STAGE).odb
+	mkdir -p $(LOGS)
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(B)/scan_chains.txt \
+	  --work $(B)/scan_shift | tee $(LOGS)/scan_shift.log
+
+# The bad list swaps two flops of chain 3 and drops the last flop of
+# chain 7. The run must fail on exactly those two chains.
+scan-shift-bad: $(B)/$(FINAL_STAGE).odb
+	mkdir -p $(LOGS) $(B)/scan_shift_bad
+	awk -f tests/cases/scan_bad_chains.awk $(B)/scan_chains.txt > $(B)/scan_shift_bad/chains.txt
+	status=0; $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(B)/scan_shift_bad/chains.txt \
+	  --work $(B)/scan_shift_bad > $(LOGS)/scan_shift_bad.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -q '^chain   3 .* FAIL  position 100 ' $(LOGS)/scan_shift_bad.log
+	grep -q '^chain   7 .* FAIL  pattern returned after' $(LOGS)/scan_shift_bad.log
+	test $$(grep -c '^chain .* FAIL' $(LOGS)/scan_shift_bad.log) -eq 2
+	@echo "scan-shift-bad: failed as expected"
+
+four-state: $(B)/1_synth.v
+	mkdir -p $(LOGS)
+	scripts/four_state.sh -o $(B)/four_state_rtl | tee $(LOGS)/four_state_rtl.log
+	scripts/four_state.sh -o $(B)/four_state_netlist -n $(FOUR_STATE_NETLIST) | tee $(LOGS)/four_state_netlist.log
+
+# The bad copy of the skid buffer loses the reset of out_valid, and the
+# run must report rec_valid.
+four-state-bad:
+	mkdir -p $(LOGS) $(B)/four_state_bad
+	sed -f tests/cases/four_state_bad.sed rtl/cls_skid.sv > $(B)/four_state_bad/cls_skid.sv
+	! cmp -s rtl/cls_skid.sv $(B)/four_state_bad/cls_skid.sv
+	status=0; scripts/four_state.sh -o $(B)/four_state_bad -r rtl/cls_skid.sv=$(B)/four_state_bad/cls_skid.sv \
+	  > $(LOGS)/four_state_bad.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -q '^output rec_valid .*unknown' $(LOGS)/four_state_bad.log
+	@echo "four-state-bad: failed as expected"
 
 tools-check:
 	@for tool in signoff $(TOOL_COMMANDS); do \
@@ -161,7 +239,7 @@ model:
 bench:
 	scripts/run_bench.sh
 
-signoff: $(B)/7_route.odb
+signoff: $(B)/$(DESIGN_NAME).gds
 	signoff run $(SIGNOFF_CFG) -j $(THREADS)
 
 ci:

@@ -13,7 +13,7 @@ proc read_timing_views {} {
   foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
   }
-  set_wire_rc -signal -layers {Metal2 Metal3}
+  set_wire_rc -signal -resistance $::env(WIRE_RES_SIGNAL) -capacitance $::env(WIRE_CAP_SIGNAL)
   set_wire_rc -clock  -layers {Metal4 Metal5}
   set_dont_use $::env(DONT_USE_CELLS)
 }

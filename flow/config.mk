@@ -27,6 +27,13 @@ export SLOW_LIB_FILES     = $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 export FAST_LIB_FILES     = $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                             $(foreach m,$(MACROS),$(KIT_SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
 
+# Wire values for the estimates before extraction, per um in kohm and
+# pF. The technology LEF's own values leave out coupling, and a routed
+# trial then lost 0.8 ns of slack from global routing to extraction.
+# These were fitted to that trial's extracted slack.
+export WIRE_RES_SIGNAL    = 1.0e-3
+export WIRE_CAP_SIGNAL    = 1.5e-4
+
 # --------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------

@@ -3,14 +3,14 @@
 # Sign-off configuration of the base revision
 # ------------------------------------------------------------------
 
-include  = "signoff/bauru_cls.limits.toml"
+include  = ["signoff/bauru_cls.limits.toml", "signoff/bauru_cls.power.toml"]
 design   = "design.json"
 patience = 3
 
 # The layout judged is the routed one unless a run names an earlier
 # stage, such as -D layout=5_place for the crossing check on placement.
 [vars]
-layout = "7_route"
+layout = "9_eco"
 
 [files]
 synth = "build/bauru_cls/1_synth.v"

@@ -1,0 +1,32 @@
+# ====================================================================
+# route.mk
+# Routing settings of bauru_cls
+# ====================================================================
+
+# --------------------------------------------------------------------
+# Global routing
+# --------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves free. Metal2
+# gives up most, since the cells' pins crowd it.
+export GRT_ADJUST_M2      = 0.65
+export GRT_ADJUST_M3      = 0.5
+export GRT_ADJUST_UPPER   = 0.15
+export GRT_REPAIR_PASSES  = 200
+export ANTENNA_MARGIN     = 15
+
+# --------------------------------------------------------------------
+# Detailed routing
+# --------------------------------------------------------------------
+
+export DRT_ANTENNA_ROUNDS = 2
+export RCX_RULES          = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# --------------------------------------------------------------------
+# Repair margins
+# --------------------------------------------------------------------
+
+# Setup slack lost from the global routing estimate to extraction was
+# 0.27 ns in the first calibrated run, so repair before routing aims
+# that much higher.
+export GRT_SETUP_MARGIN   = 0.3

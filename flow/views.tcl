@@ -1,0 +1,40 @@
+# ====================================================================
+# views.tcl
+# Both timing corners for the routing stages
+# ====================================================================
+
+# The slow corner sets setup and the fast corner sets hold. The stages
+# before routing load the slow corner only; from global routing on,
+# repair sees both.
+proc read_corner_views {} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+  set_wire_rc -signal -resistance $::env(WIRE_RES_SIGNAL) -capacitance $::env(WIRE_CAP_SIGNAL)
+  set_wire_rc -clock  -layers {Metal4 Metal5}
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Setup and hold over both corners, the worst ends at each, and the
+# design rules
+proc report_corners {} {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+  report_checks -path_delay max -group_path_count 5 -format end -corner slow
+  report_checks -path_delay min -group_path_count 5 -format end -corner slow
+  report_checks -path_delay min -group_path_count 5 -format end -corner fast
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# The router's own repair settings, kept with the tool's other files
+proc source_repair_hook {} {
+  if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+    uplevel #0 [list source $::env(REPAIR_HOOK)]
+  }
+}
