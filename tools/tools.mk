@@ -69,4 +69,5 @@ EQUIV_CMD         = $(EQUIV_TOOL) --config job.yaml
 # Hooks
 # --------------------------------------------------------------------
 
-export REPAIR_HOOK = tools/hooks/repair.tcl
+export REPAIR_HOOK        = tools/hooks/repair.tcl
+export ROUTED_REPAIR_HOOK = tools/hooks/routed_repair.tcl
