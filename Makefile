@@ -48,8 +48,8 @@ KEY_scan      = $(KEY_pdn) $(call hash_files,flow/scan.tcl) $(call settings,Scan
 KEY_place     = $(KEY_scan) $(call hash_files,flow/place.tcl $(SDC_FUNC)) $(call settings,Placement)
 KEY_cts       = $(KEY_place) $(call hash_files,flow/cts.tcl) $(call settings,Clock tree and routing)
 KEY_grt       = $(KEY_cts) $(call hash_files,flow/grt.tcl flow/views.tcl flow/route.mk tools/hooks/repair.tcl)
-KEY_route     = $(KEY_grt) $(call hash_files,flow/route.tcl)
-KEY_eco       = $(KEY_route) $(call hash_files,flow/eco.tcl)
+KEY_route     = $(KEY_grt) $(call hash_files,flow/route.tcl scripts/scale_spef.py)
+KEY_eco       = $(KEY_route) $(call hash_files,flow/eco.tcl tools/hooks/routed_repair.tcl)
 
 STAGES        = synth floorplan pdn scan place cts grt route eco
 

@@ -91,10 +91,20 @@ set_output_delay {*}$bus_clock  -min 0.0  [get_ports {scan_out[0]}]
 # Resets
 # --------------------------------------------------------------------
 
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay {*}$bus_clock  0.0 [get_ports apb_rst_n]
+# The tester holds both resets released for the whole shift, and in
+# test mode they reach the registers without a synchronizer. A reset is
+# applied only between patterns, with the clocks stopped.
+set_case_analysis 1 [get_ports {rst_n apb_rst_n}]
 
-# The tester holds both resets released during shift, and in test mode
-# they reach the registers without a synchronizer.
-set_max_delay 6.4 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
-set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
+# --------------------------------------------------------------------
+# Paths between clk and apb_clk
+# --------------------------------------------------------------------
+
+# Every chain holds registers of one clock, and scan_en selects the
+# scan input of every flop, so the functional paths between the clocks
+# carry nothing during shift. They keep the functional mode's bound and
+# lose their hold check, since the two trees differ by 1.7 ns.
+set_max_delay 6.4 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay 6.4 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]

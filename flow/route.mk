@@ -21,6 +21,9 @@ export ANTENNA_MARGIN     = 15
 
 export DRT_ANTENNA_ROUNDS = 2
 export RCX_RULES          = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+export RC_SCALE_SLOW      = 1.12
+export RC_SCALE_FAST      = 0.88
+export PYTHON             ?= python3
 
 # --------------------------------------------------------------------
 # Repair margins
@@ -30,3 +33,7 @@ export RCX_RULES          = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.r
 # 0.27 ns in the first calibrated run, so repair before routing aims
 # that much higher.
 export GRT_SETUP_MARGIN   = 0.3
+
+# The ECO repairs on nominal extraction, and the slow corner's 12% more
+# capacitance cost up to 0.45 ns on the longest nets.
+export ECO_SETUP_MARGIN   = 0.45

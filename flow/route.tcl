@@ -49,7 +49,7 @@ write_verilog $::env(RESULT_DIR)/8_route.v
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULT_DIR)/8_route.spef
-read_spef $::env(RESULT_DIR)/8_route.spef
+read_corner_parasitics $::env(RESULT_DIR)/8_route.spef
 puts "after routing"
 report_corners
 report_clock_skew

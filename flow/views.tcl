@@ -38,3 +38,14 @@ proc source_repair_hook {} {
     uplevel #0 [list source $::env(REPAIR_HOOK)]
   }
 }
+
+# The extraction rules are nominal only. Each corner reads its own copy
+# of the SPEF with the capacitance that sign-off gives it: times 1.12 at
+# the slow corner and 0.88 at the fast one.
+proc read_corner_parasitics {spef} {
+  set base [file rootname $spef]
+  exec $::env(PYTHON) scripts/scale_spef.py $spef $::env(RC_SCALE_SLOW) ${base}_slow.spef
+  exec $::env(PYTHON) scripts/scale_spef.py $spef $::env(RC_SCALE_FAST) ${base}_fast.spef
+  read_spef -corner slow ${base}_slow.spef
+  read_spef -corner fast ${base}_fast.spef
+}

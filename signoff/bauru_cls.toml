@@ -53,6 +53,22 @@ stage  = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after placement"
 
 # ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[12]",
+          "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]",
+          "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]",
+          "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]",
+          "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]",
+          "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]",
+          "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]",
+          "apb_wdata[31]"]
+reason = "registers are word aligned, so the byte offset is not decoded, and no writable field reaches above bit 11 (Bauru-CLS Interface, section 4.1)"
+
+# ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------
 
