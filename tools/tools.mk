@@ -38,6 +38,9 @@ SIM_CMD           = $(SIM_TOOL) sim
 EQUIV_TOOL        = eqcheck
 EQUIV_WALL        = 1200
 
+# Ports that the netlist drives and the RTL does not
+REFERENCE_OFF_PORTS = $(foreach port,$(EQUIV_OFF_PORTS),--remove-port $(port))
+
 # Scan is held off and its outputs are taken off both sides. The two
 # clocks are asynchronous, so the pulse rule is turned off and the
 # crossings are left to the sign-off crossing check.
