@@ -37,7 +37,7 @@ export SIGNOFF_SDC_DIR = /opt/signoff
 # from the first stage that reads the changed file.
 hash_files    = $(shell cat $(1) | sha256sum | cut -c1-32)
 hash_text     = $(shell printf '%s' '$(1)' | sha256sum | cut -c1-32)
-section       = $(shell awk -v title='# $(2)' '/^# [A-Z]/ { on = ($$0 == title) } on' $(1) | sha256sum | cut -c1-32)
+section       = $(shell awk -v title='# $(2)' '$$0 == title { on = 1; rules = 0 } on && /^# -+$$/ && ++rules == 2 { on = 0 } on' $(1) | sha256sum | cut -c1-32)
 settings      = $(call section,flow/config.mk,$(1))
 
 KIT_KEY       = $(call settings,Kit views) $(call settings,Synthesis)
@@ -53,7 +53,7 @@ KEY_eco       = $(KEY_route) $(call hash_files,flow/eco.tcl tools/hooks/routed_r
 
 STAGES        = synth floorplan pdn scan place cts grt route eco
 
-.PHONY: all $(STAGES) gds power-sources scan-shift scan-shift-bad four-state four-state-bad model bench check-floorplan check-floorplan-bad early equivalence tools-check signoff ci ci-checks picture doc-picture report clean FORCE
+.PHONY: all $(STAGES) gds power-sources clock-report clock-report-bad scan-shift scan-shift-bad four-state four-state-bad model bench check-floorplan check-floorplan-bad early equivalence tools-check signoff ci ci-checks picture doc-picture report clean FORCE
 
 all: place
 
@@ -166,22 +166,53 @@ check-floorplan-bad:
 	    --chains tests/cases/floorplan_bad_chains.txt $(LEF_ARGS) > $(LOGS)/check_floorplan_bad.log 2>&1
 	grep -q "FAIL orientation" $(LOGS)/check_floorplan_bad.log
 	grep -q "FAIL pin_side" $(LOGS)/check_floorplan_bad.log
+	grep -q "FAIL utilization" $(LOGS)/check_floorplan_bad.log
+	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad_utilization.def \
+	    --chains tests/cases/floorplan_bad_chains.txt $(LEF_ARGS) > $(LOGS)/check_floorplan_bad_utilization.log 2>&1
+	grep -q "FAIL utilization" $(LOGS)/check_floorplan_bad_utilization.log
 	@echo "check-floorplan-bad: failed as expected"
+
+# Clock insertion delay and skew, in one session a corner. The routed
+# stages are timed on the SPEF of each corner that the flow wrote.
+CLOCK_STAGE  ?= $(FINAL_STAGE)
+CLOCK_SPEF    = $(if $(wildcard $(B)/$(CLOCK_STAGE)_slow.spef),--spef-slow $(B)/$(CLOCK_STAGE)_slow.spef --spef-fast $(B)/$(CLOCK_STAGE)_fast.spef)
+
+clock-report: $(B)/$(CLOCK_STAGE).odb
+	LAYOUT_CMD='$(LAYOUT_CMD)' scripts/clock_tree_report.sh --log-dir $(LOGS) $(CLOCK_SPEF) $<
+
+# The bad cases must fail: a fast corner whose library is missing, and
+# a skew limit below the tree's own.
+clock-report-bad: $(B)/6_cts.odb
+	mkdir -p $(LOGS)
+	! LAYOUT_CMD='$(LAYOUT_CMD)' FAST_LIB_FILES=$(B)/missing_fast.lib scripts/clock_tree_report.sh \
+	    --corners fast --log-dir $(LOGS)/clock_bad $< > $(LOGS)/clock_report_bad_library.log 2>&1
+	grep -q "FAIL could not run at the fast corner" $(LOGS)/clock_report_bad_library.log
+	! LAYOUT_CMD='$(LAYOUT_CMD)' scripts/clock_tree_report.sh --corners slow --max-skew 0.05 \
+	    --log-dir $(LOGS)/clock_bad $< > $(LOGS)/clock_report_bad_limit.log 2>&1
+	grep -q "FAIL skew clk slow" $(LOGS)/clock_report_bad_limit.log
+	@echo "clock-report-bad: failed as expected"
 
 early: $(B)/5_place.odb
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --early $(B)/5_place.def
 
 # The synthesized netlist, or with EQUIV_STAGE=9_eco the routed one, is
-# proved equal to the RTL.
+# proved equal to the RTL. Run one stage at a time, since each run
+# empties its folder.
 EQUIV_STAGE  ?= 1_synth
 EQUIV_DIR     = $(B)/equivalence_$(EQUIV_STAGE)
 
+# The RTL ties scan_out low and the chains are stitched after synthesis,
+# so the scan outputs are taken off both sides. The scan shift run
+# covers the chains.
+EQUIV_OFF_PORTS = scan_out
+
 equivalence: $(B)/$(EQUIV_STAGE).v
 	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	cp $(B)/$(EQUIV_STAGE).v $(EQUIV_DIR)/in/netlist.v
+	mkdir -p $(EQUIV_DIR)/in $(LOGS)
+	$(PYTHON) scripts/netlist_drop_port.py --top $(DESIGN_NAME) $(foreach port,$(EQUIV_OFF_PORTS),--port $(port)) \
+	  $(B)/$(EQUIV_STAGE).v $(EQUIV_DIR)/in/netlist.v
 	cp -r $(B)/synth_stages $(EQUIV_DIR)/in/stages
-	$(REFERENCE_CMD) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	$(REFERENCE_CMD) $(REFERENCE_OFF_PORTS) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(LOGS)/equivalence_ref_$(EQUIV_STAGE).log 2>&1
 	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_CMD) > ../logs/equivalence_$(EQUIV_STAGE).log 2>&1

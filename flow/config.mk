@@ -30,10 +30,9 @@ export FAST_LIB_FILES     = $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
 # Wire values for the estimates before extraction, per um in kohm and
 # pF. The technology LEF's own values leave out coupling, and a routed
 # trial then lost 0.8 ns of slack from global routing to extraction.
-# These were fitted to that trial's extracted slack, with the 12% more
-# capacitance that sign-off gives the slow corner.
+# These were fitted to that trial's extracted slack.
 export WIRE_RES_SIGNAL    = 1.0e-3
-export WIRE_CAP_SIGNAL    = 1.68e-4
+export WIRE_CAP_SIGNAL    = 1.5e-4
 
 # --------------------------------------------------------------------
 # Synthesis

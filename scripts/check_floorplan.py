@@ -49,7 +49,7 @@ def statements(lines):
     for line in lines:
         words.extend(line.split())
         if words and words[-1] == ";":
-            if words[0] != "-":
+            if words[0] != "-" or "-" in words[1:]:
                 raise ValueError("unparsed DEF statement: " + " ".join(words[:6]))
             yield words[1:-1]
             words = []
@@ -181,6 +181,15 @@ def check_utilization(report, design, sizes, settings):
     core_area = polygon_area(core)
     box = [min(x for x, _ in core), min(y for _, y in core), max(x for x, _ in core), max(y for _, y in core)]
     box_area = (box[2] - box[0]) * (box[3] - box[1])
+
+    # Margins wider than the die turn the inset outline inside out
+    die_x = [x for x, _ in design["die"]]
+    die_y = [y for _, y in design["die"]]
+    width = max(die_x) - min(die_x) - 2 * margin_x
+    height = max(die_y) - min(die_y) - 2 * margin_y
+    if min(width, height) <= 0 or abs(box[2] - box[0] - width) > 1e-6 or abs(box[3] - box[1] - height) > 1e-6:
+        raise ValueError(f"core margins {margin_x:g} {margin_y:g} um leave no core inside the die")
+
     target = float(settings["CORE_UTILIZATION"])
     utilization = 100 * area / core_area
     report.result("utilization", target - 5 <= utilization <= target + 8,

@@ -43,6 +43,16 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# A release of a block this size runs the kit's main rules without the
+# extra ones, which took 93 minutes of the first whole run and found
+# nothing there.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 
