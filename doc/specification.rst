@@ -184,8 +184,9 @@ queue is full, an active pixel is not stored and is counted in
 ``PIXELS_DROPPED``, and its cluster is flagged dropped. A cluster stops
 storing pixels once a lower bound of its pixel count reaches 32,
 although its count and charge still grow. The bound counts the current
-run's pixels and the labels folded into it, so a cluster over 32 pixels
-may store a few more than 32 entries. A pixel not stored for this reason
+run's pixels, one pixel for each label folded into it and one for a
+label kept from earlier in the row, so a cluster over 32 pixels may
+store a few more than 32 entries. A pixel not stored for this reason
 is not counted in ``PIXELS_DROPPED`` and does not flag the cluster
 dropped. The join queue counts as full when four joins wait in the
 resolver, with up to seven more in the pixel list's queue.

@@ -139,6 +139,16 @@ def staircase(rng):
     return random_samples(rng, spots)
 
 
+def hook(rng, span=None):
+    # The run start in the last row takes its NE label, which the row's
+    # first pixel has just moved, and folds an unrelated NW pixel into it
+    if span is None:
+        span = rng.randint(3, 8)
+    spots = {(0, c) for c in range(span + 2)}
+    spots |= {(1, 0), (1, span + 1), (2, 0), (2, span - 1), (2, span + 1), (3, 0), (3, span)}
+    return random_samples(rng, spots)
+
+
 def dense_blob(rng, height, width, fill=0.6):
     spots = {(r, c) for r in range(height) for c in range(width) if rng.random() < fill}
     spots.add((0, 0))
@@ -150,6 +160,63 @@ def track(peaks, length=20, low=200, high=2000):
     for row in range(length):
         nearest = min(abs(row - peak) for peak in peaks)
         shape[(row, 0)] = max(low, high - 150 * nearest) - row % 2
+    return shape
+
+
+def descending_track(length, vertical=False, reverse=False):
+    samples = [3000 - 60 * step for step in range(length)]
+    if reverse:
+        samples.reverse()
+    return {((step, 0) if vertical else (0, step)): sample for step, sample in enumerate(samples)}
+
+
+def weak_peak(rank, vertical=False):
+    # A strong run of `rank` pixels, a valley pixel and a weak peak, which
+    # therefore lands in scratch slot `rank`. The valley ascends to the
+    # strong side, past the weak peak beside it, and ranks just below the
+    # peak, so it is assigned before the peak's own tail.
+    tail = min(2, model.SPLIT_MAX - 2 - rank)
+    samples = [3000 - 20 * step for step in range(rank)] + [60, 500]
+    samples += [50 - 10 * step for step in range(tail)]
+    return {((step, 0) if vertical else (0, step)): sample for step, sample in enumerate(samples)}
+
+
+# Row-label replacement. A bar across a whole lane gives every previous-row
+# entry one label. The row below moves the cluster at lane column 0, and
+# later pixels read the replaced entries at every distance. The bar
+# reaches 40 columns into each neighbour, whose part is then oversize too.
+BAR_REACH = 40
+
+
+def lane_bar(rng, strip):
+    first = max(0, 128 * strip - BAR_REACH)
+    last = min(model.PADDED_COLS - 1, 128 * strip + model.LANE_COLS - 1 + BAR_REACH)
+    return {(0, padded - 128 * strip): rng.randint(100, 1200) for padded in range(first, last + 1)}
+
+
+def replaced_previous_row(rng, strip, odd):
+    # Singles at lane columns 0 and then every odd column from 3, or every
+    # even column, read previous-row entries 3, 5, ... 133 or 2, 4, ... 132
+    shape = lane_bar(rng, strip)
+    columns = [0] + list(range(3, model.LANE_COLS, 2)) if odd else range(0, model.LANE_COLS, 2)
+    for col in columns:
+        shape[(1, col)] = rng.randint(100, 1200)
+    return shape
+
+
+def replaced_current_row(rng, strip, start):
+    # A fresh run at `start` folds the row's moved label when its NE
+    # neighbour (lane column start + 2) is reached, so the entries of the
+    # row's singles, from distance 134 - start on, are replaced again
+    # and read by the singles of the next row
+    shape = lane_bar(rng, strip)
+    singles = range(0, start - 1, 2)
+    for row in (1, 2, 3):
+        for col in singles:
+            shape[(row, col)] = rng.randint(100, 1200)
+    shape[(1, start + 2)] = rng.randint(100, 1200)
+    shape[(2, start)] = rng.randint(100, 1200)
+    shape[(2, start + 1)] = rng.randint(100, 1200)
     return shape
 
 
@@ -215,6 +282,19 @@ def scatter(rng, canvas, count, make, strip=None, isolated=True, rows=(0, model.
         canvas.put(shape, row - peak_row, padded - peak_col)
         placed.append((row, padded, shape))
     return placed
+
+
+def place_inside(rng, canvas, shape, strip, lane_cols=(6, 127)):
+    # Anywhere in the strip's own columns, clear of both neighbours' lanes
+    rows = [row for row, _ in shape]
+    cols = [col for _, col in shape]
+    for _ in range(5000):
+        row = rng.randrange(-min(rows), model.FRAME_ROWS - max(rows))
+        col = rng.randrange(lane_cols[0] - min(cols), lane_cols[1] - max(cols) + 1)
+        if canvas.fits(shape, row, 128 * strip + col, low=0, high=model.PADDED_COLS - 1):
+            canvas.put(shape, row, 128 * strip + col)
+            return
+    raise RuntimeError(f"no room for a directed shape in strip {strip}")
 
 
 # ====================================================================
@@ -298,6 +378,10 @@ def every_lane(kind, count):
 
 
 HELD_ROWS        = 256
+HELD_FIRST_ROW   = 28
+OVERLOAD_ROW     = 2
+FULL_LIST_ROW    = 8
+FULL_LIST_ROWS   = 12
 CAPACITY_ROWS    = 48
 CAPACITY_RECORDS = 16 + 2 + 2
 
@@ -314,9 +398,22 @@ def case_backpressure():
                      errors=every_lane(model.ERROR_CUT, CAPACITY_ROWS * model.LANE_COLS))
 
     # rec_ready is then held low over enough rows to fill every queue,
-    # and the frame is cut
-    held = Frame(random_traffic(rng, 240, rows=(0, HELD_ROWS - 2)),
-                 flags=model.FLAG_LOSSY | model.FLAG_READY_LOW,
+    # and the frame is cut. Its first rows overload the closure queue
+    # with a row of singles, then fill the pixel list with columns, so
+    # that later singles store no pixel at all.
+    overload = Canvas()
+    for col in range(0, model.PADDED_COLS, 2):
+        overload.place({(0, 0): 300 + col}, OVERLOAD_ROW, col)
+    for strip in range(model.STRIPS):
+        for col in range(6, 100, 3):
+            column = {(r, 0): 200 + 10 * r for r in range(FULL_LIST_ROWS)}
+            overload.place(column, FULL_LIST_ROW, 128 * strip + col)
+        for col in range(104, 123, 3):
+            overload.place({(0, 0): 900}, FULL_LIST_ROW + FULL_LIST_ROWS - 2, 128 * strip + col)
+    make = lambda r: random_samples(r, grow_footprint(r, r.randint(1, 25)))
+    for strip in range(model.STRIPS):
+        scatter(rng, overload, 240, make, strip, rows=(HELD_FIRST_ROW, HELD_ROWS - 2))
+    held = Frame(overload.pixels, flags=model.FLAG_LOSSY | model.FLAG_READY_LOW,
                  errors=every_lane(model.ERROR_CUT, HELD_ROWS * model.LANE_COLS))
     refused = Frame({}, errors=every_lane(model.ERROR_CUT, SHORT_FRAME))
     return Case("backpressure", [THRESHOLD] * model.STRIPS,
@@ -436,6 +533,19 @@ def case_edges():
                 pair[spot] = max(pair.get(spot, 0), s)
             canvas.place(pair, 620 + 30 * slot + 7 * strip, 128 * strip + 30 + 20 * slot)
 
+    # Clusters of up to 32 pixels that set every scratch slot in turn: a
+    # weak peak at each slot with a lower neighbour of another peak, and
+    # tracks whose lowest pixel hangs on slot 30 at column or row offset 30
+    for strip in range(model.STRIPS):
+        shapes = [descending_track(model.SPLIT_MAX, vertical, reverse)
+                  for vertical in (False, True) for reverse in (False, True)]
+        for rank in range(1, model.SPLIT_MAX - 1):
+            shapes.append(weak_peak(rank))
+            shapes.append(weak_peak(rank, vertical=True))
+            shapes.append({(r, -c): s for (r, c), s in weak_peak(rank).items()})
+        for shape in shapes:
+            place_inside(rng, canvas, shape, strip)
+
     # Isolated 5x5 electrons and ordinary traffic between the directed clusters
     for strip in range(model.STRIPS):
         scatter(rng, canvas, 30, lambda r: square(r), strip, rows=(100, 760))
@@ -445,6 +555,10 @@ def case_edges():
 
 CUT_EARLY = 400 * model.LANE_COLS + 50
 CUT_SHORT = model.FRAME_SAMPLES - 7
+
+# Over 65,536 samples without pix_sof carry SAMPLES_DROPPED into its upper half
+NO_SOF_ROWS  = 490
+ROW_ZERO_CUT = 60
 
 
 def case_frame_errors():
@@ -467,11 +581,22 @@ def case_frame_errors():
             scatter(rng, canvas, 400, electron, strip)
         frames.append(Frame(canvas.pixels, idle=100 if index == 0 else 0))
 
-    # Lane 0 sends 20 rows without pix_sof and then two good frames. Lanes
-    # 1 and 2 are cut, send the refused frame short, and end on a good one.
-    frames[0].errors = {0: (model.ERROR_NO_SOF, 20 * model.LANE_COLS),
+    # Lane 0 sends 490 rows without pix_sof and then a good frame. Lanes 1
+    # and 2 are cut and send the refused frame short.
+    frames[0].errors = {0: (model.ERROR_NO_SOF, NO_SOF_ROWS * model.LANE_COLS),
                         1: (model.ERROR_CUT, CUT_EARLY), 2: (model.ERROR_CUT, CUT_SHORT)}
     frames[1].errors = {1: (model.ERROR_CUT, SHORT_FRAME), 2: (model.ERROR_CUT, SHORT_FRAME)}
+
+    # A frame cut within row 0, on lane 0 while the closing pass of the
+    # frame before still runs, on lanes 1 and 2 after a refused frame.
+    # The next frame is refused and short.
+    early = Canvas()
+    for strip in range(model.STRIPS):
+        early.place({(0, 0): 700, (0, 1): 1100, (0, 2): 500, (1, 1): 300}, 0, 128 * strip + 20)
+        early.place({(0, 0): 400, (0, 1): 800}, 0, 128 * strip + 50)
+        early.place({(0, 0): 600}, 0, 128 * strip + 70)
+    frames[2:2] = [Frame(early.pixels, errors=every_lane(model.ERROR_CUT, ROW_ZERO_CUT)),
+                   Frame({}, errors=every_lane(model.ERROR_CUT, SHORT_FRAME))]
 
     # A closure just before a cut would depend on the pipeline depth, so keep a row clear
     for strip, (kind, cut) in frames[0].errors.items():
@@ -486,6 +611,14 @@ def case_frame_errors():
 def case_comb():
     rng = random.Random(808)
     canvas = Canvas()
+
+    # Row-label replacement at every distance, two gaps a strip. Pairs sit
+    # at rows 12g and 12g + 1, so rows 12g + 3 to 12g + 10 are free.
+    for strip in range(model.STRIPS):
+        for index, (start, odd) in enumerate(((130, False), (131, True))):
+            gap = 12 * (8 + 6 * strip + 3 * index)
+            canvas.place(replaced_current_row(rng, strip, start), gap + 3, 128 * strip)
+            canvas.place(replaced_previous_row(rng, strip, odd), gap + 8, 128 * strip)
     for slot in range(64):
         row = 12 * slot
         singles = range(slot % 2, model.PADDED_COLS, 2)
@@ -515,6 +648,7 @@ def case_merges():
     for strip in range(model.STRIPS):
         for maker in makers:
             scatter(rng, canvas, 80, maker, strip)
+        scatter(rng, canvas, 40, hook, strip)
     return Case("merges", [THRESHOLD] * model.STRIPS, [Frame(canvas.pixels, idle=100)])
 
 
@@ -654,6 +788,22 @@ def print_statistics(frames):
 # Main
 # ====================================================================
 
+# $readmemh skips the comment line, which the word count leaves out
+HEADER = "// Generated by model/gen_cases.py from the reference model. Do not edit."
+
+
+def write_case(path, words):
+    with open(path, "w") as handle:
+        handle.write(HEADER + "\n")
+        for word in words:
+            handle.write(f"{word:08x}\n")
+
+
+def read_case(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+
+
 def build(name):
     if name == "workload":
         case, electrons = case_workload()
@@ -687,7 +837,7 @@ def main():
     for name in names:
         case, result = build(name)
         words = model.encode_case(case, result)
-        model.write_hex(os.path.join(arguments.out, name + ".hex"), words)
+        write_case(os.path.join(arguments.out, name + ".hex"), words)
         if arguments.summary:
             pixels = sum(len(frame.pixels) for frame in case.frames)
             print(f"{name:14s} frames {len(case.frames)}  pixels {pixels:7d}  "

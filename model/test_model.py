@@ -154,6 +154,90 @@ class Splitting(unittest.TestCase):
 
 
 # ====================================================================
+# Directed shapes of the cases
+# ====================================================================
+
+def placed(shape, strip, row=100):
+    canvas = gen_cases.Canvas()
+    canvas.place(shape, row, 128 * strip)
+    return canvas.pixels
+
+
+def lane_clusters(pixels, strip):
+    return model.strip_frame(pixels, strip, 20)
+
+
+class DirectedShapes(unittest.TestCase):
+
+    def test_replacement_structures_are_one_oversize_cluster_a_lane(self):
+        rng = gen_cases.random.Random(1)
+        shapes = [gen_cases.replaced_previous_row(rng, 1, odd) for odd in (False, True)]
+        shapes += [gen_cases.replaced_current_row(rng, 1, start) for start in (130, 131)]
+        for shape in shapes:
+            pixels = placed(shape, 1)
+            for strip in range(model.STRIPS):
+                clusters = lane_clusters(pixels, strip)
+                self.assertEqual(len(clusters), 1)
+                self.assertGreater(clusters[0].size, model.SPLIT_MAX)
+            self.assertEqual(len(lane_clusters(pixels, 1)[0].pixels),
+                             sum(1 for _, col in shape if 0 <= col < model.LANE_COLS))
+
+    def test_previous_row_singles_read_every_distance(self):
+        rng = gen_cases.random.Random(2)
+        distances = set()
+        for odd in (False, True):
+            shape = gen_cases.replaced_previous_row(rng, 0, odd)
+            singles = sorted(col for row, col in shape if row == 1)
+            self.assertEqual(singles[0], 0)
+            distances |= set(singles[1:])
+        self.assertEqual(distances, set(range(2, model.LANE_COLS)))
+
+    def test_current_row_singles_read_every_distance(self):
+        rng = gen_cases.random.Random(3)
+        distances = set()
+        for start in (130, 131):
+            shape = gen_cases.replaced_current_row(rng, 0, start)
+            singles = [col for row, col in shape if row == 3]
+            # The fold at lane column start + 1 sees a row entry of column j at distance 133 - start + j
+            distances |= {model.LANE_COLS - 1 - start + col for col in singles}
+            self.assertNotIn((2, start - 1), shape)
+            self.assertIn((1, start + 2), shape)
+        self.assertEqual(distances, set(range(2, 132)))
+
+    def test_hook_is_one_cluster(self):
+        rng = gen_cases.random.Random(4)
+        for span in range(3, 9):
+            shape = gen_cases.hook(rng, span)
+            clusters = lane_clusters(placed(shape, 1, 300), 1)
+            self.assertEqual(len(clusters), 1)
+            self.assertEqual(clusters[0].size, span + 9)
+
+    def test_weak_peak_takes_its_scratch_slot(self):
+        for rank in range(1, model.SPLIT_MAX - 1):
+            for vertical in (False, True):
+                shape = gen_cases.weak_peak(rank, vertical)
+                self.assertLessEqual(len(shape), model.SPLIT_MAX)
+                pixels = [(r, c, s) for (r, c), s in shape.items()]
+                order = sorted(pixels, key=model.rank, reverse=True)
+                self.assertEqual(order[rank][2], 500)
+                self.assertEqual(order[rank + 1][2], 60)
+
+                records = fields(one_frame([tile(200 + r, 40 + c, s) for r, c, s in pixels]))
+                charges = sorted(record["charge"] for record in records)
+                weak = 500 + sum(s for _, _, s in pixels if s < 60)
+                strong = sum(s for _, _, s in pixels if s > 500) + 60
+                self.assertEqual(charges, sorted([weak, strong]))
+
+    def test_descending_track_is_one_electron(self):
+        for vertical in (False, True):
+            for reverse in (False, True):
+                shape = gen_cases.descending_track(model.SPLIT_MAX, vertical, reverse)
+                records = fields(one_frame([tile(300 + r, 40 + c, s) for (r, c), s in shape.items()]))
+                self.assertEqual([(r["peaks"], r["pixels"], r["oversize"]) for r in records],
+                                 [(1, model.SPLIT_MAX, 0)])
+
+
+# ====================================================================
 # Frames, errors, configuration and resets
 # ====================================================================
 
@@ -309,6 +393,22 @@ class CaseFiles(unittest.TestCase):
         other[3 + model.STRIPS] = 20
         with self.assertRaises(ValueError):
             model.decode_case(other)
+
+    def test_case_files_match_the_generator(self):
+        folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+        for name in gen_cases.CASES:
+            path = os.path.join(folder, name + ".hex")
+            with open(path) as handle:
+                self.assertEqual(handle.readline().rstrip("\n"), gen_cases.HEADER)
+            words = model.encode_case(*gen_cases.build(name))
+            self.assertEqual(gen_cases.read_case(path), words, f"{name}.hex is out of date")
+
+    def test_frame_errors_carry_samples_dropped(self):
+        case, result = gen_cases.build("frame_errors")
+        self.assertGreater(result.counters[0][model.SAMPLES_DROPPED], 1 << 16)
+        cut = [model.unpack_record(item.value) for item in result.records if item.frame == 2]
+        self.assertEqual(len(cut), 2 * model.STRIPS)
+        self.assertTrue(all(record["truncated"] for record in cut))
 
     def test_missing_record_fails_the_workload_check(self):
         case = Case("small", [20] * model.STRIPS, [Frame({(5, 300): 400, (9, 350): 300})])
