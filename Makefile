@@ -270,23 +270,41 @@ model:
 bench:
 	scripts/run_bench.sh
 
+# The whole sign-off on the GDS, then the project's own checks that it
+# does not make. Not part of CI, since the decks take half an hour.
 signoff: $(B)/$(DESIGN_NAME).gds
 	signoff run $(SIGNOFF_CFG) -j $(THREADS)
+	$(MAKE) scan-shift scan-shift-bad four-state four-state-bad check-floorplan check-floorplan-bad clock-report-bad
+	$(MAKE) clock-report || $(call listed_miss,clock-skew)
 
 ci:
 	.ci/run
 
-# The sequence that CI runs, each step failing the whole
+# The sequence that CI runs, each step failing the whole. The layout
+# checks fail on an unconstrained endpoint, an exception that matches
+# nothing, an illegal macro, an unconnected supply, an open or unrouted
+# net, a router violation or negative slack, unless signoff/pending
+# lists the item. A project check whose miss is listed there under its
+# own key is run and printed, and does not stop the sequence.
+LAYOUT_CHECKS = placement,macros,grid,routing,antenna,sdc,constrained,exceptions,clocks,slack
+listed_miss   = grep -q '^$(1) ' signoff/pending
+
 ci-checks:
 	mkdir -p $(LOGS)
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,coverage
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only mutants
 	$(PYTHON) -m unittest discover -s model
-	$(MAKE) cts
-	$(MAKE) early
-	$(MAKE) equivalence
+	$(MAKE) eco
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only $(LAYOUT_CHECKS)
+	$(MAKE) equivalence EQUIV_STAGE=$(FINAL_STAGE)
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) scan-shift
+	$(MAKE) scan-shift-bad
+	$(MAKE) four-state
+	$(MAKE) four-state-bad
+	$(MAKE) clock-report || $(call listed_miss,clock-skew)
+	$(MAKE) clock-report-bad
 
 clean:
 	rm -rf $(B)

@@ -36,8 +36,12 @@ label table loop and the macro input hold.
        after the last frame.
      - Closing pass over row 767, driven by a free-running column
        counter and sharing row 0's cycles.
-     - latency (rows 766 and 767, an idle gap of 1,255 cycles, no
-       frame after the last)
+     - latency (a 4-pixel cluster in rows 766 and 767 of every strip in
+       the last frame, with no frame after it, counted in
+       ``record_latency_cycles``). No case sends another frame after a
+       cluster that the closing pass must close, so the pass beside the
+       next frame's row 0 closes no cluster in any test (frame_errors
+       runs it empty on lane 0).
    * - DR-02
      - high
      - With ``rec_ready`` low for a frame, dropped closures keep their
@@ -78,7 +82,11 @@ label table loop and the macro input hold.
      - None to the scratch. 64 pixels would cost about 6,000 flops, such
        clusters are rare at the specified footprint, and the limit is
        stated.
-     - stress5x5 (oversize rate, 38-pixel pairs)
+     - edges (four 38-pixel pairs a strip, one oversize record each,
+       exact). The oversize rate of the 5x5 stress traffic (41.6%) comes
+       from the reference model (Bauru-CLS Model Statistics, section 5).
+       The stress5x5 run checks its records for form only and reports no
+       rate.
    * - DR-07
      - high
      - Isolated 5x5 electrons hold 240 to 255 list entries at peak, and

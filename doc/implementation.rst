@@ -11,35 +11,37 @@ Bauru-CLS Implementation
 ========
 
 Bauru-CLS is built as one flat block, ``bauru_cls``, in IHP SG13G2. It
-holds six column strips with four SRAM macros each and an estimated
-106,000 standard cells. The core clock ``clk`` runs at 156.25 MHz
-(6.4 ns) and the APB clock ``apb_clk`` at 40 MHz. The outline is an L
-whose north-east notch is left to the chip's bias DAC and temperature
-monitor.
+holds three column strips (``STRIPS`` = 3, tile columns 0 to 383) with
+four SRAM macros each, 12 in all. The core clock ``clk`` runs at
+156.25 MHz (6.4 ns) and the APB clock ``apb_clk`` at 40 MHz. The outline
+is an L whose north-east notch is left to the chip's bias DAC and
+temperature monitor.
 
 Each strip has a column of the core to itself. Its macro group stands
-on the south or north edge of the column and its logic beside the
-group, so that the strip's lane, logic and memories stay together. The
-merger and record FIFO stand at the notch's inside corner, where both
-the east record pins of the base revision and the north record pins of
-the late change can be reached.
+on the south edge of the column and its logic above the group, so that
+the strip's lane, logic and memories stay together. The merger, record
+FIFO and configuration block stand at the notch's inside corner, and
+the record output register stands by the east record pins.
 
-The main figures of the block are listed below. Every size and margin
-in this document is derived from the targets and from the kit's LEF and
-Liberty views, and section 9 lists the figures that a later run
-replaces.
+The main figures of the block are listed below. Sizes and margins are
+derived from the targets and from the kit's LEF and Liberty views.
+Figures marked as measured come from the routed layout of commit
+7e853ba and its sign-off run, and section 9 sets them against the
+estimates of the plan.
 
 ========================= ==========================================
 Figure                    Value
 ========================= ==========================================
 Core clock                156.25 MHz, 6.4 ns
 APB clock                 40 MHz, 25 ns, asynchronous
-Strips                    6 (``STRIPS``)
-SRAM macros               24, 1.797 mm\ :sup:`2`
-Standard cells            about 106,000, 2.25 mm\ :sup:`2` (estimate)
-Scan flops                about 23,000 in 32 chains (estimate)
-Core outline              3,680 um by 2,046 um less 1,225 um by 818 um
-Utilization               62%
+Strips                    3 (``STRIPS``)
+SRAM macros               12, 0.899 mm\ :sup:`2`
+Standard cells            133,950 synthesized, 157,382 placed
+                          (measured)
+Registers                 19,967 scan flops in 32 chains (measured)
+Core outline              3,287.52 um by 1,829.52 um less
+                          1,095.84 um by 733.32 um
+Utilization over the L    62% planned, 65.5% routed (measured)
 Clock insertion delay     at most 3.0 ns, skew at most 0.6 ns
 Static drop               at most 1% per rail in the block, 3% in all
 ========================= ==========================================
@@ -53,8 +55,8 @@ Static drop               at most 1% per rail in the block, 3% in all
 Each strip k is the instance ``g_strip[k].u_strip``. Its lane reaches
 it through two register stages at the top level
 (``g_strip[k].u_lane_control`` and ``g_strip[k].u_lane_data``), so that
-the lanes of the northern strips can cross the die. The strip holds the
-five units below in a fixed pipeline.
+each lane can reach past its macro group to the strip's logic. The
+strip holds the five units below in a fixed pipeline.
 
 ==================== ================= ==================================================
 Unit                 Instance          Function
@@ -185,12 +187,12 @@ Own pixels a strip and frame            768 x 128                      98,304
 Electrons a strip and frame             98,304 / 100                   983
 Records a strip and row                 128 / 100                      1.28
 Clusters closed a strip and row         134 / 100, halo included       1.34
-Record bus load, six strips             6 x 983 / 102,912              5.7%
+Record bus load, three strips           3 x 983 / 102,912              2.9%
 ======================================= ============================== ====================
 
 A strip closes the clusters of its halo columns too, whose peaks its
 neighbour reports, so it closes about 1.34 clusters a row for 1.28
-records. The six strips use 5.7% of the record bus, which leaves the
+records. The three strips use 2.9% of the record bus, which leaves the
 FIFO empty in normal operation.
 
 2.7 Latency budget
@@ -310,46 +312,77 @@ to settle on either side.
 3.4 Clock tree
 --------------
 
-``clk`` enters on the south edge at 1,840 um, in the lane gap between
-the macro groups of strips 3 and 4. A trunk of placed buffers runs north
-through that gap to the middle of the die at (1,840, 1,023) and branches
-to seven taps, one at the centre of each strip region and one in the
-output stage. The tree builder builds below each tap with a fanout of at
-most 8, which the kit's Liberty sets. The tree has about 23,000 sinks,
-among them the 42 macro clock pins (seven a strip). A macro's clock pin
-and its read-data capture flops share the tree down to its last level,
-and the macros' clock pins see at most 0.2 ns of slew at the slow
-corner. The port registers (lane registers, ``u_record_output`` and the APB registers)
-are balanced to within 0.3 ns of their mean arrival, which the port
-budgets assume.
+``clk`` enters on the south edge at x = 1,327.68 um, in the lane gap of
+column 1 east of lane 1's pins. A trunk of ``sg13g2_buf_16`` runs north
+from the pin, one buffer at most every 400 um, to a hub at mid-height
+(1,328, 926 um). From the hub it branches to four taps, one at the
+centre of each strip's sinks and one for the rest (the output stage,
+the configuration and counters and the top-level registers). The tree
+builder builds below each tap with a fanout of at most 8, which the
+kit's Liberty sets, and a skew bound of 0.3 ns.
+
+The taps are listed below. Every strip branch has the same number of
+buffers, so that the strip taps differ by wire alone. The output stage's
+own tree comes out about 0.4 ns deeper than a strip's, because it serves
+the densest fence of the die, so its branch has two buffers fewer.
+
+========== ========= ================== ===============
+Tap        Sinks     Place (um)         Branch buffers
+========== ========= ================== ===============
+strip 0    5,579     458, 1,042         3
+strip 1    5,579     1,204, 952         3
+strip 2    5,579     2,454, 733         3
+output     3,123     1,906, 1,447       1
+========== ========= ================== ===============
+
+The tree has 19,860 sinks, which are 19,839 registers and the 21 macro
+clock pins (seven a strip, two on the label table, two on each
+accumulator macro and one on the pixel list). The macros' clock pins
+must see at most 0.2 ns of slew at the slow corner. The port registers
+(lane registers, ``u_record_output`` and the APB registers) are timed
+against their mean arrival, which the port budgets assume.
 
 The targets are an insertion delay of at most 3.0 ns and a skew of at
-most 0.6 ns over all registers and macro clock pins. The farthest sink,
-at the north-west corner of strip 0, is 1,840 + 2,046 = 3,886 um of
-Manhattan wire from the pin, and about 2.9 mm of that lies before the
-tap of strip 0 or strip 5. The trunk's delay per millimetre therefore
-decides the insertion delay. The kit's slow-corner Liberty gives the
-stage delays below, for the platform's clock wire (0.145 fF/um) and a
-0.15 ns input slew.
+most 0.6 ns over all registers and macro clock pins. The farthest corner
+of the core from the pin, the north-west one, is 1,318 + 1,841 =
+3,159 um of Manhattan wire away, and about 1.9 mm of the way to the
+strip 0 tap lies in the trunk and its branch. The trunk's delay per
+millimetre therefore sets much of the insertion delay. The kit's
+slow-corner Liberty gives the stage delays below, for the platform's
+clock wire (0.145 fF/um) and a 0.15 ns input slew.
 
 ==================== ======== =============== ============ ==============
-Trunk buffer         Spacing  Delay a stage   Per mm       2.9 mm trunk
+Trunk buffer         Spacing  Delay a stage   Per mm       1.9 mm trunk
 ==================== ======== =============== ============ ==============
-``sg13g2_buf_4``     200 um   0.22 ns         1.1 ns       3.2 ns
-``sg13g2_buf_8``     400 um   0.20 ns         0.50 ns      1.5 ns
-``sg13g2_buf_16``    600 um   0.19 ns         0.31 ns      0.9 ns
+``sg13g2_buf_4``     200 um   0.22 ns         1.1 ns       2.1 ns
+``sg13g2_buf_8``     400 um   0.20 ns         0.50 ns      1.0 ns
+``sg13g2_buf_16``    600 um   0.19 ns         0.31 ns      0.6 ns
 ==================== ======== =============== ============ ==============
 
-Wire resistance adds about 0.06 ns a stage at 600 um on Metal2 to
-Metal4, and about 0.01 ns on Metal5. The trunk is therefore built of
-``sg13g2_buf_16`` about every 600 um on Metal5, for about 1.0 ns. Below
-each tap about 3,300 sinks need four levels at a fanout of 8, for about
-1.2 ns with the distribution across the region. The estimate is about
-2.3 ns of insertion delay at the slow corner. A trunk of small buffers
-at a short spacing would exceed the target on its own.
+The trunk is therefore built of ``sg13g2_buf_16``. Below each strip tap
+about 5,600 sinks need five levels at a fanout of 8, which took 0.76 to
+1.08 ns on placement wires (Run record: clock trunk and trees below
+taps, section 3).
+
+The clock tree report measures the routed tree with extracted wires and
+without derates. Its figures are listed below.
+
+======== ================ ======== ============================================
+Corner   Insertion delay  Skew     Earliest and latest sinks
+======== ================ ======== ============================================
+slow     1.95 to 2.85 ns  0.90 ns  label table clock pins, counters of
+                                   ``u_config``
+fast     0.80 to 1.19 ns  0.38 ns  label table clock pins, registers of
+                                   ``u_record_fifo``
+======== ================ ======== ============================================
+
+Insertion delay meets its target at both corners. Skew misses it by
+0.30 ns at the slow corner, where the output stage's registers arrive
+latest, and the miss is listed as open in the sign-off's pending list.
 
 ``apb_clk`` has a small tree of its own by the west edge, for the APB
-completer and its synchronizers.
+completer and its synchronizers. Its 128 sinks see 0.48 to 0.50 ns at
+the slow corner.
 
 4 Timing budgets
 ================
@@ -413,8 +446,8 @@ Record bus      clk       3.0 ns (3.5 ns)    3.2 ns        2.7 ns
 APB3            apb_clk   11 ns              13.4 ns       13.4 ns
 =============== ========= ================== ============= ====================
 
-The lane registers stand at the top of their lane gap, about 530 um
-from the pins. ``u_record_output`` stands by the record pins in either
+The lane registers have no fence. In the routed layout they stand in
+or beside their lane gap, 40 to 800 um north of their pins. ``u_record_output`` stands by the record pins in either
 revision, and ``rec_ready`` drives nothing but that register's control.
 
 4.4 Paths across the die
@@ -448,7 +481,8 @@ synchronizers, with their hold checks removed.
 
 The cell area is derived from the register count, because scan flops
 dominate it. The kit's LEF gives ``sg13g2_sdfrbpq_1`` as 16.80 um by
-3.78 um, which is 63.50 um\ :sup:`2`. The estimate is listed below.
+3.78 um, which is 63.50 um\ :sup:`2`. The plan's estimate, made for six
+strips, is listed below.
 
 ========================== ======== ======================= =====================
 Cells                      Count    Area each               Area
@@ -460,7 +494,10 @@ Total                      106,000                          2.249 mm\ :sup:`2`
 
 The relabelling of stored labels (section 2.4) and the macro input
 delay cells (section 4.2) add about 16,000 cells that the estimate does
-not hold yet.
+not hold. At three strips the synthesized netlist has 133,950 cells and
+19,967 registers, which take 2,326,482 um\ :sup:`2` with every flop
+counted at its scan twin's area, and the outline of section 5.3 is
+derived from that figure.
 
 5.2 Macro area
 --------------
@@ -470,186 +507,210 @@ The macro sizes below are the SIZE lines of the kit's LEFs.
 ===================================== ========= ========= ========================= ====== =========================
 Macro                                 Width     Height    Area                      Count  Area in the block
 ===================================== ========= ========= ========================= ====== =========================
-``RM_IHPSG13_2P_256x16_c2_bm_bist``   419.95 um 136.97 um 57,521 um\ :sup:`2`       6      345,123 um\ :sup:`2`
-``RM_IHPSG13_2P_256x32_c2_bm_bist``   702.83 um 136.97 um 96,267 um\ :sup:`2`       12     1,155,200 um\ :sup:`2`
-``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 um 118.78 um 49,488 um\ :sup:`2`       6      296,931 um\ :sup:`2`
-Total                                                     299,542 um\ :sup:`2` a    24     1,797,254 um\ :sup:`2`
+``RM_IHPSG13_2P_256x16_c2_bm_bist``   419.95 um 136.97 um 57,521 um\ :sup:`2`       3      172,562 um\ :sup:`2`
+``RM_IHPSG13_2P_256x32_c2_bm_bist``   702.83 um 136.97 um 96,267 um\ :sup:`2`       6      577,600 um\ :sup:`2`
+``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 um 118.78 um 49,488 um\ :sup:`2`       3      148,466 um\ :sup:`2`
+Total                                                     299,542 um\ :sup:`2` a    12     898,627 um\ :sup:`2`
                                                           strip
 ===================================== ========= ========= ========================= ====== =========================
 
 5.3 Outline
 -----------
 
-At 62% utilization the cells and macros need
-(2.249 + 1.797) / 0.62 = 6.526 mm\ :sup:`2`. An L of aspect 1.8 to 1
+The floorplan stage derives the outline from the synthesized netlist,
+with every flop counted at the area of its scan twin. The cells take
+2,326,482 um\ :sup:`2` and the macros 898,627 um\ :sup:`2`, so at 62%
+utilization the L needs 5,201,788 um\ :sup:`2`. An L of aspect 1.8 to 1
 less a notch of a third of its width and 40% of its height covers
-1 - 0.4 / 3 = 0.867 of its bounding box. The height is therefore
-(6.526 / (0.867 x 1.8))\ :sup:`1/2` = 2,045 um, rounded to 2,046 um,
-and the width 1.8 x 2,045 = 3,682 um, rounded to four columns of 920 um
-(3,680 um).
+1 - 0.4 / 3 = 0.867 of its bounding box, which is therefore
+6,002,063 um\ :sup:`2`. The height is (6,002,063 / 1.8)\ :sup:`1/2` =
+1,826.06 um. The width, 1.8 x 1,826.06 = 3,286.90 um, is split into
+three columns rounded up to the 0.48 um site, 1,095.84 um each, and the
+height is rounded up to two rows of 3.78 um.
 
-The notch is 0.4 x 2,046 = 818 um tall and a third of the width wide.
-Its west edge is put at 2,455 um, which gives the output stage 615 um of
-north edge and leaves a notch of 1,225 um by 818 um, from (2,455,
-1,228) to (3,680, 2,046). The L then covers 3,680 x 2,046 - 1,225 x 818
-= 6,527,230 um\ :sup:`2`, and the utilization is 62.0%. Outside the
-macro groups and their halos (6 x 877 um x 551 um) the cells fill 62%
-of the rest.
+The notch is a third of the width (1,095.84 um, column 2) and 40% of the
+height rounded up to a row (733.32 um). The die adds a margin of
+10.08 um (21 sites) on the west and east and 11.34 um (three rows) on
+the south and north, and its notch edges stand the same margin outside
+the core's. The resulting outline is listed below, in die coordinates.
 
-These numbers are recomputed from the measured cell area at the first
-synthesis and fixed at RTL freeze. The die is the rectilinear L, which
-``initialize_floorplan`` takes as a polygon. If a tool cannot handle
-the polygon, the die becomes the bounding box with the notch blocked for
-placement and routing on every layer. The LEF then gives the L by an
-OVERLAP obstruction, so that the top level can still use the notch.
+==================== ===================================================================
+Item                 Value
+==================== ===================================================================
+Core bounding box    3,287.52 x 1,829.52 um, from (10.08, 11.34)
+Core notch           1,095.84 x 733.32 um, from (2,201.76, 1,107.54)
+Core L               5,210,982 um\ :sup:`2`
+Die polygon          (0, 0), (3,307.68, 0), (3,307.68, 1,118.88), (2,211.84, 1,118.88),
+                     (2,211.84, 1,852.20), (0, 1,852.20)
+Die bounding box     3,307.68 x 1,852.20 um
+Die L                5,322,884 um\ :sup:`2`
+==================== ===================================================================
+
+The rounding leaves the synthesized cells and macros at 61.9% of the
+core L. After routing, the placed cells without fill take
+2,512,463 um\ :sup:`2`, which is 65.5% of the L (measured by the
+project's floorplan check on the routed layout). Note that the
+sign-off's die area, core area and utilization figures (6,126,485 and
+6,014,584 um\ :sup:`2`, 56.7%) are taken over the bounding boxes.
+
+The die is the rectilinear L, which ``initialize_floorplan`` takes as a
+polygon, and routing, GDS and sign-off all run on it. The fallback of a
+bounding box with the notch blocked on every layer has not been needed.
 
 6 Floorplan
 ===========
 
-6.1 Regions
------------
+6.1 Columns and regions
+-----------------------
 
-The core is split into four columns of 920 um. The macros stand along
-the south and north edges, and the logic fills the middle, so that each
-strip's lane, logic and macros stay in one column. Each region below is
-a soft guide for the cells of its instance, and the placer may let cells
-spill into a neighbour's spare area.
+The core is split into three columns of 1,095.84 um, and strip k stands
+in column k. Every macro group stands on the south edge, flush with the
+east side of its column, and the strip's logic fills the column above
+it. Columns 0 and 1 are 1,829.52 um tall. Column 2 ends at the notch,
+1,096.20 um above the core edge.
 
-=========================== ================ ================ ==================================================
-Region                      x (um)           y (um)           Content
-=========================== ================ ================ ==================================================
-Strip 1                     0 to 920         0 to 1,023       macro group on the south edge, logic above it
-Strip 3                     920 to 1,840     0 to 1,023       same
-Strip 4                     1,840 to 2,760   0 to 1,228       same, up to the notch
-Strip 5                     2,760 to 3,680   0 to 1,228       same, up to the notch
-Strip 0                     0 to 920         1,023 to 2,046   macro group on the north edge, logic below it
-Strip 2                     920 to 1,840     1,023 to 2,046   same
-Output stage                1,840 to 2,455   1,228 to 2,046   ``u_merger`` and ``u_record_fifo`` at the notch's
-                                                              inside corner, and ``u_config``
-APB                         0 to 200         920 to 1,120     ``u_apb_regs`` and its synchronizers
-Notch                       2,455 to 3,680   1,228 to 2,046   outside the block
-=========================== ================ ================ ==================================================
+The strips are not fenced, because the placer keeps every region closed
+to other cells. Their cells follow their lanes and macro groups. Only
+the small stages below are fenced, each sized for its cells at a density
+of 0.55 and grown from one corner toward the core, and the placement
+density over the die is 0.72. The fences are listed below, with the
+cell counts that the floorplan stage printed.
 
-The regions of strips 0 to 3 leave about 458,000 um\ :sup:`2` beside
-their macro groups, about 63% of which a strip's estimated
-0.29 mm\ :sup:`2` of cells fill. Strips 4 and 5 reach up to the notch
-and fill about 45% of theirs. ``u_config`` holds about 3,700 flops (the
-counters and their snapshot), about 0.27 mm\ :sup:`2` with its
-incrementers. With the merger and the FIFO it fills about 73% of the
-output stage, which may spill into the spare area of strip 4.
-``u_record_output`` has a small guide of its own by the record pins. The
-counter read multiplexer stands with the snapshot set, so that 32 bits
-rather than 1,868 cross to the APB region.
+=============== ======================= ======================= ======== ==========================================
+Region          x (um)                  y (um)                  Cells    Content
+=============== ======================= ======================= ======== ==========================================
+Output stage    1,498.08 to 2,201.76    1,107.54 to 1,818.18    12,123   ``u_merger``, ``u_record_fifo`` and
+                                                                         ``u_config`` at the notch's inside corner
+Record output   3,151.20 to 3,297.60    960.12 to 1,107.54      526      ``u_record_output`` by the east pins
+APB             10.08 to 147.84         826.10 to 969.74        458      ``u_apb_regs`` by the west pins
+Capture bands   along each pin edge     beside each halo        453      read capture flops and their load
+                                                                to 454   enables, a strip (section 6.2)
+Notch           2,211.84 to 3,307.68    1,118.88 to 1,852.20             outside the block
+=============== ======================= ======================= ======== ==========================================
+
+The output stage is 703.7 um wide and 710.6 um tall, no taller than the
+notch. The counter read multiplexer stands with the snapshot set in
+``u_config``, so that 32 bits rather than 1,868 cross to the APB region.
 
 6.2 Macro groups
 ----------------
 
 A macro group holds one strip's four macros. The two accumulator macros
-face each other across a channel that holds their read-data capture
-flops, their write registers and their input delay cells. The label
-table and the pixel list stand side by side, 20 um apart, back to back
-with the accumulator pair and with their pins toward the strip's logic.
-Every macro has its pins on one long edge, so the orientation decides
-which way they face. The stack of a southern group is given below from
-the core edge.
+face each other across a channel that holds their read capture flops,
+their write registers and their input delay cells. The label table and
+the pixel list stand side by side, 20 um apart, above the accumulator
+pair, with their pins toward the strip's logic. Every macro has its pins
+on one long edge, so the orientation decides which way they face. The
+stack is given below from the south core edge (y = 11.34 um).
 
 ============================== =========== ========= =====================
-Item                           Orientation Height    y (um)
+Item                           Orientation Height    y above the edge (um)
 ============================== =========== ========= =====================
-Accumulator macro              FS          136.97    0 to 136.97
+Accumulator, ``u_acc_ram0``    FS          136.97    0 to 136.97
 Channel                                    100.00    136.97 to 236.97
-Accumulator macro              N           136.97    236.97 to 373.94
-Space between halos                        20.00     373.94 to 393.94
+Accumulator, ``u_acc_ram1``    N           136.97    236.97 to 373.94
+Space between the rows                     20.00     373.94 to 393.94
 Label table and pixel list     FS          136.97    393.94 to 530.91
 ============================== =========== ========= =====================
 
-A northern group is the same stack mirrored from the north edge, with N
-and FS exchanged. The pixel list is 18.19 um shorter than the label
-table and is aligned on its pin edge. The group is 419.95 + 20 +
-416.64 = 856.59 um wide and 530.91 um tall. The accumulator pair is
-702.83 um wide and stands at the group's east side, which leaves
-153.76 um beside it (133.76 um clear of its halo) for the merge
-arithmetic.
+The pixel list is 18.19 um shorter than the label table and is aligned
+with it on the pin edge at the top. The label table stands at the east
+side of the group and the pixel list west of it, so the group is
+419.95 + 20 + 416.64 = 856.59 um wide and 530.91 um tall. The
+accumulator pair is 702.83 um wide and also stands at the east side,
+which leaves 153.76 um beside it (133.76 um clear of its halo) for the
+merge arithmetic.
 
-Each group is set flush with the south or north core edge and with the
-east side of its column. The 63.41 um left on the west side of each
-column is the gap through which the lanes pass, and it keeps groups of
-neighbouring columns more than 40 um apart. Halos are 20 um on every
-side but the channel side, which has 5 um. Macros are placed only in N
-or FS, on the 0.005 um manufacturing grid. The floorplan script finds
-each macro by instance name and places it by query from these numbers.
+The 239.25 um left on the west side of each column is the lane gap. It
+holds the lane's pins and keeps the groups of neighbouring columns
+239.25 um apart, against the rule of at least 40 um. Halos are 20 um on
+every side but the channel side, which has 5 um. Macros are placed only
+in N or FS, on the 0.005 um manufacturing grid. The floorplan script
+finds each macro by instance name and places it by query from these
+numbers.
 
-The channel leaves 90 um (23 rows) between the 5 um halos over the
-pair's 702.83 um width. Its content of about 210 flops and 100 delay
-cells fills about a quarter of it. The capture flops of the label table
-and the pixel list fill the first two rows above their 20 um halo, 20 to
-27.6 um from the pin edge. This keeps each read-data net under 10 fF,
-the condition of section 4.1, although the pixel list's 32 capture flops
-do not fit in the single row within 25 um.
+Each macro's wrapper cells are fenced in a band of rows along its pin
+edge, just outside the halo, as listed below. After the second global
+placement each read capture flop is set at the foot of its own data pin.
+
+============================== ================================================ =====================
+Macro                          Band                                             Cells
+============================== ================================================ =====================
+Accumulator, ``u_acc_ram0``    3 rows in the channel, above the 5 um halo       146
+Accumulator, ``u_acc_ram1``    2 rows in the channel, below the 5 um halo       141
+Label table                    2 rows above the 20 um halo                      50
+Pixel list                     4 rows above the 20 um halo                      116 to 117
+============================== ================================================ =====================
+
+The channel leaves 90 um (23 rows) between its 5 um halos, of which the
+bands take five. The rest holds the write registers and the input delay
+cells. The label table's and pixel list's capture flops stand about 20
+to 32 um from their pins because of the 20 um halo, and each read-data
+net is kept under 10 fF, the condition of section 4.1.
 
 6.3 Pins
 --------
 
-Pins are placed by edge and in strip order, as listed below.
+Pins are placed by edge and in strip order, as listed below. South pins
+are on Metal2, and west and east pins on Metal3. Positions are in die
+coordinates along the edge.
 
 ============ ========================================= ====== ===========================================
-Edge         Ports                                     Pins   Position
+Edge         Ports                                     Pins   Position (um)
 ============ ========================================= ====== ===========================================
-South        lanes 0 and 1                             28     gap at 0 to 63 um
-South        lanes 2 and 3                             28     gap at 920 to 983 um
-South        lane 4, ``clk``, ``rst_n``                16     gap at 1,840 to 1,903 um, ``clk`` at 1,840
-South        lane 5                                    14     gap at 2,760 to 2,823 um
-West         APB3, ``apb_clk``, ``apb_rst_n``          83     beside the APB region, 920 to 1,120 um
-West         ``scan_en``, ``test_mode``, scan chains   66     below the APB pins
-East         record bus (base)                         66     top 300 um below the notch, 928 to 1,228 um
-North        record bus (late change)                  66     1,840 to 2,455 um, in the packer's order
+South        lane 0                                    14     12.00 to 247.20, gap of column 0
+South        lane 1                                    14     1,107.84 to 1,311.84, gap of column 1
+South        ``clk``, ``rst_n``                        2      1,327.68 and 1,343.04, gap of column 1
+South        lane 2                                    14     2,203.68 to 2,438.88, gap of column 2
+West         ``scan_en``, ``test_mode``, scan chains   66     572.46 to 816.06
+West         APB3, ``apb_clk``, ``apb_rst_n``          83     826.14 to 1,026.06
+East         record bus (base)                         66     829.08 to 1,108.80, below the notch
+North        record bus (late change)                  66     west of the notch, over the output stage
 ============ ========================================= ====== ===========================================
 
-Each lane has 14 pins (``pix_valid``, ``pix_sof`` and 12 data bits).
-The densest group puts 28 pins in 63 um, a pitch of 2.25 um. The record
-bus has 64 data pins, ``rec_valid`` and ``rec_ready``.
+Each lane has 14 pins (``pix_valid``, ``pix_sof`` and 12 data bits),
+spread over its gap at 16 to 18 um. The densest group is the APB's, at
+2.44 um. The record bus has 64 data pins, ``rec_valid`` and
+``rec_ready``, at 4.3 um.
 
 6.4 Record path and late change
 -------------------------------
 
-Records of strips 4 and 5 run west along the notch's south side to the
-output stage, and the FIFO output runs east along the same side to
-``u_record_output`` by the east pins, about 1.5 mm with repeaters and a
-full cycle register to register. For the late change, the record pins
-move to the north edge west of the notch (615 um for 66 pins, a pitch of
-9.3 um) and ``u_record_output`` moves to them, about 1.4 mm from the
-FIFO at the inside corner. The late change adds no flops, and the moved
-output register, its repeaters and the lane repairs stay well under 3%
-of the instances (about 3,200).
+Records of every strip reach the merger in the output stage through
+their skid registers. The FIFO output runs east along the notch's south
+side to ``u_record_output`` by the east pins, about 1 mm and a full
+cycle register to register. For the late change, the record pins move
+to the north edge west of the notch. The output stage spans 1,498 to
+2,202 um of that edge (704 um for 66 pins, a pitch of about 10.7 um),
+and ``u_record_output`` moves up to the pins. The late change adds no
+flops. Its script has not been written yet, so its pin positions and
+disturbed-instance count are not measured.
 
 7 Power grid
 ============
 
-7.1 Power estimate
-------------------
+7.1 Power
+---------
 
-The grid is sized from the estimate below, at the typical corner
-(1.20 V, 25 C) and 156.25 MHz, with every macro port accessed in every
-cycle. Macro energies are the read and write internal power of the
-kit's typical Liberty (per access 14.2 and 18.5 pJ for the label table,
-26.0 and 33.4 pJ for a 256x32 macro).
+The sign-off's power analysis of the routed layout on the sustained
+workload (typical corner, 1.20 V and 25 C, ``clk`` at 6.4 ns) gives
+189.6 mW. Its parts are listed below.
 
-=============================== =========================================================== ==========
-Part                            Basis                                                       Power
-=============================== =========================================================== ==========
-Flop clock pins                 23,000 flops, 0.022 pJ a cycle at ``CLK``                   79 mW
-Clock network                   about 230 pF (2.9 fF of pin and 5 fF of wire a sink,        51 mW
-                                plus 25% for buffers)
-Logic                           106,000 nets, 0.1 transitions a cycle, 8 fJ each            14 mW
-Macros                          185 pJ a strip and cycle                                    174 mW
-Leakage                         Liberty                                                     under 0.1 mW
-Total                                                                                       318 mW
-=============================== =========================================================== ==========
+=============================== ==========
+Group                           Power
+=============================== ==========
+Clock network                   53.8 mW
+Sequential cells                122.5 mW
+Combinational cells             6.7 mW
+Macros                          6.5 mW
+Total                           189.6 mW
+=============================== ==========
 
-The sustained workload accesses the macros in about 15% of cycles, for
-about 170 mW in all. The densest spot is an accumulator macro at 9.3 mW
-on 0.096 mm\ :sup:`2`, about 97 mW/mm\ :sup:`2`, against an average of
-49 mW/mm\ :sup:`2`. The grid is sized for 100 mW/mm\ :sup:`2` everywhere.
+Internal power is 152.5 mW, switching power 37.1 mW and leakage
+0.03 mW. The activity comes from a simulation without cell delays, so
+glitch power is left out. Over the L of 5.211 mm\ :sup:`2` the block
+averages 36 mW/mm\ :sup:`2`. The grid is sized for 100 mW/mm\ :sup:`2`
+everywhere.
 
 7.2 Grid
 --------
@@ -661,54 +722,73 @@ TopMetal1 carries only supply, and TopMetal2 is left to the top level.
 Layer       Direction   Width    Pitch of each net                  Use
 =========== =========== ======== ================================== =======================================
 Metal1      horizontal  0.44 um  7.56 um (every row)                followpins on the cells' rails
-Metal5      horizontal  5 um     200 um                             core straps joining the TopMetal1 straps
-Metal5      horizontal  5 um     one strap over each supply band    over every macro, crossing its Metal4
-                                 of a macro                         ``VDD!``, ``VDDARRAY!`` and ``VSS!``
-TopMetal1   vertical    14 um    100 um, VDD and VSS 50 um apart    block supply pins
+Metal5      horizontal  2.0 um   204.12 um, VDD and VSS 102.06 um   core straps joining the TopMetal1 straps
+                                 apart
+Metal5      horizontal  2.0 um   20 um                              over every macro, crossing its Metal4
+                                                                    ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+TopMetal1   vertical    4.0 um   151.2 um, VDD and VSS 75.6 um      block supply pins
+                                 apart
 =========== =========== ======== ================================== =======================================
+
+The first VSS strap on TopMetal1 is centred at x = 47.88 um and the
+first VDD strap at x = 123.48 um. There are 21 VDD and 22 VSS straps,
+of which the seven of each net east of x = 2,201.76 um stop below the
+notch.
 
 The macros' supply pins are Metal4 stripes across their height.
 ``VDD!`` covers the peripheral band (the first 47 um from the pin edge
 of a 256x32 or 256x16 macro), ``VDDARRAY!`` the array band above it, and
-``VSS!`` both. Each macro therefore gets two VDD straps, one over each
-band, and two VSS straps. The macros obstruct only Metal1 to Metal4, so
-the TopMetal1 straps pass over them.
+``VSS!`` both. The Metal5 straps over the macros cross every one of
+them. The macros obstruct only Metal1 to Metal4, so the TopMetal1 straps
+pass over them.
 
-Metal1 reaches TopMetal1 by a via stack at every crossing. The stack is
-limited to four cuts on each of Via1 to Via4 (about 2 um) and two on
-TopVia1, to spare the Metal2 to Metal4 tracks under the straps. The TopMetal1 straps cover 28% of the
-area, which meets the layer's minimum density of 25% without fill.
+Metal1 reaches TopMetal1 by a via stack at every crossing of like nets,
+with ten cuts in a row on each of Via1 to Via4 and four on TopVia1. The
+TopMetal1 straps cover 5.3% of the area, and the layer's density was not
+checked in sign-off.
 
 7.3 Static drop
 ---------------
 
 The block takes 1% of the 3% static drop limit (12 mV at 1.20 V) on each
 rail, and the top level keeps 2% for its TopMetal2 grid, pads and
-package. The block's drop is judged with feed points at the crossings of
-its TopMetal1 straps with top-level TopMetal2 straps, assumed horizontal
-and at most 150 um apart for each net (Bauru-CLS Integration Notes,
-section 7). The kit's technology LEF gives 0.135 ohm a square for
-Metal1, 0.103 for Metal5 and 0.021 for TopMetal1, 20 ohm a cut for Via1
-to Via4 and 4 ohm for TopVia1. At 100 mW/mm\ :sup:`2` (83 nA/um\ :sup:`2`)
-each path drops as follows, for a uniformly loaded line fed at both ends
-(i r L\ :sup:`2` / 8).
+package. The block's drop is judged with feed points where top-level
+TopMetal2 straps cross the block's TopMetal1 straps of the same net. The
+TopMetal2 straps are assumed horizontal and 150 um apart for each net,
+with VDD at y = 37.5 + 150k um and VSS at y = 112.5 + 150k um (Bauru-CLS
+Integration Notes, section 7). This gives 238 VDD and 229 VSS feed
+points.
+
+The kit's technology LEF gives 0.135 ohm a square for Metal1 and 0.021
+for TopMetal1, 20 ohm a cut for Via1 to Via4 and 4 ohm for TopVia1. At
+100 mW/mm\ :sup:`2` (83 nA/um\ :sup:`2`) and a uniform load, each path
+drops as follows, for a line fed at both ends (i r L\ :sup:`2` / 8).
 
 ============================================ ============================================= =========
 Path                                         Derivation                                    Drop
 ============================================ ============================================= =========
-TopMetal1 strap between TopMetal2 feeds      8.3 uA/um x 1.5 mohm/um x 150\ :sup:`2` / 8   0.04 mV
-Metal1 rail between TopMetal1 straps         0.63 uA/um x 0.31 ohm/um x 100\ :sup:`2` / 8  0.24 mV
-Via stack from Metal1 to TopMetal1           63 uA x 22 ohm                                1.39 mV
-Total to a cell                                                                            1.7 mV
-Metal5 strap over an accumulator macro       5.5 uA/um x 21 mohm/um x 100\ :sup:`2` / 8    0.14 mV
-TopVia1 and Via4 to the macro's pins         0.55 mA x 0.08 ohm, 0.19 mA x 0.22 ohm        0.09 mV
+TopMetal1 strap between TopMetal2 feeds      12.6 uA/um x 5.3 mohm/um x 150\ :sup:`2` / 8  0.19 mV
+Metal1 rail between TopMetal1 straps         0.63 uA/um x 0.31 ohm/um x 151\ :sup:`2` / 8  0.55 mV
+Via stack from Metal1 to TopMetal1           95 uA x 9 ohm                                 0.86 mV
+Total to a cell                                                                            1.6 mV
 ============================================ ============================================= =========
 
-The drop to a cell is about 1.7 mV, 0.14% of the supply, a seventh of
-the block's share. The margin covers an error in the power estimate and
-the current crowding at the macro groups. The currents stay far below
-the technology LEF's limits (1 mA/um on Metal1, 0.4 mA a cut on Via1 to
-Via4). The macros' internal drop is their own and is not counted.
+The sign-off's static analysis on the routed layout, at the workload's
+power and with those feed points, measured the drops below.
+
+======= ================== ===============================================
+Rail    Worst drop         Place
+======= ================== ===============================================
+VDD     8.94 mV (0.745%)   a leaf clock buffer of the output tap,
+                           (1,714, 1,822 um)
+VSS     4.58 mV (0.381%)   a clock buffer of the output tap,
+                           (2,064, 1,825 um)
+======= ================== ===============================================
+
+Both rails stay within the block's 1%. The worst points lie in the
+output stage near the north core edge, and the uniform estimate above
+is about a fifth of the measured VDD drop, so it is not a bound. The
+macros' internal drop is their own and is not counted.
 
 8 Test
 ======
@@ -716,41 +796,53 @@ Via4). The macros' internal drop is their own and is not counted.
 Every flop is a scan flop, ``sg13g2_sdfrbpq_1``. The flops are swapped
 after the floorplan and stitched by location after the first global
 placement, by a script in the flow. The 32 chains each hold flops of one
-clock domain. The ``apb_clk`` domain has about 200 flops, which make one
-chain, and the ``clk`` domain's 23,000 make 31 chains of about 740, none
-longer than about 1,000. No chain ends on the first stage of a
-synchronizer.
+clock domain. The ``apb_clk`` domain's 128 flops make one chain, and the
+``clk`` domain's 19,839 make 31 chains of 639 or 640. No chain ends on
+the first stage of a synchronizer.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the wrapper
 ``cls_clock_gate``, with the test enable on ``test_mode``, so every gate
 is open in test mode. The reset synchronizers pass their reset pins
 through in ``test_mode``. In shift mode the tester drives both clocks at
-25 MHz and holds both resets released, so a full load takes about
-1,000 cycles (40 us).
+25 MHz and holds both resets released, so a full load takes 640 cycles
+(25.6 us).
 
-The 24 macros are not covered by scan. Their BIST ports are tied off,
+The 12 macros are not covered by scan. Their BIST ports are tied off,
 and the logic that only drives macro inputs is observed through the
 macros alone. The scan shift simulation through every chain runs on the
 routed netlist.
 
-9 Figures to be measured
-========================
+9 Estimates and measured figures
+================================
 
-No figure in this document has been measured on a netlist or a layout
-yet. The macro figures come from the kit's characterized Liberty views
-at three corners and are not abstract models. The figures below are
-replaced as the runs come in.
+The plan's figures were estimated for six strips before any netlist
+existed. The measured figures below are for three strips, from the
+routed layout of commit 7e853ba unless the source says otherwise. The
+macro figures come from the kit's characterized Liberty views at three
+corners and are not abstract models.
 
-====================================== ==================================== ==========================================
-Figure                                 Here                                 Replaced by
-====================================== ==================================== ==========================================
-Cell count and area                    106,000, 2.25 mm\ :sup:`2`           first synthesis
-Flop count                             23,000                               first synthesis
-Relabelling and delay cells            about 16,000 cells                   first synthesis
-Outline                                3,680 um by 2,046 um                 first synthesis, fixed at RTL freeze
-Region utilization                     45% to 73%                           first placement
-Macro read margins                     0.13 to 0.47 ns, no wire             routed timing, per macro
-Insertion delay                        about 2.3 ns                         clock tree report
-Power                                  318 mW bound, 170 mW workload        sign-off power on the workload run
-Static drop                            1.7 mV                               sign-off static drop on the routed block
-====================================== ==================================== ==========================================
+====================== ================================ ==================================== ========================================
+Figure                 Estimate (six strips)            Measured (three strips)              Source
+====================== ================================ ==================================== ========================================
+Cells                  106,000                          133,950 synthesized, 157,382 placed  sign-off
+Registers              23,000                           19,967                               sign-off
+Cell area              2.25 mm\ :sup:`2`                2.326 mm\ :sup:`2` synthesized,      floorplan stage, sign-off
+                                                        2.512 mm\ :sup:`2` routed
+Outline                3,680 um by 2,046 um             3,287.52 um by 1,829.52 um           floorplan stage
+Utilization over the L 62%                              61.9% synthesized, 65.5% routed      floorplan check
+Macro read margins     0.13 to 0.47 ns, no wire         +0.18 to +0.46 ns, placement wires   Run record: clock trunk and trees below
+                                                                                             taps, section 4
+Insertion delay        about 2.3 ns                     1.95 to 2.85 ns                      clock tree report, slow corner
+Skew                   at most 0.6 ns                   0.90 ns                              clock tree report, slow corner
+Setup slack            at least 0 ns                    -0.245 ns on 106 endpoints           sign-off, slow corner
+Power                  318 mW bound, 170 mW workload    189.6 mW workload                    sign-off power
+Static drop            1.7 mV                           8.94 mV (VDD), 4.58 mV (VSS)         sign-off static drop
+====================== ================================ ==================================== ========================================
+
+Every setup miss ends on the labeler's row-label registers, fed from
+the labeler's pass and pending-relabel logic through the relabel
+broadcast over the 134 stored labels in one cycle. Every other endpoint
+meets timing. Routing used Metal2 to Metal5 with 7.93 m of wire and 1.18
+million vias, and left no router violation. DRC and LVS were clean in
+the first whole sign-off run. The macro read margins have not been
+reported per macro on the routed layout.

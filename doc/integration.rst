@@ -11,7 +11,7 @@ Bauru-CLS Integration Notes
 =======
 
 Bauru-CLS is delivered as one hard block, ``bauru_cls``, in IHP SG13G2.
-It is the chip's counting engine. It takes six pixel lanes from the
+It is the chip's counting engine. It takes three pixel lanes from the
 digitizer, emits electron records to the record packer and is configured
 over APB3. Two revisions are delivered, each signed off on its own. The
 base revision has the record bus on the east edge. The late change moves
@@ -24,14 +24,14 @@ The block's physical properties are listed below.
 Property              Value
 ===================== =============================================================
 Cell                  ``bauru_cls``
-Outline               L of 3,680 um by 2,046 um, less the north-east notch from
-                      (2,455, 1,228) to (3,680, 2,046), which stays free for the
-                      bias DAC and temperature monitor
+Outline               L of 3,307.68 um by 1,852.20 um, less the north-east notch
+                      from (2,211.84, 1,118.88) to (3,307.68, 1,852.20), which
+                      stays free for the bias DAC and temperature monitor
 Signal layers         Metal1 to Metal5
 Supply layer          TopMetal1, vertical straps
 Reserved              TopMetal2 belongs to the top level
 Supplies              ``VDD`` and ``VSS``, 1.20 V nominal, 1.08 V at the slow corner
-Macros                24 kit SRAMs inside the block, none exposed
+Macros                12 kit SRAMs inside the block, none exposed
 ===================== =============================================================
 
 If a tool cannot take the outline as a polygon, the block is built as
@@ -43,21 +43,23 @@ and the monitor in the notch.
 2 Pins
 ======
 
-Pins are placed by edge, as listed below. The lane pins lie in strip
-order from west to east, and each lane has 14 pins (``pix_valid[k]``,
-``pix_sof[k]`` and ``pix_data[12k+11:12k]``).
+Pins are placed by edge, as listed below, in the block's coordinates.
+South pins are on Metal2, and west and east pins on Metal3. The lane
+pins lie in strip order from west to east, and each lane has 14 pins
+(``pix_valid[k]``, ``pix_sof[k]`` and ``pix_data[12k+11:12k]``).
 
 =========================================== ================ ==========================================
 Ports                                       Edge             Position
 =========================================== ================ ==========================================
-Lanes 0 and 1                               south            0 to 63 um
-Lanes 2 and 3                               south            920 to 983 um
-Lane 4, ``clk``, ``rst_n``                  south            1,840 to 1,903 um, ``clk`` at 1,840 um
-Lane 5                                      south            2,760 to 2,823 um
-APB3, ``apb_clk``, ``apb_rst_n``            west             920 to 1,120 um
-``scan_en``, ``test_mode``, scan chains     west             below the APB pins
-Record bus, base revision                   east             928 to 1,228 um, below the notch
-Record bus, late change                     north            1,840 to 2,455 um, west of the notch
+Lane 0                                      south            12.00 to 247.20 um
+Lane 1                                      south            1,107.84 to 1,311.84 um
+``clk``, ``rst_n``                          south            1,327.68 and 1,343.04 um
+Lane 2                                      south            2,203.68 to 2,438.88 um
+``scan_en``, ``test_mode``, scan chains     west             572.46 to 816.06 um
+APB3, ``apb_clk``, ``apb_rst_n``            west             826.14 to 1,026.06 um
+Record bus, base revision                   east             829.08 to 1,108.80 um, below the notch
+Record bus, late change                     north            west of the notch, above the output stage
+                                                             (about 1,498 to 2,202 um)
 =========================================== ================ ==========================================
 
 The record bus has 66 pins (``rec_data[63:0]``, ``rec_valid`` and
@@ -150,25 +152,46 @@ SDC               one file for each mode, ``func`` and ``shift``
 7 Power
 =======
 
-The block's supply pins are its TopMetal1 straps, 14 um wide, vertical,
-with the VDD and VSS straps each 100 um apart and 50 um from each other.
-The top level joins them from horizontal TopMetal2 straps, which must be
-at most 150 um apart for each net over the whole block, with a TopVia2
-array at every crossing of like nets.
+The block's supply pins are its TopMetal1 straps, vertical and 4.0 um
+wide. The straps of each net are 151.2 um apart, and VDD and VSS are
+75.6 um apart, with the first VSS strap centred at x = 47.88 um and the
+first VDD strap at x = 123.48 um. The seven straps of each net east of
+x = 2,201.76 um stop below the notch.
+
+The top level joins them from horizontal TopMetal2 straps, with a
+TopVia2 array at every crossing of like nets. The block's drop analysis
+assumes TopMetal2 straps 150 um apart for each net, with VDD at
+y = 37.5 + 150k um and VSS at y = 112.5 + 150k um in the block's
+coordinates, which gives 238 VDD and 229 VSS crossings. A top-level grid
+with a wider pitch than this must be checked again against the block's
+share below.
 
 The static drop limit of 3% per rail is shared. The block takes 1%
 (12 mV at 1.20 V) from the TopMetal2 crossings to its cells, and the top
-level has 2% for its TopMetal2 grid, pads and package. The block's drop
-is judged with feed points at those crossings. The block draws about
-170 mW on the sustained workload and at most about 320 mW with every
-memory accessed in every cycle (estimates).
+level has 2% for its TopMetal2 grid, pads and package. The block's
+measured figures are listed below.
+
+=============================== ==============================================
+Figure                          Value
+=============================== ==============================================
+Power on the sustained workload 189.6 mW (clock network 53.8 mW), typical
+                                corner, 1.20 V and 25 C
+Static drop, VDD                8.94 mV (0.745%)
+Static drop, VSS                4.58 mV (0.381%)
+=============================== ==============================================
+
+The power comes from the routed layout with the sustained workload's
+activity, which was simulated without cell delays, so glitch power is
+left out. The drops are static, with ideal supplies at the crossings
+above.
 
 8 Scan and test mode
 ====================
 
 The block has 32 scan chains (``scan_in[31:0]`` and ``scan_out[31:0]``),
-each of one clock domain and at most about 1,000 flops. One chain holds
-the ``apb_clk`` domain and the other 31 the ``clk`` domain. The chain of
+each of one clock domain and at most 640 flops. One chain holds the
+``apb_clk`` domain's 128 flops and the other 31 the ``clk`` domain's
+19,839. The chain of
 each port and its length are delivered with the netlist. The SRAM
 macros are not covered by scan.
 
@@ -195,7 +218,8 @@ revision, with its own sign-off and a measured count of disturbed
 instances. It makes the following changes.
 
 - The record bus (64 data bits, ``rec_valid`` and ``rec_ready``) moves
-  to the north edge between 1,840 and 2,455 um, in the packer's order.
+  to the north edge west of the notch, above the output stage (about
+  1,498 to 2,202 um), in the packer's order.
 - The record output and ``rec_ready`` input delays rise to 3.5 ns.
 - The pixel input delay rises to 3.0 ns.
 

@@ -33,12 +33,13 @@ are per strip unless they say otherwise.
 2.1 Tile, strips and lanes
 --------------------------
 
-Strip k (0 to 5) owns tile columns 128k to 128k+127. Its lane carries
-rows of 134 samples, lane column j (0 to 133) holding tile column
-128k - 3 + j. Lane columns 0 to 2 and 131 to 133 are the halo, sent by
-the digitizer from the neighbouring strips. The halo beyond the tile
-edge (lane columns 0 to 2 of strip 0, 131 to 133 of strip 5) carries
-whatever the digitizer sends, zero in normal use.
+Strip k (0 to STRIPS - 1) owns tile columns 128k to 128k+127. Its lane
+carries rows of 134 samples, lane column j (0 to 133) holding tile
+column 128k - 3 + j. Lane columns 0 to 2 and 131 to 133 are the halo,
+sent by the digitizer from the neighbouring strips. The halo beyond the
+tile edge (lane columns 0 to 2 of strip 0, and 131 to 133 of strip 5
+when six strips are built) carries whatever the digitizer sends, zero
+in normal use.
 
 A frame is 768 rows of 134 samples, 102,912 samples a lane. At one
 sample per cycle a frame takes 102,912 cycles, which is 1,518 frames per

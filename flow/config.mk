@@ -70,10 +70,10 @@ export VER_PIN_LAYER      = Metal2
 # Power grid
 # --------------------------------------------------------------------
 
-# Static drop is far inside 3% (36 mV at 1.2 V). At 0.2 W over the L,
-# a rail drops under 0.1 mV between TopMetal1 straps and a strap under
-# 0.3 mV between top-level feeds 300 um apart. The straps are this wide
-# for current density and for the stacked vias down to the rails.
+# The block's share of the 3% drop limit is 1% (12 mV at 1.2 V). Fed
+# at the crossings of top-level TopMetal2 straps 150 um apart for each
+# net, VDD drops 8.9 mV on the workload. The straps are this wide for
+# current density and for the stacked vias down to the rails.
 export RAIL_WIDTH         = 0.44
 export TM1_STRAP_WIDTH    = 4.0
 export TM1_STRAP_PITCH    = 151.2

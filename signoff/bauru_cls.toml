@@ -89,12 +89,6 @@ modes  = ["func"]
 reason = "asserted asynchronously, released through cls_reset_sync in each domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "apb_rst_n"]
-modes  = ["shift"]
-reason = "in test mode each reset synchronizer passes its pin through, and the tester holds both resets released"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_regs.config_request", "u_apb_regs.snapshot_request"]
 reason = "four-phase requests from apb_clk, each through cls_sync in the core"
