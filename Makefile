@@ -145,10 +145,10 @@ picture: $(B)/$(PICTURE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(B)/$(PICTURE_STAGE).def PICTURE=$(B)/$(PICTURE_STAGE).png \
 	  openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture_$(PICTURE_STAGE).log 2>&1
 
-# The placement picture of the documents, cut to a few colours
+# The routed picture of the documents, cut to a few colours
 doc-picture:
-	$(MAKE) picture PICTURE_STAGE=5_place
-	convert $(B)/5_place.png -resize 900x -colors 32 -strip doc/layout_place.png
+	$(MAKE) picture PICTURE_STAGE=$(FINAL_STAGE)
+	convert $(B)/$(FINAL_STAGE).png -resize 900x -colors 32 -strip doc/layout_route.png
 
 # --------------------------------------------------------------------
 # Checks

@@ -27,8 +27,15 @@ place_3strips, first          placement -1.51     -1,175.56    -0.45     n/a    
 place_3strips, final          placement 0.00      0.00         -0.35     n/a      n/a   3.282
 cts_trunk, stock tree         cts       -0.04     -0.22        +0.10     n/a      n/a   n/a
 cts_trunk, trunk and taps     cts       0.00      0.00         +0.10     n/a      n/a   3.345
+route_signoff, LEF wires      eco       -0.22     -30.1        +0.10     0        0     3.370
+route_signoff, run 1 layout   sign-off  -0.303    -12.1        +0.10     0        0     3.411
+route_signoff, run 2 layout   sign-off  -0.245    -9.08        +0.10     0        0     3.412
 ============================= ========= ========= ============ ========= ======== ===== ===========
 
 The worst setup slack of the final placement is +0.08 ns and that after
-the clock tree +0.18 ns. Hold before the clock tree is read with ideal
+the clock tree +0.18 ns. The routed rows are timed after extraction,
+the first with nominal capacitance and the sign-off rows with 1.12
+times it, as sign-off does, and hold is at the fast corner. Their area
+is the placed cells and macros. The RTL freeze is recorded in
+2026-12-23_rtl_freeze.rst. Hold before the clock tree is read with ideal
 clocks and is repaired in the clock tree stage.

@@ -1,0 +1,54 @@
+.. ====================================================================
+.. 2026-12-23_rtl_freeze.rst
+.. RTL freeze and the outline it gives
+.. ====================================================================
+
+==========================
+RTL Freeze, 2026-12-23
+==========================
+
+1 Freeze
+========
+
+The RTL is frozen as of commit 84e5ce1, the last commit that touched
+``rtl/``. After freeze an RTL change needs a reason from a report, a
+review or a failing test, recorded in this folder. One such reason is
+already open: the setup miss of the labeler's relabel path, recorded in
+runs/2026-12-23_route_signoff.rst.
+
+At freeze, coverage is 100% of lines and 99.2% of branches, 27 of 30
+mutants are caught (19 of 20 in control logic), and the routed netlist
+is proved equal to the RTL (runs/2026-12-23_bench_mutants.rst and
+runs/2026-12-23_route_signoff.rst).
+
+2 Size and outline
+==================
+
+The figures at freeze are listed below. The cell area counts each flop
+at the area of its scan twin, as the floorplan stage does, and leaves
+out the macros.
+
+================================ =============================== ===================================
+Figure                           Value                           Source
+================================ =============================== ===================================
+Synthesized cells                133,950                         sign-off size check, run 2
+Registers                        19,967                          sign-off figures, run 2
+Cell area                        2,326,482 um2                   floorplan stage log
+Macro area (12 macros)           898,627 um2                     floorplan stage log
+L area at 62% utilization        5,201,788 um2                   floorplan stage log
+Core, bounding box               3,287.52 x 1,829.52 um          floorplan stage, after snapping
+Notch (north-east)               1,095.84 x 733.32 um            floorplan stage
+Core area over the L             5,210,982 um2                   bounding box less the notch
+Die, bounding box                3,307.68 x 1,852.20 um          DEF DIEAREA
+Die bounding box area            6,126,485 um2                   sign-off die_area_um2
+Die area over the L              5,322,884 um2                   bounding box less the notch
+================================ =============================== ===================================
+
+The core keeps 10.08 um at each side and 11.34 um at top and bottom
+to the die edge. The die polygon is (0, 0), (0, 1,852.20),
+(2,211.84, 1,852.20), (2,211.84, 1,118.88), (3,307.68, 1,118.88) and
+(3,307.68, 0) in um. Snapping the columns to the site and the height to
+two rows leaves the core's L 0.2% above the 62% target, so the
+synthesized area fills 61.9% of it. After the clock tree, repair and
+routing the placed cells fill 65.5% of the L (floorplan check on the
+routed layout).
