@@ -20,6 +20,12 @@ the record bus load, halo handling of own-column peaks, the pin counts
 on every edge, every port budget before and after the late change, the
 label table loop and the macro input hold.
 
+The findings were made on the six-strip plan. Where a fix gives a size
+or a distance (DR-15, DR-24, DR-25, DR-29 and DR-30), the figure is
+that plan's, and the three-strip layout as built has its own figures in
+the implementation plan (sections 3.4, 5.3, 6 and 7). The fix itself
+applies unchanged.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 7 30 30 26
