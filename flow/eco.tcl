@@ -6,15 +6,8 @@
 source flow/common.tcl
 source flow/views.tcl
 
-read_db $::env(INPUT_ODB)
-read_corner_views
-set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
+open_routing_stage
 read_corner_parasitics $::env(INPUT_SPEF)
-
-set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock Metal3-$::env(MAX_ROUTING_LAYER)
 
 puts "before repair"
 report_corners
@@ -41,19 +34,9 @@ if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""}
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_route -end_incremental
-  detailed_route -output_drc $::env(RESULT_DIR)/eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_SIGNAL_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  route_detailed $::env(RESULT_DIR)/eco_drc.rpt
 }
-
-for {set round 0} {$round < $::env(DRT_ANTENNA_ROUNDS)} {incr round} {
-  if {[check_antennas] == 0} {
-    break
-  }
-  repair_antennas
-  detailed_route -output_drc $::env(RESULT_DIR)/eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_SIGNAL_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-}
-check_antennas
+antenna_rounds $::env(RESULT_DIR)/eco_drc.rpt
 
 global_connect
 check_placement

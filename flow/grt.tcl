@@ -6,14 +6,7 @@
 source flow/common.tcl
 source flow/views.tcl
 
-read_db $::env(INPUT_ODB)
-read_corner_views
-set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
-
-set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock Metal3-$::env(MAX_ROUTING_LAYER)
+open_routing_stage
 
 # Metal2 gives up the most, since the cells' pins crowd it. Metal1 holds
 # the rails and pins only.

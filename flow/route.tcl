@@ -6,32 +6,14 @@
 source flow/common.tcl
 source flow/views.tcl
 
-read_db $::env(INPUT_ODB)
-read_corner_views
-set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
-
-set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock Metal3-$::env(MAX_ROUTING_LAYER)
+open_routing_stage
 
 # --------------------------------------------------------------------
 # Detailed routing
 # --------------------------------------------------------------------
 
-detailed_route -output_drc $::env(RESULT_DIR)/route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_SIGNAL_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-
-# Each round of diodes is followed by another detailed route.
-for {set round 0} {$round < $::env(DRT_ANTENNA_ROUNDS)} {incr round} {
-  if {[check_antennas] == 0} {
-    break
-  }
-  repair_antennas
-  detailed_route -output_drc $::env(RESULT_DIR)/route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_SIGNAL_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-}
-check_antennas
+route_detailed $::env(RESULT_DIR)/route_drc.rpt
+antenna_rounds $::env(RESULT_DIR)/route_drc.rpt
 
 global_connect
 check_placement

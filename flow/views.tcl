@@ -49,3 +49,32 @@ proc read_corner_parasitics {spef} {
   read_spef -corner slow ${base}_slow.spef
   read_spef -corner fast ${base}_fast.spef
 }
+
+# A routing stage's start: the database, both corners and the
+# constraints with the tree built
+proc open_routing_stage {} {
+  read_db $::env(INPUT_ODB)
+  read_corner_views
+  set ::clock_tree_built 1
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock Metal3-$::env(MAX_ROUTING_LAYER)
+}
+
+proc route_detailed {report} {
+  detailed_route -output_drc $report \
+    -bottom_routing_layer $::env(MIN_SIGNAL_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+}
+
+# Each round of diodes is followed by another detailed route.
+proc antenna_rounds {report} {
+  for {set round 0} {$round < $::env(DRT_ANTENNA_ROUNDS)} {incr round} {
+    if {[check_antennas] == 0} {
+      break
+    }
+    repair_antennas
+    route_detailed $report
+  }
+  check_antennas
+}
