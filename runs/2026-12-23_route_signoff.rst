@@ -148,6 +148,13 @@ Floorplan check                 PASS, 65.5% over the L
 Routed netlist against the RTL  equivalent (exit 0, 36 s), scan outputs off
 =============================== ================================================
 
+The first proof of the routed netlist failed (not equivalent on
+``scan_out[10]``, 187 s), because the chains drive the scan outputs
+that the RTL ties low. The target now takes them off both sides, and a
+copy of the routed netlist with one gate changed in the record output
+fails it (not equivalent on ``rec_valid``, 151 s). A change deep in the
+datapath ended undecided at the 1,200 s budget, which also fails.
+
 Each check was also seen to fail on its bad input (``make
 scan-shift-bad``, ``four-state-bad``, ``check-floorplan-bad`` and
 ``clock-report-bad``). The skew miss stands in signoff/pending. Its
