@@ -169,4 +169,5 @@ The setup miss and the clock skew are open, as listed in
 signoff/pending. The kit's density rules and its extra DRC rules were
 not run after run 1. The scan check only shifts, with zero delay, and
 no capture cycle or test pattern was run. The power figure comes from
-the workload run without cell delays, so glitch power is left out.
+the workload run without cell delays, so glitch power is left out. The
+late change of the record pins to the north edge is not built.
