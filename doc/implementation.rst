@@ -38,6 +38,8 @@ Strips                    3 (``STRIPS``)
 SRAM macros               12, 0.899 mm\ :sup:`2`
 Standard cells            133,950 synthesized, 157,382 placed
                           (measured)
+Planned size              212,000 cells, so the size check allows
+                          318,000 synthesized cells (1.5 times)
 Registers                 19,967 scan flops in 32 chains (measured)
 Core outline              3,287.52 um by 1,829.52 um less
                           1,095.84 um by 733.32 um

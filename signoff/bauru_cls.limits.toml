@@ -82,3 +82,13 @@ min    = 1.0
 [[goal]]
 figure = "bench_record_latency_cycles"
 max    = 360
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Die bounding box of the L at the starting utilization of 62%,
+# 3,307.68 x 1,852.20 um at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 6130000
