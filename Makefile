@@ -12,6 +12,7 @@ comma        := ,
 include flow/config.mk
 include tools/tools.mk
 include flow/route.mk
+include flow/handoff.mk
 
 BUILD        ?= build
 B             = $(BUILD)/$(DESIGN_NAME)
