@@ -46,7 +46,7 @@ VIEW_FILES      = $(REVISION_DIR)/$(DESIGN_NAME).gds \
                   $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(c).spef $(VIEWS)/$(DESIGN_NAME)_$(c).lib) \
                   $(foreach m,$(MODES),$(VIEWS)/$(DESIGN_NAME)_$(m).sdc)
 
-.PHONY: handoff corner-timing
+.PHONY: handoff check-views check-views-bad corner-timing
 
 handoff: $(VIEW_FILES)
 	@printf '%s\n' $(VIEW_FILES)
@@ -94,6 +94,39 @@ $(VIEWS)/$(DESIGN_NAME)_%.sdc: $(REVISION_ODB) $(VIEWS)/$(DESIGN_NAME)_slow.spef
 	MODE_SDC=$(MODE_SDC_$*) VIEW_MODE_SDC=$@.tmp \
 	  $(LAYOUT_CMD) -log $(VIEWS)/logs/mode_constraints_$*.log flow/mode_constraints.tcl > /dev/null
 	mv $@.tmp $@
+
+# --------------------------------------------------------------------
+# View check
+# --------------------------------------------------------------------
+
+# The resets are bounded by a set_max_delay that ignores clock latency,
+# which a Liberty arc cannot carry, so their arcs are left out.
+VIEW_CHECK_SKIP = rst_n apb_rst_n
+VIEW_CHECK      = $(PYTHON) scripts/check_views.py $(foreach port,$(VIEW_CHECK_SKIP),--skip $(port))
+
+$(VIEWS)/port_timing_%.tsv: $(REVISION_ODB) $(VIEWS)/$(DESIGN_NAME)_%.spef $(VIEWS)/model.sdc flow/port_timing.tcl
+	INPUT_ODB=$(REVISION_ODB) VIEW_LIBS='$(VIEW_LIBS_$*)' VIEW_SPEF=$(VIEWS)/$(DESIGN_NAME)_$*.spef \
+	VIEW_SDC=$(VIEWS)/model.sdc PORT_TIMING=$@.tmp \
+	  $(LAYOUT_CMD) -log $(VIEWS)/logs/port_timing_$*.log flow/port_timing.tcl > /dev/null
+	mv $@.tmp $@
+
+check-views: $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(c).lib $(VIEWS)/port_timing_$(c).tsv)
+	(status=0; for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_CHECK) --corner $$corner --lib $(VIEWS)/$(DESIGN_NAME)_$$corner.lib \
+	    --flat $(VIEWS)/port_timing_$$corner.tsv || status=1; \
+	done; exit $$status) | tee $(VIEWS)/logs/check_views.log
+
+# The bad copy of the slow model has the setup check of one lane input
+# 0.1 ns tighter, and the check must fail on exactly that arc.
+check-views-bad: $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/port_timing_slow.tsv
+	mkdir -p $(VIEWS)/bad
+	awk -f tests/cases/views_bad.awk $(VIEWS)/$(DESIGN_NAME)_slow.lib > $(VIEWS)/bad/$(DESIGN_NAME)_slow.lib
+	! cmp -s $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/bad/$(DESIGN_NAME)_slow.lib
+	status=0; $(VIEW_CHECK) --corner slow --lib $(VIEWS)/bad/$(DESIGN_NAME)_slow.lib \
+	  --flat $(VIEWS)/port_timing_slow.tsv > $(VIEWS)/logs/check_views_bad.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -q '^FAIL slow pix_data\[5\] setup: ' $(VIEWS)/logs/check_views_bad.log
+	test $$(grep -c '^FAIL slow .*: model ' $(VIEWS)/logs/check_views_bad.log) -eq 1
+	@echo "check-views-bad: failed as expected"
 
 # --------------------------------------------------------------------
 # Slack at each corner
