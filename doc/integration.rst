@@ -227,3 +227,74 @@ The clock tree, the macro placement and the south and west pins are
 unchanged. No flops are added, and at most 3% of the instances are
 added, resized or moved. The changed netlist is proved equivalent to the
 base netlist.
+
+10 Hand-off views
+=================
+
+Every view of a revision is made from its routed database by ``make
+handoff``, which builds the base revision by default and the late change
+with ``REVISION=bauru_cls_eco`` and that revision's constraints. The
+views are written to ``build/REVISION/views`` beside the GDS, and none is
+kept in the repository. They are listed below.
+
+================== ========================== ========== ========= ===================================================
+View               File                       Corner     Mode      Made by
+================== ========================== ========== ========= ===================================================
+GDS                ``bauru_cls.gds``          none       none      the routed DEF merged with the kit's cell and SRAM
+                                                                   layouts (``make gds``)
+LEF abstract       ``bauru_cls.lef``          none       none      the router's abstract, with its obstructions
+                                                                   replaced by the L outline on Metal1 to Metal5 and
+                                                                   OVERLAP
+Netlist            ``bauru_cls.v``            none       none      routed netlist without fill and decap cells
+Netlist, supplies  ``bauru_cls.pg.v``         none       none      the same with ``VDD`` and ``VSS`` connections
+SPEF               ``bauru_cls_typ.spef``     typical    none      extraction with the kit's rules
+                   ``bauru_cls_slow.spef``    slow                 the same, capacitance times 1.12
+                   ``bauru_cls_fast.spef``    fast                 the same, capacitance times 0.88
+Liberty            ``bauru_cls_slow.lib``     slow       func      timing model on the slow SPEF, 1.08 V, 125 C
+                   ``bauru_cls_typ.lib``      typical    func      timing model on the typical SPEF, 1.20 V, 25 C
+                   ``bauru_cls_fast.lib``     fast       func      timing model on the fast SPEF, 1.32 V, -40 C
+SDC                ``bauru_cls_func.sdc``     slow       func      the mode's constraints as read on the routed block
+                   ``bauru_cls_shift.sdc``    slow       shift     the same for scan shift
+================== ========================== ========== ========= ===================================================
+
+The abstract gives the signal pins on Metal2 and Metal3 and the
+``VDD`` and ``VSS`` straps on TopMetal1 as pins. Metal1 to Metal5 are
+blocked over the L, while the notch, TopMetal1 between the straps and
+all of TopMetal2 stay free for the top level.
+
+The parasitics follow the sign-off corners. One extraction with the
+kit's rules gives the typical corner, and the slow and fast corners
+scale every capacitance by 1.12 and 0.88, with resistance unchanged.
+The kit's rules hold one nominal model only, so no corner has rules of
+its own.
+
+Each Liberty model is written in a session of its own, so that no
+model takes another corner's clock-to-output times. The functional
+constraints are read without their ``set_driving_cell`` lines, since
+the top level drives the inputs with its own cells. The models assume
+ideal input slews and leave clock uncertainty to the top level. Their
+input setup and hold checks carry the block's 5% derates, and their
+output delays carry none, so that the top level applies its own. The output pins'
+capacitance is the block's own wire to the port, which the top level's
+timer adds to its load. The resets keep their arcs to ``clk`` and
+``apb_clk``, but their bound inside the block is a ``set_max_delay`` of
+6.4 ns that ignores clock latency, which a Liberty arc cannot carry.
+The top level must bound ``rst_n`` and ``apb_rst_n`` by its own
+constraint.
+
+The delivered SDC of each mode names the register clock pin that the
+port delays count from, so the top level needs no helper script to read
+it. It holds the block's driving cells and loads as section 5 gives
+them.
+
+``make check-views`` compares each model's input setup and hold checks
+and its early and late output delays with flat timing of the routed
+block at the same corner, on the same SPEF and constraints, with an
+output load of 10 fF. Every arc must agree within 20 ps, which is
+twice the largest difference seen on the routed block and less than
+half of the 50 ps hold uncertainty of ``clk``. A slow model written on
+the typical SPEF misses by up to 0.32 ns and fails it.
+
+The block is not filled. Metal fill and the density rules of every
+layer are left to the top level, which fills the block's area together
+with its own and checks density over the whole chip.
