@@ -233,15 +233,16 @@ base netlist.
 
 Every view of a revision is made from its routed database by ``make
 handoff``, which builds the base revision by default and the late change
-with ``REVISION=bauru_cls_eco`` and that revision's constraints. The
-views are written to ``build/REVISION/views`` beside the GDS, and none is
-kept in the repository. They are listed below.
+with ``REVISION=bauru_cls_eco``, from that revision's database and
+constraints. The views are written to ``build/REVISION/views`` beside
+the revision's GDS, and none is kept in the repository. They are listed
+below.
 
 ================== ========================== ========== ========= ===================================================
 View               File                       Corner     Mode      Made by
 ================== ========================== ========== ========= ===================================================
-GDS                ``bauru_cls.gds``          none       none      the routed DEF merged with the kit's cell and SRAM
-                                                                   layouts (``make gds``)
+GDS                ``REVISION.gds``           none       none      the routed DEF merged with the kit's cell and SRAM
+                                                                   layouts (``make gds`` for the base)
 LEF abstract       ``bauru_cls.lef``          none       none      the router's abstract, with its obstructions
                                                                    replaced by the L outline on Metal1 to Metal5 and
                                                                    OVERLAP

@@ -3,15 +3,22 @@
 # Hand-off views of a routed revision
 # ====================================================================
 
-# A revision is a build folder with its routed database and DEF. The
-# base is the default; the late change is built with
-# REVISION=bauru_cls_eco and its own constraints in MODE_SDC_func and
-# MODE_SDC_shift.
+# A revision is a build folder with its routed database, DEF and GDS.
+# The base is the default, and REVISION=bauru_cls_eco gives the late
+# change with its own stage and constraints.
 BUILD          ?= build
 REVISION       ?= $(DESIGN_NAME)
+
+ifeq ($(REVISION),$(DESIGN_NAME)_eco)
+REVISION_STAGE ?= revision
+MODE_SDC_func  ?= eco/func.sdc
+MODE_SDC_shift ?= eco/shift.sdc
+endif
+
 REVISION_STAGE ?= 9_eco
 REVISION_DIR    = $(BUILD)/$(REVISION)
 REVISION_ODB    = $(REVISION_DIR)/$(REVISION_STAGE).odb
+REVISION_GDS    = $(REVISION_DIR)/$(REVISION).gds
 VIEWS           = $(REVISION_DIR)/views
 
 MODES          ?= func shift
@@ -40,7 +47,7 @@ VIEW_LIBS_fast  = $(FAST_LIB_FILES)
 # Views
 # --------------------------------------------------------------------
 
-VIEW_FILES      = $(REVISION_DIR)/$(DESIGN_NAME).gds \
+VIEW_FILES      = $(REVISION_GDS) \
                   $(VIEWS)/$(DESIGN_NAME).lef \
                   $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).pg.v \
                   $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(c).spef $(VIEWS)/$(DESIGN_NAME)_$(c).lib) \

@@ -110,10 +110,10 @@ input slews either way.
 4 Not checked
 =============
 
-The late change's views were not built, because its routed database
-did not exist yet. ``make handoff REVISION=bauru_cls_eco`` needs that
-revision's GDS target and its constraints in ``MODE_SDC_func`` and
-``MODE_SDC_shift``. The abstract was not read back into a top-level
+The late change's views were not built, because its revision is not
+yet part of this build. ``make handoff REVISION=bauru_cls_eco`` takes
+that revision's routed database (``revision.odb``), its GDS
+(``bauru_cls_eco.gds``) and its constraints in ``eco/``. The abstract was not read back into a top-level
 floorplan, the netlist with supplies was not compared with the layout,
 and no top-level timing was run on the models beyond the one-instance
 session above. Shift mode has no timing model.
