@@ -129,8 +129,9 @@ def model_items(library, load):
                     item, value = "late", max(delays)
             else:
                 continue
-            items[(port, item)] = max(value, items.get((port, item), value)) if item != "early" \
-                else min(value, items.get((port, item), value))
+            if (port, item) in items:
+                value = min(value, items[(port, item)]) if item == "early" else max(value, items[(port, item)])
+            items[(port, item)] = value
     return items
 
 
