@@ -107,13 +107,31 @@ from the functional constraints with their driving cells was the same,
 byte for byte, as the one without, so this model writer takes ideal
 input slews either way.
 
-4 Not checked
+4 Views read back
+=================
+
+The views were read back in one session of the layout tool, without
+the routed database and without the sign-off helper that the committed
+constraints source. The abstract read as one block of 3,307.68 by
+1,852.20 um with 261 pins and 12 obstructions. The delivered netlist,
+the slow SPEF and the delivered ``func`` constraints then gave the
+same slack as the routed database at that corner, as listed below.
+
+=========================== ============== ==============
+Figure                      Views          Routed database
+=========================== ============== ==============
+Setup, slow (ns)            -0.2248        -0.2248
+Hold, slow (ns)             +0.2878        +0.2878
+Setup TNS, slow (ns)        -13.209        -13.209
+=========================== ============== ==============
+
+5 Not checked
 =============
 
 The late change's views were not built, because its revision is not
 yet part of this build. ``make handoff REVISION=bauru_cls_eco`` takes
 that revision's routed database (``revision.odb``), its GDS
-(``bauru_cls_eco.gds``) and its constraints in ``eco/``. The abstract was not read back into a top-level
+(``bauru_cls_eco.gds``) and its constraints in ``eco/``. The abstract was not placed in a top-level
 floorplan, the netlist with supplies was not compared with the layout,
 and no top-level timing was run on the models beyond the one-instance
-session above. Shift mode has no timing model.
+session above. The read-back session is not a make target. Shift mode has no timing model.
