@@ -117,6 +117,10 @@ module cls_labeler (
   // Window
   // ------------------------------------------------------------------
 
+  localparam logic [2:0] FROM_NW = 3'b001;
+  localparam logic [2:0] FROM_N  = 3'b010;
+  localparam logic [2:0] FROM_NE = 3'b100;
+
   logic [7:0] win_nw;
   logic [7:0] win_n;
   logic [7:0] win_ne;
@@ -183,12 +187,14 @@ module cls_labeler (
 
   logic [7:0] side_a;
   logic [7:0] side_b;
+  logic [2:0] side_a_from;
   logic       side_a_cur;
   logic       side_b_cur;
   logic [7:0] label;
   logic       fresh;
   logic       op_valid;
   logic [7:0] op_old;
+  logic [2:0] op_from;
   logic [7:0] op_new;
   logic       next_pend_valid;
   logic [7:0] next_pend_old;
@@ -196,11 +202,13 @@ module cls_labeler (
   logic [7:0] fold_label [2];
 
   always_comb begin
-    side_a = (win_n != NO_LABEL) ? win_n : win_nw;
-    side_b = (win_n != NO_LABEL) ? NO_LABEL : win_ne;
+    side_a      = (win_n != NO_LABEL) ? win_n : win_nw;
+    side_a_from = (win_n != NO_LABEL) ? FROM_N : FROM_NW;
+    side_b      = (win_n != NO_LABEL) ? NO_LABEL : win_ne;
     if (side_a == NO_LABEL || side_b == side_a) begin
-      side_a = (side_a == NO_LABEL) ? side_b : side_a;
-      side_b = NO_LABEL;
+      side_a_from = (side_a == NO_LABEL) ? FROM_NE : side_a_from;
+      side_a      = (side_a == NO_LABEL) ? side_b : side_a;
+      side_b      = NO_LABEL;
     end
     side_a_cur = side_a != NO_LABEL && bank_of(side_a) == px_bank;
     side_b_cur = side_b != NO_LABEL && bank_of(side_b) == px_bank;
@@ -209,6 +217,7 @@ module cls_labeler (
     fresh           = 1'b0;
     op_valid        = 1'b0;
     op_old          = NO_LABEL;
+    op_from         = '0;
     op_new          = NO_LABEL;
     next_pend_valid = 1'b0;
     next_pend_old   = NO_LABEL;
@@ -222,6 +231,7 @@ module cls_labeler (
       if (win_ne != NO_LABEL && win_ne != run_label) begin
         op_valid      = 1'b1;
         op_old        = win_ne;
+        op_from       = FROM_NE;
         op_new        = run_label;
         fold_valid[0] = 1'b1;
         fold_label[0] = win_ne;
@@ -242,12 +252,14 @@ module cls_labeler (
       if (side_b != NO_LABEL && side_b == label) begin
         op_valid        = 1'b1;
         op_old          = side_b;
+        op_from         = FROM_NE;
         op_new          = label;
         next_pend_valid = side_a != NO_LABEL;
         next_pend_old   = side_a;
       end else if (side_a != NO_LABEL) begin
         op_valid        = 1'b1;
         op_old          = side_a;
+        op_from         = side_a_from;
         op_new          = label;
         next_pend_valid = side_b != NO_LABEL;
         next_pend_old   = side_b;
@@ -269,6 +281,19 @@ module cls_labeler (
   assign apply_old   = pend_valid ? pend_old : op_old;
   assign apply_new   = pend_valid ? pend_new : op_new;
 
+  // The relabel's old root is one of the window labels, so a stored
+  // label is compared with all three early and the decision only selects
+  // the result. This keeps the compare off the window's long path.
+  function automatic logic matches_apply(input logic [7:0] stored);
+    logic [2:0] same;
+    same = {stored == win_ne, stored == win_n, stored == win_nw};
+    if (pend_valid) begin
+      matches_apply = stored == pend_old;
+    end else begin
+      matches_apply = pixel && op_valid && (same & op_from) != '0;
+    end
+  endfunction
+
   // ------------------------------------------------------------------
   // Pixel store
   // ------------------------------------------------------------------
@@ -284,16 +309,25 @@ module cls_labeler (
   logic       dropped;
   logic [1:0] new_parts;
   logic [5:0] known_before;
+  logic [5:0] known_after;
+  logic [5:0] known_sum [4];
   logic       capped;
 
   assign new_parts = {1'b0, fold_valid[0]} + {1'b0, fold_valid[1]};
 
+  // Sums for every fold count are formed ahead of the label decision
   always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      known_sum[i] = count_add(run_known, 6'(i));
+    end
+
     if (run_active) begin
-      known_before = count_add(run_known, {4'd0, new_parts});
+      known_before = known_sum[new_parts];
+      known_after  = known_sum[new_parts + 2'd1];
       capped       = run_capped || (cap_valid && cap_label == run_label);
     end else begin
       known_before = count_add({5'd0, !fresh}, {4'd0, new_parts});
+      known_after  = count_add(known_before, 6'd1);
       capped       = 1'b0;
     end
   end
@@ -476,6 +510,44 @@ module cls_labeler (
   end
 
   // ------------------------------------------------------------------
+  // Late relabel
+  // ------------------------------------------------------------------
+
+  // Entries 0 and 1 and nw_label are exact, because the window and the
+  // pass read them. Entries 2 to 133 take each relabel one cycle late,
+  // from a registered copy of it in each group of 17 entries, so that no
+  // relabel net reaches the whole register. Keep every copy.
+  localparam int GROUPS     = 8;
+  localparam int GROUP_SIZE = (COLS + GROUPS - 1) / GROUPS;
+  localparam int HEAD       = 2;
+
+  (* keep *) logic       late_valid [GROUPS];
+  (* keep *) logic [7:0] late_old   [GROUPS];
+  (* keep *) logic [7:0] late_new   [GROUPS];
+  logic                  late_skip;
+
+  // The entry written last cycle at 133 came after that cycle's relabel
+  logic [COLS-1:0] late_hit;
+  logic [7:0]      current_label [COLS];
+  logic [COLS-1:0] current_flag;
+
+  always_comb begin
+    for (int k = 0; k < COLS; k++) begin
+      if (k < HEAD) begin
+        late_hit[k] = 1'b0;
+      end else if (k == COLS - 1) begin
+        late_hit[k] = late_valid[k / GROUP_SIZE] && !late_skip
+                   && row_label[k] == late_old[k / GROUP_SIZE];
+      end else begin
+        late_hit[k] = late_valid[k / GROUP_SIZE]
+                   && row_label[k] == late_old[k / GROUP_SIZE];
+      end
+      current_label[k] = late_hit[k] ? late_new[k / GROUP_SIZE] : row_label[k];
+      current_flag[k]  = row_flag[k] && !late_hit[k];
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Shift register update
   // ------------------------------------------------------------------
 
@@ -483,51 +555,71 @@ module cls_labeler (
   logic             write_en;
   logic [7:0]       write_pos;
   logic [7:0]       write_label;
+  logic [7:0]       write_label_zero;
   logic             clear_prev;
-  logic [COLS-1:0]  hit;
+  logic [HEAD:0]    hit;
   logic             nw_hit;
   logic [7:0]       label_next [COLS];
   logic [COLS-1:0]  flag_next;
 
-  // Row 0 writes its column's slot wherever the pass has moved it
-  assign shift       = (pixel && !row_zero) || pass_active;
-  assign write_en    = pixel;
-  assign write_pos   = row_zero ? px_col + (pass_active ? LAST_COL : ALL_COLS) - pass_step
-                                : LAST_COL;
-  assign write_label = active ? label : NO_LABEL;
-  assign clear_prev  = active && run_active;
-  assign nw_hit      = apply_valid && nw_label == apply_old;
+  // Row 0 writes its column's slot wherever the pass has moved it. Its
+  // window is empty, so its label needs no neighbour.
+  assign shift            = (pixel && !row_zero) || pass_active;
+  assign write_en         = pixel;
+  assign write_pos        = row_zero ? px_col + (pass_active ? LAST_COL : ALL_COLS) - pass_step
+                                     : LAST_COL;
+  assign write_label      = active ? label : NO_LABEL;
+  assign write_label_zero = !active   ? NO_LABEL
+                          : run_active ? run_label
+                          :              alloc_label;
+  assign clear_prev       = active && run_active;
+  assign nw_hit           = matches_apply(nw_label);
 
-  // One compare per entry serves the relabel and the flag clear, and the
-  // whole register is written at once
+  // This cycle's relabel reaches the exact entries only. One compare per
+  // entry serves the relabel and the flag clear.
   always_comb begin
-    logic [7:0] relabeled [COLS];
+    logic [7:0]    relabeled [HEAD+1];
+    logic [HEAD:0] kept_flag;
 
-    for (int k = 0; k < COLS; k++) begin
-      hit[k]       = apply_valid && row_label[k] == apply_old;
-      relabeled[k] = hit[k] ? apply_new : row_label[k];
+    for (int k = 0; k <= HEAD; k++) begin
+      hit[k]       = matches_apply(current_label[k]);
+      relabeled[k] = hit[k] ? apply_new : current_label[k];
+      kept_flag[k] = current_flag[k] && !hit[k];
     end
 
     if (shift) begin
-      for (int k = 0; k < COLS - 1; k++) begin
+      for (int k = 0; k < HEAD; k++) begin
         label_next[k] = relabeled[k+1];
+        flag_next[k]  = kept_flag[k+1];
+      end
+      for (int k = HEAD; k < COLS - 1; k++) begin
+        label_next[k] = current_label[k+1];
+        flag_next[k]  = current_flag[k+1];
       end
       label_next[COLS-1] = NO_LABEL;
-      flag_next          = {1'b0, row_flag[COLS-1:1] & ~hit[COLS-1:1]};
+      flag_next[COLS-1]  = 1'b0;
     end else begin
-      label_next = relabeled;
-      flag_next  = row_flag & ~hit;
+      for (int k = 0; k < HEAD; k++) begin
+        label_next[k] = relabeled[k];
+        flag_next[k]  = kept_flag[k];
+      end
+      for (int k = HEAD; k < COLS; k++) begin
+        label_next[k] = current_label[k];
+        flag_next[k]  = current_flag[k];
+      end
     end
 
     // The run continues, so the entry before the new one is no longer
     // the rightmost of its label
-    if (clear_prev && write_pos != 8'd0) begin
-      flag_next[write_pos - 8'd1] = 1'b0;
-    end
+    for (int k = 0; k < COLS; k++) begin
+      if (clear_prev && write_pos == 8'(k + 1)) begin
+        flag_next[k] = 1'b0;
+      end
 
-    if (write_en) begin
-      label_next[write_pos] = write_label;
-      flag_next[write_pos]  = active;
+      if (write_en && write_pos == 8'(k)) begin
+        label_next[k] = (k == COLS - 1) ? write_label : write_label_zero;
+        flag_next[k]  = active;
+      end
     end
   end
 
@@ -551,6 +643,20 @@ module cls_labeler (
         nw_label <= nw_hit ? apply_new : nw_label;
         nw_flag  <= nw_flag && !nw_hit;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_valid <= '{default: 1'b0};
+      late_old   <= '{default: NO_LABEL};
+      late_new   <= '{default: NO_LABEL};
+      late_skip  <= 1'b0;
+    end else begin
+      late_valid <= '{default: apply_valid};
+      late_old   <= '{default: apply_old};
+      late_new   <= '{default: apply_new};
+      late_skip  <= pixel && !row_zero;
     end
   end
 
@@ -612,7 +718,7 @@ module cls_labeler (
       run_has_chain <= grown_has_chain;
       run_head      <= grown_head;
       run_tail      <= grown_tail;
-      run_known     <= count_add(known_before, 6'd1);
+      run_known     <= known_after;
     end
 
     if (active && !run_active) begin
@@ -732,5 +838,41 @@ module cls_labeler (
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    (32'(candidate_valid[0]) + 32'(candidate_valid[1]) + 32'(candidate_valid[2])
                     + 32'(candidate_valid[3]) + 32'(candidate_valid[4])) <= 2);
+
+  // Late relabel
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                   nw_hit == (apply_valid && nw_label == apply_old)
+                   && hit[0] == (apply_valid && current_label[0] == apply_old)
+                   && hit[1] == (apply_valid && current_label[1] == apply_old)
+                   && hit[2] == (apply_valid && current_label[2] == apply_old));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                   apply_valid |-> !(pixel && row_zero));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                   pixel && row_zero |-> write_label_zero == write_label);
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                   late_valid[0] && late_skip && row_label[COLS-1] == late_old[0]
+                   |-> late_new[0] == late_old[0]);
+
+  // The window and the pass never read a label or flag that the late
+  // relabel still has to change
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                   late_valid[0] && late_old[0] != late_new[0]
+                   |-> row_label[0] != late_old[0] && row_label[1] != late_old[0]
+                       && nw_label != late_old[0]);
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                   late_valid[0]
+                   |-> !(row_flag[0] && row_label[0] == late_old[0])
+                       && !(row_flag[1] && row_label[1] == late_old[0])
+                       && !(nw_flag && nw_label == late_old[0]));
+
+  for (genvar g = 1; g < GROUPS; g++) begin : g_late_copy
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                     late_valid[g] == late_valid[0] && late_old[g] == late_old[0]
+                     && late_new[g] == late_new[0]);
+  end
 
 endmodule
