@@ -329,3 +329,54 @@ check (Bauru-CLS Resolver Model Check) and are followed by the RTL.
   label is still being read out at closure while its bank is allocated
   again (row r {133}, row r+2 {0}).
 - A closed cluster is handed on only after its chain joins are written.
+
+5 Labeler row register
+======================
+
+The labeler keeps the previous row's labels in a register of 134
+entries, each with a flag that is set while the entry is the rightmost
+occurrence of its label, and the label and flag of the window's NW
+position beside it. Entry 0 holds the label above the next pixel (N)
+and entry 1 the one after it (NE). A pixel of row 1 or later shifts the
+register by one and writes its own label at entry 133. Row 0 writes each
+label in place, at the entry to which the closing pass has moved that
+column.
+
+A relabel (old root, new root) replaces the old root in every stored
+label and clears the flags of the entries that held it (section 4). A
+run start between two previous-row runs of different labels makes two
+relabels. The second waits one cycle in the pending relabel, and the
+window reads through it. A relabel made in cycle t reaches the parts of
+the register as the table shows.
+
+============================== ============ ======================================
+Part                           Entries      Relabel of cycle t applied
+============================== ============ ======================================
+Window entries                 0, 1, NW     in cycle t, before the shift and write
+Rest of the register           2 to 133     in cycle t + 1, from a registered copy
+============================== ============ ======================================
+
+The window (W, NW, N and NE labels and the NW and N flags) reads entries
+0, 1 and NW, and the closing pass reads entry 0, so both see every
+relabel in the cycle in which it is made. The registered relabel is held
+in eight copies, each serving 17 entries. In cycle t + 1 it is applied
+to entries 2 to 133 before the shift, so that entry 2 enters entry 1
+already replaced, and in the same cycle the relabel of cycle t + 1 is
+applied to entries 0, 1 and NW. Cycle t + 1 can therefore hold three
+relabels: the late one of cycle t in entries 2 to 133, the one of cycle
+t + 1 in the window entries, and a waiting second relabel that the
+window reads through. The late relabel then leaves the register exactly
+as applying it in cycle t would have done, with two exceptions that the
+design rules out or handles:
+
+- The label written at entry 133 in cycle t was written after that
+  cycle's relabel, and it is left out of the late relabel. The two only
+  meet when the relabel keeps the run's own label and clears its flags,
+  which would otherwise clear the new entry's flag.
+- Row 0 never writes in place while a relabel is made, because its
+  window is empty and a run start that makes two relabels never lies in
+  column 133. A row 0 write therefore needs no exception.
+
+Assertions in the labeler check both cases, that entries 0, 1 and NW
+never hold a label or flag that the late relabel still changes, and that
+the eight copies agree.
