@@ -359,7 +359,7 @@ Rest of the register           2 to 133     in cycle t + 1, from a registered co
 The window (W, NW, N and NE labels and the NW and N flags) reads entries
 0, 1 and NW, and the closing pass reads entry 0, so both see every
 relabel in the cycle in which it is made. The registered relabel is held
-in eight copies, each serving 17 entries. In cycle t + 1 it is applied
+in eight copies, each serving at most 17 entries. In cycle t + 1 it is applied
 to entries 2 to 133 before the shift, so that entry 2 enters entry 1
 already replaced, and in the same cycle the relabel of cycle t + 1 is
 applied to entries 0, 1 and NW. Cycle t + 1 can therefore hold three

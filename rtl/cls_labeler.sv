@@ -515,7 +515,7 @@ module cls_labeler (
 
   // Entries 0 and 1 and nw_label are exact, because the window and the
   // pass read them. Entries 2 to 133 take each relabel one cycle late,
-  // from a registered copy of it in each group of 17 entries, so that no
+  // from a registered copy of it in each group of up to 17 entries, so no
   // relabel net reaches the whole register. Keep every copy.
   localparam int GROUPS     = 8;
   localparam int GROUP_SIZE = (COLS + GROUPS - 1) / GROUPS;
