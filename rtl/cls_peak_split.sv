@@ -71,13 +71,10 @@ module cls_peak_split #(
   logic [4:0]        cell_row    [SLOTS];
   logic [4:0]        cell_label  [SLOTS];
 
-  // The unit has no clock gate or test logic of its own, the entry's
-  // spare bits are always 0, and no slot follows the last one.
-  logic       unused_test_mode;
+  // The entry's spare bits are always 0, and no slot follows the last
   logic [1:0] unused_spare;
   logic       unused_last_above;
 
-  assign unused_test_mode  = test_mode;
   assign unused_spare      = walk_data.spare;
   assign unused_last_above = cell_above[SLOTS - 1];
 
@@ -120,33 +117,38 @@ module cls_peak_split #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      cluster_tail      <= close_entry.tail;
-      cluster_col_min   <= close_entry.col_min;
-      cluster_row_min   <= close_entry.row_min;
-      cluster_count     <= close_entry.count;
-      cluster_truncated <= close_entry.truncated;
-      cluster_parity    <= close_entry.parity;
-    end
+  logic cluster_clk;
+
+  cls_clock_gate u_clock_gate_cluster (
+    .clk       (clk),
+    .enable    (accept),
+    .test_mode (test_mode),
+    .gated_clk (cluster_clk)
+  );
+
+  always_ff @(posedge cluster_clk) begin
+    cluster_tail      <= close_entry.tail;
+    cluster_col_min   <= close_entry.col_min;
+    cluster_row_min   <= close_entry.row_min;
+    cluster_count     <= close_entry.count;
+    cluster_truncated <= close_entry.truncated;
+    cluster_parity    <= close_entry.parity;
   end
 
   // Own columns as a window of column offsets
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      own_none <= close_entry.col_min > 8'(cls_pkg::OWN_LAST);
+  always_ff @(posedge cluster_clk) begin
+    own_none <= close_entry.col_min > 8'(cls_pkg::OWN_LAST);
 
-      if (close_entry.col_min >= 8'(cls_pkg::OWN_FIRST)) begin
-        own_low <= '0;
-      end else begin
-        own_low <= 5'(8'(cls_pkg::OWN_FIRST) - close_entry.col_min);
-      end
+    if (close_entry.col_min >= 8'(cls_pkg::OWN_FIRST)) begin
+      own_low <= '0;
+    end else begin
+      own_low <= 5'(8'(cls_pkg::OWN_FIRST) - close_entry.col_min);
+    end
 
-      if (close_entry.col_min + 8'd31 <= 8'(cls_pkg::OWN_LAST)) begin
-        own_high <= 5'd31;
-      end else begin
-        own_high <= 5'(8'(cls_pkg::OWN_LAST) - close_entry.col_min);
-      end
+    if (close_entry.col_min + 8'd31 <= 8'(cls_pkg::OWN_LAST)) begin
+      own_high <= 5'd31;
+    end else begin
+      own_high <= 5'(8'(cls_pkg::OWN_LAST) - close_entry.col_min);
     end
   end
 
@@ -236,12 +238,19 @@ module cls_peak_split #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrive) begin
-      insert_sample <= walk_data.sample;
-      insert_col    <= walk_data.col_low - cluster_col_min[4:0];
-      insert_row    <= walk_data.row_low - cluster_row_min[4:0];
-    end
+  logic arrive_clk;
+
+  cls_clock_gate u_clock_gate_arrive (
+    .clk       (clk),
+    .enable    (arrive),
+    .test_mode (test_mode),
+    .gated_clk (arrive_clk)
+  );
+
+  always_ff @(posedge arrive_clk) begin
+    insert_sample <= walk_data.sample;
+    insert_col    <= walk_data.col_low - cluster_col_min[4:0];
+    insert_row    <= walk_data.row_low - cluster_row_min[4:0];
   end
 
   // ------------------------------------------------------------------
@@ -378,14 +387,21 @@ module cls_peak_split #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pick) begin
-      operand_first  <= first_pending;
-      operand_last   <= pick_last;
-      operand_sample <= pick_sample;
-      operand_col    <= pick_col;
-      operand_row    <= pick_row;
-    end
+  logic pick_clk;
+
+  cls_clock_gate u_clock_gate_pick (
+    .clk       (clk),
+    .enable    (pick),
+    .test_mode (test_mode),
+    .gated_clk (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    operand_first  <= first_pending;
+    operand_last   <= pick_last;
+    operand_sample <= pick_sample;
+    operand_col    <= pick_col;
+    operand_row    <= pick_row;
   end
 
   // Multiply and accumulate. The first pixel of a peak waits while the
@@ -406,19 +422,26 @@ module cls_peak_split #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_step) begin
-      if (operand_first) begin
-        sum_charge <= 17'(operand_sample);
-        sum_x      <= 22'(product_x);
-        sum_y      <= 22'(product_y);
-        sum_pixels <= 6'd1;
-      end else begin
-        sum_charge <= sum_charge + 17'(operand_sample);
-        sum_x      <= sum_x + 22'(product_x);
-        sum_y      <= sum_y + 22'(product_y);
-        sum_pixels <= sum_pixels + 1'b1;
-      end
+  logic sum_clk;
+
+  cls_clock_gate u_clock_gate_sum (
+    .clk       (clk),
+    .enable    (sum_step),
+    .test_mode (test_mode),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (operand_first) begin
+      sum_charge <= 17'(operand_sample);
+      sum_x      <= 22'(product_x);
+      sum_y      <= 22'(product_y);
+      sum_pixels <= 6'd1;
+    end else begin
+      sum_charge <= sum_charge + 17'(operand_sample);
+      sum_x      <= sum_x + 22'(product_x);
+      sum_y      <= sum_y + 22'(product_y);
+      sum_pixels <= sum_pixels + 1'b1;
     end
   end
 
@@ -435,6 +458,7 @@ module cls_peak_split #(
   cls_split_centroid u_centroid (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .start       (centroid_start),
     .charge      (sum_charge),
     .moment_x    (sum_x),
@@ -530,6 +554,7 @@ module cls_peak_split #(
     ) u_cell (
       .clk           (clk),
       .rst_n         (rst_n),
+      .test_mode     (test_mode),
       .clear         (accept),
       .insert        (insert),
       .insert_sample (insert_sample),
@@ -614,10 +639,19 @@ module cls_peak_split #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic push_clk;
+
+  cls_clock_gate u_clock_gate_push (
+    .clk       (clk),
+    .enable    (centroid_done || accept),
+    .test_mode (test_mode),
+    .gated_clk (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
     if (centroid_done) begin
       push_record <= split_record;
-    end else if (accept) begin
+    end else begin
       push_record <= bbox_record;
     end
   end
@@ -625,6 +659,7 @@ module cls_peak_split #(
   cls_split_record_queue u_record_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .push      (push_valid),
     .push_data (push_record),
     .accepted  (ev_record),

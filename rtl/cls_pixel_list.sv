@@ -9,6 +9,7 @@ module cls_pixel_list (
   /* verilator lint_off SYNCASYNCNET */
   input  logic                 rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic                 test_mode,
 
   // Store port
   output logic                 free_avail,
@@ -155,11 +156,25 @@ module cls_pixel_list (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (join_valid) begin
-      queued_index[join_write_pointer] <= join_index;
-      queued_link[join_write_pointer]  <= join_link;
+  for (genvar entry = 0; entry < JOIN_DEPTH; entry++) begin : g_join_entry
+    logic       gated_clk;
+    logic [7:0] held_index;
+    logic [7:0] held_link;
+
+    cls_clock_gate u_clock_gate_join (
+      .clk       (clk),
+      .enable    (join_valid && join_write_pointer == 3'(entry)),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      held_index <= join_index;
+      held_link  <= join_link;
     end
+
+    assign queued_index[entry] = held_index;
+    assign queued_link[entry]  = held_link;
   end
 
   // ------------------------------------------------------------------
@@ -194,13 +209,14 @@ module cls_pixel_list (
   end
 
   cls_ram_pixel u_pixel_ram (
-    .clk     (clk),
-    .en      (ram_enable),
-    .write   (ram_write),
-    .addr    (ram_addr),
-    .wr_data (ram_write_data),
-    .wr_mask (ram_write_mask),
-    .rd_data (ram_read_data)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .en        (ram_enable),
+    .write     (ram_write),
+    .addr      (ram_addr),
+    .wr_data   (ram_write_data),
+    .wr_mask   (ram_write_mask),
+    .rd_data   (ram_read_data)
   );
 
   assign walk_data = ram_read_data;

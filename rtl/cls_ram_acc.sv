@@ -5,6 +5,7 @@
 
 module cls_ram_acc (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
   output logic [31:0] rd_data,
@@ -60,10 +61,17 @@ module cls_ram_acc (
     rd_pending <= rd_en;
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_pending) begin
-      rd_data <= macro_dout;
-    end
+  logic rd_clk;
+
+  cls_clock_gate u_clock_gate_read (
+    .clk       (clk),
+    .enable    (rd_pending),
+    .test_mode (test_mode),
+    .gated_clk (rd_clk)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    rd_data <= macro_dout;
   end
 
 endmodule

@@ -5,6 +5,7 @@
 
 module cls_ram_pixel (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        en,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -41,10 +42,17 @@ module cls_ram_pixel (
     rd_pending <= en && !write;
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_pending) begin
-      rd_data <= macro_dout;
-    end
+  logic rd_clk;
+
+  cls_clock_gate u_clock_gate_read (
+    .clk       (clk),
+    .enable    (rd_pending),
+    .test_mode (test_mode),
+    .gated_clk (rd_clk)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    rd_data <= macro_dout;
   end
 
 endmodule

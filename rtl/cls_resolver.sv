@@ -9,6 +9,7 @@ module cls_resolver (
   /* verilator lint_off SYNCASYNCNET */
   input  logic                        rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic                        test_mode,
 
   // Events from the labeler
   input  logic [1:0]                  event_valid,
@@ -92,14 +93,30 @@ module cls_resolver (
 
   assign event_pushes = {2'd0, event_valid[0]} + {2'd0, event_valid[1]};
 
-  always_ff @(posedge clk) begin
-    if (event_valid[0]) begin
-      event_queue[event_write] <= event_data[0];
+  // The first event goes to the write slot and the second to the one
+  // after it, so each slot's source follows from the pointer alone
+  for (genvar entry = 0; entry < EVENT_DEPTH; entry++) begin : g_event_entry
+    logic   event_load;
+    logic   event_first;
+    logic   gated_clk;
+    event_t held;
+
+    assign event_first = event_write == 2'(entry);
+    assign event_load  = (event_valid[0] && event_first)
+                      || (event_valid[1] && event_write + 2'd1 == 2'(entry));
+
+    cls_clock_gate u_clock_gate_event (
+      .clk       (clk),
+      .enable    (event_load),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      held <= event_first ? event_data[0] : event_data[1];
     end
 
-    if (event_valid[1]) begin
-      event_queue[event_write + 2'd1] <= event_data[1];
-    end
+    assign event_queue[entry] = held;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -158,33 +175,36 @@ module cls_resolver (
   link_t       link_wr_data;
 
   cls_ram_label u_label_ram (
-    .clk     (clk),
-    .rd_en   (read_en),
-    .rd_addr (read_addr),
-    .rd_data (link_rd),
-    .wr_en   (link_wr_en),
-    .wr_addr (link_wr_addr),
-    .wr_data (link_wr_data)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .rd_en     (read_en),
+    .rd_addr   (read_addr),
+    .rd_data   (link_rd),
+    .wr_en     (link_wr_en),
+    .wr_addr   (link_wr_addr),
+    .wr_data   (link_wr_data)
   );
 
   cls_ram_acc u_acc_ram0 (
-    .clk     (clk),
-    .rd_en   (read_en),
-    .rd_addr (read_addr),
-    .rd_data (acc_rd_low),
-    .wr_en   (acc_wr_en),
-    .wr_addr (acc_wr_addr),
-    .wr_data (acc_wr_data[31:0])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .rd_en     (read_en),
+    .rd_addr   (read_addr),
+    .rd_data   (acc_rd_low),
+    .wr_en     (acc_wr_en),
+    .wr_addr   (acc_wr_addr),
+    .wr_data   (acc_wr_data[31:0])
   );
 
   cls_ram_acc u_acc_ram1 (
-    .clk     (clk),
-    .rd_en   (read_en),
-    .rd_addr (read_addr),
-    .rd_data (acc_rd_high),
-    .wr_en   (acc_wr_en),
-    .wr_addr (acc_wr_addr),
-    .wr_data (acc_wr_data[63:32])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .rd_en     (read_en),
+    .rd_addr   (read_addr),
+    .rd_data   (acc_rd_high),
+    .wr_en     (acc_wr_en),
+    .wr_addr   (acc_wr_addr),
+    .wr_data   (acc_wr_data[63:32])
   );
 
   // ------------------------------------------------------------------
@@ -239,12 +259,56 @@ module cls_resolver (
     end
   end
 
-  always_ff @(posedge clk) begin
-    acc_last_addr   <= acc_wr_addr;
-    acc_last_data   <= acc_wr_data;
-    acc_older_data  <= acc_last_data;
-    link_last_addr  <= link_wr_addr;
-    link_last_data  <= link_wr_data;
+  // Held writes load only with a write, since a select never reads
+  // them otherwise
+  logic acc_last_clk;
+  logic acc_older_clk;
+  logic link_last_clk;
+  logic link_older_clk;
+
+  cls_clock_gate u_clock_gate_acc_last (
+    .clk       (clk),
+    .enable    (acc_wr_en),
+    .test_mode (test_mode),
+    .gated_clk (acc_last_clk)
+  );
+
+  cls_clock_gate u_clock_gate_acc_older (
+    .clk       (clk),
+    .enable    (acc_last_valid),
+    .test_mode (test_mode),
+    .gated_clk (acc_older_clk)
+  );
+
+  cls_clock_gate u_clock_gate_link_last (
+    .clk       (clk),
+    .enable    (link_wr_en),
+    .test_mode (test_mode),
+    .gated_clk (link_last_clk)
+  );
+
+  cls_clock_gate u_clock_gate_link_older (
+    .clk       (clk),
+    .enable    (link_last_valid),
+    .test_mode (test_mode),
+    .gated_clk (link_older_clk)
+  );
+
+  always_ff @(posedge acc_last_clk) begin
+    acc_last_addr <= acc_wr_addr;
+    acc_last_data <= acc_wr_data;
+  end
+
+  always_ff @(posedge acc_older_clk) begin
+    acc_older_data <= acc_last_data;
+  end
+
+  always_ff @(posedge link_last_clk) begin
+    link_last_addr <= link_wr_addr;
+    link_last_data <= link_wr_data;
+  end
+
+  always_ff @(posedge link_older_clk) begin
     link_older_data <= link_last_data;
   end
 
@@ -473,14 +537,29 @@ module cls_resolver (
   // full, which leaves the events room to flow while the port catches up.
   assign join_busy        = join_fill >= 4'(JOIN_DEPTH / 2);
 
-  always_ff @(posedge clk) begin
-    if (join_pushes != 2'd0) begin
-      join_queue[join_write] <= join_first;
+  // As in the event queue, the first join goes to the write slot
+  for (genvar entry = 0; entry < JOIN_DEPTH; entry++) begin : g_join_entry
+    logic  join_load;
+    logic  join_slot_first;
+    logic  gated_clk;
+    join_t held;
+
+    assign join_slot_first = join_write == 3'(entry);
+    assign join_load       = (join_pushes != 2'd0 && join_slot_first)
+                          || (join_pushes == 2'd2 && join_write + 3'd1 == 3'(entry));
+
+    cls_clock_gate u_clock_gate_join (
+      .clk       (clk),
+      .enable    (join_load),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      held <= join_slot_first ? join_first : join_second;
     end
 
-    if (join_pushes == 2'd2) begin
-      join_queue[join_write + 3'd1] <= join_second;
-    end
+    assign join_queue[entry] = held;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -565,10 +644,22 @@ module cls_resolver (
   assign close_entry  = closure_queue[closure_read].closure;
   assign closure_pop  = close_valid && close_ready;
 
-  always_ff @(posedge clk) begin
-    if (closure_push) begin
-      closure_queue[closure_write] <= closure_new;
+  for (genvar entry = 0; entry < CLOSURE_DEPTH; entry++) begin : g_closure_entry
+    logic     gated_clk;
+    waiting_t held;
+
+    cls_clock_gate u_clock_gate_closure (
+      .clk       (clk),
+      .enable    (closure_push && closure_write == 3'(entry)),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      held <= closure_new;
     end
+
+    assign closure_queue[entry] = held;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -8,6 +8,7 @@ module cls_split_cell #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
 
   // Insertion of the newest pixel in rank order
@@ -70,15 +71,24 @@ module cls_split_cell #(
   assign insert_here = insert && above && !before_above;
   assign shift_down  = insert && above && before_above;
 
-  always_ff @(posedge clk) begin
-    if (insert_here) begin
-      sample <= insert_sample;
-      col    <= insert_col;
-      row    <= insert_row;
-    end else if (shift_down) begin
+  logic pixel_clk;
+
+  cls_clock_gate u_clock_gate_pixel (
+    .clk       (clk),
+    .enable    (insert_here || shift_down),
+    .test_mode (test_mode),
+    .gated_clk (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
+    if (before_above) begin
       sample <= before_sample;
       col    <= before_col;
       row    <= before_row;
+    end else begin
+      sample <= insert_sample;
+      col    <= insert_col;
+      row    <= insert_row;
     end
   end
 

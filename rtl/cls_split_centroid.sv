@@ -6,6 +6,7 @@
 module cls_split_centroid (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Sums of one peak
   input  logic        start,
@@ -110,38 +111,68 @@ module cls_split_centroid (
   // Operands and quotients
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      divisor        <= charge;
-      divisor_triple <= {2'b0, charge} + {1'b0, charge, 1'b0};
-      held_pixels    <= pixels;
-    end
+  logic operand_clk;
+  logic done_clk;
+  logic step_clk;
+  logic quotient_clk;
+
+  cls_clock_gate u_clock_gate_operand (
+    .clk       (clk),
+    .enable    (start),
+    .test_mode (test_mode),
+    .gated_clk (operand_clk)
+  );
+
+  cls_clock_gate u_clock_gate_done (
+    .clk       (clk),
+    .enable    (busy && step == 2'd3),
+    .test_mode (test_mode),
+    .gated_clk (done_clk)
+  );
+
+  cls_clock_gate u_clock_gate_step (
+    .clk       (clk),
+    .enable    (busy || start),
+    .test_mode (test_mode),
+    .gated_clk (step_clk)
+  );
+
+  cls_clock_gate u_clock_gate_quotient (
+    .clk       (clk),
+    .enable    (busy),
+    .test_mode (test_mode),
+    .gated_clk (quotient_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    divisor        <= charge;
+    divisor_triple <= {2'b0, charge} + {1'b0, charge, 1'b0};
+    held_pixels    <= pixels;
   end
 
   // Kept apart from the operands, which the next start may overwrite
-  always_ff @(posedge clk) begin
-    if (busy && step == 2'd3) begin
-      done_charge <= divisor;
-      done_pixels <= held_pixels;
-    end
+  always_ff @(posedge done_clk) begin
+    done_charge <= divisor;
+    done_pixels <= held_pixels;
   end
 
-  always_ff @(posedge clk) begin
-    if (busy) begin
-      remainder_x <= next_remainder_x;
-      remainder_y <= next_remainder_y;
-      low_x       <= {low_x[5:0], 2'b0};
-      low_y       <= {low_y[5:0], 2'b0};
-      quotient_x  <= {quotient_x[5:0], digit_x};
-      quotient_y  <= {quotient_y[5:0], digit_y};
-    end
-
+  always_ff @(posedge step_clk) begin
     if (start) begin
       remainder_x <= moment_x[21:5];
       remainder_y <= moment_y[21:5];
       low_x       <= {moment_x[4:0], 3'b0};
       low_y       <= {moment_y[4:0], 3'b0};
+    end else begin
+      remainder_x <= next_remainder_x;
+      remainder_y <= next_remainder_y;
+      low_x       <= {low_x[5:0], 2'b0};
+      low_y       <= {low_y[5:0], 2'b0};
     end
+  end
+
+  always_ff @(posedge quotient_clk) begin
+    quotient_x <= {quotient_x[5:0], digit_x};
+    quotient_y <= {quotient_y[5:0], digit_y};
   end
 
 endmodule

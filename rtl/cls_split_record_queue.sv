@@ -6,6 +6,7 @@
 module cls_split_record_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Finished records
   input  logic        push,
@@ -59,10 +60,22 @@ module cls_split_record_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accepted) begin
-      entry[write_pointer] <= push_data;
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic        gated_clk;
+    logic [63:0] held;
+
+    cls_clock_gate u_clock_gate_entry (
+      .clk       (clk),
+      .enable    (accepted && write_pointer == POINTER_BITS'(slot)),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      held <= push_data;
     end
+
+    assign entry[slot] = held;
   end
 
   assign rec_data = entry[read_pointer];

@@ -123,6 +123,7 @@ module cls_strip #(
   cls_resolver u_resolver (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_mode           (test_mode),
     .event_valid         (event_valid),
     .event_data          (event_data),
     .join_valid          (join_valid),
@@ -154,6 +155,7 @@ module cls_strip #(
   cls_pixel_list u_pixel_list (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .free_avail  (free_avail),
     .free_index  (free_index),
     .store_valid (store_valid),
