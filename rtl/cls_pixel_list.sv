@@ -57,31 +57,44 @@ module cls_pixel_list (
 
   logic [ENTRIES-1:0] free_map;
   logic [ENTRIES-1:0] free_map_next;
-  logic [GROUPS-1:0]  group_any;
-  logic [3:0]         group_first [GROUPS];
-  logic [3:0]         first_group;
+  logic [ENTRIES-1:0] kept_map;
+  logic [ENTRIES-1:0] taken_map;
+  logic [8:0]         kept_first;
+  logic [8:0]         taken_first;
 
-  always_comb begin
-    free_map_next = free_map;
+  // Two-level search, 16 groups of 16 entries, giving {any, index}
+  function automatic logic [8:0] first_free(input logic [ENTRIES-1:0] map);
+    logic [GROUPS-1:0] group_any;
+    logic [3:0]        group_first [GROUPS];
+    logic [3:0]        first_group;
 
-    if (store_valid) begin
-      free_map_next[free_index] = 1'b0;
-    end
-
-    if (free_valid) begin
-      free_map_next[free_addr] = 1'b1;
-    end
-  end
-
-  // Two-level search, 16 groups of 16 entries
-  always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      group_any[group]   = |free_map_next[16*group +: 16];
-      group_first[group] = first_of_16(free_map_next[16*group +: 16]);
+      group_any[group]   = |map[16*group +: 16];
+      group_first[group] = first_of_16(map[16*group +: 16]);
+    end
+
+    first_group = first_of_16(group_any);
+    first_free  = {|group_any, first_group, group_first[first_group]};
+  endfunction
+
+  // Both outcomes of a store are searched ahead, because store_valid
+  // comes late from the labeler. It then only picks one of the two.
+  always_comb begin
+    kept_map = free_map;
+    if (free_valid) begin
+      kept_map[free_addr] = 1'b1;
+    end
+
+    taken_map             = free_map;
+    taken_map[free_index] = 1'b0;
+    if (free_valid) begin
+      taken_map[free_addr] = 1'b1;
     end
   end
 
-  assign first_group = first_of_16(group_any);
+  assign kept_first    = first_free(kept_map);
+  assign taken_first   = first_free(taken_map);
+  assign free_map_next = store_valid ? taken_map : kept_map;
 
   // free_avail stays low in reset and rises one cycle after it ends
   always_ff @(posedge clk or negedge rst_n) begin
@@ -90,9 +103,8 @@ module cls_pixel_list (
       free_avail <= 1'b0;
       free_index <= '0;
     end else begin
-      free_map   <= free_map_next;
-      free_avail <= |group_any;
-      free_index <= {first_group, group_first[first_group]};
+      free_map                 <= free_map_next;
+      {free_avail, free_index} <= store_valid ? taken_first : kept_first;
     end
   end
 
