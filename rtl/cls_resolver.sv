@@ -361,6 +361,40 @@ module cls_resolver (
     prior_tail = base_link.tail;
   end
 
+  // Bounds of three, with the three compares side by side rather than
+  // one behind the other. Ties resolve as in a chain of two selects.
+  function automatic logic [9:0] min_of_three(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c);
+    logic b_below_a;
+    logic c_below_a;
+    logic c_below_b;
+
+    b_below_a = b < a;
+    c_below_a = c < a;
+    c_below_b = c < b;
+
+    if (b_below_a) begin
+      min_of_three = c_below_b ? c : b;
+    end else begin
+      min_of_three = c_below_a ? c : a;
+    end
+  endfunction
+
+  function automatic logic [7:0] max_of_three(input logic [7:0] a, input logic [7:0] b, input logic [7:0] c);
+    logic b_above_a;
+    logic c_above_a;
+    logic c_above_b;
+
+    b_above_a = b > a;
+    c_above_a = c > a;
+    c_above_b = c > b;
+
+    if (b_above_a) begin
+      max_of_three = c_above_b ? c : b;
+    end else begin
+      max_of_three = c_above_a ? c : a;
+    end
+  endfunction
+
   // Chain fields are set by the caller
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic acc_t merge_three(input acc_t a, input acc_t b, input acc_t c);
@@ -374,12 +408,9 @@ module cls_resolver (
     result           = a;
     result.count     = (count_sum > 8'd63) ? 6'd63 : count_sum[5:0];
     result.charge    = (charge_sum > 21'h7FFFF) ? 19'h7FFFF : charge_sum[18:0];
-    result.col_min   = (b.col_min < a.col_min) ? b.col_min : a.col_min;
-    result.col_min   = (c.col_min < result.col_min) ? c.col_min : result.col_min;
-    result.col_max   = (b.col_max > a.col_max) ? b.col_max : a.col_max;
-    result.col_max   = (c.col_max > result.col_max) ? c.col_max : result.col_max;
-    result.row_min   = (b.row_min < a.row_min) ? b.row_min : a.row_min;
-    result.row_min   = (c.row_min < result.row_min) ? c.row_min : result.row_min;
+    result.col_min   = 8'(min_of_three(10'(a.col_min), 10'(b.col_min), 10'(c.col_min)));
+    result.col_max   = max_of_three(a.col_max, b.col_max, c.col_max);
+    result.row_min   = min_of_three(a.row_min, b.row_min, c.row_min);
     result.truncated = a.truncated || b.truncated || c.truncated;
     result.dropped   = a.dropped || b.dropped || c.dropped;
     result.spare     = 2'd0;
