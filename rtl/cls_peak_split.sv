@@ -57,6 +57,17 @@ module cls_peak_split #(
     end
   endfunction
 
+  // Lowest set bit, with the bits below each one found as a prefix OR
+  // in five steps instead of the carry chain of an increment
+  function automatic logic [SLOTS-1:0] lowest_one(input logic [SLOTS-1:0] bits);
+    logic [SLOTS-1:0] below;
+    below = bits << 1;
+    for (int span = 1; span < SLOTS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    lowest_one = bits & ~below;
+  endfunction
+
   phase_t            phase;
   logic              split;
 
@@ -348,10 +359,9 @@ module cls_peak_split #(
 
   assign member_any  = |cell_member;
   assign peak_left   = |cell_record_peak;
-  assign pick_onehot = cell_member & (~cell_member + 1'b1);
-  assign peak_onehot = cell_record_peak & (~cell_record_peak + 1'b1);
+  assign pick_onehot = lowest_one(cell_member);
+  assign peak_onehot = lowest_one(cell_record_peak);
   assign peak_label  = encode(peak_onehot);
-  assign pick_last   = (cell_member & ~pick_onehot) == '0;
   assign pick        = phase == PHASE_SUM && member_any && !sum_stall;
   assign load_peak   = phase == PHASE_SUM && peak_left && (!member_any || (pick && pick_last));
 
@@ -373,19 +383,49 @@ module cls_peak_split #(
     end
   end
 
-  always_comb begin
-    pick_sample = '0;
-    pick_col    = '0;
-    pick_row    = '0;
+  // Operand select as a tree of two-way selects, lowest member first.
+  // Leaves are nodes SLOTS-1 onwards, and node n has children 2n+1 and
+  // 2n+2. With no member the tree gives the last slot, which no pick
+  // loads.
+  typedef struct packed {
+    logic        any;
+    logic        several;
+    logic [11:0] sample;
+    logic [4:0]  col;
+    logic [4:0]  row;
+  } pick_node_t;
 
+  pick_node_t pick_node [2 * SLOTS - 1];
+
+  always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (pick_onehot[slot]) begin
-        pick_sample = pick_sample | cell_sample[slot];
-        pick_col    = pick_col | cell_col[slot];
-        pick_row    = pick_row | cell_row[slot];
+      pick_node[SLOTS - 1 + slot].any     = cell_member[slot];
+      pick_node[SLOTS - 1 + slot].several = 1'b0;
+      pick_node[SLOTS - 1 + slot].sample  = cell_sample[slot];
+      pick_node[SLOTS - 1 + slot].col     = cell_col[slot];
+      pick_node[SLOTS - 1 + slot].row     = cell_row[slot];
+    end
+
+    for (int node = SLOTS - 2; node >= 0; node--) begin
+      pick_node[node].any     = pick_node[2 * node + 1].any || pick_node[2 * node + 2].any;
+      pick_node[node].several = pick_node[2 * node + 1].several || pick_node[2 * node + 2].several
+                             || (pick_node[2 * node + 1].any && pick_node[2 * node + 2].any);
+      if (pick_node[2 * node + 1].any) begin
+        pick_node[node].sample = pick_node[2 * node + 1].sample;
+        pick_node[node].col    = pick_node[2 * node + 1].col;
+        pick_node[node].row    = pick_node[2 * node + 1].row;
+      end else begin
+        pick_node[node].sample = pick_node[2 * node + 2].sample;
+        pick_node[node].col    = pick_node[2 * node + 2].col;
+        pick_node[node].row    = pick_node[2 * node + 2].row;
       end
     end
   end
+
+  assign pick_sample = pick_node[0].sample;
+  assign pick_col    = pick_node[0].col;
+  assign pick_row    = pick_node[0].row;
+  assign pick_last   = !pick_node[0].several;
 
   logic pick_clk;
 
