@@ -57,6 +57,17 @@ module cls_peak_split #(
     end
   endfunction
 
+  // Lowest set bit, with the bits below each one found as a prefix OR
+  // in five steps instead of the carry chain of an increment
+  function automatic logic [SLOTS-1:0] lowest_one(input logic [SLOTS-1:0] bits);
+    logic [SLOTS-1:0] below;
+    below = bits << 1;
+    for (int span = 1; span < SLOTS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    lowest_one = bits & ~below;
+  endfunction
+
   phase_t            phase;
   logic              split;
 
@@ -71,13 +82,10 @@ module cls_peak_split #(
   logic [4:0]        cell_row    [SLOTS];
   logic [4:0]        cell_label  [SLOTS];
 
-  // The unit has no clock gate or test logic of its own, the entry's
-  // spare bits are always 0, and no slot follows the last one.
-  logic       unused_test_mode;
+  // The entry's spare bits are always 0, and no slot follows the last
   logic [1:0] unused_spare;
   logic       unused_last_above;
 
-  assign unused_test_mode  = test_mode;
   assign unused_spare      = walk_data.spare;
   assign unused_last_above = cell_above[SLOTS - 1];
 
@@ -120,33 +128,38 @@ module cls_peak_split #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      cluster_tail      <= close_entry.tail;
-      cluster_col_min   <= close_entry.col_min;
-      cluster_row_min   <= close_entry.row_min;
-      cluster_count     <= close_entry.count;
-      cluster_truncated <= close_entry.truncated;
-      cluster_parity    <= close_entry.parity;
-    end
+  logic cluster_clk;
+
+  cls_clock_gate u_clock_gate_cluster (
+    .clk       (clk),
+    .enable    (accept),
+    .test_mode (test_mode),
+    .gated_clk (cluster_clk)
+  );
+
+  always_ff @(posedge cluster_clk) begin
+    cluster_tail      <= close_entry.tail;
+    cluster_col_min   <= close_entry.col_min;
+    cluster_row_min   <= close_entry.row_min;
+    cluster_count     <= close_entry.count;
+    cluster_truncated <= close_entry.truncated;
+    cluster_parity    <= close_entry.parity;
   end
 
   // Own columns as a window of column offsets
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      own_none <= close_entry.col_min > 8'(cls_pkg::OWN_LAST);
+  always_ff @(posedge cluster_clk) begin
+    own_none <= close_entry.col_min > 8'(cls_pkg::OWN_LAST);
 
-      if (close_entry.col_min >= 8'(cls_pkg::OWN_FIRST)) begin
-        own_low <= '0;
-      end else begin
-        own_low <= 5'(8'(cls_pkg::OWN_FIRST) - close_entry.col_min);
-      end
+    if (close_entry.col_min >= 8'(cls_pkg::OWN_FIRST)) begin
+      own_low <= '0;
+    end else begin
+      own_low <= 5'(8'(cls_pkg::OWN_FIRST) - close_entry.col_min);
+    end
 
-      if (close_entry.col_min + 8'd31 <= 8'(cls_pkg::OWN_LAST)) begin
-        own_high <= 5'd31;
-      end else begin
-        own_high <= 5'(8'(cls_pkg::OWN_LAST) - close_entry.col_min);
-      end
+    if (close_entry.col_min + 8'd31 <= 8'(cls_pkg::OWN_LAST)) begin
+      own_high <= 5'd31;
+    end else begin
+      own_high <= 5'(8'(cls_pkg::OWN_LAST) - close_entry.col_min);
     end
   end
 
@@ -236,12 +249,19 @@ module cls_peak_split #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrive) begin
-      insert_sample <= walk_data.sample;
-      insert_col    <= walk_data.col_low - cluster_col_min[4:0];
-      insert_row    <= walk_data.row_low - cluster_row_min[4:0];
-    end
+  logic arrive_clk;
+
+  cls_clock_gate u_clock_gate_arrive (
+    .clk       (clk),
+    .enable    (arrive),
+    .test_mode (test_mode),
+    .gated_clk (arrive_clk)
+  );
+
+  always_ff @(posedge arrive_clk) begin
+    insert_sample <= walk_data.sample;
+    insert_col    <= walk_data.col_low - cluster_col_min[4:0];
+    insert_row    <= walk_data.row_low - cluster_row_min[4:0];
   end
 
   // ------------------------------------------------------------------
@@ -339,10 +359,9 @@ module cls_peak_split #(
 
   assign member_any  = |cell_member;
   assign peak_left   = |cell_record_peak;
-  assign pick_onehot = cell_member & (~cell_member + 1'b1);
-  assign peak_onehot = cell_record_peak & (~cell_record_peak + 1'b1);
+  assign pick_onehot = lowest_one(cell_member);
+  assign peak_onehot = lowest_one(cell_record_peak);
   assign peak_label  = encode(peak_onehot);
-  assign pick_last   = (cell_member & ~pick_onehot) == '0;
   assign pick        = phase == PHASE_SUM && member_any && !sum_stall;
   assign load_peak   = phase == PHASE_SUM && peak_left && (!member_any || (pick && pick_last));
 
@@ -364,28 +383,65 @@ module cls_peak_split #(
     end
   end
 
-  always_comb begin
-    pick_sample = '0;
-    pick_col    = '0;
-    pick_row    = '0;
+  // Operand select as a tree of two-way selects, lowest member first.
+  // Leaves are nodes SLOTS-1 onwards, and node n has children 2n+1 and
+  // 2n+2. With no member the tree gives the last slot, which no pick
+  // loads.
+  typedef struct packed {
+    logic        any;
+    logic        several;
+    logic [11:0] sample;
+    logic [4:0]  col;
+    logic [4:0]  row;
+  } pick_node_t;
 
+  pick_node_t pick_node [2 * SLOTS - 1];
+
+  always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (pick_onehot[slot]) begin
-        pick_sample = pick_sample | cell_sample[slot];
-        pick_col    = pick_col | cell_col[slot];
-        pick_row    = pick_row | cell_row[slot];
+      pick_node[SLOTS - 1 + slot].any     = cell_member[slot];
+      pick_node[SLOTS - 1 + slot].several = 1'b0;
+      pick_node[SLOTS - 1 + slot].sample  = cell_sample[slot];
+      pick_node[SLOTS - 1 + slot].col     = cell_col[slot];
+      pick_node[SLOTS - 1 + slot].row     = cell_row[slot];
+    end
+
+    for (int node = SLOTS - 2; node >= 0; node--) begin
+      pick_node[node].any     = pick_node[2 * node + 1].any || pick_node[2 * node + 2].any;
+      pick_node[node].several = pick_node[2 * node + 1].several || pick_node[2 * node + 2].several
+                             || (pick_node[2 * node + 1].any && pick_node[2 * node + 2].any);
+      if (pick_node[2 * node + 1].any) begin
+        pick_node[node].sample = pick_node[2 * node + 1].sample;
+        pick_node[node].col    = pick_node[2 * node + 1].col;
+        pick_node[node].row    = pick_node[2 * node + 1].row;
+      end else begin
+        pick_node[node].sample = pick_node[2 * node + 2].sample;
+        pick_node[node].col    = pick_node[2 * node + 2].col;
+        pick_node[node].row    = pick_node[2 * node + 2].row;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pick) begin
-      operand_first  <= first_pending;
-      operand_last   <= pick_last;
-      operand_sample <= pick_sample;
-      operand_col    <= pick_col;
-      operand_row    <= pick_row;
-    end
+  assign pick_sample = pick_node[0].sample;
+  assign pick_col    = pick_node[0].col;
+  assign pick_row    = pick_node[0].row;
+  assign pick_last   = !pick_node[0].several;
+
+  logic pick_clk;
+
+  cls_clock_gate u_clock_gate_pick (
+    .clk       (clk),
+    .enable    (pick),
+    .test_mode (test_mode),
+    .gated_clk (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    operand_first  <= first_pending;
+    operand_last   <= pick_last;
+    operand_sample <= pick_sample;
+    operand_col    <= pick_col;
+    operand_row    <= pick_row;
   end
 
   // Multiply and accumulate. The first pixel of a peak waits while the
@@ -406,19 +462,26 @@ module cls_peak_split #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_step) begin
-      if (operand_first) begin
-        sum_charge <= 17'(operand_sample);
-        sum_x      <= 22'(product_x);
-        sum_y      <= 22'(product_y);
-        sum_pixels <= 6'd1;
-      end else begin
-        sum_charge <= sum_charge + 17'(operand_sample);
-        sum_x      <= sum_x + 22'(product_x);
-        sum_y      <= sum_y + 22'(product_y);
-        sum_pixels <= sum_pixels + 1'b1;
-      end
+  logic sum_clk;
+
+  cls_clock_gate u_clock_gate_sum (
+    .clk       (clk),
+    .enable    (sum_step),
+    .test_mode (test_mode),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (operand_first) begin
+      sum_charge <= 17'(operand_sample);
+      sum_x      <= 22'(product_x);
+      sum_y      <= 22'(product_y);
+      sum_pixels <= 6'd1;
+    end else begin
+      sum_charge <= sum_charge + 17'(operand_sample);
+      sum_x      <= sum_x + 22'(product_x);
+      sum_y      <= sum_y + 22'(product_y);
+      sum_pixels <= sum_pixels + 1'b1;
     end
   end
 
@@ -435,6 +498,7 @@ module cls_peak_split #(
   cls_split_centroid u_centroid (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .start       (centroid_start),
     .charge      (sum_charge),
     .moment_x    (sum_x),
@@ -530,6 +594,7 @@ module cls_peak_split #(
     ) u_cell (
       .clk           (clk),
       .rst_n         (rst_n),
+      .test_mode     (test_mode),
       .clear         (accept),
       .insert        (insert),
       .insert_sample (insert_sample),
@@ -614,10 +679,19 @@ module cls_peak_split #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic push_clk;
+
+  cls_clock_gate u_clock_gate_push (
+    .clk       (clk),
+    .enable    (centroid_done || accept),
+    .test_mode (test_mode),
+    .gated_clk (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
     if (centroid_done) begin
       push_record <= split_record;
-    end else if (accept) begin
+    end else begin
       push_record <= bbox_record;
     end
   end
@@ -625,6 +699,7 @@ module cls_peak_split #(
   cls_split_record_queue u_record_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .push      (push_valid),
     .push_data (push_record),
     .accepted  (ev_record),
