@@ -73,7 +73,8 @@
       "+case=comb",
       "+case=merges",
       "+case=random",
-      "+case=config"
+      "+case=config",
+      "+case=relabel"
     ]
   },
   "spec": "doc/specification.rst",

@@ -652,6 +652,161 @@ def case_merges():
     return Case("merges", [THRESHOLD] * model.STRIPS, [Frame(canvas.pixels, idle=100)])
 
 
+# ====================================================================
+# Relabel cases
+# ====================================================================
+
+FOLD_WIDTH = 5
+
+
+def row_runs(columns):
+    runs = []
+    for col in sorted(columns):
+        if runs and col == runs[-1][1] + 1:
+            runs[-1][1] = col
+        else:
+            runs.append([col, col])
+    return runs
+
+
+def fold_patterns():
+    # Every pair of five-column rows in which one run of the lower row
+    # folds two upper runs, or two lower runs share an upper run. A full
+    # third row then reads each replaced entry of the lower row.
+    patterns = []
+    for upper in range(1, 1 << FOLD_WIDTH):
+        for lower in range(1, 1 << FOLD_WIDTH):
+            above = row_runs(c for c in range(FOLD_WIDTH) if upper >> c & 1)
+            below = row_runs(c for c in range(FOLD_WIDTH) if lower >> c & 1)
+            touched = [{i for i, (low, high) in enumerate(above) if low <= last + 1 and high >= first - 1}
+                       for first, last in below]
+            several = any(len(runs) > 1 for runs in touched)
+            shared = any(touched[i] & touched[j] for i in range(len(below)) for j in range(i))
+            if not (several or shared):
+                continue
+            spots = {(0, c) for c in range(FOLD_WIDTH) if upper >> c & 1}
+            spots |= {(1, c) for c in range(FOLD_WIDTH) if lower >> c & 1}
+            spots |= {(2, c) for c in range(-1, FOLD_WIDTH + 1)}
+            patterns.append(spots)
+    return patterns
+
+
+# Each link of a zigzag adds two joins in two cycles, and the pixel list
+# writes one, so eleven waiting joins (the specification's full join
+# queue) would be reached at twelve links and pixels dropped.
+ZIGZAG_LINKS = 10
+
+
+def zigzag(rng, links):
+    # Each lower single folds the label that the one before it has just
+    # moved (north-west) and a fresh one (north-east)
+    spots = {(0, 2 * i) for i in range(links + 1)} | {(1, 2 * i + 1) for i in range(links)}
+    return random_samples(rng, spots)
+
+
+def singles_over_run(rng, count, gap):
+    # One run folds a chain of upper singles, one every `gap` columns
+    spots = {(0, gap * i) for i in range(count)}
+    spots |= {(1, c) for c in range(-1, gap * (count - 1) + 2)}
+    return random_samples(rng, spots)
+
+
+def two_level_chain(rng, groups):
+    # Singles fold upper pairs, then a run folds the singles' labels
+    spots = {(0, 2 * i) for i in range(2 * groups + 1)}
+    spots |= {(1, 4 * i + 1) for i in range(groups)} | {(1, 4 * i + 3) for i in range(groups)}
+    spots |= {(2, c) for c in range(4 * groups + 1)}
+    return random_samples(rng, spots)
+
+
+def row_end_fold(rng, late, contact, first=0, following=None):
+    # A run at `first` takes the upper bar's label, and a late run at
+    # `late` folds that label again through the bar's end, so its entries
+    # in both rows are replaced at the row's end. Pixels of the next row
+    # from lane column `following` then read the replaced entries.
+    bar_end = late - 1 if contact == "nw" else late
+    spots = {(0, c) for c in range(first + 3, bar_end + 1)}
+    spots |= {(1, c) for c in range(first, first + 3)}
+    spots |= {(1, c) for c in range(late, model.LANE_COLS if late % 2 else late + 1)}
+    if following is not None:
+        spots |= {(2, following), (2, following + 1)}
+    return random_samples(rng, spots)
+
+
+# Small clusters at both lane edges: a double fold in the last columns
+# of one row, then a fold or a move in the first columns of the next.
+ROW_END_FOLDS = [
+    ({130, 132}, {131}),
+    ({131, 133}, {132}),
+    ({130, 133}, {131, 132, 133}),
+    ({132}, {130, 133}),
+]
+ROW_START_FOLDS = [
+    ({0, 2}, {1}),
+    ({1, 3}, {2}),
+    ({0, 3}, {0, 1, 2, 3}),
+    ({0}, {1}),
+]
+
+
+def edge_folds(rng, end, start):
+    upper, lower = ROW_END_FOLDS[end]
+    spots = {(0, c) for c in upper} | {(1, c) for c in lower}
+    upper, lower = ROW_START_FOLDS[start]
+    spots |= {(1, c) for c in upper} | {(2, c) for c in lower}
+    return random_samples(rng, spots)
+
+
+LAST_ROW_FOLDS = [(133, "n"), (132, "nw"), (131, "n"), (133, "nw"), (132, "n"), (130, "nw")]
+DIRECTED_PITCH = 12
+
+
+def relabel_frame(rng, last_row, first_row):
+    canvas = Canvas()
+
+    # Row-end folds, then reads of the replaced entries at the next row's
+    # start. Strips take turns by row, since each pattern spans its lane.
+    directed = [row_end_fold(rng, late, contact, following=following)
+                for late in (130, 131, 132, 133) for contact in ("nw", "n")
+                for following in range(4)]
+    directed += [edge_folds(rng, end, start) for end in range(4) for start in range(4)]
+    for strip in range(model.STRIPS):
+        for slot, shape in enumerate(directed):
+            canvas.place(shape, 4 + DIRECTED_PITCH * slot + 4 * strip, 128 * strip)
+
+    # Folds at the frame's last columns, replaced during the closing pass
+    for strip in range(model.STRIPS):
+        late, contact = last_row[strip]
+        canvas.place(row_end_fold(rng, late, contact, first=110), model.FRAME_ROWS - 2, 128 * strip)
+
+    # Row 0 starts beside the closing pass of the frame before
+    for strip in range(model.STRIPS):
+        upper, lower = ROW_START_FOLDS[first_row[strip]]
+        shape = random_samples(rng, {(0, c) for c in upper} | {(1, c) for c in lower})
+        canvas.place(shape, 0, 128 * strip)
+
+    # Fold patterns and chains of three or more folded labels
+    makers = [lambda r, spots=spots: random_samples(r, spots) for spots in fold_patterns()]
+    makers += [lambda r, links=links: zigzag(r, links) for links in range(2, ZIGZAG_LINKS + 1)]
+    makers += [lambda r, count=count, gap=gap: singles_over_run(r, count, gap)
+               for count in range(3, 11) for gap in (2, 3)]
+    makers += [lambda r, groups=groups: two_level_chain(r, groups) for groups in range(2, 6)]
+    makers += [lambda r: comb_shape(r, r.randint(3, 6), r.randint(1, 3)) for _ in range(10)]
+    for strip in range(model.STRIPS):
+        for make in makers:
+            scatter(rng, canvas, 1, make, strip)
+    return canvas.pixels
+
+
+def case_relabel():
+    rng = random.Random(1212)
+    frames = [
+        Frame(relabel_frame(rng, LAST_ROW_FOLDS[:3], [0, 1, 2]), idle=100),
+        Frame(relabel_frame(rng, LAST_ROW_FOLDS[3:], [3, 2, 1]), flags=model.FLAG_LANE_IDLE),
+    ]
+    return Case("relabel", [THRESHOLD] * model.STRIPS, frames)
+
+
 def case_random():
     rng = random.Random(1010)
     flags = model.FLAG_READY_RANDOM | model.FLAG_LANE_IDLE
@@ -687,6 +842,7 @@ CASES = {
     "merges":       case_merges,
     "random":       case_random,
     "config":       case_config,
+    "relabel":      case_relabel,
 }
 
 

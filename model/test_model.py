@@ -237,6 +237,61 @@ class DirectedShapes(unittest.TestCase):
                                  [(1, model.SPLIT_MAX, 0)])
 
 
+    def test_fold_patterns_join_two_upper_runs(self):
+        patterns = gen_cases.fold_patterns()
+        self.assertEqual(len(patterns), 360)
+        rng = gen_cases.random.Random(5)
+        for spots in patterns:
+            shape = gen_cases.random_samples(rng, spots)
+            clusters = lane_clusters(placed({(r, c + 10): s for (r, c), s in shape.items()}, 1, 200), 1)
+            lower = max(clusters, key=lambda cluster: cluster.size)
+            self.assertEqual(sum(1 for row, _, _ in lower.pixels if row > 200),
+                             sum(1 for row, _ in shape if row > 0))
+            upper = gen_cases.row_runs(col for row, col, _ in lower.pixels if row == 200)
+            self.assertGreaterEqual(len(upper), 1)
+
+    def test_chains_fold_three_or_more_labels_in_one_row(self):
+        rng = gen_cases.random.Random(6)
+        shapes = [gen_cases.zigzag(rng, links) for links in (2, gen_cases.ZIGZAG_LINKS)]
+        shapes += [gen_cases.singles_over_run(rng, 3, gap) for gap in (2, 3)]
+        shapes.append(gen_cases.two_level_chain(rng, 2))
+        for shape in shapes:
+            upper = gen_cases.row_runs(col for row, col in shape if row == 0)
+            self.assertGreaterEqual(len(upper), 3)
+            self.assertLessEqual(len(shape), model.SPLIT_MAX)
+            self.assertEqual(len(lane_clusters(placed(shape, 1, 200), 1)), 1)
+
+    def test_row_end_fold_reaches_the_next_row_start(self):
+        rng = gen_cases.random.Random(7)
+        for late in (130, 131, 132, 133):
+            for contact in ("nw", "n"):
+                for following in range(4):
+                    shape = gen_cases.row_end_fold(rng, late, contact, following=following)
+                    self.assertEqual(max(col for row, col in shape if row == 1),
+                                     model.LANE_COLS - 1 if late % 2 else late)
+                    clusters = lane_clusters(placed(shape, 1, 300), 1)
+                    self.assertEqual(len(clusters), 1)
+                    self.assertEqual(clusters[0].last, (302, following + 1))
+
+    def test_edge_folds_give_clusters_at_both_lane_edges(self):
+        rng = gen_cases.random.Random(8)
+        for end in range(len(gen_cases.ROW_END_FOLDS)):
+            for start in range(len(gen_cases.ROW_START_FOLDS)):
+                clusters = lane_clusters(placed(gen_cases.edge_folds(rng, end, start), 1, 300), 1)
+                edges = sorted({min(col for _, col, _ in c.pixels) < 4 for c in clusters})
+                self.assertEqual(edges, [False, True])
+
+    def test_relabel_frames_follow_without_a_gap(self):
+        case = gen_cases.case_relabel()
+        self.assertEqual(case.frames[1].idle, 0)
+        self.assertTrue(case.frames[1].flags & model.FLAG_LANE_IDLE)
+        for frame in case.frames:
+            for strip in range(model.STRIPS):
+                self.assertTrue(any((model.FRAME_ROWS - 1, 128 * strip + col) in frame.pixels
+                                    for col in range(130, model.LANE_COLS)))
+                self.assertTrue(any((0, 128 * strip + col) in frame.pixels for col in range(4)))
+
+
 # ====================================================================
 # Frames, errors, configuration and resets
 # ====================================================================
