@@ -37,6 +37,7 @@ FLAG_APB_RESET    = 1 << 4
 FLAG_LANE_IDLE    = 1 << 5
 FLAG_THRESHOLDS   = 1 << 6
 FLAG_JOIN_DROPS   = 1 << 7
+FLAG_DENSE_IDLES  = 1 << 8
 
 # Expected record marks
 MAY_BE_LOST    = 1 << 31

@@ -802,7 +802,8 @@ def case_relabel():
     rng = random.Random(1212)
     frames = [
         Frame(relabel_frame(rng, LAST_ROW_FOLDS[:3], [0, 1, 2]), idle=100),
-        Frame(relabel_frame(rng, LAST_ROW_FOLDS[3:], [3, 2, 1]), flags=model.FLAG_LANE_IDLE),
+        Frame(relabel_frame(rng, LAST_ROW_FOLDS[3:], [3, 2, 1]),
+              flags=model.FLAG_LANE_IDLE | model.FLAG_DENSE_IDLES),
     ]
     return Case("relabel", [THRESHOLD] * model.STRIPS, frames)
 

@@ -54,6 +54,7 @@ module tb_bauru_cls;
   localparam int FLAG_APB_RESET      = 4;
   localparam int FLAG_LANE_IDLES     = 5;
   localparam int FLAG_THRESHOLDS     = 6;
+  localparam int FLAG_DENSE_IDLES    = 8;
 
   localparam int RESET_APB_CYCLES    = 8;
   localparam int START_RESET_CYCLES  = 10;
@@ -494,7 +495,10 @@ module tb_bauru_cls;
   endfunction
 
   function automatic bit lane_idle_draw(int f);
-    return frame_flags[f][FLAG_LANE_IDLES] && (next_random() % 8 == 0);
+    if (!frame_flags[f][FLAG_LANE_IDLES]) begin
+      return 1'b0;
+    end
+    return next_random() % (frame_flags[f][FLAG_DENSE_IDLES] ? 2 : 8) == 0;
   endfunction
 
   always @(posedge clk) begin
@@ -1190,7 +1194,10 @@ module tb_bauru_cls;
     // Watchdog
     watchdog_cycles = 400000;
     for (int f = 0; f < frame_count; f++) begin
-      watchdog_cycles += frame_idle[f] + (frame_flags[f][FLAG_LANE_IDLES] ? 2 : 1) * FRAME_SAMPLES + 20000;
+      watchdog_cycles += frame_idle[f] + FRAME_SAMPLES + 20000;
+      if (frame_flags[f][FLAG_LANE_IDLES]) begin
+        watchdog_cycles += (frame_flags[f][FLAG_DENSE_IDLES] ? 2 : 1) * FRAME_SAMPLES;
+      end
     end
     fork
       begin
