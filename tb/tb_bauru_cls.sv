@@ -44,6 +44,7 @@ module tb_bauru_cls;
   localparam int STATUS_CORE_RESET     = 4;
 
   localparam int COUNTER_RECORDS     = 6;
+  localparam int COUNTER_CLUSTERS    = 8;
   localparam int COUNTER_LIST_FREE   = 9;
   localparam int COUNTER_LIST_MIN    = 10;
 
@@ -967,6 +968,7 @@ module tb_bauru_cls;
     logic [31:0] records_out;
     logic [31:0] records_total;
     logic [31:0] status;
+    logic [31:0] unmapped;
 
     apb_write_check(REG_CTRL, CTRL_SNAPSHOT);
     poll_status(32'h1 << STATUS_SNAPSHOT_BUSY, 32'h0, "the counter snapshot");
@@ -990,6 +992,20 @@ module tb_bauru_cls;
           && value[k][COUNTER_LIST_FREE] !== 32'd256) begin
         report_error($sformatf("strip %0d LIST_FREE %0d after the drain, expected 256", k, value[k][COUNTER_LIST_FREE]), 1'b1);
       end
+
+      // A closed cluster held at least one entry
+      if (value[k][COUNTER_CLUSTERS] != 0 && value[k][COUNTER_LIST_MIN] >= 256) begin
+        report_error($sformatf("strip %0d LIST_MIN_FREE %0d after %0d clusters", k, value[k][COUNTER_LIST_MIN],
+                               value[k][COUNTER_CLUSTERS]), 1'b1);
+      end
+
+      // Counter slots past the last counter
+      for (int i = COUNTERS; i < 16; i++) begin
+        apb_read_check(REG_COUNTER + 12'(64 * k + 4 * i), unmapped, 1'b1);
+      end
+    end
+    for (int k = strips; k < 8; k++) begin
+      apb_read_check(REG_COUNTER + 12'(64 * k), unmapped, 1'b1);
     end
     apb_read_check(REG_RECORDS_OUT, records_out);
     if (expected_records_out !== 32'hFFFF_FFFF && records_out !== expected_records_out) begin
