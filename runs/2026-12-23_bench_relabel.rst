@@ -34,16 +34,18 @@ a random start (seed 7). The results are listed below.
 Check                              Before       After
 ================================== ============ ============
 Runs in ``design.json``            11           12
-Verilator, all runs (run_bench.sh) 17.7 s       21.7 s
+Verilator, all runs (run_bench.sh) 17.7 s       21.7 to 28.4 s
 Verilator, ``relabel`` alone                    3.3 to 4.5 s
 Simulator, ``relabel`` alone                    6.4 to 9.3 s
-Sign-off RTL simulation                         20.7 to 22.9 s
+Sign-off RTL simulation            13.3 s       20.7 to 27.4 s
 Lines covered                      100%         100%
 Branches covered                   99.2%        99.2% (521/525)
 Mutants caught                     27 of 30     27 of 30
 Control mutants caught             19 of 20     19 of 20
 ================================== ============ ============
 
+The spread of the times comes from the load of the machine, and the
+highest figures stay under the 40 s that the bench allows.
 ``signoff run --only design,bench,coverage,mutants`` passed every group
 (bench 16 of 16 items). The draw of mutants depends only on the RTL's
 text, so it is the same draw as in runs/2026-12-23_bench_mutants.rst,
@@ -66,7 +68,34 @@ are lines 470, 551 and 667 of the labeler and the test-mode arm of the
 reset synchronizer. The relabel run, the lane idles in one cycle of two
 included, reaches none of the three labeler branches.
 
-2 Join queue overflow
+2 Second draw
+=============
+
+A second draw of mutants (``--seed 2``) caught 25 of 30 over all
+modules, below the bar of 26, and 18 of 20 in control logic. Two of its
+survivors were answered by new testbench checks. A strip that closed a
+cluster must read ``LIST_MIN_FREE`` below 256, and the counter slots 11
+to 15 of every strip and those of absent strips must give the error
+response. The same draw then caught 26 of 30 and 19 of 20. These
+survive.
+
+================================================= =======================================
+Mutant                                            Status
+================================================= =======================================
+merger ``out_valid`` in ``after_last``            open, the round robin order is not
+                                                  checked
+threshold pipe, ``stage[STAGES-1]`` bit 0         open, it moves only the cycle in which
+                                                  a new threshold reaches the strip, and
+                                                  every commit comes at least 400 cycles
+                                                  before its frame
+labeler ``side_a == NO_LABEL`` stuck at 1         open
+labeler ``close_cut``, ``!pass_active`` at 0      open, beside the uncovered cut on the
+                                                  last step of a closing pass
+labeler ``fresh``, ``NO_LABEL`` bit 0 (strip 2)   open, it differs from the design for
+                                                  one label value only
+================================================= =======================================
+
+3 Join queue overflow
 =====================
 
 While the chains were sized, a zigzag of 29 pixels (15 singles at every
@@ -92,7 +121,7 @@ bench does not hold this zigzag yet, because every run that contains it
 fails on the current RTL, and the relabel run stops at 10 links so that
 the model's records stay exact.
 
-3 Not run
+4 Not run
 =========
 
 The gate-level runs (``gatesim``) were not run. The merged RTL of the
