@@ -44,6 +44,7 @@ module tb_bauru_cls;
   localparam int STATUS_CORE_RESET     = 4;
 
   localparam int COUNTER_RECORDS     = 6;
+  localparam int COUNTER_CLUSTERS    = 8;
   localparam int COUNTER_LIST_FREE   = 9;
   localparam int COUNTER_LIST_MIN    = 10;
 
@@ -54,6 +55,7 @@ module tb_bauru_cls;
   localparam int FLAG_APB_RESET      = 4;
   localparam int FLAG_LANE_IDLES     = 5;
   localparam int FLAG_THRESHOLDS     = 6;
+  localparam int FLAG_DENSE_IDLES    = 8;
 
   localparam int RESET_APB_CYCLES    = 8;
   localparam int START_RESET_CYCLES  = 10;
@@ -494,7 +496,10 @@ module tb_bauru_cls;
   endfunction
 
   function automatic bit lane_idle_draw(int f);
-    return frame_flags[f][FLAG_LANE_IDLES] && (next_random() % 8 == 0);
+    if (!frame_flags[f][FLAG_LANE_IDLES]) begin
+      return 1'b0;
+    end
+    return next_random() % (frame_flags[f][FLAG_DENSE_IDLES] ? 2 : 8) == 0;
   endfunction
 
   always @(posedge clk) begin
@@ -963,6 +968,7 @@ module tb_bauru_cls;
     logic [31:0] records_out;
     logic [31:0] records_total;
     logic [31:0] status;
+    logic [31:0] unmapped;
 
     apb_write_check(REG_CTRL, CTRL_SNAPSHOT);
     poll_status(32'h1 << STATUS_SNAPSHOT_BUSY, 32'h0, "the counter snapshot");
@@ -986,6 +992,20 @@ module tb_bauru_cls;
           && value[k][COUNTER_LIST_FREE] !== 32'd256) begin
         report_error($sformatf("strip %0d LIST_FREE %0d after the drain, expected 256", k, value[k][COUNTER_LIST_FREE]), 1'b1);
       end
+
+      // A closed cluster held at least one entry
+      if (value[k][COUNTER_CLUSTERS] != 0 && value[k][COUNTER_LIST_MIN] >= 256) begin
+        report_error($sformatf("strip %0d LIST_MIN_FREE %0d after %0d clusters", k, value[k][COUNTER_LIST_MIN],
+                               value[k][COUNTER_CLUSTERS]), 1'b1);
+      end
+
+      // Counter slots past the last counter
+      for (int i = COUNTERS; i < 16; i++) begin
+        apb_read_check(REG_COUNTER + 12'(64 * k + 4 * i), unmapped, 1'b1);
+      end
+    end
+    for (int k = strips; k < 8; k++) begin
+      apb_read_check(REG_COUNTER + 12'(64 * k), unmapped, 1'b1);
     end
     apb_read_check(REG_RECORDS_OUT, records_out);
     if (expected_records_out !== 32'hFFFF_FFFF && records_out !== expected_records_out) begin
@@ -1190,7 +1210,10 @@ module tb_bauru_cls;
     // Watchdog
     watchdog_cycles = 400000;
     for (int f = 0; f < frame_count; f++) begin
-      watchdog_cycles += frame_idle[f] + (frame_flags[f][FLAG_LANE_IDLES] ? 2 : 1) * FRAME_SAMPLES + 20000;
+      watchdog_cycles += frame_idle[f] + FRAME_SAMPLES + 20000;
+      if (frame_flags[f][FLAG_LANE_IDLES]) begin
+        watchdog_cycles += (frame_flags[f][FLAG_DENSE_IDLES] ? 2 : 1) * FRAME_SAMPLES;
+      end
     end
     fork
       begin
