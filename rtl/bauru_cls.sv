@@ -186,6 +186,7 @@ module bauru_cls #(
     ) u_record_skid (
       .clk       (clk),
       .rst_n     (core_reset_n),
+      .test_mode (test_mode),
       .in_valid  (record_valid),
       .in_ready  (record_ready),
       .in_data   (record_data),
@@ -228,6 +229,7 @@ module bauru_cls #(
   ) u_record_fifo (
     .clk       (clk),
     .rst_n     (core_reset_n),
+    .test_mode (test_mode),
     .in_valid  (merged_valid),
     .in_ready  (merged_ready),
     .in_data   (merged_data),
@@ -243,6 +245,7 @@ module bauru_cls #(
   ) u_record_output (
     .clk       (clk),
     .rst_n     (core_reset_n),
+    .test_mode (test_mode),
     .in_valid  (fifo_valid),
     .in_ready  (fifo_ready),
     .in_data   (fifo_data),
@@ -283,6 +286,7 @@ module bauru_cls #(
   ) u_apb_regs (
     .clk                    (apb_clk),
     .rst_n                  (apb_reset_n),
+    .test_mode              (test_mode),
     .apb_addr               (apb_addr),
     .apb_sel                (apb_sel),
     .apb_enable             (apb_enable),
@@ -309,6 +313,7 @@ module bauru_cls #(
   ) u_config (
     .clk                    (clk),
     .rst_n                  (core_reset_n),
+    .test_mode              (test_mode),
     .config_request         (config_request),
     .config_ack             (config_ack),
     .config_wanted          (config_wanted),

@@ -8,6 +8,7 @@ module cls_apb_regs #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
 
   // APB3 completer
   input  logic [11:0]             apb_addr,
@@ -124,6 +125,7 @@ module cls_apb_regs #(
   logic                    is_threshold;
   logic                    is_counter;
   logic [STRIPS-1:0][11:0] staging_threshold;
+  logic                    select_clk;
 
   logic                    bus_unused;
 
@@ -140,12 +142,19 @@ module cls_apb_regs #(
 
   // Counter select for the multiplexer in the core, registered in the
   // setup phase so that it is steady by the access phase
-  always_ff @(posedge clk or negedge rst_n) begin
+  cls_clock_gate u_clock_gate_select (
+    .clk       (clk),
+    .enable    (apb_sel && !apb_enable),
+    .test_mode (test_mode),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_strip       <= '0;
       read_index       <= '0;
       read_records_out <= 1'b0;
-    end else if (apb_sel && !apb_enable) begin
+    end else begin
       read_strip       <= counter_strip;
       read_index       <= counter_index;
       read_records_out <= (word == WORD_RECORDS_OUT);
@@ -236,16 +245,25 @@ module cls_apb_regs #(
   // Staging registers
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      staging_threshold <= '0;
-    end else if (write_enable && is_threshold) begin
-      for (int k = 0; k < STRIPS; k++) begin
-        if (threshold_index == 4'(k)) begin
-          staging_threshold[k] <= apb_wdata[11:0];
-        end
+  for (genvar k = 0; k < STRIPS; k++) begin : g_staging
+
+    logic staging_clk;
+
+    cls_clock_gate u_clock_gate_staging (
+      .clk       (clk),
+      .enable    (write_enable && is_threshold && (threshold_index == 4'(k))),
+      .test_mode (test_mode),
+      .gated_clk (staging_clk)
+    );
+
+    always_ff @(posedge staging_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        staging_threshold[k] <= '0;
+      end else begin
+        staging_threshold[k] <= apb_wdata[11:0];
       end
     end
+
   end
 
   // ------------------------------------------------------------------
@@ -254,6 +272,7 @@ module cls_apb_regs #(
 
   logic config_commit;
   logic config_start;
+  logic held_clk;
 
   // A commit while busy is dropped. After a core reset the held set goes
   // again, once software has committed since the APB reset.
@@ -279,10 +298,15 @@ module cls_apb_regs #(
 
   // The held set has no reset, so an APB reset never offers the core a
   // cleared set.
-  always_ff @(posedge clk) begin
-    if (config_commit) begin
-      held_threshold <= staging_threshold;
-    end
+  cls_clock_gate u_clock_gate_held (
+    .clk       (clk),
+    .enable    (config_commit),
+    .test_mode (test_mode),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_threshold <= staging_threshold;
   end
 
   // ------------------------------------------------------------------

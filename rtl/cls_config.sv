@@ -8,6 +8,7 @@ module cls_config #(
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   test_mode,
 
   // Configuration crossing from the APB side
   input  logic                                   config_request,
@@ -42,6 +43,7 @@ module cls_config #(
   logic config_request_sync;
   logic config_capture;
   logic config_started;
+  logic config_clk;
 
   // Crossing apb_clk to clk by synchronizer (configuration request)
   cls_sync u_config_request_sync (
@@ -77,11 +79,16 @@ module cls_config #(
     end
   end
 
+  cls_clock_gate u_clock_gate_config (
+    .clk       (clk),
+    .enable    (config_capture),
+    .test_mode (test_mode),
+    .gated_clk (config_clk)
+  );
+
   // Crossing apb_clk to clk as qualified data (held set, enabled by config_request_sync)
-  always_ff @(posedge clk) begin
-    if (config_capture) begin
-      cfg_threshold <= held_threshold;
-    end
+  always_ff @(posedge config_clk) begin
+    cfg_threshold <= held_threshold;
   end
 
   // ------------------------------------------------------------------
@@ -102,22 +109,43 @@ module cls_config #(
   // Each counter is kept in two halves. The high half steps on a flag
   // registered when the low half reaches 0xFFFF, so that no carry runs
   // through 32 bits in one cycle and the value is exact in every cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count_low      <= '0;
-      count_high     <= '0;
-      count_low_full <= '0;
-    end else begin
-      for (int n = 0; n < COUNTS; n++) begin
-        if (count_step[n]) begin
-          count_low[n]      <= count_low[n] + 1'b1;
-          count_low_full[n] <= (count_low[n] == 16'hFFFE);
-          if (count_low_full[n]) begin
-            count_high[n] <= count_high[n] + 1'b1;
-          end
-        end
+  for (genvar n = 0; n < COUNTS; n++) begin : g_count
+
+    logic low_clk;
+    logic high_clk;
+
+    cls_clock_gate u_clock_gate_low (
+      .clk       (clk),
+      .enable    (count_step[n]),
+      .test_mode (test_mode),
+      .gated_clk (low_clk)
+    );
+
+    cls_clock_gate u_clock_gate_high (
+      .clk       (clk),
+      .enable    (count_step[n] && count_low_full[n]),
+      .test_mode (test_mode),
+      .gated_clk (high_clk)
+    );
+
+    always_ff @(posedge low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_low[n]      <= '0;
+        count_low_full[n] <= 1'b0;
+      end else begin
+        count_low[n]      <= count_low[n] + 1'b1;
+        count_low_full[n] <= (count_low[n] == 16'hFFFE);
       end
     end
+
+    always_ff @(posedge high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_high[n] <= '0;
+      end else begin
+        count_high[n] <= count_high[n] + 1'b1;
+      end
+    end
+
   end
 
   always_comb begin
@@ -153,6 +181,7 @@ module cls_config #(
   logic [COUNTS-1:0][31:0] snapshot_count;
   logic [STRIPS-1:0][8:0]  snapshot_list_free;
   logic [STRIPS-1:0][8:0]  snapshot_list_min_free;
+  logic                    records_snapshot_clk;
 
   // Crossing apb_clk to clk by synchronizer (snapshot request)
   cls_sync u_snapshot_request_sync (
@@ -175,12 +204,34 @@ module cls_config #(
   // The copy takes the counters before this cycle's events, so an event
   // in the cycle of the copy is counted after it. The minimum includes
   // the copied free count, so LIST_MIN_FREE never reads above LIST_FREE.
-  always_ff @(posedge clk) begin
-    if (snapshot_copy) begin
-      snapshot_count         <= count_value;
-      snapshot_list_free     <= list_free;
-      snapshot_list_min_free <= list_min_next;
+  for (genvar k = 0; k < STRIPS; k++) begin : g_snapshot
+
+    logic snapshot_clk;
+
+    cls_clock_gate u_clock_gate_snapshot (
+      .clk       (clk),
+      .enable    (snapshot_copy),
+      .test_mode (test_mode),
+      .gated_clk (snapshot_clk)
+    );
+
+    always_ff @(posedge snapshot_clk) begin
+      snapshot_count[k * EVENTS +: EVENTS] <= count_value[k * EVENTS +: EVENTS];
+      snapshot_list_free[k]                <= list_free[k];
+      snapshot_list_min_free[k]            <= list_min_next[k];
     end
+
+  end
+
+  cls_clock_gate u_clock_gate_records_snapshot (
+    .clk       (clk),
+    .enable    (snapshot_copy),
+    .test_mode (test_mode),
+    .gated_clk (records_snapshot_clk)
+  );
+
+  always_ff @(posedge records_snapshot_clk) begin
+    snapshot_count[COUNTS-1] <= count_value[COUNTS-1];
   end
 
   // Read multiplexer, kept beside the snapshot set so that 32 bits rather

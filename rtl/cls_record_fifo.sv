@@ -8,6 +8,7 @@ module cls_record_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   // Write side, from the merger
   input  logic             in_valid,
@@ -66,11 +67,22 @@ module cls_record_fifo #(
     end
   end
 
-  // Storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= in_data;
+  // Storage, one clock gate per entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+
+    logic entry_clk;
+
+    cls_clock_gate u_clock_gate_entry (
+      .clk       (clk),
+      .enable    (push && (write_pointer == POINTER_BITS'(i))),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= in_data;
     end
+
   end
 
   assign out_data = entry[read_pointer];

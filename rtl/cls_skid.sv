@@ -8,6 +8,7 @@ module cls_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   // Upstream
   input  logic             in_valid,
@@ -25,6 +26,9 @@ module cls_skid #(
   logic             in_fire;
   logic             out_free;
   logic             out_load;
+  logic             spare_load;
+  logic             out_clk;
+  logic             spare_clk;
 
   assign in_ready = !spare_valid;
   assign in_fire  = in_valid && in_ready;
@@ -48,17 +52,31 @@ module cls_skid #(
     end
   end
 
-  // Data registers
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data <= spare_valid ? spare_data : in_data;
-    end
+  // Data registers. In the output stage out_ready is rec_ready, which
+  // then reaches the enable of the output register's clock gate and must
+  // meet its setup at the gate's clock pin, ahead of the register's.
+  assign spare_load = !out_free && in_fire;
+
+  cls_clock_gate u_clock_gate_output (
+    .clk       (clk),
+    .enable    (out_load),
+    .test_mode (test_mode),
+    .gated_clk (out_clk)
+  );
+
+  cls_clock_gate u_clock_gate_spare (
+    .clk       (clk),
+    .enable    (spare_load),
+    .test_mode (test_mode),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= spare_valid ? spare_data : in_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (!out_free && in_fire) begin
-      spare_data <= in_data;
-    end
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
   end
 
 endmodule
