@@ -301,6 +301,56 @@ handshake. ``STATUS.SNAPSHOT_BUSY`` is 1 until the snapshot has landed.
 Counter registers read the snapshot set. An event in the cycle of the
 copy is counted after it.
 
+3.6 Clock gating and test mode
+------------------------------
+
+Register banks that load together under one enable take their clock
+through a clock gate, the kit's ``sg13g2_slgcp_1`` behind the wrapper
+``cls_clock_gate``. The gate's latch is open while its clock is low, and
+the gated clock pulses in every cycle whose enable was high before the
+rising edge. A gated bank therefore loads in exactly the cycles in which
+it loaded as an enabled register, and nothing seen at the ports changes.
+Every gate serves at least 8 flops, and a flop behind a gate keeps its
+reset. Gate instances are named ``u_clock_gate_*``.
+
+The gated banks are listed below, with their counts for three strips.
+
+=========================== ======== ======= ===== ====================================
+Bank                        Clock    Flops   Gates Enable
+=========================== ======== ======= ===== ====================================
+Record FIFO entry           clk      64      16    write to that entry
+Strip skid output register  clk      64      3     output register loads
+Strip skid spare entry      clk      64      3     spare entry loads
+Output register             clk      64      1     output register loads
+Output spare entry          clk      64      1     spare entry loads
+Core configuration copy     clk      36      1     capture on a rising request
+Counter low half and flag   clk      17      28    counted event
+Counter high half           clk      16      28    counted event with low half full
+Strip counter snapshot      clk      306     3     snapshot copy
+Records-out snapshot        clk      32      1     snapshot copy
+Staging register            apb_clk  12      3     write of ``THRESHOLD[k]``
+Held configuration set      apb_clk  36      1     accepted commit
+Counter select              apb_clk  8       1     APB setup phase
+=========================== ======== ======= ===== ====================================
+
+The test enable of every gate is ``test_mode``, not ``scan_en``.
+``test_mode`` is static for a whole test session, so every gate is open
+for the session and every flop behind a gate is clocked in each shift
+and each capture cycle, whatever the chains have loaded into the enable
+logic. Its pin needs no timing in either mode, because it is held by case
+analysis (0 in ``func``, 1 in ``shift``), where ``scan_en`` would have to
+reach every gate within one cycle.
+
+With ``test_mode`` as the test enable, a capture cycle never exercises
+the gate's enable logic. The enable's fan-in, the latch and the output
+gating of each ``sg13g2_slgcp_1`` are therefore not tested by scan. They
+are covered only by the functional testbench.
+
+``test_mode`` must be held low in operation. When it is high every gated
+bank loads in every cycle, which overwrites FIFO entries, configuration
+and snapshot registers, and the reset synchronizers pass their reset
+pins straight through.
+
 4 Resolver protocol
 ===================
 
