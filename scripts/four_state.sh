@@ -50,7 +50,8 @@ mkdir -p "$build"
 # --------------------------------------------------------------------
 
 # The SRAM models come first in both runs. A netlist also takes the
-# kit's cell models, the RTL takes design.json's file list.
+# kit's cell models, the RTL takes design.json's file list and the
+# testbench's model of the clock gate cell.
 python3 - "$build/files.f" "$netlist" "${replacements[@]}" <<'EOF' || fail "source list not written"
 import json, os, sys
 
@@ -74,6 +75,7 @@ else:
     if unused:
         sys.exit("not an RTL file: " + " ".join(sorted(unused)))
     files += [replace.get(name, name) for name in design["files"]]
+    files.append("tb/sg13g2_slgcp_1.sv")
 files.append("tb/tb_four_state.sv")
 missing = [name for name in files if not os.path.isfile(name)]
 if missing:
