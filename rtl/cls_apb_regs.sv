@@ -141,10 +141,12 @@ module cls_apb_regs #(
   assign is_counter   = (word >= WORD_COUNTERS) && (counter_word < 10'(16 * STRIPS)) && (counter_index < COUNTERS);
 
   // Counter select for the multiplexer in the core, registered in the
-  // setup phase so that it is steady by the access phase
+  // setup phase so that it is steady by the access phase. Reset opens
+  // this gate and the staging gates, so that the registers are cleared
+  // at a clock edge even when a simulation sees no falling reset.
   cls_clock_gate u_clock_gate_select (
     .clk       (clk),
-    .enable    (apb_sel && !apb_enable),
+    .enable    ((apb_sel && !apb_enable) || !rst_n),
     .test_mode (test_mode),
     .gated_clk (select_clk)
   );
@@ -251,7 +253,7 @@ module cls_apb_regs #(
 
     cls_clock_gate u_clock_gate_staging (
       .clk       (clk),
-      .enable    (write_enable && is_threshold && (threshold_index == 4'(k))),
+      .enable    ((write_enable && is_threshold && (threshold_index == 4'(k))) || !rst_n),
       .test_mode (test_mode),
       .gated_clk (staging_clk)
     );

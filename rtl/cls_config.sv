@@ -109,6 +109,9 @@ module cls_config #(
   // Each counter is kept in two halves. The high half steps on a flag
   // registered when the low half reaches 0xFFFF, so that no carry runs
   // through 32 bits in one cycle and the value is exact in every cycle.
+  // Reset also opens the counters' gates. Without a clock edge in reset,
+  // a simulation that starts with the synchronized reset already low
+  // would never clear them.
   for (genvar n = 0; n < COUNTS; n++) begin : g_count
 
     logic low_clk;
@@ -116,14 +119,14 @@ module cls_config #(
 
     cls_clock_gate u_clock_gate_low (
       .clk       (clk),
-      .enable    (count_step[n]),
+      .enable    (count_step[n] || !rst_n),
       .test_mode (test_mode),
       .gated_clk (low_clk)
     );
 
     cls_clock_gate u_clock_gate_high (
       .clk       (clk),
-      .enable    (count_step[n] && count_low_full[n]),
+      .enable    ((count_step[n] && count_low_full[n]) || !rst_n),
       .test_mode (test_mode),
       .gated_clk (high_clk)
     );
