@@ -311,27 +311,32 @@ the gated clock pulses in every cycle whose enable was high before the
 rising edge. A gated bank therefore loads in exactly the cycles in which
 it loaded as an enabled register, and nothing seen at the ports changes.
 Every gate serves at least 8 flops, and a flop behind a gate keeps its
-reset. Gate instances are named ``u_clock_gate_*``.
+reset. A bank with a reset is also clocked while its domain is in reset,
+as it was without the gate. Gate instances are named ``u_clock_gate_*``.
 
-The gated banks are listed below, with their counts for three strips.
+The gated banks are listed below. The flops are counted for one gate,
+and the gates for three strips.
 
-=========================== ======== ======= ===== ====================================
+=========================== ======== ======= ===== ==========================================
 Bank                        Clock    Flops   Gates Enable
-=========================== ======== ======= ===== ====================================
+=========================== ======== ======= ===== ==========================================
 Record FIFO entry           clk      64      16    write to that entry
 Strip skid output register  clk      64      3     output register loads
 Strip skid spare entry      clk      64      3     spare entry loads
 Output register             clk      64      1     output register loads
 Output spare entry          clk      64      1     spare entry loads
 Core configuration copy     clk      36      1     capture on a rising request
-Counter low half and flag   clk      17      28    counted event
-Counter high half           clk      16      28    counted event with low half full
+Counter low half and flag   clk      17      28    counted event, or reset
+Counter high half           clk      16      28    counted event with low half full, or reset
 Strip counter snapshot      clk      306     3     snapshot copy
 Records-out snapshot        clk      32      1     snapshot copy
-Staging register            apb_clk  12      3     write of ``THRESHOLD[k]``
+Staging register            apb_clk  12      3     write of ``THRESHOLD[k]``, or reset
 Held configuration set      apb_clk  36      1     accepted commit
-Counter select              apb_clk  8       1     APB setup phase
-=========================== ======== ======= ===== ====================================
+Counter select              apb_clk  8       1     APB setup phase, or reset
+=========================== ======== ======= ===== ==========================================
+
+At three strips the 90 gates serve 3,526 of the block's 19,967 flops
+(17.7%).
 
 The test enable of every gate is ``test_mode``, not ``scan_en``.
 ``test_mode`` is static for a whole test session, so every gate is open
