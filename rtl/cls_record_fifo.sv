@@ -24,14 +24,14 @@ module cls_record_fifo #(
   localparam int POINTER_BITS = 4;
   localparam int DEPTH        = 1 << POINTER_BITS;
 
-  logic [WIDTH-1:0]        entry [DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]   count;
-  logic                    full;
-  logic                    empty;
-  logic                    push;
-  logic                    pop;
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [POINTER_BITS-1:0]     write_pointer;
+  logic [POINTER_BITS-1:0]     read_pointer;
+  logic [POINTER_BITS:0]       count;
+  logic                        full;
+  logic                        empty;
+  logic                        push;
+  logic                        pop;
 
   assign in_ready  = !full;
   assign out_valid = !empty;
@@ -67,7 +67,8 @@ module cls_record_fifo #(
     end
   end
 
-  // Storage, one clock gate per entry
+  // Storage, one clock gate per entry. The entries are a packed array,
+  // so that no tool takes them for a memory with sixteen write clocks.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
 
     logic entry_clk;
