@@ -8,6 +8,7 @@ module cls_record_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   // Write side, from the merger
   input  logic             in_valid,
@@ -23,14 +24,14 @@ module cls_record_fifo #(
   localparam int POINTER_BITS = 4;
   localparam int DEPTH        = 1 << POINTER_BITS;
 
-  logic [WIDTH-1:0]        entry [DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]   count;
-  logic                    full;
-  logic                    empty;
-  logic                    push;
-  logic                    pop;
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [POINTER_BITS-1:0]     write_pointer;
+  logic [POINTER_BITS-1:0]     read_pointer;
+  logic [POINTER_BITS:0]       count;
+  logic                        full;
+  logic                        empty;
+  logic                        push;
+  logic                        pop;
 
   assign in_ready  = !full;
   assign out_valid = !empty;
@@ -66,11 +67,23 @@ module cls_record_fifo #(
     end
   end
 
-  // Storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= in_data;
+  // Storage, one clock gate per entry. The entries are a packed array,
+  // so that no tool takes them for a memory with sixteen write clocks.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+
+    logic entry_clk;
+
+    cls_clock_gate u_clock_gate_entry (
+      .clk       (clk),
+      .enable    (push && (write_pointer == POINTER_BITS'(i))),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= in_data;
     end
+
   end
 
   assign out_data = entry[read_pointer];
