@@ -326,3 +326,100 @@ the fixed figures.
        out of the notch.
      - The LEF gives the L by an OVERLAP obstruction.
      - not covered yet, and needed only if the polygon outline fails
+
+4 Review of the late relabel
+============================
+
+The labeler's late relabel (Bauru-CLS Specification, section 5) changes
+the rule that every stored label takes a move or merge in its own cycle,
+so it was reviewed in the same way, from the requirements, sections 4
+and 5 of the specification and the change to the labeler. No fault of
+the design was found. The findings below are statements of the
+specification that the change makes untrue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 30 30 26
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-34
+     - low
+     - A run start takes a new label X and moves its NW label A in
+       cycle t. In cycle t + 1 entries 2 to 133 still hold A, flags
+       included. Section 4 says that every stored label is a root and
+       that the old label is replaced, and its flags cleared, in every
+       entry in the same cycle. DR-18, the implementation plan (section
+       2.4) and the model check (sections 1 and 5.5) say the same.
+     - Section 4 to give the rule for the entries that are read.
+       Entries 0, 1 and NW hold roots in every cycle and take each
+       replacement and flag clear in its own cycle, and entries 2 to
+       133 take them one cycle later. No table read follows a parent
+       pointer, because only the window and the pass read the register.
+       The model keeps the exact register, whose events the late one
+       gives unchanged.
+     - labeler assertions on entries 0, 1 and NW (every run in the event
+       simulator), merges (13-pixel staircase)
+   * - DR-35
+     - low
+     - A run start between NW label A and NE label B, both of the
+       previous row's bank, relabels A to X in cycle t and B to X from
+       the pending relabel in cycle t + 1. Section 5 says that cycle
+       t + 1 can hold three relabels, but the relabel that waits is the
+       one that cycle applies, and no other is made beside it. Cycle
+       t + 1 applies two, A to X in entries 2 to 133 and B to X in
+       entries 0, 1 and NW. The section also
+       lists W among the labels read from the register, while W is the
+       run's own label.
+     - Section 5 to say two relabels and to leave W out of that list.
+     - labeler assertion that no relabel is made beside a pending one
+
+The cases below were worked through cycle by cycle, and no fault was
+found in them:
+
+- back-to-back relabels, and a run start that makes two,
+- a relabel of entry 1 or 2 that the window reads in the same or the
+  next cycle,
+- entry 2 shifted into entry 1 while its late relabel is due,
+- a run start with two relabels at column 132, followed by column 133
+  and columns 0 to 3 of the next row,
+- a relabel at column 133 of row 767, followed by the closing pass and
+  the next frame's row 0 written in place,
+- a frame error in the cycle of a pending relabel and in the cycle
+  after a relabel,
+- a gap in the lane beside a pending or late relabel,
+- a core reset in the cycle of a relabel.
+
+The same cases were run in a lockstep simulation (not kept in the
+repository) of the labeler against its exact form of the previous
+revision. The threshold front end fed both with random frames, lane
+gaps, frame errors and resets, and every cycle compared the events, the
+stores, ``accept_ready``, and every register entry and flag once the
+late relabel is applied. The table gives its counts over four seeds.
+
+==================================================== ==============
+Case in the lockstep simulation                      Count
+==================================================== ==============
+Cycles compared                                      32,487,481
+Relabels made                                        3,741,441
+Relabels in consecutive cycles                       236,101
+Late relabel kept off the new entry 133              2,313,567
+Late relabel due on entry 2 as it shifts to entry 1  1,466,496
+Relabels at columns 131 to 133 and 0 to 3            221,712
+Late relabel in the closing pass                     78
+Late relabel beside a row 0 write                    27
+Late relabel at a frame error                        1,255
+Pending relabel at a frame error                     51
+Late relabel in a lane gap                           64,570
+Core reset with a relabel due                        200
+Differences                                          0
+==================================================== ==============
+
+Two altered labelers, one with the late relabel applied to the new entry
+133 and one that shifts entry 2 into entry 1 without the cycle's
+relabel, were each caught within 2,000 cycles. The bench passed every
+case in both simulators on the change. The placement slack that the
+change gains was not checked.
