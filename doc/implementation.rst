@@ -142,7 +142,12 @@ several legs in the previous row reads a label that is no longer a root
 and is split or counted twice (the 13-pixel staircase of the merges
 run). The replacement costs one 8-bit compare and select for each of
 the 134 stored labels, about 2,500 cells a strip, which the first
-synthesis counts.
+synthesis counts. Entries 0 and 1 and the NW register, which the window
+reads, take each replacement in its own cycle. Entries 2 to 133 take it
+one cycle later from eight registered copies of the relabel, so that no
+net fans out to all 134 entries and the compare is not in series with
+the label decision (Bauru-CLS Specification, section 5). The copies add
+137 flops a strip.
 
 The previous row's labels are looked up one cycle ahead of the window.
 The label table's read-modify-write (registered read data, root compare,

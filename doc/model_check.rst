@@ -32,7 +32,10 @@ Both models use the labeling rules of the Bauru-CLS Specification,
 section 2.2, and the bank, move and closure rules of the architecture
 plan. Every stored row label is kept a root. On each move or merge the
 old label is replaced in every previous-row and current-row flop in the
-same cycle.
+same cycle. The RTL replaces it in the entries that the window reads in
+that cycle and in the rest one cycle later, which gives the same events
+(Bauru-CLS Specification, section 5), so the models keep the simpler
+rule.
 
 2 Pipeline as modelled
 ======================
@@ -217,7 +220,9 @@ label a root, such a link is never read, and it would need port B in
 the same slot as the run start that caused it (a pixel at column 0 under
 a pixel at column 0 starts a run and folds the label above in one slot).
 Every lookup in the model finds the entry of its label pointing to
-itself.
+itself. The RTL does write the link at a fold, in the fold's own slot,
+because its fold and run start are separate events with a port B write
+each. The link is never read, so the model's result holds.
 
 5.6 Banks and release
 ---------------------

@@ -364,14 +364,16 @@ events from the labeler: a run start, the fold of another label into the
 run's label, and a closure. The rules below were settled by the model
 check (Bauru-CLS Resolver Model Check) and are followed by the RTL.
 
-- Every label held in the previous-row and current-row flops is a
-  root. On each move or merge the old label is replaced in every entry in
-  the same cycle, so a table read never has to follow a parent pointer.
+- Every label that the window reads is a root. On each move or merge
+  the old label is replaced in the window entries in the same cycle and
+  in the rest of the register one cycle later (section 5), so a table
+  read never has to follow a parent pointer.
   The label table holds each label's parent pointer, written as the label
   itself at a run start and as the new root at a fold, and the chain
   tail.
-- The rightmost-occurrence flags are cleared after the same cycle's
-  replacement, never before it, or a live cluster closes early (rows
+- The rightmost-occurrence flags are cleared together with the
+  replacement of their entry, never before it, or a live cluster closes
+  early (rows
   {1,3}, {0,2}, {3} form one cluster of five pixels).
 - Both tables are read two cycles before the data is used. The newest of
   the writes of the two previous cycles is forwarded, and the macro's
@@ -411,16 +413,17 @@ Window entries                 0, 1, NW     in cycle t, before the shift and wri
 Rest of the register           2 to 133     in cycle t + 1, from a registered copy
 ============================== ============ ======================================
 
-The window (W, NW, N and NE labels and the NW and N flags) reads entries
-0, 1 and NW, and the closing pass reads entry 0, so both see every
+The window (NW, N and NE labels and the NW and N flags) reads entries
+0, 1 and NW (W is the run's own label), and the closing pass reads entry 0, so both see every
 relabel in the cycle in which it is made. The registered relabel is held
 in eight copies, each serving at most 17 entries. In cycle t + 1 it is applied
 to entries 2 to 133 before the shift, so that entry 2 enters entry 1
 already replaced, and in the same cycle the relabel of cycle t + 1 is
-applied to entries 0, 1 and NW. Cycle t + 1 can therefore hold three
-relabels: the late one of cycle t in entries 2 to 133, the one of cycle
-t + 1 in the window entries, and a waiting second relabel that the
-window reads through. The late relabel then leaves the register exactly
+applied to entries 0, 1 and NW. Cycle t + 1 can therefore hold two
+relabels: the late one of cycle t in entries 2 to 133, and the one that
+cycle t + 1 applies to the window entries, which may be the waiting
+second relabel of cycle t. An assertion checks that no other relabel is
+made beside a waiting one. The late relabel then leaves the register exactly
 as applying it in cycle t would have done, with two exceptions that the
 design rules out or handles:
 
