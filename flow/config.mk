@@ -110,15 +110,12 @@ export HOLD_SLACK_MARGIN  = 0.1
 # --------------------------------------------------------------------
 
 # The trunk from the clk pin to the taps is placed by the flow, and the
-# tree builder works below the taps only.
+# tree builder works below the taps only. Three levels of halving give
+# eight taps of about 2,500 sinks.
 export CTS_TRUNK_CELL     = sg13g2_buf_16
 export CTS_TAP_CELL       = sg13g2_buf_16
 export CTS_TRUNK_SPACING  = 400
-
-# The output stage's fence is the densest part of the die, and its own
-# tree comes out about 0.4 ns slower than a strip's. Its branch from the
-# hub therefore has two buffers fewer.
-export CTS_BRANCH_LEAD    = output 2
+export CTS_TAP_LEVELS     = 3
 export CTS_BUF_LIST       = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 export CTS_CLUSTER_SIZE   = 8
 export CTS_MAX_SKEW       = 0.3

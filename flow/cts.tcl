@@ -17,114 +17,441 @@ set block [ord::get_db_block]
 # Procedures
 # --------------------------------------------------------------------
 
-# Centre of the named pins, in microns
-proc pin_centre {pins} {
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc centre {points} {
   set x 0.0
   set y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
-    set x [expr {$x + [to_um $px]}]
-    set y [expr {$y + [to_um $py]}]
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
   }
-  list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list [to_um $x] [to_um $y]
 }
 
 # A trunk buffer at x y that takes over the given load pins
-proc trunk_buffer {name pins x y} {
+proc trunk_buffer {name pins point} {
   insert_buffer -buffer_cell $::env(CTS_TRUNK_CELL) -load_pins $pins \
-    -location [list $x $y] -buffer_name $name -net_name $name
+    -location $point -buffer_name $name -net_name $name
 }
 
-# Buffers along the Manhattan way from x1 y1 (the hub) to x2 y2 (the
-# tap), north or south first, spaced evenly, built from the tap back.
-# Returns the buffer nearest the hub.
-proc trunk_branch {name load x1 y1 x2 y2 stages} {
-  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-  for {set stage $stages} {$stage >= 1} {incr stage -1} {
-    set along [expr {$length * $stage / double($stages + 1)}]
-    set rise  [expr {abs($y2 - $y1)}]
-    if {$along <= $rise} {
-      set x $x1
-      set y [expr {$y1 + ($y2 > $y1 ? $along : -$along)}]
-    } else {
-      set x [expr {$x1 + ($x2 > $x1 ? 1 : -1) * ($along - $rise)}]
-      set y $y2
-    }
-    set load [trunk_buffer ${name}_$stage [get_pins [$load getName]/A] $x $y]
+# Sinks split in two halves of equal count across the longer side of
+# their box, again and again, until there are 2^levels groups. Each
+# entry holds a list of clock pins that stay together, and its place.
+proc split_sinks {sinks levels} {
+  if {$levels == 0} {
+    return [list $sinks]
   }
-  return $load
+  set xs {}
+  set ys {}
+  set total 0
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+    incr total [llength [lindex $sink 0]]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set count 0
+  set half  0
+  foreach sink $sorted {
+    if {2 * $count >= $total} {
+      break
+    }
+    incr count [llength [lindex $sink 0]]
+    incr half
+  }
+  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] [expr {$levels - 1}]] \
+         [split_sinks [lrange $sorted $half end] [expr {$levels - 1}]]
+}
+
+# Whether x y lies in a placement row
+proc in_rows {x y} {
+  set row [expr {int(floor(($y - $::rows_base) / $::row_height))}]
+  if {![dict exists $::row_spans $row]} {
+    return 0
+  }
+  foreach {low high} [dict get $::row_spans $row] {
+    if {$x >= $low && $x <= $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Whether a buffer may stand at x y: in a row and outside the regions,
+# which are closed to cells of other groups
+proc free_place {x y} {
+  if {![in_rows $x $y]} {
+    return 0
+  }
+  foreach box $::region_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 - 5.0 && $x <= $x2 + 5.0 && $y >= $y1 - 5.0 && $y <= $y2 + 5.0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The nearest free place to the given point
+proc row_point {point} {
+  lassign $point x y
+  if {[free_place $x $y]} {
+    return $point
+  }
+  for {set radius 5.0} {$radius <= 500.0} {set radius [expr {$radius + 5.0}]} {
+    for {set dx [expr {-$radius}]} {$dx <= $radius} {set dx [expr {$dx + 5.0}]} {
+      set dy [expr {$radius - abs($dx)}]
+      foreach sign {1 -1} {
+        if {[free_place [expr {$x + $dx}] [expr {$y + $sign * $dy}]]} {
+          return [list [expr {$x + $dx}] [expr {$y + $sign * $dy}]]
+        }
+      }
+    }
+  }
+  error "cts: no row near $point"
+}
+
+# Length of the Manhattan way from a to b that runs outside the rows,
+# over macros and their halos, where the lower layers are blocked.
+# Either bend counts, whichever leaves less outside.
+proc way_outside {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  set best 1e30
+  foreach corner [list [list $ax $by] [list $bx $ay]] {
+    set outside 0.0
+    foreach {from to} [list $a $corner $corner $b] {
+      set length [distance $from $to]
+      set samples [expr {int($length / 10.0)}]
+      for {set sample 0} {$sample < $samples} {incr sample} {
+        set share [expr {($sample + 0.5) / $samples}]
+        set x [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}]
+        set y [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]
+        if {![in_rows $x $y]} {
+          set outside [expr {$outside + 10.0}]
+        }
+      }
+    }
+    set best [expr {min($best, $outside)}]
+  }
+  return $best
+}
+
+proc chain_outside {points} {
+  set outside 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set outside [expr {$outside + [way_outside $from $to]}]
+  }
+  return $outside
+}
+
+# Points at the given distances along the Manhattan way from a to b,
+# vertical leg first or horizontal leg first, whichever runs less over
+# macros
+proc points_along {a b distances} {
+  lassign $a ax ay
+  lassign $b bx by
+  set best {}
+  set best_outside 1e30
+  foreach order {vertical horizontal} {
+    set points {}
+    foreach along $distances {
+      if {$order eq "vertical"} {
+        set first [expr {abs($by - $ay)}]
+        if {$along <= $first} {
+          set point [list $ax [expr {$ay + ($by > $ay ? $along : -$along)}]]
+        } else {
+          set point [list [expr {$ax + ($bx > $ax ? 1 : -1) * ($along - $first)}] $by]
+        }
+      } else {
+        set first [expr {abs($bx - $ax)}]
+        if {$along <= $first} {
+          set point [list [expr {$ax + ($bx > $ax ? $along : -$along)}] $ay]
+        } else {
+          set point [list $bx [expr {$ay + ($by > $ay ? 1 : -1) * ($along - $first)}]]
+        }
+      }
+      lappend points $point
+    }
+    set outside [chain_outside [concat [list $a] $points [list $b]]]
+    foreach point $points {
+      if {![free_place {*}$point]} {
+        set outside [expr {$outside + 1000.0}]
+      }
+    }
+    if {$outside < $best_outside} {
+      set best $points
+      set best_outside $outside
+    }
+  }
+  return $best
+}
+
+# Buffer places from the hub to a tap for a branch of the given length,
+# one every step. A tap nearer than that is reached by way of a turning
+# point, so that every wire of the branch is about one step long.
+proc branch_points {hub tap length stages} {
+  set step   [expr {$length / ($stages + 1)}]
+  set direct [distance $hub $tap]
+  if {$direct >= $length - 1.0} {
+    set distances {}
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      lappend distances [expr {$stage * $step}]
+    }
+    return [points_along $hub $tap $distances]
+  }
+
+  # Turning point, a buffer place itself, that makes the way about one
+  # branch long. Each leg is cut in equal steps. Wire over macros counts
+  # ten times, then the miss in step length.
+  set best  {}
+  set score 1e30
+  for {set x $::core_x1} {$x <= $::core_x2} {set x [expr {$x + 20.0}]} {
+    for {set y $::core_y1} {$y <= $::core_y2} {set y [expr {$y + 20.0}]} {
+      set turn   [list $x $y]
+      set to_hub [distance $turn $hub]
+      set to_tap [distance $turn $tap]
+      if {abs($to_hub + $to_tap - $length) > 100.0 || ![free_place $x $y]} {
+        continue
+      }
+      set m [expr {min($stages, max(1, int(round($to_hub / $step))))}]
+      set points [turn_points $hub $tap $turn $m $stages]
+      set chain  [concat [list $hub] $points [list $tap]]
+      set miss   0.0
+      foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+        set miss [expr {$miss + abs([distance $from $to] - $step)}]
+      }
+      set candidate [expr {10.0 * [chain_outside $chain] + $miss}]
+      foreach point $points {
+        if {![free_place {*}$point]} {
+          set candidate [expr {$candidate + 1e4}]
+        }
+      }
+      if {$candidate < $score} {
+        set score $candidate
+        set best  $points
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no turning point for the branch from $hub to $tap"
+  }
+  return $best
+}
+
+proc turn_points {hub tap turn m stages} {
+  set step [expr {[distance $hub $turn] / $m}]
+  set distances {}
+  for {set stage 1} {$stage < $m} {incr stage} {
+    lappend distances [expr {$stage * $step}]
+  }
+  set points [concat [points_along $hub $turn $distances] [list $turn]]
+  set step [expr {[distance $turn $tap] / ($stages + 1 - $m)}]
+  set distances {}
+  for {set stage [expr {$m + 1}]} {$stage <= $stages} {incr stage} {
+    lappend distances [expr {($stage - $m) * $step}]
+  }
+  concat $points [points_along $turn $tap $distances]
+}
+
+# Clock gates whose clock pin is on the net, by the library's own flag
+proc net_gates {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set cell [sta::db_inst_to_sta [$iterm getInst]]
+    if {[get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  return $gates
+}
+
+# --------------------------------------------------------------------
+# Rows
+# --------------------------------------------------------------------
+
+set core      [$block getCoreArea]
+set core_x1   [to_um [$core xMin]]
+set core_y1   [to_um [$core yMin]]
+set core_x2   [to_um [$core xMax]]
+set core_y2   [to_um [$core yMax]]
+set rows_base $core_y1
+set region_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend region_boxes [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+  }
+}
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_height [to_um [expr {[$box yMax] - [$box yMin]}]]
+  set index [expr {int(round(([to_um [$box yMin]] - $rows_base) / $row_height))}]
+  dict lappend row_spans $index [to_um [$box xMin]] [to_um [$box xMax]]
+}
+
+# --------------------------------------------------------------------
+# Macro clock pins
+# --------------------------------------------------------------------
+
+# The tree builder gives macro clock pins a shallower tree of their
+# own, which clocked the label tables 0.2 to 0.4 ns before their strip.
+# The pins leave the clock net here and join the leaf nets of their
+# read data capture flops once the tree is built.
+set clock_net  [[$block findBTerm clk] getNet]
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [[$inst getMaster] isBlock]} {
+    dict lappend macro_pins $inst $iterm
+  }
+}
+dict for {macro pins} $macro_pins {
+  foreach iterm $pins {
+    $iterm disconnect
+  }
 }
 
 # --------------------------------------------------------------------
 # Taps
 # --------------------------------------------------------------------
 
-# One tap for each strip and one for the rest, which is the output
-# stage with the configuration, counters and the top's own registers.
-set clock_net [get_nets -of_objects [get_ports clk]]
-set tap_sinks {}
-foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {
-  set name [get_full_name [$pin instance]]
-  if {[regexp {^g_strip\[(\d+)\]\.} $name -> strip]} {
-    dict lappend tap_sinks strip$strip $pin
-  } else {
-    dict lappend tap_sinks output $pin
+# The sinks (registers and clock gates) are split by place into groups
+# of equal count, one tap at the centre of each. Equal groups of about
+# 2,500 sinks give trees of the same depth below every tap, whatever
+# unit the sinks belong to. The read data capture flops of each macro
+# stay in one group, so that the macro can be clocked with all of them.
+proc capture_flops {macro} {
+  set wrapper [string map {.u_macro {}} [plain_name $macro]]
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $wrapper.rd_data\[ [plain_name $inst]] == 0 && [[$inst getMaster] isSequential]} {
+      lappend flops $inst
+    }
+  }
+  if {![llength $flops]} {
+    error "cts: no capture flop found for [plain_name $macro]"
+  }
+  return $flops
+}
+
+set captured {}
+set bundles  {}
+dict for {macro pins} $macro_pins {
+  set iterms {}
+  set points {}
+  foreach flop [capture_flops $macro] {
+    set iterm [$flop findITerm CLK]
+    dict set captured $iterm 1
+    lappend iterms $iterm
+    lappend points [pin_location $iterm]
+  }
+  lappend bundles [concat [list $iterms] [centre $points]]
+}
+
+set sinks $bundles
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && ![dict exists $captured $iterm]} {
+    lassign [pin_location $iterm] x y
+    lappend sinks [list [list $iterm] $x $y]
   }
 }
 
-set taps {}
-dict for {group pins} $tap_sinks {
-  lassign [pin_centre $pins] x y
+set taps  {}
+set index 0
+foreach group [split_sinks $sinks $::env(CTS_TAP_LEVELS)] {
+  set pins   {}
+  set points {}
+  foreach sink $group {
+    lassign $sink iterms x y
+    foreach iterm $iterms {
+      lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend points [pin_location $iterm]
+    }
+  }
+  set place [row_point [centre $points]]
   set tap [insert_buffer -buffer_cell $::env(CTS_TAP_CELL) -load_pins $pins \
-    -location [list $x $y] -buffer_name clk_tap_$group -net_name clk_tap_$group]
-  dict set taps $group [list $tap $x $y]
-  puts [format "cts: tap %s for %d sinks at %.0f %.0f um" $group [llength $pins] $x $y]
+    -location $place -buffer_name clk_tap_$index -net_name clk_tap_$index]
+  lappend taps [list $tap $place $index]
+  puts [format "cts: tap %d for %d sinks at %.0f %.0f um" $index [llength $pins] {*}$place]
+  incr index
 }
 
 # --------------------------------------------------------------------
 # Trunk
 # --------------------------------------------------------------------
 
-# The trunk runs north from the clk pin to the hub at mid-height, and
-# every branch from the hub gets the same number of buffers, so that
-# the taps differ by wire alone.
-set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
-set pin_x   [to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set pin_y   [to_um [$pin_box yMax]]
-set die     [$block getDieArea]
-set hub_x   $pin_x
-set hub_y   [to_um [expr {([$die yMin] + [$die yMax]) / 2}]]
+# The hub stands where its farthest tap is nearest. Every branch from
+# the hub has the same number of buffers and the length of the longest
+# branch, in equal steps, so that every tap is reached through the same
+# matched stages.
+set low_sum  1e30
+set high_sum -1e30
+set low_diff  1e30
+set high_diff -1e30
+foreach tap $taps {
+  lassign [lindex $tap 1] x y
+  set low_sum   [expr {min($low_sum, $x + $y)}]
+  set high_sum  [expr {max($high_sum, $x + $y)}]
+  set low_diff  [expr {min($low_diff, $x - $y)}]
+  set high_diff [expr {max($high_diff, $x - $y)}]
+}
+set sum  [expr {($low_sum + $high_sum) / 2}]
+set diff [expr {($low_diff + $high_diff) / 2}]
+set hub  [row_point [list [expr {($sum + $diff) / 2}] [expr {($sum - $diff) / 2}]]]
+
+set length 0.0
+foreach tap $taps {
+  set length [expr {max($length, [distance $hub [lindex $tap 1]])}]
+}
 set spacing $::env(CTS_TRUNK_SPACING)
+set stages  [expr {max(1, int(ceil($length / $spacing)) - 1)}]
 
-set longest 0.0
-dict for {group tap} $taps {
-  lassign $tap inst x y
-  set longest [expr {max($longest, abs($x - $hub_x) + abs($y - $hub_y))}]
-}
-set stages [expr {max(1, int(ceil($longest / $spacing)) - 1)}]
-
-# A tap whose own tree comes out deeper than the others starts earlier,
-# with fewer buffers on its branch (CTS_BRANCH_LEAD).
 set branch_inputs {}
-dict for {group tap} $taps {
-  lassign $tap inst x y
-  set lead 0
-  if {[dict exists $::env(CTS_BRANCH_LEAD) $group]} {
-    set lead [dict get $::env(CTS_BRANCH_LEAD) $group]
+foreach tap $taps {
+  lassign $tap load place index
+  set name   clk_branch_$index
+  set points [branch_points $hub $place $length $stages]
+  puts [format "cts: branch %d by %s, %.0f um over macros" $index [join [lmap point $points {format %.0f,%.0f {*}$point}]] \
+    [chain_outside [concat [list $hub] $points [list $place]]]]
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set load [trunk_buffer ${name}_$stage [get_pins [$load getName]/A] [lindex $points [expr {$stage - 1}]]]
   }
-  set first [trunk_branch clk_branch_$group $inst $hub_x $hub_y $x $y [expr {max(1, $stages - $lead)}]]
-  lappend branch_inputs [get_pins [$first getName]/A]
+  lappend branch_inputs [get_pins [$load getName]/A]
 }
-set hub [trunk_buffer clk_hub $branch_inputs $hub_x $hub_y]
+set hub_cell [trunk_buffer clk_hub $branch_inputs $hub]
 
-set rise   [expr {$hub_y - $pin_y}]
-set steps  [expr {max(1, int(ceil($rise / $spacing)))}]
-set load   $hub
-for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
-  set y [expr {$pin_y + 10 + ($rise - 10) * $step / double($steps)}]
-  set load [trunk_buffer clk_trunk_$step [get_pins [$load getName]/A] $pin_x $y]
+# From the clk pin north through its lane gap, then to the hub
+set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set pin     [list [to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [expr {[to_um [$pin_box yMax]] + 10}]]
+set rise    [distance $pin $hub]
+set steps   [expr {max(1, int(ceil($rise / $spacing)))}]
+set distances {}
+for {set step 0} {$step < $steps} {incr step} {
+  lappend distances [expr {$rise * $step / double($steps)}]
 }
-puts [format "cts: trunk of %d buffers to the hub at %.0f %.0f um, %d a branch" $steps $hub_x $hub_y $stages]
+set load $hub_cell
+set step [expr {$steps - 1}]
+foreach point [lreverse [points_along $pin $hub $distances]] {
+  set load [trunk_buffer clk_trunk_$step [get_pins [$load getName]/A] $point]
+  incr step -1
+}
+puts [format "cts: trunk of %d buffers to the hub at %.0f %.0f um, %d a branch in steps of %.0f um" \
+  $steps {*}$hub $stages [expr {$length / ($stages + 1)}]]
 
 # Trunk cells stand where they were put, and legalization moves them to
 # the nearest free sites.
@@ -134,21 +461,260 @@ foreach cell $trunk_cells {
   [sta::sta_to_db_inst $cell] setPlacementStatus FIRM
 }
 
+# Wire of each branch stage as placed
+foreach tap $taps {
+  set inst  [lindex $tap 0]
+  set wires {}
+  while {![string match clk_hub* [$inst getName]]} {
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    lappend wires [format %.0f [distance [pin_location [$driver findITerm X]] [pin_location [$inst findITerm A]]]]
+    set inst $driver
+  }
+  puts "cts: [[lindex $tap 0] getName] branch wires from the tap up: $wires um"
+}
+
 # --------------------------------------------------------------------
 # Trees below the taps
 # --------------------------------------------------------------------
 
+# Nets behind clock gates get trees of their own, which the builder
+# does not balance against the rest of their tap. The gates are hung
+# higher up their tap's tree afterwards.
 set tree_nets {}
-dict for {group tap} $taps {
-  lappend tree_nets [get_nets -of_objects [get_pins [[lindex $tap 0] getName]/X]]
+foreach tap $taps {
+  lappend tree_nets [[[lindex $tap 0] findITerm X] getNet]
 }
-lappend tree_nets [get_nets -of_objects [get_ports apb_clk]]
+lappend tree_nets [[$block findBTerm apb_clk] getNet]
+set gates {}
+foreach net $tree_nets {
+  foreach gate [net_gates $net] {
+    lappend gates $gate
+  }
+}
+foreach gate $gates {
+  lappend tree_nets [[$gate findITerm GCLK] getNet]
+}
+puts "cts: [llength $gates] clock gates"
+
+set tree_names {}
+foreach net $tree_nets {
+  lappend tree_names [$net getName]
+}
 
 # Leaves stay within the kit's fanout limit of 8, and the skew bound
 # keeps the builder from spending skew on timing.
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) \
+clock_tree_synthesis -clk_nets [get_nets $tree_names] -buf_list $::env(CTS_BUF_LIST) \
   -root_buf [lindex $::env(CTS_BUF_LIST) 0] -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -max_skew $::env(CTS_MAX_SKEW)
+
+# --------------------------------------------------------------------
+# Macro clock pins at their capture flops
+# --------------------------------------------------------------------
+
+# Each macro's clock pins join the earliest leaf net among those of its
+# read data capture flops, so the macro is clocked by the same kind of
+# cell at the same level and never after its capture flops. Where that
+# leaf is at the fanout limit, the pins get a leaf cell of their own
+# beside it, on the same parent net.
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  return $loads
+}
+
+proc pin_arrival {iterm} {
+  get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set fanout_limit $::env(CTS_CLUSTER_SIZE)
+dict for {macro pins} $macro_pins {
+  set leaves {}
+  foreach flop [capture_flops $macro] {
+    set iterm [$flop findITerm CLK]
+    set net   [$iterm getNet]
+    set time  [pin_arrival $iterm]
+    if {![dict exists $leaves $net] || $time < [dict get $leaves $net]} {
+      dict set leaves $net $time
+    }
+  }
+  set leaves [lsort -stride 2 -index 1 -real $leaves]
+  lassign $leaves leaf time
+  if {[load_count $leaf] + [llength $pins] <= $fanout_limit} {
+    foreach iterm $pins {
+      $iterm connect $leaf
+    }
+    puts [format "cts: %s clocked from %s at %.3f ns, its capture flops %.3f to %.3f ns" [plain_name $macro] \
+      [$leaf getName] $time $time [lindex $leaves end]]
+    continue
+  }
+
+  set driver [net_driver $leaf]
+  set parent [[$driver findITerm A] getNet]
+  if {[load_count $parent] >= $fanout_limit} {
+    error "cts: the earliest capture leaf of [plain_name $macro] and its parent are at the fanout limit"
+  }
+  set sta_pins {}
+  foreach iterm $pins {
+    $iterm connect $parent
+    lappend sta_pins [sta::find_pin [$macro getName]/[[$iterm getMTerm] getName]]
+  }
+  set cell [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $sta_pins \
+    -location [pin_location [lindex $pins 0]] -buffer_name clk_macro -net_name clk_macro]
+  puts [format "cts: %s clocked by %s beside %s, its capture flops %.3f to %.3f ns" [plain_name $macro] \
+    [$cell getName] [$driver getName] $time [lindex $leaves end]]
+}
+
+# --------------------------------------------------------------------
+# Leaf cells in the regions
+# --------------------------------------------------------------------
+
+# The regions are closed to cells outside their groups, so the builder
+# leaves the leaf cells of fenced registers outside the fence, up to
+# 400 um from them. Each leaf cell whose registers all lie in one
+# region joins it, at the centre of its registers.
+set moved 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set groups {}
+  set points {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock]} {
+      continue
+    }
+    if {![[$load getMaster] isSequential]} {
+      set groups {}
+      break
+    }
+    lappend groups [$load getGroup]
+    lappend points [pin_location $iterm]
+  }
+  set groups [lsort -unique $groups]
+  if {[llength $groups] != 1 || [lindex $groups 0] eq "NULL"} {
+    continue
+  }
+  set group [lindex $groups 0]
+  if {[$inst getGroup] ne $group} {
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    $group addInst $inst
+  }
+  lassign [centre $points] x y
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  incr moved
+}
+detailed_placement
+puts "cts: $moved leaf cells set among their registers in their regions"
+
+# --------------------------------------------------------------------
+# Clock gates
+# --------------------------------------------------------------------
+
+# A gate's own tree, the gate and its leaf come out later than the rest
+# of its tap. The gate's clock pin moves up the tap's tree to the net
+# whose arrival brings the mean of its registers nearest that of the
+# tap's other sinks, where the net has room.
+if {[llength $gates]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [get_lib_cells -of_objects [sta::db_inst_to_sta $inst]]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      set sinks [concat $sinks [clock_sinks [[$inst findITerm X] getNet]]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / max(1, [llength $iterms])}
+}
+
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [mean_arrival [list $iterm]]
+    }
+  }
+  error "cts: clock net [$net getName] has no load"
+}
+
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  set gated     [mean_arrival [clock_sinks [[$gate findITerm GCLK] getNet]]]
+  set at_gate   [mean_arrival [list $clock_pin]]
+
+  # Root of the tap's tree above the gate, and the nets on the way
+  set ancestors {}
+  set net [$clock_pin getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [get_lib_cells -of_objects [sta::db_inst_to_sta $driver]]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      break
+    }
+    lappend ancestors $net
+    if {[string match clk_tap_* [$driver getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set others {}
+  foreach iterm [clock_sinks [lindex $ancestors end]] {
+    if {$iterm ne $clock_pin} {
+      lappend others $iterm
+    }
+  }
+  set target [mean_arrival $others]
+
+  set chosen [$clock_pin getNet]
+  set best   [expr {abs($gated - $target)}]
+  foreach net [lrange $ancestors 1 end] {
+    set loads [load_count $net]
+    set earlier [expr {$at_gate - [net_arrival $net]}]
+    set miss [expr {abs($gated - $earlier - $target)}]
+    if {$loads < $fanout_limit && $miss < $best} {
+      set best   $miss
+      set chosen $net
+    }
+  }
+  if {$chosen ne [$clock_pin getNet]} {
+    $clock_pin disconnect
+    $clock_pin connect $chosen
+  }
+  puts [format "cts: gate %s on %s, its registers %.3f ns against %.3f ns before the move" \
+    [plain_name $gate] [$chosen getName] $gated $target]
+}
 
 # Port budgets count from the mean arrival once the tree exists, so the
 # constraints are read again.
