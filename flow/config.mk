@@ -114,7 +114,7 @@ export HOLD_SLACK_MARGIN  = 0.1
 # eight taps of about 2,500 sinks.
 export CTS_TRUNK_CELL     = sg13g2_buf_16
 export CTS_TAP_CELL       = sg13g2_buf_16
-export CTS_TRUNK_SPACING  = 400
+export CTS_TRUNK_SPACING  = 600
 export CTS_TAP_LEVELS     = 3
 export CTS_BUF_LIST       = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 export CTS_CLUSTER_SIZE   = 8

@@ -269,15 +269,147 @@ proc turn_points {hub tap turn m stages} {
 proc net_gates {net} {
   set gates {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set cell [sta::db_inst_to_sta [$iterm getInst]]
-    if {[get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
+    if {[$iterm isInputSignal] && [is_gate [$iterm getInst]]} {
       lappend gates [$iterm getInst]
     }
   }
   return $gates
+}
+
+proc is_gate {inst} {
+  get_property [get_lib_cells -of_objects [sta::db_inst_to_sta $inst]] is_clock_gate
+}
+
+proc is_buffer {inst} {
+  get_property [get_lib_cells -of_objects [sta::db_inst_to_sta $inst]] is_buffer
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc input_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc load_count {net} {
+  llength [input_pins $net]
+}
+
+proc pin_arrival {iterm} {
+  get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [pin_arrival $iterm]}]
+  }
+  expr {$total / max(1, [llength $iterms])}
+}
+
+# Clock pins below a net, through buffers but not through gates
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[is_buffer [$iterm getInst]]} {
+      set sinks [concat $sinks [clock_sinks [output_net [$iterm getInst]]]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Register and macro clock pins below a net, through buffers and gates
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [input_pins $net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] || [is_gate $inst]} {
+      set sinks [concat $sinks [register_sinks [output_net $inst]]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Nets below a net, through buffers
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [input_pins $net] {
+    if {[is_buffer [$iterm getInst]]} {
+      set nets [concat $nets [tree_nets [output_net [$iterm getInst]]]]
+    }
+  }
+  return $nets
+}
+
+# The regions are closed to cells outside their groups, so the builder
+# leaves the tree cells of fenced registers outside the fence, up to
+# 800 um from them, and the output stage's tree came out 0.2 ns uneven.
+# From the leaves up, each tree cell whose loads all lie in one region
+# joins it, at the centre of its loads. The trunk stays where it is.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set joined {}
+  set moved  1
+  while {$moved} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"
+          || [$inst getPlacementStatus] eq "FIRM" || [dict exists $joined $inst]} {
+        continue
+      }
+      set groups {}
+      set points {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[dict exists $joined $load] || [[$load getMaster] isSequential]} {
+          lappend groups [$load getGroup]
+        } else {
+          lappend groups NULL
+        }
+        lappend points [pin_location $iterm]
+      }
+      set groups [lsort -unique $groups]
+      if {[llength $groups] != 1 || [lindex $groups 0] eq "NULL"} {
+        continue
+      }
+      set group [lindex $groups 0]
+      if {[$inst getGroup] ne $group} {
+        if {[$inst getGroup] ne "NULL"} {
+          [$inst getGroup] removeInst $inst
+        }
+        $group addInst $inst
+      }
+      lassign [centre $points] x y
+      $inst setLocation [to_dbu $x] [to_dbu $y]
+      dict set joined $inst 1
+      incr moved
+    }
+  }
+  detailed_placement
+  puts "cts: [dict size $joined] tree cells set among their loads in their regions"
 }
 
 # --------------------------------------------------------------------
@@ -349,18 +481,25 @@ proc capture_flops {macro} {
   return $flops
 }
 
+# A capture flop behind a gate counts by the gate's clock pin
 set captured {}
 set bundles  {}
 dict for {macro pins} $macro_pins {
   set iterms {}
-  set points {}
   foreach flop [capture_flops $macro] {
     set iterm [$flop findITerm CLK]
-    dict set captured $iterm 1
-    lappend iterms $iterm
-    lappend points [pin_location $iterm]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "NULL" && [is_gate $driver]} {
+      set iterm [$driver findITerm CLK]
+    }
+    if {[$iterm getNet] eq $clock_net && ![dict exists $captured $iterm]} {
+      dict set captured $iterm 1
+      lappend iterms $iterm
+    }
   }
-  lappend bundles [concat [list $iterms] [centre $points]]
+  if {[llength $iterms]} {
+    lappend bundles [concat [list $iterms] [centre [lmap iterm $iterms {pin_location $iterm}]]]
+  }
 }
 
 set sinks $bundles
@@ -477,233 +616,81 @@ foreach tap $taps {
 # Trees below the taps
 # --------------------------------------------------------------------
 
-# Nets behind clock gates get trees of their own, which the builder
-# does not balance against the rest of their tap. The gates are hung
-# higher up their tap's tree afterwards.
-set tree_nets {}
+set root_nets {}
 foreach tap $taps {
-  lappend tree_nets [[[lindex $tap 0] findITerm X] getNet]
+  lappend root_nets [output_net [lindex $tap 0]]
 }
-lappend tree_nets [[$block findBTerm apb_clk] getNet]
+lappend root_nets [[$block findBTerm apb_clk] getNet]
 set gates {}
-foreach net $tree_nets {
-  foreach gate [net_gates $net] {
-    lappend gates $gate
-  }
-}
-foreach gate $gates {
-  lappend tree_nets [[$gate findITerm GCLK] getNet]
+foreach net $root_nets {
+  set gates [concat $gates [net_gates $net]]
 }
 puts "cts: [llength $gates] clock gates"
 
-set tree_names {}
-foreach net $tree_nets {
-  lappend tree_names [$net getName]
+proc net_names {nets} {
+  lmap net $nets {$net getName}
 }
 
 # Leaves stay within the kit's fanout limit of 8, and the skew bound
-# keeps the builder from spending skew on timing.
-clock_tree_synthesis -clk_nets [get_nets $tree_names] -buf_list $::env(CTS_BUF_LIST) \
-  -root_buf [lindex $::env(CTS_BUF_LIST) 0] -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -max_skew $::env(CTS_MAX_SKEW)
-
-# --------------------------------------------------------------------
-# Macro clock pins at their capture flops
-# --------------------------------------------------------------------
-
-# Each macro's clock pins join the earliest leaf net among those of its
-# read data capture flops, so the macro is clocked by the same kind of
-# cell at the same level and never after its capture flops. Where that
-# leaf is at the fanout limit, the pins get a leaf cell of their own
-# beside it, on the same parent net.
-proc load_count {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    incr loads [$iterm isInputSignal]
-  }
-  return $loads
+# keeps the builder from spending skew on timing. The nets behind the
+# gates get their trees first. The trees of the taps are built next,
+# with the time behind each gate counted, so that gated registers are
+# balanced against the rest of their tap.
+proc build_trees {nets} {
+  clock_tree_synthesis -clk_nets [get_nets [net_names $nets]] -buf_list $::env(CTS_BUF_LIST) \
+    -root_buf [lindex $::env(CTS_BUF_LIST) 0] -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -max_skew $::env(CTS_MAX_SKEW)
 }
 
-proc pin_arrival {iterm} {
-  get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+if {[llength $gates]} {
+  build_trees [lmap gate $gates {output_net $gate}]
+  join_regions
 }
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-set fanout_limit $::env(CTS_CLUSTER_SIZE)
-dict for {macro pins} $macro_pins {
-  set leaves {}
-  foreach flop [capture_flops $macro] {
-    set iterm [$flop findITerm CLK]
-    set net   [$iterm getNet]
-    set time  [pin_arrival $iterm]
-    if {![dict exists $leaves $net] || $time < [dict get $leaves $net]} {
-      dict set leaves $net $time
-    }
-  }
-  set leaves [lsort -stride 2 -index 1 -real $leaves]
-  lassign $leaves leaf time
-  if {[load_count $leaf] + [llength $pins] <= $fanout_limit} {
-    foreach iterm $pins {
-      $iterm connect $leaf
-    }
-    puts [format "cts: %s clocked from %s at %.3f ns, its capture flops %.3f to %.3f ns" [plain_name $macro] \
-      [$leaf getName] $time $time [lindex $leaves end]]
-    continue
-  }
-
-  set driver [net_driver $leaf]
-  set parent [[$driver findITerm A] getNet]
-  if {[load_count $parent] >= $fanout_limit} {
-    error "cts: the earliest capture leaf of [plain_name $macro] and its parent are at the fanout limit"
-  }
-  set sta_pins {}
-  foreach iterm $pins {
-    $iterm connect $parent
-    lappend sta_pins [sta::find_pin [$macro getName]/[[$iterm getMTerm] getName]]
-  }
-  set cell [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $sta_pins \
-    -location [pin_location [lindex $pins 0]] -buffer_name clk_macro -net_name clk_macro]
-  puts [format "cts: %s clocked by %s beside %s, its capture flops %.3f to %.3f ns" [plain_name $macro] \
-    [$cell getName] [$driver getName] $time [lindex $leaves end]]
-}
-
-# --------------------------------------------------------------------
-# Leaf cells in the regions
-# --------------------------------------------------------------------
-
-# The regions are closed to cells outside their groups, so the builder
-# leaves the leaf cells of fenced registers outside the fence, up to
-# 400 um from them. Each leaf cell whose registers all lie in one
-# region joins it, at the centre of its registers.
-set moved 0
-foreach inst [$block getInsts] {
-  set output [$inst findITerm X]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-    continue
-  }
-  set groups {}
-  set points {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set load [$iterm getInst]
-    if {[[$load getMaster] isBlock]} {
-      continue
-    }
-    if {![[$load getMaster] isSequential]} {
-      set groups {}
-      break
-    }
-    lappend groups [$load getGroup]
-    lappend points [pin_location $iterm]
-  }
-  set groups [lsort -unique $groups]
-  if {[llength $groups] != 1 || [lindex $groups 0] eq "NULL"} {
-    continue
-  }
-  set group [lindex $groups 0]
-  if {[$inst getGroup] ne $group} {
-    if {[$inst getGroup] ne "NULL"} {
-      [$inst getGroup] removeInst $inst
-    }
-    $group addInst $inst
-  }
-  lassign [centre $points] x y
-  $inst setLocation [to_dbu $x] [to_dbu $y]
-  incr moved
-}
-detailed_placement
-puts "cts: $moved leaf cells set among their registers in their regions"
+build_trees $root_nets
+join_regions
 
 # --------------------------------------------------------------------
 # Clock gates
 # --------------------------------------------------------------------
 
-# A gate's own tree, the gate and its leaf come out later than the rest
-# of its tap. The gate's clock pin moves up the tap's tree to the net
-# whose arrival brings the mean of its registers nearest that of the
-# tap's other sinks, where the net has room.
-if {[llength $gates]} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-}
+# A gate, its own tree and the leaf that clocks the gate come out later
+# than the rest of the tap. The gate's clock pin moves up the tap's tree
+# to the net whose arrival brings the mean of its registers nearest that
+# of the tap's other sinks, where the net has room.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set cell [get_lib_cells -of_objects [sta::db_inst_to_sta $inst]]
-    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-      set sinks [concat $sinks [clock_sinks [[$inst findITerm X] getNet]]]
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
-
-proc mean_arrival {iterms} {
-  set total 0.0
-  foreach iterm $iterms {
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  expr {$total / max(1, [llength $iterms])}
-}
-
-proc net_arrival {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [mean_arrival [list $iterm]]
-    }
-  }
-  error "cts: clock net [$net getName] has no load"
-}
-
+# The mean of a tap counts the registers behind its gates, not the
+# gates' own clock pins, which arrive a gate and a tree earlier.
+set fanout_limit $::env(CTS_CLUSTER_SIZE)
+set tap_means    {}
 foreach gate $gates {
   set clock_pin [$gate findITerm CLK]
-  set gated     [mean_arrival [clock_sinks [[$gate findITerm GCLK] getNet]]]
-  set at_gate   [mean_arrival [list $clock_pin]]
+  set gated     [mean_arrival [clock_sinks [output_net $gate]]]
+  set at_gate   [pin_arrival $clock_pin]
 
-  # Root of the tap's tree above the gate, and the nets on the way
   set ancestors {}
   set net [$clock_pin getNet]
   while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set cell [get_lib_cells -of_objects [sta::db_inst_to_sta $driver]]
-    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
-      break
-    }
     lappend ancestors $net
-    if {[string match clk_tap_* [$driver getName]]} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_buffer $driver] || [string match clk_tap_* [$driver getName]]} {
       break
     }
     set net [[$driver findITerm A] getNet]
   }
-  set others {}
-  foreach iterm [clock_sinks [lindex $ancestors end]] {
-    if {$iterm ne $clock_pin} {
-      lappend others $iterm
-    }
+  set root [lindex $ancestors end]
+  if {![dict exists $tap_means $root]} {
+    dict set tap_means $root [mean_arrival [register_sinks $root]]
   }
-  set target [mean_arrival $others]
+  set target [dict get $tap_means $root]
 
   set chosen [$clock_pin getNet]
   set best   [expr {abs($gated - $target)}]
   foreach net [lrange $ancestors 1 end] {
-    set loads [load_count $net]
-    set earlier [expr {$at_gate - [net_arrival $net]}]
+    set earlier [expr {$at_gate - [mean_arrival [input_pins $net]]}]
     set miss [expr {abs($gated - $earlier - $target)}]
-    if {$loads < $fanout_limit && $miss < $best} {
+    if {[load_count $net] < $fanout_limit && $miss < $best} {
       set best   $miss
       set chosen $net
     }
@@ -712,9 +699,159 @@ foreach gate $gates {
     $clock_pin disconnect
     $clock_pin connect $chosen
   }
-  puts [format "cts: gate %s on %s, its registers %.3f ns against %.3f ns before the move" \
+  puts [format "cts: gate %s on %s, its registers at %.3f ns against %.3f ns before the move" \
     [plain_name $gate] [$chosen getName] $gated $target]
 }
+
+# Tree cells left without loads by the moves are taken out, from the
+# leaves up.
+set removed 1
+set count   0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"
+        || [$inst getPlacementStatus] eq "FIRM" || [load_count [$output getNet]]} {
+      continue
+    }
+    set net [$output getNet]
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    incr count
+  }
+}
+puts "cts: $count tree cells without loads removed"
+
+# --------------------------------------------------------------------
+# Macro clock pins
+# --------------------------------------------------------------------
+
+# A macro's clock pins join a net of the free-running tree within 300 um
+# of the macro whose arrival is nearest that of its earliest read data
+# capture flop without passing it, a leaf net where one fits, so that
+# the macro is clocked at the level of those flops and never after them.
+# Where that net is at the fanout limit, the pins get a cell of their
+# own beside its driver, on the same parent net. Capture flops behind a
+# gate never share their leaf with the macro, whose clock must not stop.
+estimate_parasitics -placement
+
+set leaves {}
+foreach tap $taps {
+  foreach net [lrange [tree_nets [output_net [lindex $tap 0]]] 1 end] {
+    dict set leaves $net [list [mean_arrival [input_pins $net]] [pin_location [[net_driver $net] findITerm X]]]
+  }
+}
+
+dict for {macro pins} $macro_pins {
+  set times {}
+  foreach flop [capture_flops $macro] {
+    lappend times [pin_arrival [$flop findITerm CLK]]
+  }
+  set times  [lsort -real $times]
+  set target [lindex $times 0]
+  set place  [pin_location [lindex $pins 0]]
+
+  set candidates {}
+  dict for {net leaf} $leaves {
+    lassign $leaf time driver_place
+    if {$time <= $target + 0.005 && [distance $driver_place $place] <= 300.0} {
+      lappend candidates [list $net $time]
+    }
+  }
+  set done 0
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    lassign $candidate leaf time
+    if {[load_count $leaf] + [llength $pins] <= $fanout_limit} {
+      foreach iterm $pins {
+        $iterm connect $leaf
+      }
+      puts [format "cts: %s clocked from %s at %.3f ns, its capture flops %.3f to %.3f ns" \
+        [plain_name $macro] [$leaf getName] $time $target [lindex $times end]]
+      set done 1
+      break
+    }
+    set driver [net_driver $leaf]
+    set parent [[$driver findITerm A] getNet]
+    if {[load_count $parent] < $fanout_limit} {
+      set sta_pins {}
+      foreach iterm $pins {
+        $iterm connect $parent
+        lappend sta_pins [sta::find_pin [$macro getName]/[[$iterm getMTerm] getName]]
+      }
+      set cell [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $sta_pins \
+        -location $place -buffer_name clk_macro -net_name clk_macro]
+      puts [format "cts: %s clocked by %s beside %s at %.3f ns, its capture flops %.3f to %.3f ns" \
+        [plain_name $macro] [$cell getName] [$driver getName] $time $target [lindex $times end]]
+      set done 1
+      break
+    }
+  }
+  if {!$done} {
+    error [format "cts: no net of the free-running tree within 300 um arrives by %.3f ns with room for %s" \
+      $target [plain_name $macro]]
+  }
+}
+detailed_placement
+
+# --------------------------------------------------------------------
+# Taps balanced
+# --------------------------------------------------------------------
+
+# The builder picks the depth of each tap's tree, and a tap with gated
+# registers comes out later by the gates and their own trees, so the
+# taps differ although their trunk does not. A tap whose sinks arrive
+# early on average gets cells of the tree's root kind between it and
+# its tree, one at a time, as long as that brings its mean nearer the
+# latest tap's.
+proc tap_mean {tap} {
+  estimate_parasitics -placement
+  mean_arrival [register_sinks [output_net $tap]]
+}
+
+set means  {}
+set latest 0.0
+foreach tap $taps {
+  set mean [tap_mean [lindex $tap 0]]
+  dict set means [lindex $tap 0] $mean
+  set latest [expr {max($latest, $mean)}]
+}
+
+set pad_cell [lindex $::env(CTS_BUF_LIST) 0]
+foreach tap $taps {
+  lassign $tap inst place index
+  set mean [dict get $means $inst]
+  set pads 0
+  while {1} {
+    set pad [insert_buffer -buffer_cell $pad_cell -net [get_nets [[output_net $inst] getName]] -location $place \
+      -buffer_name clk_pad_$index -net_name clk_pad_$index]
+    set pad [[ord::get_db_block] findInst [$pad getName]]
+    set padded [tap_mean $inst]
+    if {abs($latest - $padded) < abs($latest - $mean)} {
+      set mean $padded
+      incr pads
+      continue
+    }
+    set above [[$pad findITerm A] getNet]
+    set below [output_net $pad]
+    foreach iterm [input_pins $below] {
+      $iterm disconnect
+      $iterm connect $above
+    }
+    foreach iterm [$pad getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $below
+    break
+  }
+  puts [format "cts: tap %d mean arrival %.3f ns with %d cells added, latest tap %.3f ns" $index [tap_mean $inst] $pads $latest]
+}
+detailed_placement
 
 # Port budgets count from the mean arrival once the tree exists, so the
 # constraints are read again.
