@@ -315,76 +315,126 @@ to settle on either side.
 --------------
 
 ``clk`` enters on the south edge at x = 1,327.68 um, in the lane gap of
-column 1 east of lane 1's pins. A trunk of ``sg13g2_buf_16`` runs north
-from the pin, one buffer at most every 400 um, to a hub at mid-height
-(1,328, 926 um). From the hub it branches to four taps, one at the
-centre of each strip's sinks and one for the rest (the output stage,
-the configuration and counters and the top-level registers). The tree
-builder builds below each tap with a fanout of at most 8, which the
-kit's Liberty sets, and a skew bound of 0.3 ns.
+column 1 east of lane 1's pins. Its sinks on the pin's net (registers
+and clock gates) are halved by place three times, each time across the
+longer side of their box, into eight groups of equal count. Each group
+gets a tap (``sg13g2_buf_16``) at its centre, or at the nearest free
+site outside a region. The read data capture flops of a macro, or the
+gates in front of them, stay in one group, so that the macro and its
+capture flops share a tap.
 
-The taps are listed below. Every strip branch has the same number of
-buffers, so that the strip taps differ by wire alone. The output stage's
-own tree comes out about 0.4 ns deeper than a strip's, because it serves
-the densest fence of the die, so its branch has two buffers fewer.
+A trunk of ``sg13g2_buf_16`` runs from the pin through the lane gap to
+a hub, which stands where its farthest tap is nearest. From the hub,
+eight branches reach the taps. Every branch has the same number of
+buffers and the length of the longest branch, cut into equal steps, so
+that every tap is reached through the same cells with about the same
+wire per stage. A tap nearer the hub is reached by way of a turning
+point. Turning points and buffer places are chosen so that no trunk
+wire runs over a macro, where the lower layers are blocked, and no
+trunk buffer stands in a region, whose rows are closed to other cells.
+The trunk and its taps are listed below, as placed for commit 71a9bf8.
 
-========== ========= ================== ===============
-Tap        Sinks     Place (um)         Branch buffers
-========== ========= ================== ===============
-strip 0    5,579     458, 1,042         3
-strip 1    5,579     1,204, 952         3
-strip 2    5,579     2,454, 733         3
-output     3,123     1,906, 1,447       1
-========== ========= ================== ===============
+=================== ===================================================
+Item                Value
+=================== ===================================================
+Pin to hub          2 buffers, hub at 1,305, 751 um
+Hub to each tap     2 buffers and the tap, 3 wires of 504 um planned,
+                    420 to 524 um placed
+Taps                8, each with 1,010 or 1,011 sinks on its net
+Stages to each tap  6 ``sg13g2_buf_16``
+=================== ===================================================
+
+The tree builder builds below each tap, with a fanout of at most 8,
+which the kit's Liberty sets. The nets behind the 333 clock gates get
+their trees first, and the taps' trees are built afterwards. The
+builder then counts the time behind each gate and balances the gated
+registers against the rest of their tap. Tree cells whose loads all lie
+in one region (the output stage, the record output, the APB completer
+and the macro bands) are moved into that region, at the centre of their
+loads. The builder leaves them outside, since the regions are closed to
+its cells, and the output stage's leaves stood up to 800 um from their
+registers.
+
+The builder picks the depth of each tap's tree, and a tap whose gated
+registers sit behind deep gated trees comes out later than the others.
+Each tap whose registers arrive early on average therefore gets
+``sg13g2_buf_8`` cells, the kind that starts every tap's tree, between
+the tap and its tree, one at a time, as long as that brings its mean
+nearer that of the latest tap. The added cells are listed below.
+
+========== ========= ================== ============ ===================
+Tap        Sinks     Place (um)         Added cells  Mean arrival, slow
+========== ========= ================== ============ ===================
+0          1,011     162, 438           8            2.58 ns
+1          1,010     743, 597           4            2.61 ns
+2          1,011     273, 1,231         4            2.63 ns
+3          1,010     906, 1,178         1            2.58 ns
+4          1,011     1,519, 414         1            2.63 ns
+5          1,010     1,464, 1,284       0            2.60 ns
+6          1,011     2,394, 328         5            2.63 ns
+7          1,010     2,702, 811         0            2.56 ns
+========== ========= ================== ============ ===================
+
+The mean arrivals are taken from placement wires at the slow corner,
+over every register below the tap, gated ones included.
 
 The tree has 19,860 sinks, which are 19,839 registers and the 21 macro
 clock pins (seven a strip, two on the label table, two on each
-accumulator macro and one on the pixel list). The macros' clock pins
-must see at most 0.2 ns of slew at the slow corner. The port registers
-(lane registers, ``u_record_output`` and the APB registers) are timed
+accumulator macro and one on the pixel list). The builder gives macro
+clock pins a shallower tree of their own, which clocked the label
+tables 0.2 to 0.4 ns before their strip. The macro clock pins are
+therefore taken off the clock net before the tree is built. Afterwards
+each macro's pins join the net of the free-running tree, within 300 um
+of the macro, whose arrival is nearest that of the macro's earliest
+capture flop without passing it. A leaf net takes them where it has
+room, and otherwise they get a cell of their own beside that net's
+driver, of the same kind and on the same parent net. A macro is
+therefore never clocked after its capture flops, and never by a gated
+net. Eight macros are clocked within 0.04 ns of their capture flops.
+Four macros (the label table, the second accumulator and the pixel
+list of strip 0, and the pixel list of strip 2) have no leaf at that
+level within 300 um and are clocked 0.11 to 0.17 ns before their
+capture flops, from the level above. The macros' clock pins must see
+at most 0.2 ns of slew at the slow corner. The port registers (lane
+registers, ``u_record_output`` and the APB registers) are timed
 against their mean arrival, which the port budgets assume.
 
 The targets are an insertion delay of at most 3.0 ns and a skew of at
-most 0.6 ns over all registers and macro clock pins. The farthest corner
-of the core from the pin, the north-west one, is 1,318 + 1,841 =
-3,159 um of Manhattan wire away, and about 1.9 mm of the way to the
-strip 0 tap lies in the trunk and its branch. The trunk's delay per
-millimetre therefore sets much of the insertion delay. The kit's
-slow-corner Liberty gives the stage delays below, for the platform's
-clock wire (0.145 fF/um) and a 0.15 ns input slew.
+most 0.6 ns over all registers and macro clock pins. Every tap lies
+about 2.3 mm of trunk wire from the pin (0.75 mm to the hub and 1.5 mm
+of branch), so the trunk's delay per millimetre sets much of the
+insertion delay. The kit's slow-corner
+Liberty gives the stage delays below, for the platform's clock wire
+(0.145 fF/um) and a 0.15 ns input slew.
 
 ==================== ======== =============== ============ ==============
-Trunk buffer         Spacing  Delay a stage   Per mm       1.9 mm trunk
+Trunk buffer         Spacing  Delay a stage   Per mm       2.3 mm trunk
 ==================== ======== =============== ============ ==============
-``sg13g2_buf_4``     200 um   0.22 ns         1.1 ns       2.1 ns
-``sg13g2_buf_8``     400 um   0.20 ns         0.50 ns      1.0 ns
-``sg13g2_buf_16``    600 um   0.19 ns         0.31 ns      0.6 ns
+``sg13g2_buf_4``     200 um   0.22 ns         1.1 ns       2.5 ns
+``sg13g2_buf_8``     400 um   0.20 ns         0.50 ns      1.2 ns
+``sg13g2_buf_16``    600 um   0.19 ns         0.31 ns      0.7 ns
 ==================== ======== =============== ============ ==============
 
-The trunk is therefore built of ``sg13g2_buf_16``. Below each strip tap
-about 5,600 sinks need five levels at a fanout of 8, which took 0.76 to
-1.08 ns on placement wires (Run record: clock trunk and trees below
-taps, section 3).
-
-The clock tree report measures the routed tree with extracted wires and
-without derates. Its figures are listed below.
+The trunk is therefore built of ``sg13g2_buf_16`` with one buffer at
+most every 600 um, which gives steps of about 500 um. The clock tree
+report measures the routed tree with extracted wires and without
+derates. Its figures are listed below.
 
 ======== ================ ======== ============================================
 Corner   Insertion delay  Skew     Earliest and latest sinks
 ======== ================ ======== ============================================
-slow     1.95 to 2.85 ns  0.90 ns  label table clock pins, counters of
-                                   ``u_config``
-fast     0.80 to 1.19 ns  0.38 ns  label table clock pins, registers of
-                                   ``u_record_fifo``
+slow     2.32 to 2.77 ns  0.45 ns  counters of ``u_config``, the resolver's
+                                   ``acc_older_data`` in strip 1
+fast     0.99 to 1.23 ns  0.24 ns  counters of ``u_config``, the resolver's
+                                   ``acc_older_data`` in strip 1
 ======== ================ ======== ============================================
 
-Insertion delay meets its target at both corners. Skew misses it by
-0.30 ns at the slow corner, where the output stage's registers arrive
-latest, and the miss is listed as open in the sign-off's pending list.
+Both targets are met at both corners (Run record: clock tree with
+matched trunk stages).
 
 ``apb_clk`` has a small tree of its own by the west edge, for the APB
-completer and its synchronizers. Its 128 sinks see 0.48 to 0.50 ns at
-the slow corner.
+completer and its synchronizers, with the five APB clock gates balanced
+in the same way. Its 128 sinks see 0.80 to 0.83 ns at the slow corner.
 
 4 Timing budgets
 ================
