@@ -442,8 +442,8 @@ foreach row [$block getRows] {
 
 # The tree builder gives macro clock pins a shallower tree of their
 # own, which clocked the label tables 0.2 to 0.4 ns before their strip.
-# The pins leave the clock net here and join the leaf nets of their
-# read data capture flops once the tree is built.
+# The pins leave the clock net here and join the free-running tree at
+# the level of their read data capture flops once the tree is built.
 set clock_net  [[$block findBTerm clk] getNet]
 set macro_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -653,10 +653,10 @@ join_regions
 # Clock gates
 # --------------------------------------------------------------------
 
-# A gate, its own tree and the leaf that clocks the gate come out later
-# than the rest of the tap. The gate's clock pin moves up the tap's tree
-# to the net whose arrival brings the mean of its registers nearest that
-# of the tap's other sinks, where the net has room.
+# The builder balances most gates against their tap. A gate whose
+# registers still come out away from the tap's mean moves up the tap's
+# tree to the net whose arrival brings them nearest it, where the net
+# has room.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
