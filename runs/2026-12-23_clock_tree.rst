@@ -157,6 +157,9 @@ Accumulator ram1    +0.27 ns     +0.05 ns     +0.18 ns
 Pixel list          +0.37 ns     +0.09 ns     +0.31 ns
 =================== ============ ============ ============
 
+Sign-off's clocks and electrical groups passed on the routed layout
+(16 and 19 items), with a skew figure of 0.45 ns against 0.69 ns
+before, port skew 0.11 ns, clock slew 73 ps and mean latency 2.53 ns.
 The router left no violation and no antenna violation, and ``make
 clock-report-bad`` still fails on both of its bad inputs. The routed
 setup miss is still the labeler's row-label path of the pending list,
