@@ -170,17 +170,36 @@ tree's alone. On the 287 worst labeler paths the capture clock arrives
 0.055 ns before the launch clock on average (201 of them earlier),
 which the tree adds to the path's own miss.
 
+Sign-off's slack group on the routed layout reported the following::
+
+    OPEN  slack  35 of 36 items passed
+      fail setup/func/slow_1p08V_125C: -0.34902 ns, g_strip[0].u_strip.
+      u_resolver.u_acc_ram1.rd_data[15]$_DFF_P_/Q to g_strip[0].u_strip.
+      u_resolver.u_acc_ram1.u_macro/B_DIN[11]; 1630 of 40846 endpoints miss,
+      by 99.37 ns in all
+    figures: setup_slack_ns=-0.34902 hold_slack_ns=0.09853
+
+The worst path is the write into one of the four macros that are
+clocked a level early. Its capture flop's clock arrives at 2.66 ns and
+the macro's write clock at 2.26 ns, with derates. The next paths are
+the labeler's row-label and row-flag paths of the pending list.
+
 5 Open and not checked
 ======================
 
 Four macros (the label table, the second accumulator and the pixel
 list of strip 0, and the pixel list of strip 2) find no leaf at their
 capture level within 300 um and are clocked 0.11 to 0.17 ns before
-their capture flops, from the level above. The routed skew (0.45 ns)
+their capture flops, from the level above. Their capture flops sit
+behind gates and arrive up to 0.1 ns before the leaves around them.
+That costs their write paths, which now hold the worst setup miss of
+sign-off, and is the next fix: a leaf cell for the macro whose own
+arrival matches the capture flops. The routed skew (0.45 ns)
 is 0.15 ns above that of the tree stage, and its earliest sinks are the
 output stage's gated counters. The merged RTL was not built with the
 base tree, so the routed slack cannot be split between the RTL and the
 tree. The figures with gates rest on the merged RTL of commit b5a4182
 and change with it. The macro read paths and port registers were not
-reported on the routed layout, and the sign-off slack group was not run
-on it. The base's routed figures were not measured again in this run.
+reported on the routed layout. A trial that looked for a leaf at the
+capture level within 600 um instead of 300 um found none for those four
+macros and was not kept. The base's routed figures were not measured again in this run.
