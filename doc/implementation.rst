@@ -386,11 +386,11 @@ tables 0.2 to 0.4 ns before their strip. The macro clock pins are
 therefore taken off the clock net before the tree is built. Afterwards
 each macro's pins join the net of the free-running tree, within 300 um
 of the macro, whose arrival is nearest that of the macro's earliest
-capture flop without passing it. A leaf net takes them where it has
+capture flop without passing it by more than 5 ps. A leaf net takes them where it has
 room, and otherwise they get a cell of their own beside that net's
 driver, of the same kind and on the same parent net. A macro is
-therefore never clocked after its capture flops, and never by a gated
-net. Eight macros are clocked within 0.04 ns of their capture flops.
+never clocked by a gated net. Eight macros are clocked between 0.044 ns before and 0.004 ns
+after their earliest capture flop.
 Four macros (the label table, the second accumulator and the pixel
 list of strip 0, and the pixel list of strip 2) have no leaf at that
 level within 300 um and are clocked 0.11 to 0.17 ns before their
