@@ -67,8 +67,8 @@ were the earliest sinks of the die.
   which the implementation's own stage table puts ``sg13g2_buf_16``,
   which took two stages out of every way to a tap.
 - Macro clock pins leave the net before the tree is built, and join the
-  free-running tree afterwards at the arrival of their earliest capture
-  flop, within 300 um, never later.
+  free-running tree afterwards, within 300 um, at the arrival of their
+  earliest capture flop and at most 5 ps after it.
 - Tree cells whose loads all lie in one region move into it.
 - The nets behind the gates get their trees first, so the builder
   balances each tap against the time behind its gates.
