@@ -37,3 +37,7 @@ export GRT_SETUP_MARGIN   = 0.3
 # The ECO repairs on nominal extraction, and the slow corner's 12% more
 # capacitance cost up to 0.45 ns on the longest nets.
 export ECO_SETUP_MARGIN   = 0.45
+
+# The last round repairs on the scaled corner SPEF itself, so a small
+# margin covers what rerouting the touched nets moves.
+export ECO_CORNER_MARGIN  = 0.1
