@@ -68,9 +68,26 @@ endef
 
 EQUIV_CMD         = $(EQUIV_TOOL) --config job.yaml
 
+# The late change against the frozen base: both are routed netlists with
+# the same registers, so they are paired one to one in every mode, scan
+# included, and the pulse rule stays on.
+define EQUIV_ECO_JOB
+input_paths: ['in/base.v', 'in/revision.v']
+verilog_design1_top: '$(DESIGN_NAME)'
+verilog_design2_top: '$(DESIGN_NAME)'
+liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIB_FILES),'$(lib)'))]
+registers: paired
+clock: ['clk', 'apb_clk']
+threads: $(THREADS)
+budget_wall_s: $(EQUIV_WALL)
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+
 # --------------------------------------------------------------------
 # Hooks
 # --------------------------------------------------------------------
 
 export REPAIR_HOOK        = tools/hooks/repair.tcl
 export ROUTED_REPAIR_HOOK = tools/hooks/routed_repair.tcl
+export ECO_REPAIR_HOOK    = tools/hooks/eco_repair.tcl
