@@ -12,6 +12,7 @@ comma        := ,
 include flow/config.mk
 include tools/tools.mk
 include flow/route.mk
+include eco/eco.mk
 
 BUILD        ?= build
 B             = $(BUILD)/$(DESIGN_NAME)
