@@ -101,6 +101,44 @@ estimate_parasitics -placement
 set sequential [concat [all_registers] [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]]
 set_false_path -from $sequential -to $sequential
 
+# Only the cones of the record and lane ports may change. Every other
+# cell and net is dont_touch through the repair, since the router's
+# repair otherwise buffered the reset tree against crosstalk, which the
+# false paths hide, and cost its recovery 0.46 ns in a trial.
+set cone [dict create]
+set cone_cells [concat \
+  [get_fanin -flat -only_cells -to [get_ports {rec_valid rec_data*}]] \
+  [get_fanout -flat -only_cells -from [get_ports {rec_ready pix_valid* pix_sof* pix_data*}]]]
+foreach cell $cone_cells {
+  if {[get_full_name $cell] ne ""} {
+    dict set cone [[sta::sta_to_db_inst $cell] getName] 1
+  }
+}
+set untouched {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cone [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend untouched $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set inside 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $cone [[$iterm getInst] getName]]} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside} {
+    $net setDoNotTouch 1
+    lappend untouched $net
+  }
+}
+puts "revision: [dict size $cone] cells in the port cones, [llength $untouched] cells and nets held"
+
 puts "before port repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -121,6 +159,10 @@ puts "after port repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
+
+foreach object $untouched {
+  $object setDoNotTouch 0
+}
 
 if {[sequential_count] != $base_flops} {
   error "revision: the repair changed the register count from $base_flops to [sequential_count]"
