@@ -66,6 +66,108 @@ The record bus has 66 pins (``rec_data[63:0]``, ``rec_valid`` and
 ``rec_ready``). In the late change they stand in the packer's order,
 which is delivered with that revision's views.
 
+2.1 Late change revision
+------------------------
+
+In the late change revision the record bus stands on the north edge,
+west of the notch and above the output stage. Its 66 pins are on
+Metal2, as the other pins of a horizontal edge are, and 10.08 um apart
+(21 Metal2 tracks). Each pin's outer edge lies on the die's north edge
+at y = 1,852.20 um. Every other pin stays where the base revision has
+it.
+
+The packer order runs from west to east: the low data word
+(``rec_data[0]`` to ``rec_data[31]``), then ``rec_valid`` and
+``rec_ready``, then the high word (``rec_data[32]`` to
+``rec_data[63]``). The packer takes a record as two 32-bit words, so
+each word meets its own half of the packer's register in bit order, and
+the handshake pins stand between them, equally far from both halves.
+The pins are listed below, with the x of each pin's centre as
+``eco/record_pins.py`` writes it.
+
+=================== ====== ========== ========
+Pin                 Order  x (um)     Layer
+=================== ====== ========== ========
+``rec_data[0]``     1      1,522.56   Metal2
+``rec_data[1]``     2      1,532.64   Metal2
+``rec_data[2]``     3      1,542.72   Metal2
+``rec_data[3]``     4      1,552.80   Metal2
+``rec_data[4]``     5      1,562.88   Metal2
+``rec_data[5]``     6      1,572.96   Metal2
+``rec_data[6]``     7      1,583.04   Metal2
+``rec_data[7]``     8      1,593.12   Metal2
+``rec_data[8]``     9      1,603.20   Metal2
+``rec_data[9]``     10     1,613.28   Metal2
+``rec_data[10]``    11     1,623.36   Metal2
+``rec_data[11]``    12     1,633.44   Metal2
+``rec_data[12]``    13     1,643.52   Metal2
+``rec_data[13]``    14     1,653.60   Metal2
+``rec_data[14]``    15     1,663.68   Metal2
+``rec_data[15]``    16     1,673.76   Metal2
+``rec_data[16]``    17     1,683.84   Metal2
+``rec_data[17]``    18     1,693.92   Metal2
+``rec_data[18]``    19     1,704.00   Metal2
+``rec_data[19]``    20     1,714.08   Metal2
+``rec_data[20]``    21     1,724.16   Metal2
+``rec_data[21]``    22     1,734.24   Metal2
+``rec_data[22]``    23     1,744.32   Metal2
+``rec_data[23]``    24     1,754.40   Metal2
+``rec_data[24]``    25     1,764.48   Metal2
+``rec_data[25]``    26     1,774.56   Metal2
+``rec_data[26]``    27     1,784.64   Metal2
+``rec_data[27]``    28     1,794.72   Metal2
+``rec_data[28]``    29     1,804.80   Metal2
+``rec_data[29]``    30     1,814.88   Metal2
+``rec_data[30]``    31     1,824.96   Metal2
+``rec_data[31]``    32     1,835.04   Metal2
+``rec_valid``       33     1,845.12   Metal2
+``rec_ready``       34     1,855.20   Metal2
+``rec_data[32]``    35     1,865.28   Metal2
+``rec_data[33]``    36     1,875.36   Metal2
+``rec_data[34]``    37     1,885.44   Metal2
+``rec_data[35]``    38     1,895.52   Metal2
+``rec_data[36]``    39     1,905.60   Metal2
+``rec_data[37]``    40     1,915.68   Metal2
+``rec_data[38]``    41     1,925.76   Metal2
+``rec_data[39]``    42     1,935.84   Metal2
+``rec_data[40]``    43     1,945.92   Metal2
+``rec_data[41]``    44     1,956.00   Metal2
+``rec_data[42]``    45     1,966.08   Metal2
+``rec_data[43]``    46     1,976.16   Metal2
+``rec_data[44]``    47     1,986.24   Metal2
+``rec_data[45]``    48     1,996.32   Metal2
+``rec_data[46]``    49     2,006.40   Metal2
+``rec_data[47]``    50     2,016.48   Metal2
+``rec_data[48]``    51     2,026.56   Metal2
+``rec_data[49]``    52     2,036.64   Metal2
+``rec_data[50]``    53     2,046.72   Metal2
+``rec_data[51]``    54     2,056.80   Metal2
+``rec_data[52]``    55     2,066.88   Metal2
+``rec_data[53]``    56     2,076.96   Metal2
+``rec_data[54]``    57     2,087.04   Metal2
+``rec_data[55]``    58     2,097.12   Metal2
+``rec_data[56]``    59     2,107.20   Metal2
+``rec_data[57]``    60     2,117.28   Metal2
+``rec_data[58]``    61     2,127.36   Metal2
+``rec_data[59]``    62     2,137.44   Metal2
+``rec_data[60]``    63     2,147.52   Metal2
+``rec_data[61]``    64     2,157.60   Metal2
+``rec_data[62]``    65     2,167.68   Metal2
+``rec_data[63]``    66     2,177.76   Metal2
+=================== ====== ========== ========
+
+The revision raises three outside delays, listed below against the mean
+clock arrival at the port registers. Every other budget is as in
+section 5.
+
+=============================== ========= ========= ============
+Ports                           Clock     Type      Delay
+=============================== ========= ========= ============
+Pixel lanes                     clk       input     3.0 ns
+``rec_data``, ``rec_valid``     clk       output    3.5 ns
+``rec_ready``                   clk       input     3.5 ns
+=============================== ========= ========= ============
+
 3 Clocks
 ========
 
