@@ -104,7 +104,7 @@ set_false_path -from $sequential -to $sequential
 # Only the cones of the record and lane ports may change. Every other
 # cell and net is dont_touch through the repair, since the router's
 # repair otherwise buffered the reset tree against crosstalk, which the
-# false paths hide, and cost its recovery 0.46 ns in a trial.
+# false paths hide, and left its recovery 0.68 ns short in a trial.
 set cone [dict create]
 set cone_cells [concat \
   [get_fanin -flat -only_cells -to [get_ports {rec_valid rec_data*}]] \
