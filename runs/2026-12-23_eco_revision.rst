@@ -203,13 +203,35 @@ Ports           Mode    Binding entry                                  Delay
 APB, scan       both    as in the base                                 as base
 =============== ======= ============================================== ==========
 
-6 Not checked
+6 Layout groups
+===============
+
+The antenna, electrical, routing and clocks groups were run on the
+same layout (``--only electrical,routing,antenna,clocks``). The first
+three passed and clocks failed on clock pin slew at the typical corner::
+
+    PASS  antenna      1 of 1 items passed, 131 s
+    PASS  electrical   19 of 19 items passed, 974 s
+    PASS  routing      6 of 6 items passed, 1795 s
+    FAIL  clocks       14 of 16 items passed, 1849 s
+            fail slew/func/typ_1p20V_25C: 154.37 ps (at most 150),
+            u_record_fifo.entry[0][2]$_DFFE_PP_/CLK; 4 of 19967 pins over
+
+The base passed this check in its last whole run, and the clock tree's
+cells and sinks are unchanged (frozen check), so the 4 ps are taken to
+come from the new record wires, which now cross the output stage to
+the north pins beside the FIFO's clock leaves. This is not yet
+diagnosed or cured. A rebuild of the revision after a comment change
+gave a DEF and a netlist identical to the ones judged here.
+
+7 Not checked
 =============
 
-Only the equiv, frozen, slack and sdc groups of sign-off were run on
-the revision. Its DRC, LVS, antenna, electrical, clock and drop checks were
-not run, nor the scan shift and four-state runs on its netlist, which
-the equivalence with the base's netlist covers only in logic. The
+Only the equiv, frozen, slack, sdc, antenna, electrical, routing and
+clocks groups of sign-off were run on the revision. Its DRC, LVS and
+drop checks were not run, nor the scan shift and four-state runs on its
+netlist, which the equivalence with the base's netlist covers only in
+logic. The
 frozen check keeps no placement, since the repair moves a few
 neighbours, and the disturbed check stands in for it. The revision was
 built on today's base only. The base's RTL and clock tree changes must
