@@ -217,11 +217,12 @@ three passed and clocks failed on clock pin slew at the typical corner::
             fail slew/func/typ_1p20V_25C: 154.37 ps (at most 150),
             u_record_fifo.entry[0][2]$_DFFE_PP_/CLK; 4 of 19967 pins over
 
-The base passed this check in its last whole run, and the clock tree's
-cells and sinks are unchanged (frozen check), so the 4 ps are taken to
-come from the new record wires, which now cross the output stage to
-the north pins beside the FIFO's clock leaves. This is not yet
-diagnosed or cured. A rebuild of the revision after a comment change
+The base passed this check in its last whole run. The clock tree's
+cells and sinks are unchanged (frozen check), and the wiring of the
+worst pin's leaf net (``clknet_leaf_621_clk_tap_output35937``) is the
+same in both DEFs, so the 4 ps most likely come from coupling to the
+new record wires, which now cross the output stage to the north pins
+beside the FIFO's clock leaves. That is not yet confirmed or cured. A rebuild of the revision after a comment change
 gave a DEF and a netlist identical to the ones judged here.
 
 7 Not checked
