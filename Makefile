@@ -13,6 +13,7 @@ include flow/config.mk
 include tools/tools.mk
 include flow/route.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 BUILD        ?= build
 B             = $(BUILD)/$(DESIGN_NAME)
