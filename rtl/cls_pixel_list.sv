@@ -22,7 +22,7 @@ module cls_pixel_list (
   input  logic                 join_valid,
   input  logic [7:0]           join_index,
   input  logic [7:0]           join_link,
-  output logic [4:0]           join_count,
+  output logic [5:0]           join_count,
 
   // Walk port
   input  logic                 walk_req,

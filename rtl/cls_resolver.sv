@@ -20,7 +20,7 @@ module cls_resolver (
   output logic [7:0]                  join_index,
   output logic [7:0]                  join_link,
   input  logic                        join_full,
-  input  logic [4:0]                  join_count,
+  input  logic [5:0]                  join_count,
   output logic                        join_busy,
 
   // Clusters known to hold 32 pixels or more
@@ -40,7 +40,8 @@ module cls_resolver (
   import cls_label_pkg::*;
 
   localparam int EVENT_DEPTH   = 4;
-  localparam int JOIN_DEPTH    = 8;
+  localparam int JOIN_DEPTH    = 16;
+  localparam int JOIN_BUSY     = 4;
   localparam int CLOSURE_DEPTH = 8;
 
   localparam acc_t EMPTY_ACC = '{
@@ -143,7 +144,7 @@ module cls_resolver (
   event_t     s1_event;
   logic       s2_valid;
   event_t     s2_event;
-  logic [3:0] join_fill;
+  logic [4:0] join_fill;
   logic       join_credit;
 
   assign head_event = event_queue[event_read];
@@ -539,10 +540,10 @@ module cls_resolver (
   } join_t;
 
   join_t      join_queue [JOIN_DEPTH];
-  logic [2:0] join_read;
-  logic [2:0] join_write;
-  logic [4:0] join_pushed;
-  logic [4:0] join_pushed_next;
+  logic [3:0] join_read;
+  logic [3:0] join_write;
+  logic [5:0] join_pushed;
+  logic [5:0] join_pushed_next;
   logic       join_pop;
   logic [1:0] join_pushes;
   join_t      join_first;
@@ -557,16 +558,19 @@ module cls_resolver (
   end
 
   assign join_pushes      = {1'b0, join_a_valid} + {1'b0, join_b_valid};
-  assign join_pushed_next = join_pushed + {3'd0, join_pushes};
-  assign join_pop         = join_fill != 4'd0 && !join_full;
+  assign join_pushed_next = join_pushed + {4'd0, join_pushes};
+  assign join_pop         = join_fill != 5'd0 && !join_full;
   assign join_valid       = join_pop;
   assign join_index       = join_queue[join_read].index;
   assign join_link        = join_queue[join_read].link;
 
   // The pixel list writes a join only in a cycle without a pixel store,
-  // and its own queue fills first. Stores stop once this queue is half
-  // full, which leaves the events room to flow while the port catches up.
-  assign join_busy        = join_fill >= 4'(JOIN_DEPTH / 2);
+  // and its own queue fills first. Stores stop at four waiting joins. The
+  // other twelve entries take the joins of events already issued, so the
+  // credit above does not hold the event queue while pixels are dropped.
+  // With fewer, a chain of single-pixel links stalls an event every few
+  // links and overruns the event queue.
+  assign join_busy        = join_fill >= 5'(JOIN_BUSY);
 
   // As in the event queue, the first join goes to the write slot
   for (genvar entry = 0; entry < JOIN_DEPTH; entry++) begin : g_join_entry
@@ -575,9 +579,9 @@ module cls_resolver (
     logic  gated_clk;
     join_t held;
 
-    assign join_slot_first = join_write == 3'(entry);
+    assign join_slot_first = join_write == 4'(entry);
     assign join_load       = (join_pushes != 2'd0 && join_slot_first)
-                          || (join_pushes == 2'd2 && join_write + 3'd1 == 3'(entry));
+                          || (join_pushes == 2'd2 && join_write + 4'd1 == 4'(entry));
 
     cls_clock_gate u_clock_gate_join (
       .clk       (clk),
@@ -600,15 +604,15 @@ module cls_resolver (
       join_fill   <= '0;
       join_pushed <= '0;
     end else begin
-      join_write  <= join_write + {1'b0, join_pushes};
-      join_read   <= join_read + {2'd0, join_pop};
-      join_fill   <= join_fill + {2'd0, join_pushes} - {3'd0, join_pop};
+      join_write  <= join_write + {2'd0, join_pushes};
+      join_read   <= join_read + {3'd0, join_pop};
+      join_fill   <= join_fill + {3'd0, join_pushes} - {4'd0, join_pop};
       join_pushed <= join_pushed_next;
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-                   join_fill + {2'd0, join_pushes} <= 4'(JOIN_DEPTH));
+                   join_fill + {3'd0, join_pushes} <= 5'(JOIN_DEPTH));
 
   // ------------------------------------------------------------------
   // Closure queue
@@ -616,7 +620,7 @@ module cls_resolver (
 
   typedef struct packed {
     cls_pkg::closure_t closure;
-    logic [4:0]        joins;
+    logic [5:0]        joins;
   } waiting_t;
 
   waiting_t   closure_queue [CLOSURE_DEPTH];
@@ -659,15 +663,15 @@ module cls_resolver (
   end
 
   // Hand a closure on once the pixel list has written its joins. The
-  // stamps are compared modulo 32, which holds only while fewer than 16
+  // stamps are compared modulo 64, which holds only while fewer than 32
   // joins are outstanding, so every entry latches its result the cycle
   // its joins are done. A stamp left to age behind a busy head would
   // otherwise wrap and hold the queue for good.
   always_comb begin
     for (int slot = 0; slot < CLOSURE_DEPTH; slot++) begin
-      logic [4:0] behind;
+      logic [5:0] behind;
       behind                = join_count - closure_queue[slot].joins;
-      joins_done_next[slot] = joins_done[slot] || behind < 5'd16;
+      joins_done_next[slot] = joins_done[slot] || behind < 6'd32;
     end
   end
 
@@ -715,7 +719,7 @@ module cls_resolver (
 
   // Joins outstanding between the two queues stay under the stamp range
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-                   5'(join_pushed - join_count) < 5'd16);
+                   6'(join_pushed - join_count) < 6'd32);
 
   // A lost closure's chain goes onto the garbage chain with one join
   always_ff @(posedge clk or negedge rst_n) begin

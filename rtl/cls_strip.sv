@@ -115,7 +115,7 @@ module cls_strip #(
   logic              join_valid;
   logic [7:0]        join_index;
   logic [7:0]        join_link;
-  logic [4:0]        join_count;
+  logic [5:0]        join_count;
   logic              close_valid;
   logic              close_ready;
   cls_pkg::closure_t close_entry;
