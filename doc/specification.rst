@@ -192,6 +192,54 @@ is not counted in ``PIXELS_DROPPED`` and does not flag the cluster
 dropped. The join queue counts as full when four joins wait in the
 resolver, with up to seven more in the pixel list's queue.
 
+A pixel that is not stored still adds to its cluster's count, charge
+and bounding box, and its run still merges every label it touches, so
+dropping a pixel never splits a cluster or cuts a chain. The resolver
+keeps taking one event a cycle while pixels are dropped (section 4).
+
+A zigzag of single pixels gives the heaviest join load of a row pair.
+Row r holds single pixels at lane columns c, c + 2, ..., c + 2n, and row
+r + 1 holds single pixels at c + 1, c + 3, ..., c + 2n - 1, so that
+lower pixel i (i = 1 to n, lane column c + 2i - 1) touches upper pixels
+i - 1 and i. Each lower pixel adds two joins in two cycles, of which
+the pixel list writes one. The outcome below is exact when the strip
+has no other active pixel in rows r - 1 to r + 2, the pixel list and
+its queues are empty when row r starts, and the lane has no idle cycle
+from lane column c of row r + 1 to the end of the zigzag.
+
+- No upper pixel is dropped. Lower pixel i is dropped when i is at
+  least 12 and (i - 12) mod 6 is less than 3, that is pixels 12 to 14,
+  18 to 20, 24 to 26 and so on.
+- ``PIXELS_DROPPED`` counts the dropped pixels, and ``CLUSTERS`` and
+  ``RECORDS`` count one each. ``CLOSURES_DROPPED`` and
+  ``RECORDS_DROPPED`` do not change.
+- The cluster gives one record (section 2.4) with the dropped flag, the
+  oversize flag when it has more than 32 pixels, and the truncated flag
+  when it touches lane column 0 or 133. Its charge, position and pixel
+  count are those of all 2n + 1 pixels, dropped ones included. A zigzag
+  of fewer than 12 links drops nothing and is split as usual.
+- ``LIST_FREE`` reads 256 again once the record has been sent.
+
+The outcome is the same when row r + 1 is row 767, so that the cluster
+closes in the closing pass, and when rows r and r + 1 are rows 0 and 1
+of a frame that follows at once, whose row 0 shares that pass. The
+zigzags below were run in strip 1 from lane column 10, and the last
+from lane column 0 with a lower pixel added at lane column 133.
+
+===== ====== ================================ ======= ========================= ======
+Links Pixels Lower pixels dropped             Dropped Record flags              Pixels
+===== ====== ================================ ======= ========================= ======
+10    21     none                             0       none, split into peaks    -
+12    25     12                               1       dropped                   25
+13    27     12, 13                           2       dropped                   27
+14    29     12 to 14                         3       dropped                   29
+20    41     12 to 14, 18 to 20               6       dropped, oversize         41
+40    81     12 to 14, 18 to 20, ..., 36 to   15      dropped, oversize         63
+             38
+67    134    12 to 14, ..., 60 to 62, 66, 67  29      dropped, oversize,        63
+                                                      truncated
+===== ====== ================================ ======= ========================= ======
+
 A closed cluster that finds the strip's closure queue full gives no
 record, is counted in ``CLOSURES_DROPPED``, and its stored pixels are
 freed. A record that finds the strip's record queue full is dropped and
@@ -329,6 +377,14 @@ check (Bauru-CLS Resolver Model Check) and are followed by the RTL.
   label is still being read out at closure while its bank is allocated
   again (row r {133}, row r+2 {0}).
 - A closed cluster is handed on only after its chain joins are written.
+
+The resolver takes one event a cycle from an event queue of four. An
+event waits only while the resolver's join queue lacks room for two
+joins of each event in flight and two of its own. That queue holds 16
+joins, and stores stop at four (section 2.7), so the twelve entries
+above take the joins of events already issued and no event waits while
+pixels are dropped. The order and content of the events are the same
+whatever the join load.
 
 5 Labeler row register
 ======================
