@@ -119,7 +119,8 @@ clock gate cell ``sg13g2_slgcp_1``. The Verilator runs therefore used a
 behavioural latch model kept outside the repository, and the simulator
 runs the kit's cell model added to the file list. The sign-off groups
 design and bench passed (16 of 16 bench items, the runs taking 52 s in
-all against a 40 s note). The placed design at 5_place, built
+all against a 40 s note). From a random start state (seed 7) the twelve
+runs pass in Verilator too. The placed design at 5_place, built
 from the commit before the fix and from the fix, compares as follows.
 
 ======================================= ============ ============
@@ -145,4 +146,4 @@ the fix. The pixel list is full for most of that frame, and the misses
 were not followed further. The rule of section 2.7 for the dropped
 pixels was compared pixel by pixel for the 65 zigzags of the length
 sweep that lie in strip 1. The fix was not routed, and mutants, coverage,
-random start states and equivalence were not run on it.
+the simulator from a random start and equivalence were not run on it.
