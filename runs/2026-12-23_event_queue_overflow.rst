@@ -71,7 +71,8 @@ The resolver's join queue now holds 16 joins, and stores still stop at
 four waiting joins (``JOIN_BUSY``), so the outcome of section 2.7 of the
 specification is kept for every case that did not overflow. The credit
 now holds an event only at eleven waiting joins with both stages busy,
-and under the zigzag at most four wait. Up to 23 joins can now be
+and under the zigzag at most four wait (five in the densest frames of
+section 4). Up to 23 joins can now be
 outstanding between the two queues, so the join count of the pixel
 list and the closure stamps are one bit wider (modulo 64). The table
 loop, its forwarding of the last two writes and the order and content
@@ -92,7 +93,9 @@ Lane column  Events Resolver Pixel list Credit Pixel
 
 The zigzags and the other cases below were run in Verilator before and
 after the fix, each with a probe that counted the cycles in which the
-credit held a waiting event.
+credit held a waiting event. Every case is one lossy frame with join
+drops allowed, and every run after the fix ends with ``LIST_FREE`` at
+256 in all three strips.
 
 ================================================ ===================== =================================
 Case                                             Before                After
@@ -106,9 +109,11 @@ Every length 1 to 66, lane columns 0, 1 and 4    assertion             drops as 
 Zigzag in rows 766 and 767, next frame at once   assertion             3 dropped in each frame, 256
 Rows of singles in alternate columns, 96 pairs   assertion             2,784 dropped a strip, 256
 Random frames of 15, 30 and 50% active pixels    no assertion          same records and counters
+Checkerboard frame, bands of 3, 4 and 6 rows     assertion             pass, list at 256
+Rows of random runs of 1 to 3 pixels, two kinds  assertion             pass, list at 256
 Credit holding a waiting event, 12 bench runs    not counted           0 cycles
 Largest event queue fill, 12 bench runs          not counted           2
-Largest resolver join queue fill, every run      not counted           4
+Largest resolver join queue fill, every run      not counted           5
 ================================================ ===================== =================================
 
 The twelve testbench runs pass in Verilator and in the simulator, with
@@ -139,7 +144,7 @@ Worst hold slack before repair (ns)     -0.31        -0.22
 5 Not checked
 =============
 
-The bound of four waiting joins is measured, not proved. The random
+The bound of five waiting joins is measured, not proved. The random
 frame with 30% of pixels active reports 246 records that a lossy frame
 requires and that never arrived, with the same counts before and after
 the fix. The pixel list is full for most of that frame, and the misses
