@@ -145,10 +145,13 @@ Worst hold slack before repair (ns)     -0.31        -0.22
 =============
 
 The bound of five waiting joins is measured, not proved. The random
-frame with 30% of pixels active reports 246 records that a lossy frame
-requires and that never arrived, with the same counts before and after
-the fix. The pixel list is full for most of that frame, and the misses
-were not followed further. The rule of section 2.7 for the dropped
+frame with 30% of pixels active reports 246 oversize records that the
+case required and that never arrived, with the same counts before and
+after the fix, and the second frame of random runs reports 304 after
+it. Both frames drop over 2,000 closures a strip at the full closure
+queue (``CLOSURES_DROPPED`` 3,046 to 3,181 and 2,093 to 2,138), which
+section 2.7 allows and which the marks of these scratch cases do not
+foresee. The misses were not followed record by record. The rule of section 2.7 for the dropped
 pixels was compared pixel by pixel for the 65 zigzags of the length
 sweep that lie in strip 1. The fix was not routed, and mutants, coverage,
 the simulator from a random start and equivalence were not run on it.
