@@ -105,12 +105,12 @@ Zigzag of 13 links                               2 pixels dropped      same, lis
 Zigzag of 14 links                               assertion             3 dropped, one dropped record
 Zigzags of 20 and 40 links                       assertion             6 and 15 dropped, oversize record
 Zigzag across the lane, 67 links                 assertion             29 dropped, list at 256
-Every length 1 to 66, lane columns 0, 1 and 4    assertion             drops as in section 2.7, 256
+Every length 1 to 66, lane columns 0, 1 and 4    assertion             drops as specified, 256
 Zigzag in rows 766 and 767, next frame at once   assertion             3 dropped in each frame, 256
 Rows of singles in alternate columns, 96 pairs   assertion             2,784 dropped a strip, 256
 Random frames of 15, 30 and 50% active pixels    no assertion          same records and counters
 Checkerboard frame, bands of 3, 4 and 6 rows     assertion             pass, list at 256
-Rows of random runs of 1 to 3 pixels, two kinds  assertion             pass, list at 256
+Rows of random runs of 1 to 3 pixels, two kinds  assertion             no assertion, list at 256
 Credit holding a waiting event, 12 bench runs    not counted           0 cycles
 Largest event queue fill, 12 bench runs          not counted           2
 Largest resolver join queue fill, every run      not counted           5
@@ -150,8 +150,9 @@ case required and that never arrived, with the same counts before and
 after the fix, and the second frame of random runs reports 304 after
 it. Both frames drop over 2,000 closures a strip at the full closure
 queue (``CLOSURES_DROPPED`` 3,046 to 3,181 and 2,093 to 2,138), which
-section 2.7 allows and which the marks of these scratch cases do not
-foresee. The misses were not followed record by record. The rule of section 2.7 for the dropped
-pixels was compared pixel by pixel for the 65 zigzags of the length
-sweep that lie in strip 1. The fix was not routed, and mutants, coverage,
-the simulator from a random start and equivalence were not run on it.
+the specification allows and which the marks of these scratch cases do
+not foresee. The misses were not followed record by record. The rule
+for the dropped pixels in section 2.7 of the specification was compared
+pixel by pixel for the 65 zigzags of the length sweep that lie in strip
+1 only. The fix was not routed, and mutants, coverage, the simulator
+from a random start and equivalence were not run on it.
