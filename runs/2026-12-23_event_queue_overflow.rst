@@ -72,9 +72,9 @@ four waiting joins (``JOIN_BUSY``), so the outcome of section 2.7 of the
 specification is kept for every case that did not overflow. The credit
 now holds an event only at eleven waiting joins with both stages busy,
 and under the zigzag at most four wait (five in the densest frames of
-section 4). Up to 23 joins can now be
-outstanding between the two queues, so the join count of the pixel
-list and the closure stamps are one bit wider (modulo 64). The table
+section 4). Up to 23 joins can now be outstanding between the two
+queues, so the join count of the pixel list and the closure stamps are
+one bit wider (modulo 64). The table
 loop, its forwarding of the last two writes and the order and content
 of the events are unchanged, so the model check was not run again. The
 same columns after the fix are listed below.
