@@ -273,11 +273,19 @@ bench:
 	scripts/run_bench.sh
 
 # The whole sign-off on the GDS, then the project's own checks that it
-# does not make. Not part of CI, since the decks take half an hour.
+# does not make, for the base and then the late change revision. After a
+# change that moves the main figures, SIGNOFF_ARGS=--record renews
+# runs/signoff.csv. Not part of CI, since the decks take half an hour.
 signoff: $(B)/$(DESIGN_NAME).gds
-	signoff run $(SIGNOFF_CFG) -j $(THREADS)
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) scan-shift scan-shift-bad four-state four-state-bad check-floorplan check-floorplan-bad clock-report-bad
 	$(MAKE) clock-report || $(call listed_miss,clock-skew)
+	$(MAKE) equivalence EQUIV_STAGE=$(FINAL_STAGE)
+	$(MAKE) handoff check-views check-views-bad
+	$(MAKE) eco-gds
+	signoff run signoff/bauru_cls_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) eco-equivalence eco-equivalence-bad eco-disturbed eco-disturbed-bad
+	$(MAKE) handoff check-views REVISION=bauru_cls_eco
 
 ci:
 	.ci/run
@@ -297,6 +305,7 @@ ci-checks:
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only mutants
 	$(PYTHON) -m unittest discover -s model
 	$(MAKE) eco
+	$(MAKE) early
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only $(LAYOUT_CHECKS)
 	$(MAKE) equivalence EQUIV_STAGE=$(FINAL_STAGE)
 	$(MAKE) check-floorplan
@@ -307,6 +316,10 @@ ci-checks:
 	$(MAKE) four-state-bad
 	$(MAKE) clock-report || $(call listed_miss,clock-skew)
 	$(MAKE) clock-report-bad
+	$(MAKE) eco-revision
+	signoff run signoff/bauru_cls_eco.toml -j $(THREADS) --only frozen,routing,antenna,slack --out $(BUILD)/signoff_eco_ci
+	$(MAKE) eco-equivalence
+	$(MAKE) eco-disturbed
 
 clean:
 	rm -rf $(B)

@@ -132,9 +132,9 @@ them by the east edge, moved by 0.48 to 34 um. Such a cell counts once
 as resized and once as moved, so the share is an upper bound. The check failed as it must on a copy of the DEF with every
 twentieth cell moved by one site (5.62%) and on one cut short in its
 component list (``make eco-disturbed-bad``). Sign-off's frozen check
-gives the four counts but not the base's cell count, so its sum is only
-recorded as the goal ``eco_disturbed_cells`` and the share is judged by
-this check.
+gives the four counts, and the goal ``eco_disturbed_pct`` of the
+revision's configuration holds their sum to 3% of its placed cells,
+beside this check's share of the base's count.
 
 5 Proof and sign-off
 ====================

@@ -188,8 +188,10 @@ keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 except = ["rec_data*", "rec_valid", "rec_ready"]
 reason = "the record bus moves to the north edge in the packer's order (Bauru-CLS Requirements, Late change)"
 
-# Sign-off gives the four counts but not the base's cell count, so the
-# sum is recorded here and its share is judged by make eco-disturbed.
+# Disturbed cells in percent of the revision's placed cells, which
+# differ from the base's by the few added buffers. make eco-disturbed
+# counts the same share against the base's own count.
 [[goal]]
-figure = "eco_disturbed_cells"
-value  = "cells_added + cells_removed + cells_resized + cells_moved"
+figure = "eco_disturbed_pct"
+value  = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
+max    = 3
