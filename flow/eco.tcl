@@ -44,24 +44,30 @@ antenna_rounds $::env(RESULT_DIR)/eco_drc.rpt
 
 # The rounds above extract with the nominal rules, so long nets behind
 # small drivers meet timing there and miss it once the slow corner's
-# 12% more capacitance is read. One more round repairs on the scaled
-# SPEF of each corner, mostly by sizing, and routes the touched nets.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULT_DIR)/9_eco_round.spef
-read_corner_parasitics $::env(RESULT_DIR)/9_eco_round.spef
-puts "before the corner round"
-report_corners
+# 12% more capacitance is read. Up to two more rounds repair on the
+# scaled SPEF of each corner, mostly by sizing, and route the touched
+# nets.
+for {set round 1} {$round <= $::env(ECO_CORNER_ROUNDS)} {incr round} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULT_DIR)/9_eco_round.spef
+  read_corner_parasitics $::env(RESULT_DIR)/9_eco_round.spef
+  puts "before corner round $round"
+  report_corners
+  if {[sta::worst_slack -max] >= $::env(ECO_CORNER_MARGIN)} {
+    break
+  }
 
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_CORNER_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_route -end_incremental
-route_detailed $::env(RESULT_DIR)/eco_drc.rpt
-antenna_rounds $::env(RESULT_DIR)/eco_drc.rpt
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ECO_CORNER_MARGIN) -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_route -end_incremental
+  route_detailed $::env(RESULT_DIR)/eco_drc.rpt
+  antenna_rounds $::env(RESULT_DIR)/eco_drc.rpt
+}
 
 global_connect
 check_placement

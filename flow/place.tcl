@@ -33,7 +33,13 @@ stitch_scan_chains $::env(RESULT_DIR)/scan_chains.txt
 # here, since the flow times scan_en and test_mode as free inputs.
 buffer_ports
 estimate_parasitics -placement
+
+# test_mode is held at 0 in the flow, and repair leaves a constant net
+# alone, so it is freed here to get a buffer tree to the test enables of
+# the 333 clock gates and the reset bypasses.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 

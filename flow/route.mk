@@ -41,3 +41,4 @@ export ECO_SETUP_MARGIN   = 0.45
 # The last round repairs on the scaled corner SPEF itself, so a small
 # margin covers what rerouting the touched nets moves.
 export ECO_CORNER_MARGIN  = 0.1
+export ECO_CORNER_ROUNDS  = 2
