@@ -33,13 +33,37 @@ stitch_scan_chains $::env(RESULT_DIR)/scan_chains.txt
 # here, since the flow times scan_en and test_mode as free inputs.
 buffer_ports
 estimate_parasitics -placement
+repair_design
 
 # test_mode is held at 0 in the flow, and repair leaves a constant net
-# alone, so it is freed here to get a buffer tree to the test enables of
-# the 333 clock gates and the reset bypasses.
-unset_case_analysis [get_ports test_mode]
-repair_design
-set_case_analysis 0 [get_ports test_mode]
+# alone. Its tree from synthesis reaches the 333 clock gates through
+# single-drive buffers, which gave 3.3 ns of slew at the far strip, so
+# every buffer and inverter of the tree takes the strong size. Freeing
+# test_mode for repair instead cost 1 ns of reset recovery, since the
+# reset bypass then joins the reset tree.
+set test_nets [list [[[ord::get_db_block] findBTerm test_mode] getNet]]
+set test_cells 0
+while {[llength $test_nets]} {
+  set next {}
+  foreach net $test_nets {
+    foreach iterm [$net getITerms] {
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind]} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_8]
+      incr test_cells
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend next [$out getNet]
+        }
+      }
+    }
+  }
+  set test_nets $next
+}
+puts "place: $test_cells buffers and inverters of the test_mode tree at drive 8"
 
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
