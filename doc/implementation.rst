@@ -737,11 +737,12 @@ Records of every strip reach the merger in the output stage through
 their skid registers. The FIFO output runs east along the notch's south
 side to ``u_record_output`` by the east pins, about 1 mm and a full
 cycle register to register. For the late change, the record pins move
-to the north edge west of the notch. The output stage spans 1,498 to
-2,202 um of that edge (704 um for 66 pins, a pitch of about 10.7 um),
-and ``u_record_output`` moves up to the pins. The late change adds no
-flops. Its script has not been written yet, so its pin positions and
-disturbed-instance count are not measured.
+to the north edge west of the notch, above the output stage, from
+1,517.76 to 2,172.96 um at a pitch of 10.08 um (Bauru-CLS Integration
+Notes, section 2.1). The record paths are repaired by buffering and
+sizing alone, and the late change adds no flops. Its script and
+disturbed-instance count are recorded in
+runs/2026-12-23_eco_revision.rst.
 
 7 Power grid
 ============

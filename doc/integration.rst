@@ -59,7 +59,7 @@ Lane 2                                      south            2,203.68 to 2,438.8
 APB3, ``apb_clk``, ``apb_rst_n``            west             826.14 to 1,026.06 um
 Record bus, base revision                   east             829.08 to 1,108.80 um, below the notch
 Record bus, late change                     north            west of the notch, above the output stage
-                                                             (about 1,498 to 2,202 um)
+                                                             (1,517.76 to 2,172.96 um)
 =========================================== ================ ==========================================
 
 The record bus has 66 pins (``rec_data[63:0]``, ``rec_valid`` and
@@ -88,72 +88,72 @@ The pins are listed below, with the x of each pin's centre as
 =================== ====== ========== ========
 Pin                 Order  x (um)     Layer
 =================== ====== ========== ========
-``rec_data[0]``     1      1,522.56   Metal2
-``rec_data[1]``     2      1,532.64   Metal2
-``rec_data[2]``     3      1,542.72   Metal2
-``rec_data[3]``     4      1,552.80   Metal2
-``rec_data[4]``     5      1,562.88   Metal2
-``rec_data[5]``     6      1,572.96   Metal2
-``rec_data[6]``     7      1,583.04   Metal2
-``rec_data[7]``     8      1,593.12   Metal2
-``rec_data[8]``     9      1,603.20   Metal2
-``rec_data[9]``     10     1,613.28   Metal2
-``rec_data[10]``    11     1,623.36   Metal2
-``rec_data[11]``    12     1,633.44   Metal2
-``rec_data[12]``    13     1,643.52   Metal2
-``rec_data[13]``    14     1,653.60   Metal2
-``rec_data[14]``    15     1,663.68   Metal2
-``rec_data[15]``    16     1,673.76   Metal2
-``rec_data[16]``    17     1,683.84   Metal2
-``rec_data[17]``    18     1,693.92   Metal2
-``rec_data[18]``    19     1,704.00   Metal2
-``rec_data[19]``    20     1,714.08   Metal2
-``rec_data[20]``    21     1,724.16   Metal2
-``rec_data[21]``    22     1,734.24   Metal2
-``rec_data[22]``    23     1,744.32   Metal2
-``rec_data[23]``    24     1,754.40   Metal2
-``rec_data[24]``    25     1,764.48   Metal2
-``rec_data[25]``    26     1,774.56   Metal2
-``rec_data[26]``    27     1,784.64   Metal2
-``rec_data[27]``    28     1,794.72   Metal2
-``rec_data[28]``    29     1,804.80   Metal2
-``rec_data[29]``    30     1,814.88   Metal2
-``rec_data[30]``    31     1,824.96   Metal2
-``rec_data[31]``    32     1,835.04   Metal2
-``rec_valid``       33     1,845.12   Metal2
-``rec_ready``       34     1,855.20   Metal2
-``rec_data[32]``    35     1,865.28   Metal2
-``rec_data[33]``    36     1,875.36   Metal2
-``rec_data[34]``    37     1,885.44   Metal2
-``rec_data[35]``    38     1,895.52   Metal2
-``rec_data[36]``    39     1,905.60   Metal2
-``rec_data[37]``    40     1,915.68   Metal2
-``rec_data[38]``    41     1,925.76   Metal2
-``rec_data[39]``    42     1,935.84   Metal2
-``rec_data[40]``    43     1,945.92   Metal2
-``rec_data[41]``    44     1,956.00   Metal2
-``rec_data[42]``    45     1,966.08   Metal2
-``rec_data[43]``    46     1,976.16   Metal2
-``rec_data[44]``    47     1,986.24   Metal2
-``rec_data[45]``    48     1,996.32   Metal2
-``rec_data[46]``    49     2,006.40   Metal2
-``rec_data[47]``    50     2,016.48   Metal2
-``rec_data[48]``    51     2,026.56   Metal2
-``rec_data[49]``    52     2,036.64   Metal2
-``rec_data[50]``    53     2,046.72   Metal2
-``rec_data[51]``    54     2,056.80   Metal2
-``rec_data[52]``    55     2,066.88   Metal2
-``rec_data[53]``    56     2,076.96   Metal2
-``rec_data[54]``    57     2,087.04   Metal2
-``rec_data[55]``    58     2,097.12   Metal2
-``rec_data[56]``    59     2,107.20   Metal2
-``rec_data[57]``    60     2,117.28   Metal2
-``rec_data[58]``    61     2,127.36   Metal2
-``rec_data[59]``    62     2,137.44   Metal2
-``rec_data[60]``    63     2,147.52   Metal2
-``rec_data[61]``    64     2,157.60   Metal2
-``rec_data[62]``    65     2,167.68   Metal2
-``rec_data[63]``    66     2,177.76   Metal2
+``rec_data[0]``     1      1,517.76   Metal2
+``rec_data[1]``     2      1,527.84   Metal2
+``rec_data[2]``     3      1,537.92   Metal2
+``rec_data[3]``     4      1,548.00   Metal2
+``rec_data[4]``     5      1,558.08   Metal2
+``rec_data[5]``     6      1,568.16   Metal2
+``rec_data[6]``     7      1,578.24   Metal2
+``rec_data[7]``     8      1,588.32   Metal2
+``rec_data[8]``     9      1,598.40   Metal2
+``rec_data[9]``     10     1,608.48   Metal2
+``rec_data[10]``    11     1,618.56   Metal2
+``rec_data[11]``    12     1,628.64   Metal2
+``rec_data[12]``    13     1,638.72   Metal2
+``rec_data[13]``    14     1,648.80   Metal2
+``rec_data[14]``    15     1,658.88   Metal2
+``rec_data[15]``    16     1,668.96   Metal2
+``rec_data[16]``    17     1,679.04   Metal2
+``rec_data[17]``    18     1,689.12   Metal2
+``rec_data[18]``    19     1,699.20   Metal2
+``rec_data[19]``    20     1,709.28   Metal2
+``rec_data[20]``    21     1,719.36   Metal2
+``rec_data[21]``    22     1,729.44   Metal2
+``rec_data[22]``    23     1,739.52   Metal2
+``rec_data[23]``    24     1,749.60   Metal2
+``rec_data[24]``    25     1,759.68   Metal2
+``rec_data[25]``    26     1,769.76   Metal2
+``rec_data[26]``    27     1,779.84   Metal2
+``rec_data[27]``    28     1,789.92   Metal2
+``rec_data[28]``    29     1,800.00   Metal2
+``rec_data[29]``    30     1,810.08   Metal2
+``rec_data[30]``    31     1,820.16   Metal2
+``rec_data[31]``    32     1,830.24   Metal2
+``rec_valid``       33     1,840.32   Metal2
+``rec_ready``       34     1,850.40   Metal2
+``rec_data[32]``    35     1,860.48   Metal2
+``rec_data[33]``    36     1,870.56   Metal2
+``rec_data[34]``    37     1,880.64   Metal2
+``rec_data[35]``    38     1,890.72   Metal2
+``rec_data[36]``    39     1,900.80   Metal2
+``rec_data[37]``    40     1,910.88   Metal2
+``rec_data[38]``    41     1,920.96   Metal2
+``rec_data[39]``    42     1,931.04   Metal2
+``rec_data[40]``    43     1,941.12   Metal2
+``rec_data[41]``    44     1,951.20   Metal2
+``rec_data[42]``    45     1,961.28   Metal2
+``rec_data[43]``    46     1,971.36   Metal2
+``rec_data[44]``    47     1,981.44   Metal2
+``rec_data[45]``    48     1,991.52   Metal2
+``rec_data[46]``    49     2,001.60   Metal2
+``rec_data[47]``    50     2,011.68   Metal2
+``rec_data[48]``    51     2,021.76   Metal2
+``rec_data[49]``    52     2,031.84   Metal2
+``rec_data[50]``    53     2,041.92   Metal2
+``rec_data[51]``    54     2,052.00   Metal2
+``rec_data[52]``    55     2,062.08   Metal2
+``rec_data[53]``    56     2,072.16   Metal2
+``rec_data[54]``    57     2,082.24   Metal2
+``rec_data[55]``    58     2,092.32   Metal2
+``rec_data[56]``    59     2,102.40   Metal2
+``rec_data[57]``    60     2,112.48   Metal2
+``rec_data[58]``    61     2,122.56   Metal2
+``rec_data[59]``    62     2,132.64   Metal2
+``rec_data[60]``    63     2,142.72   Metal2
+``rec_data[61]``    64     2,152.80   Metal2
+``rec_data[62]``    65     2,162.88   Metal2
+``rec_data[63]``    66     2,172.96   Metal2
 =================== ====== ========== ========
 
 The revision raises three outside delays, listed below against the mean
@@ -320,8 +320,8 @@ revision, with its own sign-off and a measured count of disturbed
 instances. It makes the following changes.
 
 - The record bus (64 data bits, ``rec_valid`` and ``rec_ready``) moves
-  to the north edge west of the notch, above the output stage (about
-  1,498 to 2,202 um), in the packer's order.
+  to the north edge west of the notch, above the output stage
+  (1,517.76 to 2,172.96 um), in the packer's order.
 - The record output and ``rec_ready`` input delays rise to 3.5 ns.
 - The pixel input delay rises to 3.0 ns.
 

@@ -5,6 +5,7 @@
 # ====================================================================
 
 import argparse
+import math
 import re
 import sys
 
@@ -75,9 +76,12 @@ def main():
     (rx1, _), (rx2, _) = regions[args.region]
     middle = (rx1 + rx2) / 2 / units
 
-    # Centred over the region, on the layer's tracks
+    # Centred over the region, on the layer's tracks, and moved west
+    # where that would bring the last pin within a pitch of the notch
     span = (len(PACKER_ORDER) - 1) * args.pitch
     first = round((middle - span / 2) / args.track) * args.track
+    limit = math.floor((east - args.pitch - span) / args.track) * args.track
+    first = min(first, limit)
     last = first + span
     if first < west + args.pitch or last > east - args.pitch:
         sys.exit(f"record_pins: pins from {first:.2f} to {last:.2f} um leave the edge {west:.2f} to {east:.2f} um")
