@@ -55,7 +55,7 @@ KEY_eco       = $(KEY_route) $(call hash_files,flow/eco.tcl tools/hooks/routed_r
 
 STAGES        = synth floorplan pdn scan place cts grt route eco
 
-.PHONY: all $(STAGES) gds power-sources clock-report clock-report-bad scan-shift scan-shift-bad four-state four-state-bad model bench check-floorplan check-floorplan-bad early equivalence tools-check signoff ci ci-checks picture doc-picture report clean FORCE
+.PHONY: all $(STAGES) gds power-sources power-sources-check power-sources-check-bad clock-report clock-report-bad scan-shift scan-shift-bad four-state four-state-bad model bench check-floorplan check-floorplan-bad early equivalence tools-check signoff ci ci-checks picture doc-picture report clean FORCE
 
 all: place
 
@@ -132,6 +132,24 @@ TM2_OFFSET    = 37.5 112.5
 power-sources: $(B)/3_pdn.odb
 	$(PYTHON) scripts/power_sources.py --def $(B)/3_pdn.def --pitch $(TM2_PITCH) \
 	  --offset $(TM2_OFFSET) --out signoff/bauru_cls.power.toml
+
+# The committed feed points must match the grid as built, since an
+# outline that shrinks leaves points off the straps.
+POWER_SOURCES ?= signoff/bauru_cls.power.toml
+
+power-sources-check: $(B)/3_pdn.odb
+	mkdir -p $(B)/power_sources
+	$(PYTHON) scripts/power_sources.py --def $(B)/3_pdn.def --pitch $(TM2_PITCH) \
+	  --offset $(TM2_OFFSET) --out $(B)/power_sources/power.toml > /dev/null
+	cmp $(B)/power_sources/power.toml $(POWER_SOURCES) || \
+	  { echo "power-sources-check: $(POWER_SOURCES) is stale, run make power-sources"; exit 1; }
+	@echo "power-sources-check: feed points match the grid"
+
+# The feed points of the outline before the cells shrank must fail
+power-sources-check-bad: $(B)/3_pdn.odb
+	! $(MAKE) power-sources-check POWER_SOURCES=tests/cases/power_sources_stale.toml > $(LOGS)/power_sources_bad.log 2>&1
+	grep -q "is stale" $(LOGS)/power_sources_bad.log
+	@echo "power-sources-check-bad: failed as expected"
 
 # Timing of any stage that has run, with the worst read path of each
 # macro kind
@@ -306,6 +324,8 @@ ci-checks:
 	$(PYTHON) -m unittest discover -s model
 	$(MAKE) eco
 	$(MAKE) early
+	$(MAKE) power-sources-check
+	$(MAKE) power-sources-check-bad
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only $(LAYOUT_CHECKS)
 	$(MAKE) equivalence EQUIV_STAGE=$(FINAL_STAGE)
 	$(MAKE) check-floorplan

@@ -21,7 +21,7 @@ RECORD_PIN_PITCH  = 10.08
 RECORD_PIN_TRACK  = 0.48
 RECORD_PIN_REGION = output_stage
 
-.PHONY: eco-revision eco-timing eco-gds eco-equivalence eco-equivalence-bad eco-disturbed eco-disturbed-bad \
+.PHONY: eco-revision eco-picture eco-timing eco-gds eco-equivalence eco-equivalence-bad eco-disturbed eco-disturbed-bad \
         eco-signoff-part
 
 # --------------------------------------------------------------------
@@ -148,3 +148,13 @@ eco-disturbed-bad: $(ECO_B)/revision.odb
 
 eco-signoff-part: $(ECO_B)/$(ECO_NAME).gds
 	signoff run $(ECO_SIGNOFF_CFG) --only equiv,frozen,slack -j $(THREADS) --out $(BUILD)/signoff_eco_part
+
+# --------------------------------------------------------------------
+# Picture
+# --------------------------------------------------------------------
+
+# The revision's routed picture for the documents, cut to a few colours
+eco-picture: $(ECO_B)/revision.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_B)/revision.def PICTURE=$(ECO_B)/revision.png \
+	  openroad -exit -no_splash flow/picture.tcl > $(ECO_LOGS)/picture.log 2>&1
+	convert $(ECO_B)/revision.png -resize 900x -colors 32 -strip doc/layout_eco.png
