@@ -56,6 +56,7 @@ module tb_bauru_cls;
   localparam int FLAG_LANE_IDLES     = 5;
   localparam int FLAG_THRESHOLDS     = 6;
   localparam int FLAG_DENSE_IDLES    = 8;
+  localparam int FLAG_CHECKPOINT     = 9;
 
   localparam int RESET_APB_CYCLES    = 8;
   localparam int START_RESET_CYCLES  = 10;
@@ -169,6 +170,8 @@ module tb_bauru_cls;
   bit          parity_value [MAX_FRAMES][MAX_STRIPS];
   logic [31:0] expected_counter [MAX_STRIPS][COUNTERS];
   logic [31:0] expected_records_out;
+  logic [31:0] checkpoint_counter [MAX_FRAMES][MAX_STRIPS][COUNTERS];
+  logic [31:0] checkpoint_records_out [MAX_FRAMES];
 
   // Lanes
   logic [11:0] lane_buffer [2][MAX_STRIPS][FRAME_SAMPLES];
@@ -432,6 +435,25 @@ module tb_bauru_cls;
     end
     expected_records_out = case_words[word];
     word++;
+
+    // Counters before checkpoint frames
+    for (int f = 0; f < frame_count; f++) begin
+      if (frame_flags[f][FLAG_CHECKPOINT]) begin
+        if (f == 0 || case_words[word] !== (32'hC0C1_0000 | f) || word + 2 + MAX_STRIPS * COUNTERS >= total) begin
+          report_error($sformatf("%s: word %0d is %08h, not the checkpoint of frame %0d", path, word, case_words[word], f));
+          finish_run();
+        end
+        word++;
+        for (int k = 0; k < MAX_STRIPS; k++) begin
+          for (int i = 0; i < COUNTERS; i++) begin
+            checkpoint_counter[f][k][i] = case_words[word];
+            word++;
+          end
+        end
+        checkpoint_records_out[f] = case_words[word];
+        word++;
+      end
+    end
     if (word != total - 1) begin
       report_error($sformatf("%s: %0d words counted, the header says %0d", path, word + 1, total));
       finish_run();
@@ -963,13 +985,28 @@ module tb_bauru_cls;
     return names[i];
   endfunction
 
-  task automatic check_counters();
+  // Counters after the drain of the last frame, or of the frames before
+  // a checkpoint frame
+  task automatic check_counters(int checkpoint = -1);
     logic [31:0] value [MAX_STRIPS][COUNTERS];
+    logic [31:0] expected [MAX_STRIPS][COUNTERS];
+    logic [31:0] expected_out;
+    int          last;
     logic [31:0] records_out;
     logic [31:0] records_total;
     logic [31:0] status;
     logic [31:0] unmapped;
 
+    if (checkpoint < 0) begin
+      expected = expected_counter;
+      expected_out = expected_records_out;
+      last = frame_count - 1;
+    end else begin
+      expected = checkpoint_counter[checkpoint];
+      expected_out = checkpoint_records_out[checkpoint];
+      last = checkpoint - 1;
+      $display("BENCH counters before frame %0d", checkpoint);
+    end
     apb_write_check(REG_CTRL, CTRL_SNAPSHOT);
     poll_status(32'h1 << STATUS_SNAPSHOT_BUSY, 32'h0, "the counter snapshot");
     read_status(status);
@@ -980,15 +1017,15 @@ module tb_bauru_cls;
     for (int k = 0; k < strips; k++) begin
       for (int i = 0; i < COUNTERS; i++) begin
         apb_read_check(REG_COUNTER + 12'(64 * k + 4 * i), value[k][i]);
-        if (expected_counter[k][i] !== 32'hFFFF_FFFF && value[k][i] !== expected_counter[k][i]) begin
-          report_error($sformatf("strip %0d %s reads %0d, expected %0d", k, counter_name(i), value[k][i], expected_counter[k][i]), 1'b1);
+        if (expected[k][i] !== 32'hFFFF_FFFF && value[k][i] !== expected[k][i]) begin
+          report_error($sformatf("strip %0d %s reads %0d, expected %0d", k, counter_name(i), value[k][i], expected[k][i]), 1'b1);
         end
       end
       records_total += value[k][COUNTER_RECORDS];
       if (value[k][COUNTER_LIST_MIN] > value[k][COUNTER_LIST_FREE] || value[k][COUNTER_LIST_FREE] > 256) begin
         report_error($sformatf("strip %0d LIST_FREE %0d, LIST_MIN_FREE %0d", k, value[k][COUNTER_LIST_FREE], value[k][COUNTER_LIST_MIN]));
       end
-      if ((frame_cut[frame_count-1][k] == 0 || frame_flags[frame_count-1][FLAG_CORE_RESET])
+      if ((frame_cut[last][k] == 0 || frame_flags[last][FLAG_CORE_RESET])
           && value[k][COUNTER_LIST_FREE] !== 32'd256) begin
         report_error($sformatf("strip %0d LIST_FREE %0d after the drain, expected 256", k, value[k][COUNTER_LIST_FREE]), 1'b1);
       end
@@ -1008,8 +1045,8 @@ module tb_bauru_cls;
       apb_read_check(REG_COUNTER + 12'(64 * k), unmapped, 1'b1);
     end
     apb_read_check(REG_RECORDS_OUT, records_out);
-    if (expected_records_out !== 32'hFFFF_FFFF && records_out !== expected_records_out) begin
-      report_error($sformatf("RECORDS_OUT reads %0d, expected %0d", records_out, expected_records_out), 1'b1);
+    if (expected_out !== 32'hFFFF_FFFF && records_out !== expected_out) begin
+      report_error($sformatf("RECORDS_OUT reads %0d, expected %0d", records_out, expected_out), 1'b1);
     end
     if (records_out !== records_since_reset) begin
       report_error($sformatf("RECORDS_OUT reads %0d, the bus moved %0d records since the last core reset", records_out, records_since_reset), 1'b1);
@@ -1170,6 +1207,19 @@ module tb_bauru_cls;
     $display("BENCH reset sweep: %0d resets at offsets 0 to %0d apb_clk cycles after a commit", trials, SWEEP_OFFSETS - 1);
   endtask
 
+  // Wait until every lane has sent frame f and no record has moved for
+  // the drain time
+  task automatic drain_lanes(int f);
+    while (lanes_min_done() < f) begin
+      @(negedge clk);
+    end
+    lanes_done_edge = cycle;
+    repeat (DRAIN_CYCLES) @(negedge clk);
+    while (cycle < last_record_edge + DRAIN_CYCLES && cycle < lanes_done_edge + DRAIN_LIMIT) begin
+      @(negedge clk);
+    end
+  endtask
+
   // ==================================================================
   // Main sequence
   // ==================================================================
@@ -1211,6 +1261,9 @@ module tb_bauru_cls;
     watchdog_cycles = 400000;
     for (int f = 0; f < frame_count; f++) begin
       watchdog_cycles += frame_idle[f] + FRAME_SAMPLES + 20000;
+      if (frame_flags[f][FLAG_CHECKPOINT]) begin
+        watchdog_cycles += 2 * DRAIN_CYCLES + 20000;
+      end
       if (frame_flags[f][FLAG_LANE_IDLES]) begin
         watchdog_cycles += (frame_flags[f][FLAG_DENSE_IDLES] ? 2 : 1) * FRAME_SAMPLES;
       end
@@ -1272,6 +1325,10 @@ module tb_bauru_cls;
           @(negedge clk);
         end
       end
+      if (frame_flags[f][FLAG_CHECKPOINT]) begin
+        drain_lanes(f - 1);
+        check_counters(f);
+      end
       frames_ready = f + 1;
       // The forked call takes its frame from a copy, because the loop
       // moves on before the new process reads its argument.
@@ -1289,11 +1346,7 @@ module tb_bauru_cls;
       @(negedge clk);
     end
     frames_finished = 1'b1;
-    lanes_done_edge = cycle;
-    repeat (DRAIN_CYCLES) @(negedge clk);
-    while (cycle < last_record_edge + DRAIN_CYCLES && cycle < lanes_done_edge + DRAIN_LIMIT) begin
-      @(negedge clk);
-    end
+    drain_lanes(frame_count - 1);
     drained = 1'b1;
     check_counters();
     repeat (QUIET_CYCLES) @(negedge clk);
