@@ -38,6 +38,7 @@ FLAG_LANE_IDLE    = 1 << 5
 FLAG_THRESHOLDS   = 1 << 6
 FLAG_JOIN_DROPS   = 1 << 7
 FLAG_DENSE_IDLES  = 1 << 8
+FLAG_CHECKPOINT   = 1 << 9
 
 # Expected record marks
 MAY_BE_LOST    = 1 << 31
@@ -74,6 +75,7 @@ MAGIC         = 0xCA5E0002
 FRAME_MARK    = 0xF0000000
 EXPECTED_MARK = 0xEEEE0000
 COUNTER_MARK  = 0xC0C00000
+CHECK_MARK    = 0xC0C10000
 END_MARK      = 0xE0F00000
 MAX_WORDS     = 1 << 21
 
@@ -115,6 +117,7 @@ class Result:
     records: list
     counters: list
     records_out: int
+    checkpoints: list = field(default_factory=list)
 
 
 @dataclass
@@ -312,6 +315,49 @@ def last_pixel(cluster):
 
 
 # ====================================================================
+# Single-pixel zigzag under a full join queue
+# ====================================================================
+
+ZIGZAG_FIRST_DROP = 12
+ZIGZAG_PERIOD     = 6
+ZIGZAG_BURST      = 3
+
+
+def zigzag_lower(cluster):
+    # Lower pixels of a single-pixel zigzag in link order, or None. The
+    # upper row holds c, c + 2, ... c + 2n and the lower row c + 1, ...
+    # c + 2n - 1, with one more lower pixel allowed at c + 2n + 1.
+    rows = sorted({row for row, _, _ in cluster.pixels})
+    if len(rows) != 2 or rows[1] != rows[0] + 1:
+        return None
+    upper = sorted(col for row, col, _ in cluster.pixels if row == rows[0])
+    lower = sorted(col for row, col, _ in cluster.pixels if row == rows[1])
+    start = upper[0]
+    if upper != list(range(start, start + 2 * len(upper), 2)):
+        return None
+    if lower != list(range(start + 1, start + 2 * len(lower), 2)):
+        return None
+    if len(lower) not in (len(upper) - 1, len(upper)):
+        return None
+    return [(rows[1], col) for col in lower]
+
+
+def zigzag_dropped(cluster):
+    # Lower pixel i (from 1) is dropped when i >= 12 and (i - 12) mod 6 < 3
+    lower = zigzag_lower(cluster) or []
+    return [spot for index, spot in enumerate(lower, 1)
+            if index >= ZIGZAG_FIRST_DROP
+            and (index - ZIGZAG_FIRST_DROP) % ZIGZAG_PERIOD < ZIGZAG_BURST]
+
+
+def zigzag_isolated(cluster, active):
+    # No other active pixel of the strip in rows r - 1 to r + 2
+    top = min(row for row, _, _ in cluster.pixels)
+    near = sum(1 for row, _ in active if top - 1 <= row <= top + 2)
+    return near == cluster.size
+
+
+# ====================================================================
 # One frame of one strip
 # ====================================================================
 
@@ -359,7 +405,31 @@ def run_case(case):
     drops_since_reset = False
     core_reset_seen = False
 
+    def predicted():
+        final = []
+        for state in strips:
+            values = list(state.counters)
+            values[LIST_FREE] = LIST_ENTRIES
+            values[LIST_MIN_FREE] = UNPREDICTED
+            if core_reset_seen:
+                values[SAMPLES_DROPPED] = UNPREDICTED
+            if drops_since_reset:
+                values[PIXELS_DROPPED] = UNPREDICTED
+            if lossy_since_reset:
+                for counter in (PIXELS_DROPPED, CLOSURES_DROPPED, RECORDS,
+                                RECORDS_DROPPED):
+                    values[counter] = UNPREDICTED
+            final.append(values)
+        return final, UNPREDICTED if lossy_since_reset else records_out
+
+    checkpoints = []
     for index, frame in enumerate(case.frames):
+        # Counters once the frames before have drained
+        if frame.flags & FLAG_CHECKPOINT:
+            if index == 0:
+                raise ValueError("a checkpoint needs a frame before it")
+            checkpoints.append((index,) + predicted())
+
         if frame.flags & FLAG_THRESHOLDS:
             held = list(frame.thresholds)
             committed = True
@@ -395,11 +465,21 @@ def run_case(case):
             parity = state.accepted & 1
             state.accepted += 1
             counters[FRAMES] += 1
+            active = lane_view(frame.pixels, strip, core_config[strip], sent)
             clusters = strip_frame(frame.pixels, strip, core_config[strip], sent)
             strip_records = 0
             for cluster in clusters:
                 marks = record_marks(frame, cluster)
-                for value in cluster_records(cluster, strip, parity):
+                dropped = zigzag_dropped(cluster)
+                if dropped:
+                    if frame.flags & FLAG_LANE_IDLE or not zigzag_isolated(cluster, active):
+                        if not frame.flags & FLAG_JOIN_DROPS:
+                            raise ValueError(f"zigzag of strip {strip} at {cluster.last} is not isolated")
+                        dropped = []
+                    else:
+                        marks = 0
+                        counters[PIXELS_DROPPED] += len(dropped)
+                for value in cluster_records(cluster, strip, parity, bool(dropped)):
                     records.append(Expected(index, strip, last_pixel(cluster), value, marks))
                     strip_records += 1
             counters[CLUSTERS] += len(clusters)
@@ -430,26 +510,9 @@ def run_case(case):
                or not frame.flags & FLAG_JOIN_DROPS:
                 lossy_since_reset = True
 
-    # Final counter values
-    final = []
-    for state in strips:
-        values = list(state.counters)
-        values[LIST_FREE] = LIST_ENTRIES
-        values[LIST_MIN_FREE] = UNPREDICTED
-        if core_reset_seen:
-            values[SAMPLES_DROPPED] = UNPREDICTED
-        if drops_since_reset:
-            values[PIXELS_DROPPED] = UNPREDICTED
-        if lossy_since_reset:
-            for counter in (PIXELS_DROPPED, CLOSURES_DROPPED, RECORDS,
-                            RECORDS_DROPPED):
-                values[counter] = UNPREDICTED
-        final.append(values)
-    if lossy_since_reset:
-        records_out = UNPREDICTED
-
+    final, records_out = predicted()
     records.sort(key=lambda item: (item.frame, item.strip, item.last, item.value))
-    return Result(records, final, records_out)
+    return Result(records, final, records_out, checkpoints)
 
 
 # ====================================================================
@@ -492,6 +555,11 @@ def encode_case(case, result):
     for values in slots(result.counters, [UNPREDICTED] * COUNTERS):
         words += values
     words.append(result.records_out)
+    for index, counters, records_out in result.checkpoints:
+        words.append(CHECK_MARK | index)
+        for values in slots(counters, [UNPREDICTED] * COUNTERS):
+            words += values
+        words.append(records_out)
     words.append(END_MARK)
 
     words[1] = len(words)
@@ -552,14 +620,22 @@ def decode_case(words, name="case"):
         records.append(Expected(head & 0xFFFF, (high >> 25) & 0x7, last, (high << 32) | low, marks))
     if take() != COUNTER_MARK:
         raise ValueError("counter section missing")
-    blocks = [list(take(COUNTERS)) for _ in range(SLOTS)]
-    if any(block != [UNPREDICTED] * COUNTERS for block in blocks[STRIPS:]):
-        raise ValueError("counters for strips that the design does not have")
-    counters = blocks[:STRIPS]
-    records_out = take()
+    def counter_block():
+        blocks = [list(take(COUNTERS)) for _ in range(SLOTS)]
+        if any(block != [UNPREDICTED] * COUNTERS for block in blocks[STRIPS:]):
+            raise ValueError("counters for strips that the design does not have")
+        return blocks[:STRIPS], take()
+
+    counters, records_out = counter_block()
+    checkpoints = []
+    for index, frame in enumerate(case.frames):
+        if frame.flags & FLAG_CHECKPOINT:
+            if take() != CHECK_MARK | index:
+                raise ValueError(f"checkpoint of frame {index} missing")
+            checkpoints.append((index,) + counter_block())
     if take() != END_MARK or position != len(words):
         raise ValueError("bad end of file")
-    return case, Result(records, counters, records_out)
+    return case, Result(records, counters, records_out, checkpoints)
 
 
 def write_hex(path, words):

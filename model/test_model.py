@@ -401,6 +401,84 @@ class Frames(unittest.TestCase):
 
 
 # ====================================================================
+# Zigzags under a full join queue
+# ====================================================================
+
+# The zigzag table of the specification's section 2.7: links, pixels,
+# lower pixels dropped, record flags (oversize, truncated, dropped) and
+# the record's pixel count
+ZIGZAG_TABLE = [
+    (10, 21, [], None, None),
+    (12, 25, [12], (0, 0, 1), 25),
+    (13, 27, [12, 13], (0, 0, 1), 27),
+    (14, 29, [12, 13, 14], (0, 0, 1), 29),
+    (20, 41, [12, 13, 14, 18, 19, 20], (1, 0, 1), 41),
+    (40, 81, [12, 13, 14, 18, 19, 20, 24, 25, 26, 30, 31, 32, 36, 37, 38], (1, 0, 1), 63),
+    (67, 134, [i for i in range(12, 63) if (i - 12) % 6 < 3] + [66, 67], (1, 1, 1), 63),
+]
+
+
+def zigzag_pixels(links, col=10, row=100):
+    # Strip 1, from lane column 10, or across the lane from column 0
+    if links == 67:
+        col = 0
+    upper = links if col + 2 * links < model.LANE_COLS else links - 1
+    spots = {(row, 2 * i + col): 200 + i for i in range(upper + 1)}
+    spots |= {(row + 1, 2 * i + 1 + col): 300 + i for i in range(links)}
+    return {(r, 128 + c): s for (r, c), s in spots.items()}
+
+
+class Zigzags(unittest.TestCase):
+
+    def test_specification_table(self):
+        for links, pixels, dropped, flags, count in ZIGZAG_TABLE:
+            shape = zigzag_pixels(links)
+            self.assertEqual(len(shape), pixels)
+            result = one_frame(shape)
+            cluster = [c for c in model.strip_frame(shape, 1, 20) if c.size == pixels][0]
+            lower = model.zigzag_lower(cluster)
+            self.assertEqual(model.zigzag_dropped(cluster),
+                             [lower[i - 1] for i in dropped])
+            self.assertEqual(result.counters[1][model.PIXELS_DROPPED], len(dropped))
+            self.assertEqual(result.counters[1][model.CLUSTERS], 1)
+            records = [model.unpack_record(item.value) for item in result.records if item.strip == 1]
+            if flags is None:
+                self.assertTrue(all(not record["dropped"] and record["peaks"] for record in records))
+                continue
+            self.assertEqual(len(records), 1)
+            record = records[0]
+            self.assertEqual((record["oversize"], record["truncated"], record["dropped"]), flags)
+            self.assertEqual((record["pixels"], record["peaks"]), (count, 0))
+            self.assertEqual(record["charge"], min(sum(shape.values()), model.CHARGE_MAX))
+            self.assertEqual(result.counters[1][model.RECORDS], 1)
+
+    def test_other_pixels_near_a_zigzag_are_refused(self):
+        shape = zigzag_pixels(14)
+        shape[(102, 128 + 60)] = 500
+        with self.assertRaises(ValueError):
+            one_frame(shape)
+        records = one_frame(shape, flags=model.FLAG_LOSSY | model.FLAG_JOIN_DROPS).records
+        self.assertFalse(any(model.unpack_record(item.value)["dropped"] for item in records))
+
+    def test_zigzag_in_the_last_rows(self):
+        result = one_frame(zigzag_pixels(14, row=model.FRAME_ROWS - 2))
+        self.assertEqual(result.counters[1][model.PIXELS_DROPPED], 3)
+
+    def test_comb_zigzags_are_exact_and_checked_before_the_comb(self):
+        case, result = gen_cases.build("comb")
+        self.assertFalse(case.frames[0].flags)
+        self.assertTrue(case.frames[1].flags & model.FLAG_CHECKPOINT)
+        (index, counters, records_out), = result.checkpoints
+        self.assertEqual(index, 1)
+        dropped = [0] * model.STRIPS
+        for strip, col, links, row in gen_cases.ZIGZAGS:
+            dropped[strip] += sum(1 for i in range(1, links + 1) if i >= 12 and (i - 12) % 6 < 3)
+        self.assertEqual([values[model.PIXELS_DROPPED] for values in counters], dropped)
+        self.assertEqual(records_out, sum(1 for item in result.records if item.frame == 0))
+        self.assertTrue(all(item.marks == 0 for item in result.records if item.frame == 0))
+
+
+# ====================================================================
 # Case files
 # ====================================================================
 
@@ -415,6 +493,19 @@ class CaseFiles(unittest.TestCase):
         self.assertEqual([(i.frame, i.last, i.value, i.marks) for i in expected.records],
                          [(i.frame, i.last, i.value, i.marks) for i in result.records])
         self.assertEqual(model.encode_case(decoded, model.run_case(decoded)), words)
+
+    def test_checkpoint_round_trip(self):
+        frames = [Frame({(5, 300): 400}), Frame({(9, 300): 400}, flags=model.FLAG_CHECKPOINT)]
+        case = Case("check", [20] * model.STRIPS, frames)
+        result = model.run_case(case)
+        self.assertEqual(result.checkpoints[0][0], 1)
+        self.assertEqual(result.checkpoints[0][1][2][model.RECORDS], 1)
+        words = model.encode_case(case, result)
+        self.assertEqual(model.decode_case(words)[1].checkpoints, result.checkpoints)
+        bad = list(words)
+        bad[words.index(model.CHECK_MARK | 1)] ^= 1
+        with self.assertRaises(ValueError):
+            model.decode_case(bad)
 
     def test_generation_is_repeatable(self):
         first = model.encode_case(*gen_cases.build("latency"))
