@@ -608,8 +608,29 @@ def case_frame_errors():
     return Case("frame_errors", [THRESHOLD] * model.STRIPS, frames)
 
 
+# Zigzags of single pixels under a full join queue, as (strip, first lane
+# column, links, first row). The one across strip 1 ends with a lower
+# pixel in lane column 133, and the last rows meet the closing pass.
+ZIGZAGS = [
+    (1, 10, 10, 20), (1, 10, 12, 60), (1, 10, 13, 100), (1, 10, 14, 140),
+    (1, 10, 20, 180), (1, 10, 40, 220), (1, 0, 67, 260),
+    (0, 20, 14, 300), (2, 31, 20, 300), (0, 7, 12, 340), (2, 6, 60, 340),
+    (1, 10, 14, model.FRAME_ROWS - 2), (0, 40, 20, model.FRAME_ROWS - 2),
+]
+
+
+def zigzag_frame(rng):
+    canvas = Canvas()
+    for strip, col, links, row in ZIGZAGS:
+        upper = links if col + 2 * links < model.LANE_COLS else links - 1
+        spots = {(0, 2 * i) for i in range(upper + 1)} | {(1, 2 * i + 1) for i in range(links)}
+        canvas.place(random_samples(rng, spots, 100, 3000), row, 128 * strip + col)
+    return canvas.pixels
+
+
 def case_comb():
     rng = random.Random(808)
+    zigzags = Frame(zigzag_frame(random.Random(809)), idle=100)
     canvas = Canvas()
 
     # Row-label replacement at every distance, two gaps a strip. Pairs sit
@@ -630,9 +651,10 @@ def case_comb():
             canvas.pixels[(full, col)] = rng.randint(100, 4000)
         for col in singles:
             canvas.pixels[(comb, col)] = rng.randint(100, 4000)
-    # Pixels are dropped at the full join queue, so records may be flagged
-    frame = Frame(canvas.pixels, flags=model.FLAG_LOSSY | model.FLAG_JOIN_DROPS, idle=100)
-    return Case("comb", [THRESHOLD] * model.STRIPS, [frame])
+    # Pixels are dropped at the full join queue, so records may be flagged.
+    # The counters of the zigzags are compared before the comb frame.
+    flags = model.FLAG_LOSSY | model.FLAG_JOIN_DROPS | model.FLAG_CHECKPOINT
+    return Case("comb", [THRESHOLD] * model.STRIPS, [zigzags, Frame(canvas.pixels, flags=flags, idle=100)])
 
 
 def case_merges():
