@@ -25,9 +25,9 @@ the record output register stands by the east record pins.
 
 The main figures of the block are listed below. Sizes and margins are
 derived from the targets and from the kit's LEF and Liberty views.
-Figures marked as measured come from the routed layout of commit
-7e853ba and its sign-off run, and section 9 sets them against the
-estimates of the plan.
+Figures marked as measured come from the routed layout of sign-off
+run 4 (runs/2026-12-23_closure.rst), and section 9 sets them against
+the estimates of the plan.
 
 ========================= ==========================================
 Figure                    Value
@@ -36,14 +36,15 @@ Core clock                156.25 MHz, 6.4 ns
 APB clock                 40 MHz, 25 ns, asynchronous
 Strips                    3 (``STRIPS``)
 SRAM macros               12, 0.899 mm\ :sup:`2`
-Standard cells            133,950 synthesized, 157,382 placed
+Standard cells            120,699 synthesized, 147,980 placed
                           (measured)
 Planned size              212,000 cells, so the size check allows
                           318,000 synthesized cells (1.5 times)
-Registers                 19,967 scan flops in 32 chains (measured)
-Core outline              3,287.52 um by 1,829.52 um less
-                          1,095.84 um by 733.32 um
-Utilization over the L    62% planned, 65.5% routed (measured)
+Registers                 20,801 scan flops in 32 chains, 12,571
+                          behind 357 clock gates (measured)
+Core outline              3,244.32 um by 1,806.84 um less
+                          1,081.44 um by 725.76 um
+Utilization over the L    62% planned, 63.6% placed (measured)
 Clock insertion delay     at most 3.0 ns, skew at most 0.6 ns
 Static drop               at most 1% per rail in the block, 3% in all
 ========================= ==========================================
@@ -551,8 +552,8 @@ Total                      106,000                          2.249 mm\ :sup:`2`
 
 The relabelling of stored labels (section 2.4) and the macro input
 delay cells (section 4.2) add about 16,000 cells that the estimate does
-not hold. At three strips the synthesized netlist has 133,950 cells and
-19,967 registers, which take 2,326,482 um\ :sup:`2` with every flop
+not hold. At three strips the synthesized netlist has 120,699 cells and
+20,801 registers, which take 2,241,254 um\ :sup:`2` with every flop
 counted at its scan twin's area, and the outline of section 5.3 is
 derived from that figure.
 
@@ -576,17 +577,17 @@ Total                                                     299,542 um\ :sup:`2` a
 
 The floorplan stage derives the outline from the synthesized netlist,
 with every flop counted at the area of its scan twin. The cells take
-2,326,482 um\ :sup:`2` and the macros 898,627 um\ :sup:`2`, so at 62%
-utilization the L needs 5,201,788 um\ :sup:`2`. An L of aspect 1.8 to 1
+2,241,254 um\ :sup:`2` and the macros 898,627 um\ :sup:`2`, so at 62%
+utilization the L needs 5,064,324 um\ :sup:`2`. An L of aspect 1.8 to 1
 less a notch of a third of its width and 40% of its height covers
 1 - 0.4 / 3 = 0.867 of its bounding box, which is therefore
-6,002,063 um\ :sup:`2`. The height is (6,002,063 / 1.8)\ :sup:`1/2` =
-1,826.06 um. The width, 1.8 x 1,826.06 = 3,286.90 um, is split into
-three columns rounded up to the 0.48 um site, 1,095.84 um each, and the
-height is rounded up to two rows of 3.78 um.
+5,843,451 um\ :sup:`2`. The height is (5,843,451 / 1.8)\ :sup:`1/2` =
+1,801.77 um. The width, 1.8 x 1,801.77 = 3,243.19 um, is split into
+three columns rounded up to the 0.48 um site, 1,081.44 um each, and the
+height is rounded up to two rows of 3.78 um (1,806.84 um).
 
-The notch is a third of the width (1,095.84 um, column 2) and 40% of the
-height rounded up to a row (733.32 um). The die adds a margin of
+The notch is a third of the width (1,081.44 um, column 2) and 40% of the
+height rounded up to a row (725.76 um). The die adds a margin of
 10.08 um (21 sites) on the west and east and 11.34 um (three rows) on
 the south and north, and its notch edges stand the same margin outside
 the core's. The resulting outline is listed below, in die coordinates.
@@ -594,21 +595,22 @@ the core's. The resulting outline is listed below, in die coordinates.
 ==================== ===================================================================
 Item                 Value
 ==================== ===================================================================
-Core bounding box    3,287.52 x 1,829.52 um, from (10.08, 11.34)
-Core notch           1,095.84 x 733.32 um, from (2,201.76, 1,107.54)
-Core L               5,210,982 um\ :sup:`2`
-Die polygon          (0, 0), (3,307.68, 0), (3,307.68, 1,118.88), (2,211.84, 1,118.88),
-                     (2,211.84, 1,852.20), (0, 1,852.20)
-Die bounding box     3,307.68 x 1,852.20 um
-Die L                5,322,884 um\ :sup:`2`
+Core bounding box    3,244.32 x 1,806.84 um, from (10.08, 11.34)
+Core notch           1,081.44 x 725.76 um, from (2,172.96, 1,092.42)
+Core L               5,077,101 um\ :sup:`2`
+Die polygon          (0, 0), (3,264.48, 0), (3,264.48, 1,103.76), (2,183.04, 1,103.76),
+                     (2,183.04, 1,829.52), (0, 1,829.52)
+Die bounding box     3,264.48 x 1,829.52 um
+Die L                5,187,566 um\ :sup:`2`
 ==================== ===================================================================
 
-The rounding leaves the synthesized cells and macros at 61.9% of the
+The rounding leaves the synthesized cells and macros at 61.8% of the
 core L. After routing, the placed cells without fill take
-2,512,463 um\ :sup:`2`, which is 65.5% of the L (measured by the
-project's floorplan check on the routed layout). Note that the
-sign-off's die area, core area and utilization figures (6,126,485 and
-6,014,584 um\ :sup:`2`, 56.7%) are taken over the bounding boxes.
+2,582,042 um\ :sup:`2` (sign-off run 4), which with the macros is
+68.6% of the L. Note that the sign-off's die area, core area and
+utilization figures (5,972,431 and 5,861,967 um\ :sup:`2`, 59.4%) are
+taken over the bounding boxes, and that the die bounding box stays
+within the locked 6,130,000 um\ :sup:`2`.
 
 The die is the rectilinear L, which ``initialize_floorplan`` takes as a
 polygon, and routing, GDS and sign-off all run on it. The fallback of a
@@ -752,23 +754,25 @@ runs/2026-12-23_eco_revision.rst.
 
 The sign-off's power analysis of the routed layout on the sustained
 workload (typical corner, 1.20 V and 25 C, ``clk`` at 6.4 ns) gives
-189.6 mW. Its parts are listed below.
+102.1 mW in sign-off run 4. Its parts are listed below, beside those of
+run 3, which had no clock gate.
 
-=============================== ==========
-Group                           Power
-=============================== ==========
-Clock network                   53.8 mW
-Sequential cells                122.5 mW
-Combinational cells             6.7 mW
-Macros                          6.5 mW
-Total                           189.6 mW
-=============================== ==========
+=============================== ========== ==========
+Group                           Run 3      Run 4
+=============================== ========== ==========
+Clock network                   53.8 mW    32.0 mW
+Sequential cells                122.5 mW   58.1 mW
+Combinational cells             6.7 mW     5.5 mW
+Macros                          6.5 mW     6.5 mW
+Total                           189.6 mW   102.1 mW
+=============================== ========== ==========
 
-Internal power is 152.5 mW, switching power 37.1 mW and leakage
-0.03 mW. The activity comes from a simulation without cell delays, so
-glitch power is left out. Over the L of 5.211 mm\ :sup:`2` the block
-averages 36 mW/mm\ :sup:`2`. The grid is sized for 100 mW/mm\ :sup:`2`
-everywhere.
+The 357 clock gates hold 12,571 of the 20,801 flops (60%), and take
+46% off the workload's power. Internal power is 82.3 mW, switching
+power 19.8 mW and leakage 0.04 mW. The activity comes from a
+simulation without cell delays, so glitch power is left out. Over the
+L of 5.077 mm\ :sup:`2` the block averages 20 mW/mm\ :sup:`2`. The
+grid is sized for 100 mW/mm\ :sup:`2` everywhere.
 
 7.2 Grid
 --------

@@ -381,10 +381,29 @@ Records-out snapshot        clk      32      1     snapshot copy
 Staging register            apb_clk  12      3     write of ``THRESHOLD[k]``, or reset
 Held configuration set      apb_clk  36      1     accepted commit
 Counter select              apb_clk  8       1     APB setup phase, or reset
+Scratch pixel slot          clk      22      96    walk writes that slot
+Scratch cluster fields      clk      39      3     walk starts
+Scratch arrival             clk      22      3     pixel arrives from the list
+Operand pick                clk      24      3     next operand is chosen
+Charge and moment sums      clk      67      3     sum step
+Record build                clk      64      3     record is pushed
+Record queue entry          clk      64      12    push into that entry
+Centroid operands           clk      42      3     division starts
+Centroid done flags         clk      23      3     division ends
+Centroid step               clk      50      3     division step
+Centroid quotient           clk      16      3     quotient bit is taken
+Event queue entry           clk      91      12    event written to that entry
+Resolver join queue entry   clk      16      48    join written to that entry
+Closure queue entry         clk      88      24    closure written to that entry
+Last and older writes       clk      70, 62  6     accumulator write
+                                     16, 8   6     label table write
+Macro read capture          clk      8 to 32 9     read of that macro
+Pixel-list join entry       clk      16      24    join written to that entry
+Pixel list read capture     clk      30      3     read of the pixel list
 =========================== ======== ======= ===== ==========================================
 
-At three strips the 90 gates serve 3,526 of the block's 19,967 flops
-(17.7%).
+At three strips the 357 gates serve 12,571 of the block's 20,801 flops
+(60.4%).
 
 The test enable of every gate is ``test_mode``, not ``scan_en``.
 ``test_mode`` is static for a whole test session, so every gate is open

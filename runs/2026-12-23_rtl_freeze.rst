@@ -52,3 +52,51 @@ two rows leaves the core's L 0.2% above the 62% target, so the
 synthesized area fills 61.9% of it. After the clock tree, repair and
 routing the placed cells fill 65.5% of the L (floorplan check on the
 routed layout).
+
+3 Second freeze
+===============
+
+The RTL is frozen again as of commit 946d06b. Four changes were made
+after the first freeze, each for the reason listed below, and
+runs/2026-12-23_closure.rst records the closure that followed.
+
+================================= ==================================================
+Change                            Reason
+================================= ==================================================
+Late relabel in the labeler       setup miss of 0.245 ns on 106 ends in sign-off
+                                  run 3 (runs/2026-12-23_route_signoff.rst)
+Clock gates behind                the requirements ask for clock gating, and no gate
+``cls_clock_gate``                was instantiated
+Shorter back-end paths            event queue, peak-and-split operand select,
+                                  ``acc_last_data`` and free-index ends of run 3
+Resolver join queue of 16         a failing testbench case, a 14-link zigzag that
+                                  overran the event queue
+                                  (runs/2026-12-23_event_queue_overflow.rst)
+================================= ==================================================
+
+The outline is derived again from the synthesized cell area at the same
+utilization of 62%. The gates remove the feedback multiplexers of the
+gated banks, so the cells and with them the L shrink, and the die
+stays within the locked bounding box of 6,130,000 um2. The figures of
+the second freeze are listed below, from the floorplan stage of the
+layout of sign-off run 4.
+
+================================ =============================== ===================================
+Figure                           Value                           Source
+================================ =============================== ===================================
+Synthesized cells                120,711                         synthesis log
+Registers                        20,801 (12,571 behind 357       synthesized netlist
+                                 clock gates)
+Cell area                        2,241,254 um2                   floorplan stage log
+Macro area (12 macros)           898,627 um2                     floorplan stage log
+L area at 62% utilization        5,064,324 um2                   floorplan stage log
+Core, bounding box               3,244.32 x 1,806.84 um          floorplan stage, after snapping
+Notch (north-east)               1,081.44 x 725.76 um            floorplan stage
+Die, bounding box                3,264.48 x 1,829.52 um          DEF DIEAREA
+Die bounding box area            5,972,384 um2                   sign-off die_area_um2, run 4
+================================ =============================== ===================================
+
+At the second freeze, coverage is 100% of lines and 99.2% of branches,
+and 26 of 30 mutants are caught (18 of 20 in control logic), by
+runs/2026-12-23_bench_merged.rst. After placement the cells fill 63.6%
+of the L (floorplan check on the layout of run 4).
