@@ -276,10 +276,10 @@ measured figures are listed below.
 =============================== ==============================================
 Figure                          Value
 =============================== ==============================================
-Power on the sustained workload 189.6 mW (clock network 53.8 mW), typical
-                                corner, 1.20 V and 25 C
-Static drop, VDD                8.94 mV (0.745%)
-Static drop, VSS                4.58 mV (0.381%)
+Power on the sustained workload 102.1 mW (clock network 32.0 mW), typical
+                                corner, 1.20 V and 25 C, sign-off run 4
+Static drop, VDD                1.76 mV (0.147%), sign-off run 4
+Static drop, VSS                1.74 mV (0.145%), sign-off run 4
 =============================== ==============================================
 
 The power comes from the routed layout with the sustained workload's

@@ -225,16 +225,74 @@ new record wires, which now cross the output stage to the north pins
 beside the FIFO's clock leaves. That is not yet confirmed or cured. A rebuild of the revision after a comment change
 gave a DEF and a netlist identical to the ones judged here.
 
-7 Not checked
+7 On the closed base
+===================
+
+Sections 2 to 6 were run on the base of commit 5d78145, before the
+RTL changes and the new clock tree of the closure
+(runs/2026-12-23_closure.rst). The revision was then built again by
+the same script on the closed base of sign-off run 4. Only one change
+to the script was needed: on the smaller outline the output stage
+reaches the notch, and the centred pin row ended 0.48 um past the last
+pitch before it, so the row now moves west to end one pitch short of
+the notch (1,517.76 to 2,172.96 um).
+
+The port paths under the revision's constraints are listed below,
+from ``make eco-timing`` (the flow's timing with the scaled SPEF),
+setup at the slow corner and hold at the fast corner.
+
+================================== ============ ============ ================
+Paths                              Base         Revision     Ends
+================================== ============ ============ ================
+Record outputs, setup              +1.265 ns    +0.840 ns    65
+``rec_ready``, setup               +0.788 ns    +0.625 ns    5
+Lanes, setup                       +1.418 ns    +1.418 ns    42
+Record outputs, hold               +0.144 ns    +0.296 ns    65
+``rec_ready``, hold                +0.191 ns    +0.284 ns    5
+Lanes, hold                        +0.175 ns    +0.172 ns    42
+================================== ============ ============ ================
+
+The disturbed cells are listed below, from ``make eco-disturbed``,
+whose counts equal the frozen check's.
+
+================== ========
+Count              Cells
+================== ========
+Base cells         147,992
+Added              6
+Removed            0
+Resized            83
+Moved              59
+Disturbed          148
+Share              0.10%
+================== ========
+
+``make eco-equivalence`` proved the revision's routed netlist equal to
+the base's (exit 0). The whole sign-off of the revision,
+``signoff run signoff/bauru_cls_eco.toml -j 10 --record``, then passed
+every check, DRC, LVS and drop included::
+
+    PASS  frozen       7 of 7 items passed, 690 s
+    PASS  slack        36 of 36 items passed, 386 s
+    PASS  clocks       16 of 16 items passed, 640 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... setup_slack_ns=0.01993 hold_slack_ns=0.097897 ...
+      power_mw=102.19 eco_disturbed_pct=0.10001
+    SIGNOFF PASS bauru_cls_eco: 30 passed; not applicable: rebuilt,
+      levels, faults, record
+
+The clock slew miss of section 6 did not return on the closed base,
+whose clock tree was built anew. The whole design's setup slack falls
+from +0.091 ns in the base to +0.020 ns, on paths beside the rerouted
+record nets. The hand-off views of the revision were built with
+``make handoff REVISION=bauru_cls_eco``.
+
+8 Not checked
 =============
 
-Only the equiv, frozen, slack, sdc, antenna, electrical, routing and
-clocks groups of sign-off were run on the revision. Its DRC, LVS and
-drop checks were not run, nor the scan shift and four-state runs on its
+The scan shift and four-state runs were not repeated on the revision's
 netlist, which the equivalence with the base's netlist covers only in
-logic. The
-frozen check keeps no placement, since the repair moves a few
-neighbours, and the disturbed check stands in for it. The revision was
-built on today's base only. The base's RTL and clock tree changes must
-be followed by ``make eco-revision`` again, whose stage key follows the
-base's routed DEF.
+logic (scan outputs included, since the proof pairs the registers one
+to one). The frozen check keeps no placement, since the repair moves a
+few neighbours, and the disturbed check stands in for it. The cause of
+the 4 ps clock slew miss on the earlier base was not confirmed.
