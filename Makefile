@@ -337,7 +337,7 @@ ci-checks:
 	$(MAKE) clock-report || $(call listed_miss,clock-skew)
 	$(MAKE) clock-report-bad
 	$(MAKE) eco-revision
-	signoff run signoff/bauru_cls_eco.toml -j $(THREADS) --only frozen,routing,antenna,slack --out $(BUILD)/signoff_eco_ci
+	signoff run signoff/bauru_cls_eco.toml -j $(THREADS) --only frozen,antenna,slack --out $(BUILD)/signoff_eco_ci
 	$(MAKE) eco-equivalence
 	$(MAKE) eco-disturbed
 

@@ -879,32 +879,29 @@ routed netlist.
 
 The plan's figures were estimated for six strips before any netlist
 existed. The measured figures below are for three strips, from the
-routed layout of commit 7e853ba unless the source says otherwise. The
+routed layout of sign-off run 5 unless the source says otherwise. The
 macro figures come from the kit's characterized Liberty views at three
 corners and are not abstract models.
 
 ====================== ================================ ==================================== ========================================
 Figure                 Estimate (six strips)            Measured (three strips)              Source
 ====================== ================================ ==================================== ========================================
-Cells                  106,000                          133,950 synthesized, 157,382 placed  sign-off
-Registers              23,000                           19,967                               sign-off
-Cell area              2.25 mm\ :sup:`2`                2.326 mm\ :sup:`2` synthesized,      floorplan stage, sign-off
-                                                        2.512 mm\ :sup:`2` routed
-Outline                3,680 um by 2,046 um             3,287.52 um by 1,829.52 um           floorplan stage
-Utilization over the L 62%                              61.9% synthesized, 65.5% routed      floorplan check
+Cells                  106,000                          120,699 synthesized, 147,980 placed  sign-off
+Registers              23,000                           20,801                               sign-off
+Cell area              2.25 mm\ :sup:`2`                2.241 mm\ :sup:`2` synthesized,      floorplan stage, sign-off
+                                                        2.582 mm\ :sup:`2` routed
+Outline                3,680 um by 2,046 um             3,244.32 um by 1,806.84 um           floorplan stage
+Utilization over the L 62%                              61.8% synthesized, 68.6% routed      floorplan stage, sign-off
 Macro read margins     0.13 to 0.47 ns, no wire         +0.18 to +0.46 ns, placement wires   Run record: clock trunk and trees below
                                                                                              taps, section 4
-Insertion delay        about 2.3 ns                     1.95 to 2.85 ns                      clock tree report, slow corner
-Skew                   at most 0.6 ns                   0.90 ns                              clock tree report, slow corner
-Setup slack            at least 0 ns                    -0.245 ns on 106 endpoints           sign-off, slow corner
-Power                  318 mW bound, 170 mW workload    189.6 mW workload                    sign-off power
-Static drop            1.7 mV                           8.94 mV (VDD), 4.58 mV (VSS)         sign-off static drop
+Insertion delay        about 2.3 ns                     2.96 ns at most                      clock tree report, slow corner
+Skew                   at most 0.6 ns                   0.43 ns                              clock tree report, slow corner
+Setup slack            at least 0 ns                    +0.091 ns                            sign-off, slow corner
+Power                  318 mW bound, 170 mW workload    102.1 mW workload                    sign-off power
+Static drop            1.7 mV                           1.76 mV (VDD), 1.74 mV (VSS)         sign-off static drop
 ====================== ================================ ==================================== ========================================
 
-Every setup miss ends on the labeler's row-label registers, fed from
-the labeler's pass and pending-relabel logic through the relabel
-broadcast over the 134 stored labels in one cycle. Every other endpoint
-meets timing. Routing used Metal2 to Metal5 with 7.93 m of wire and 1.18
-million vias, and left no router violation. DRC and LVS were clean in
-the first whole sign-off run. The macro read margins have not been
-reported per macro on the routed layout.
+Every endpoint meets timing in both modes at every corner. Routing
+used Metal2 to Metal5 with 7.96 m of wire and left no router violation,
+and DRC and LVS are clean in sign-off run 5. The macro read margins have
+not been reported per macro on the routed layout.
