@@ -34,7 +34,7 @@ closure, all changes merged   eco       -0.24     -0.83        +0.09     0      
 closure, one corner round     sign-off  +0.059    0.00         +0.10     0        0     n/a
 closure, join queue of 16     eco       -0.12     -0.12        +0.10     0        0     n/a
 closure, test_mode freed      grt       -1.01     -75.0        +0.10     n/a      n/a   n/a
-closure, run 4 layout         sign-off  +0.091    0.00         +0.098    0        0     3.481
+closure, run 5 layout         sign-off  +0.091    0.00         +0.098    0        0     3.481
 ============================= ========= ========= ============ ========= ======== ===== ===========
 
 The worst setup slack of the final placement is +0.08 ns and that after
