@@ -3,9 +3,9 @@
 .. Closure of the base revision after the RTL changes
 .. ====================================================================
 
-======================================
+========================================
 Closure of the Base Revision, 2026-12-23
-======================================
+========================================
 
 1 Starting point
 ================
@@ -165,9 +165,40 @@ home folder rebuilt the routed DEF of this layout byte for byte
 =============
 
 The kit's density rules were not run, because the block is not filled.
-Its extra DRC rules were run once on the GDS of run 4 with the kit's own
-script, outside sign-off (section 7). Scan capture cycles and test
+Its rule tables were run once on the GDS of run 4 with the kit's own
+script, outside sign-off, and its maximal deck did not finish
+(section 7). Scan capture cycles and test
 patterns were not run, and the power figure leaves out glitch power.
 The testbench runs take 62 to 89 s together against the 40 s that the
 sign-off bench asks for (run 4's note), because the gated clocks slow
 Verilator, and that is left open.
+
+7 The kit's extra DRC rules
+===========================
+
+Sign-off runs the kit's main rules, with the macros as black boxes, and
+leaves out the extra rules at this size. The kit's own script was run
+once on the GDS of run 4, which run 5 judged too, with every rule table
+and the maximal deck, density aside::
+
+    run_drc.py --path=bauru_cls.gds --topcell=bauru_cls --mp=3 --no_density
+
+Its 37 rule tables ended with markers in one table only, all inside the
+kit's single-port SRAM.
+
+::
+
+    bauru_cls_bauru_cls_offgrid.lyrdb   512 items
+      512 <category>metal1_pin_Offgrid</category>
+      512 <cell>RM_IHPSG13_1P_256x32_c2_bm_bist</cell>
+
+The same script on the kit's GDS of ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+alone (``--table=offgrid``) gives the same 512 markers, so they belong
+to the macro's own Metal1 pin shapes, which the block cannot change.
+No marker lies in the block's cells or wiring.
+
+The maximal deck (``sg13g2_maximal.drc``), which the script runs after
+the tables in one process, had not finished after 144 minutes at the
+end of the session and gave no result, so it is not checked. The run
+record of the first whole sign-off gives 93 minutes for the extra rules
+of the larger layout of that time, with no marker.

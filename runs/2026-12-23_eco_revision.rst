@@ -226,7 +226,7 @@ beside the FIFO's clock leaves. That is not yet confirmed or cured. A rebuild of
 gave a DEF and a netlist identical to the ones judged here.
 
 7 On the closed base
-===================
+====================
 
 Sections 2 to 6 were run on the base of commit 5d78145, before the
 RTL changes and the new clock tree of the closure
