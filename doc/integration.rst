@@ -386,8 +386,8 @@ The top level must bound ``rst_n`` and ``apb_rst_n`` by its own
 constraint.
 
 The delivered SDC of each mode names the register clock pin that the
-port delays count from, so the top level needs no helper script to read
-it. It holds the block's driving cells and loads as section 5 gives
+port delays count from, so the top level reads it without the sign-off
+command's SDC procedures. It holds the block's driving cells and loads as section 5 gives
 them.
 
 ``make check-views`` compares each model's input setup and hold checks

@@ -12,8 +12,8 @@ foreach lib $::env(VIEW_LIBS) {
 read_spef $::env(VIEW_SPEF)
 
 # The port delays count from a register clock pin near the mean clock
-# arrival. The written file names that pin, so the top level needs no
-# helper of the sign-off command to read it.
+# arrival. The written file names that pin, so the top level reads it
+# without the sign-off command's SDC procedures.
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 write_sdc -digits 4 $::env(VIEW_MODE_SDC)

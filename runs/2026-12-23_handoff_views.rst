@@ -111,8 +111,8 @@ input slews either way.
 =================
 
 The views were read back in one session of the layout tool, without
-the routed database and without the sign-off helper that the committed
-constraints source. The abstract read as one block of 3,307.68 by
+the routed database and without the sign-off command's SDC procedures
+that the committed constraints source. The abstract read as one block of 3,307.68 by
 1,852.20 um with 261 pins and 12 obstructions. The delivered netlist,
 the slow SPEF and the delivered ``func`` constraints then gave the
 same slack as the routed database at that corner, as listed below.
