@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/route.mk
 include flow/handoff.mk
 include eco/eco.mk
+include doc/tables.mk
 
 BUILD        ?= build
 B             = $(BUILD)/$(DESIGN_NAME)
@@ -337,6 +338,8 @@ ci-checks:
 	$(MAKE) clock-report || $(call listed_miss,clock-skew)
 	$(MAKE) clock-report-bad
 	$(MAKE) eco-revision
+	$(MAKE) doc-tables-check
+	$(MAKE) doc-tables-check-bad
 	signoff run signoff/bauru_cls_eco.toml -j $(THREADS) --only frozen,antenna,slack --out $(BUILD)/signoff_eco_ci
 	$(MAKE) eco-equivalence
 	$(MAKE) eco-disturbed
