@@ -42,8 +42,7 @@ Planned size              212,000 cells, so the size check allows
                           318,000 synthesized cells (1.5 times)
 Registers                 20,801 scan flops in 32 chains, 12,571
                           behind 357 clock gates (measured)
-Core outline              3,244.32 um by 1,806.84 um less
-                          1,081.44 um by 725.76 um
+Core outline              L of three columns, section 5.3
 Utilization over the L    62% planned, 63.6% placed (measured)
 Clock insertion delay     at most 3.0 ns, skew at most 0.6 ns
 Static drop               at most 1% per rail in the block, 3% in all
@@ -320,8 +319,8 @@ to settle on either side.
 3.4 Clock tree
 --------------
 
-``clk`` enters on the south edge at x = 1,327.68 um, in the lane gap of
-column 1 east of lane 1's pins. Its sinks on the pin's net (registers
+``clk`` enters on the south edge in the lane gap of column 1, east of
+lane 1's pins (section 6.3). Its sinks on the pin's net (registers
 and clock gates) are halved by place three times, each time across the
 longer side of their box, into eight groups of equal count. Each group
 gets a tap (``sg13g2_buf_16``) at its centre, or at the nearest free
@@ -338,53 +337,37 @@ wire per stage. A tap nearer the hub is reached by way of a turning
 point. Turning points and buffer places are chosen so that no trunk
 wire runs over a macro, where the lower layers are blocked, and no
 trunk buffer stands in a region, whose rows are closed to other cells.
-The trunk and its taps are listed below, as placed for commit 71a9bf8.
+Every branch has two buffers and the tap. The trunk's cells of the
+routed base are listed below by stage from the pin, the taps being
+stage 6.
 
-=================== ===================================================
-Item                Value
-=================== ===================================================
-Pin to hub          2 buffers, hub at 1,305, 751 um
-Hub to each tap     2 buffers and the tap, 3 wires of 504 um planned,
-                    420 to 524 um placed
-Taps                8, each with 1,010 or 1,011 sinks on its net
-Stages to each tap  6 ``sg13g2_buf_16``
-=================== ===================================================
+.. include:: generated/clock_trunk.rst
 
 The tree builder builds below each tap, with a fanout of at most 8,
-which the kit's Liberty sets. The nets behind the 333 clock gates get
+which the kit's Liberty sets. The nets behind the 357 clock gates get
 their trees first, and the taps' trees are built afterwards. The
 builder then counts the time behind each gate and balances the gated
 registers against the rest of their tap. Tree cells whose loads all lie
 in one region (the output stage, the record output, the APB completer
 and the macro bands) are moved into that region, at the centre of their
 loads. The builder leaves them outside, since the regions are closed to
-its cells, and the output stage's leaves stood up to 800 um from their
-registers.
+its cells, and the output stage's leaf wires reached 413 um (Run record:
+clock tree with matched trunk stages, section 2).
 
 The builder picks the depth of each tap's tree, and a tap whose gated
 registers sit behind deep gated trees comes out later than the others.
 Each tap whose registers arrive early on average therefore gets
 ``sg13g2_buf_8`` cells, the kind that starts every tap's tree, between
 the tap and its tree, one at a time, as long as that brings its mean
-nearer that of the latest tap. The added cells are listed below.
+nearer that of the latest tap. The taps of the routed base are listed
+below with these balance cells (``clk_pad_*``) and with the sinks that
+each one clocks, through its gates, which are registers and macro
+clock pins. The clock tree stage's log gives the mean arrival of each
+tap before and after its balance cells.
 
-========== ========= ================== ============ ===================
-Tap        Sinks     Place (um)         Added cells  Mean arrival, slow
-========== ========= ================== ============ ===================
-0          1,011     162, 438           8            2.58 ns
-1          1,010     743, 597           4            2.61 ns
-2          1,011     273, 1,231         4            2.63 ns
-3          1,010     906, 1,178         1            2.58 ns
-4          1,011     1,519, 414         1            2.63 ns
-5          1,010     1,464, 1,284       0            2.60 ns
-6          1,011     2,394, 328         5            2.63 ns
-7          1,010     2,702, 811         0            2.56 ns
-========== ========= ================== ============ ===================
+.. include:: generated/clock_taps.rst
 
-The mean arrivals are taken from placement wires at the slow corner,
-over every register below the tap, gated ones included.
-
-The tree has 19,860 sinks, which are 19,839 registers and the 21 macro
+The tree has 20,694 sinks, which are 20,673 registers and the 21 macro
 clock pins (seven a strip, two on the label table, two on each
 accumulator macro and one on the pixel list). The builder gives macro
 clock pins a shallower tree of their own, which clocked the label
@@ -395,52 +378,55 @@ of the macro, whose arrival is nearest that of the macro's earliest
 capture flop without passing it by more than 5 ps. A leaf net takes them where it has
 room, and otherwise they get a cell of their own beside that net's
 driver, of the same kind and on the same parent net. A macro is
-never clocked by a gated net. Eight macros are clocked between 0.044 ns before and 0.004 ns
-after their earliest capture flop.
-Four macros (the label table, the second accumulator and the pixel
-list of strip 0, and the pixel list of strip 2) have no leaf at that
-level within 300 um and are clocked 0.11 to 0.17 ns before their
-capture flops, from the level above. The macros' clock pins must see
+never clocked by a gated net. In the routed base eight macros are
+clocked between 0.03 ns before and 0.01 ns after their earliest capture
+flop, on placement wires at the slow corner. Four macros (both
+accumulators of strip 2, the first accumulator of strip 0 and the pixel
+list of strip 1) have no leaf at that level within 300 um and are
+clocked 0.12 to 0.16 ns before their capture flops, from the level
+above. The macros' clock pins must see
 at most 0.2 ns of slew at the slow corner. The port registers (lane
 registers, ``u_record_output`` and the APB registers) are timed
 against their mean arrival, which the port budgets assume.
 
 The targets are an insertion delay of at most 3.0 ns and a skew of at
 most 0.6 ns over all registers and macro clock pins. Every tap lies
-about 2.3 mm of trunk wire from the pin (0.75 mm to the hub and 1.5 mm
+about 2.5 mm of trunk wire from the pin (0.9 mm to the hub and 1.6 mm
 of branch), so the trunk's delay per millimetre sets much of the
 insertion delay. The kit's slow-corner
 Liberty gives the stage delays below, for the platform's clock wire
 (0.145 fF/um) and a 0.15 ns input slew.
 
 ==================== ======== =============== ============ ==============
-Trunk buffer         Spacing  Delay a stage   Per mm       2.3 mm trunk
+Trunk buffer         Spacing  Delay a stage   Per mm       2.5 mm trunk
 ==================== ======== =============== ============ ==============
-``sg13g2_buf_4``     200 um   0.22 ns         1.1 ns       2.5 ns
-``sg13g2_buf_8``     400 um   0.20 ns         0.50 ns      1.2 ns
-``sg13g2_buf_16``    600 um   0.19 ns         0.31 ns      0.7 ns
+``sg13g2_buf_4``     200 um   0.22 ns         1.1 ns       2.8 ns
+``sg13g2_buf_8``     400 um   0.20 ns         0.50 ns      1.3 ns
+``sg13g2_buf_16``    600 um   0.19 ns         0.32 ns      0.8 ns
 ==================== ======== =============== ============ ==============
 
 The trunk is therefore built of ``sg13g2_buf_16`` with one buffer at
-most every 600 um, which gives steps of about 500 um. The clock tree
-report measures the routed tree with extracted wires and without
-derates. Its figures are listed below.
+most every 600 um, which gives steps of about 550 um. The clock tree
+report (``make clock-report``) measures the routed tree with extracted
+wires and without derates. Its figures on the layout of sign-off runs 4
+and 5 are listed below.
 
 ======== ================ ======== ============================================
 Corner   Insertion delay  Skew     Earliest and latest sinks
 ======== ================ ======== ============================================
-slow     2.32 to 2.77 ns  0.45 ns  counters of ``u_config``, the resolver's
-                                   ``acc_older_data`` in strip 1
-fast     0.99 to 1.23 ns  0.24 ns  counters of ``u_config``, the resolver's
-                                   ``acc_older_data`` in strip 1
+slow     2.54 to 2.96 ns  0.43 ns  clock pin of ``u_acc_ram0`` in strip 0,
+                                   peak-and-split's ``select_index`` in strip 2
+fast     1.09 to 1.27 ns  0.18 ns  clock pin of ``u_acc_ram0`` in strip 2,
+                                   the resolver's ``acc_last_data`` in strip 0
 ======== ================ ======== ============================================
 
-Both targets are met at both corners (Run record: clock tree with
-matched trunk stages).
+Both targets are met at both corners (runs/2026-12-23_closure.rst,
+section 4).
 
 ``apb_clk`` has a small tree of its own by the west edge, for the APB
 completer and its synchronizers, with the five APB clock gates balanced
-in the same way. Its 128 sinks see 0.80 to 0.83 ns at the slow corner.
+in the same way. Its 128 sinks see 0.79 to 0.85 ns at the slow corner
+in the same report.
 
 4 Timing budgets
 ================
@@ -504,9 +490,10 @@ Record bus      clk       3.0 ns (3.5 ns)    3.2 ns        2.7 ns
 APB3            apb_clk   11 ns              13.4 ns       13.4 ns
 =============== ========= ================== ============= ====================
 
-The lane registers have no fence. In the routed layout they stand in
-or beside their lane gap, 40 to 800 um north of their pins. ``u_record_output`` stands by the record pins in either
-revision, and ``rec_ready`` drives nothing but that register's control.
+The lane registers have no fence. In the routed base both of their
+stages stand within 850 um north of their pins. ``u_record_output``
+stands by the record pins in either revision, and ``rec_ready`` drives
+nothing but that register's control.
 
 4.4 Paths across the die
 ------------------------
@@ -590,23 +577,14 @@ The notch is a third of the width (1,081.44 um, column 2) and 40% of the
 height rounded up to a row (725.76 um). The die adds a margin of
 10.08 um (21 sites) on the west and east and 11.34 um (three rows) on
 the south and north, and its notch edges stand the same margin outside
-the core's. The resulting outline is listed below, in die coordinates.
+the core's. The outline of the routed base is listed below, in die
+coordinates.
 
-==================== ===================================================================
-Item                 Value
-==================== ===================================================================
-Core bounding box    3,244.32 x 1,806.84 um, from (10.08, 11.34)
-Core notch           1,081.44 x 725.76 um, from (2,172.96, 1,092.42)
-Core L               5,077,101 um\ :sup:`2`
-Die polygon          (0, 0), (3,264.48, 0), (3,264.48, 1,103.76), (2,183.04, 1,103.76),
-                     (2,183.04, 1,829.52), (0, 1,829.52)
-Die bounding box     3,264.48 x 1,829.52 um
-Die L                5,187,566 um\ :sup:`2`
-==================== ===================================================================
+.. include:: generated/outline.rst
 
 The rounding leaves the synthesized cells and macros at 61.8% of the
 core L. After routing, the placed cells without fill take
-2,582,042 um\ :sup:`2` (sign-off run 4), which with the macros is
+2,582,042 um\ :sup:`2` (sign-off runs 4 and 5), which with the macros is
 68.6% of the L. Note that the sign-off's die area, core area and
 utilization figures (5,972,431 and 5,861,967 um\ :sup:`2`, 59.4%) are
 taken over the bounding boxes, and that the die bounding box stays
@@ -622,33 +600,28 @@ bounding box with the notch blocked on every layer has not been needed.
 6.1 Columns and regions
 -----------------------
 
-The core is split into three columns of 1,095.84 um, and strip k stands
-in column k. Every macro group stands on the south edge, flush with the
-east side of its column, and the strip's logic fills the column above
-it. Columns 0 and 1 are 1,829.52 um tall. Column 2 ends at the notch,
-1,096.20 um above the core edge.
+The core is split into three columns of equal width, and strip k
+stands in column k. Every macro group stands on the south edge, flush
+with the east side of its column, and the strip's logic fills the
+column above it. Columns 0 and 1 run to the north core edge, and
+column 2 ends at the notch. The columns and their lane gaps are given
+in the outline table of section 5.3.
 
 The strips are not fenced, because the placer keeps every region closed
 to other cells. Their cells follow their lanes and macro groups. Only
 the small stages below are fenced, each sized for its cells at a density
 of 0.55 and grown from one corner toward the core, and the placement
-density over the die is 0.72. The fences are listed below, with the
-cell counts that the floorplan stage printed.
+density over the die is 0.72. The fences of the routed base are listed
+below, with the cells that each holds after routing, repair cells
+included. The output stage (``output_stage``) holds ``u_merger``,
+``u_record_fifo`` and ``u_config`` at the notch's inside corner, no
+taller than the notch, the record output (``record_output``) holds
+``u_record_output`` by the east pins, and ``apb`` holds ``u_apb_regs``
+by the west pins.
 
-=============== ======================= ======================= ======== ==========================================
-Region          x (um)                  y (um)                  Cells    Content
-=============== ======================= ======================= ======== ==========================================
-Output stage    1,498.08 to 2,201.76    1,107.54 to 1,818.18    12,123   ``u_merger``, ``u_record_fifo`` and
-                                                                         ``u_config`` at the notch's inside corner
-Record output   3,151.20 to 3,297.60    960.12 to 1,107.54      526      ``u_record_output`` by the east pins
-APB             10.08 to 147.84         826.10 to 969.74        458      ``u_apb_regs`` by the west pins
-Capture bands   along each pin edge     beside each halo        453      read capture flops and their load
-                                                                to 454   enables, a strip (section 6.2)
-Notch           2,211.84 to 3,307.68    1,118.88 to 1,852.20             outside the block
-=============== ======================= ======================= ======== ==========================================
+.. include:: generated/fences.rst
 
-The output stage is 703.7 um wide and 710.6 um tall, no taller than the
-notch. The counter read multiplexer stands with the snapshot set in
+The counter read multiplexer stands with the snapshot set in
 ``u_config``, so that 32 bits rather than 1,868 cross to the APB region.
 
 6.2 Macro groups
@@ -660,7 +633,7 @@ their write registers and their input delay cells. The label table and
 the pixel list stand side by side, 20 um apart, above the accumulator
 pair, with their pins toward the strip's logic. Every macro has its pins
 on one long edge, so the orientation decides which way they face. The
-stack is given below from the south core edge (y = 11.34 um).
+stack is given below from the south core edge.
 
 ============================== =========== ========= =====================
 Item                           Orientation Height    y above the edge (um)
@@ -680,57 +653,47 @@ accumulator pair is 702.83 um wide and also stands at the east side,
 which leaves 153.76 um beside it (133.76 um clear of its halo) for the
 merge arithmetic.
 
-The 239.25 um left on the west side of each column is the lane gap. It
-holds the lane's pins and keeps the groups of neighbouring columns
-239.25 um apart, against the rule of at least 40 um. Halos are 20 um on
-every side but the channel side, which has 5 um. Macros are placed only
-in N or FS, on the 0.005 um manufacturing grid. The floorplan script
-finds each macro by instance name and places it by query from these
-numbers.
+The width left on the west side of each column is the lane gap (section
+5.3). It holds the lane's pins and keeps the groups of neighbouring
+columns that far apart, against the rule of at least 40 um. Halos are 20
+um on every side but the channel side, which has 5 um. Macros are placed
+only in N or FS, on the 0.005 um manufacturing grid. The floorplan
+script finds each macro by instance name and places it by query from
+these numbers. The macros of the routed base are listed below, each by
+the wrapper that holds it as ``u_macro``.
+
+.. include:: generated/macros.rst
 
 Each macro's wrapper cells are fenced in a band of rows along its pin
-edge, just outside the halo, as listed below. After the second global
-placement each read capture flop is set at the foot of its own data pin.
+edge, just outside the halo, in the channel for the accumulators and
+above the 20 um halo for the label table and pixel list. The band is
+sized for its cells at the guide density, two rows at least. After the
+second global placement each read capture flop is set at the foot of
+its own data pin. The bands of the routed base are listed below, with
+the cells that each holds after routing.
 
-============================== ================================================ =====================
-Macro                          Band                                             Cells
-============================== ================================================ =====================
-Accumulator, ``u_acc_ram0``    3 rows in the channel, above the 5 um halo       146
-Accumulator, ``u_acc_ram1``    2 rows in the channel, below the 5 um halo       141
-Label table                    2 rows above the 20 um halo                      50
-Pixel list                     4 rows above the 20 um halo                      116 to 117
-============================== ================================================ =====================
+.. include:: generated/bands.rst
 
 The channel leaves 90 um (23 rows) between its 5 um halos, of which the
-bands take five. The rest holds the write registers and the input delay
-cells. The label table's and pixel list's capture flops stand about 20
-to 32 um from their pins because of the 20 um halo, and each read-data
-net is kept under 10 fF, the condition of section 4.1.
+accumulator bands take the rows listed above. The rest holds the write
+registers and the input delay cells. The label table's and pixel list's
+capture flops stand about 20 to 32 um from their pins because of the 20
+um halo, and each read-data net is kept under 10 fF, the condition of
+section 4.1.
 
 6.3 Pins
 --------
 
-Pins are placed by edge and in strip order, as listed below. South pins
-are on Metal2, and west and east pins on Metal3. Positions are in die
-coordinates along the edge.
+Pins are placed by edge and in strip order. Each lane has 14 pins
+(``pix_valid``, ``pix_sof`` and 12 data bits), spread evenly over its
+lane gap, and ``clk`` and ``rst_n`` stand in the gap of column 1 east of
+lane 1. The record bus has 64 data pins, ``rec_valid`` and
+``rec_ready``, in the top 300 um of the east edge below the notch. The
+pins of the routed base are listed below, with positions of pin centres
+along the edge in die coordinates. The pitch varies within a group
+because every pin is set on a routing track.
 
-============ ========================================= ====== ===========================================
-Edge         Ports                                     Pins   Position (um)
-============ ========================================= ====== ===========================================
-South        lane 0                                    14     12.00 to 247.20, gap of column 0
-South        lane 1                                    14     1,107.84 to 1,311.84, gap of column 1
-South        ``clk``, ``rst_n``                        2      1,327.68 and 1,343.04, gap of column 1
-South        lane 2                                    14     2,203.68 to 2,438.88, gap of column 2
-West         ``scan_en``, ``test_mode``, scan chains   66     572.46 to 816.06
-West         APB3, ``apb_clk``, ``apb_rst_n``          83     826.14 to 1,026.06
-East         record bus (base)                         66     829.08 to 1,108.80, below the notch
-North        record bus (late change)                  66     west of the notch, over the output stage
-============ ========================================= ====== ===========================================
-
-Each lane has 14 pins (``pix_valid``, ``pix_sof`` and 12 data bits),
-spread over its gap at 16 to 18 um. The densest group is the APB's, at
-2.44 um. The record bus has 64 data pins, ``rec_valid`` and
-``rec_ready``, at 4.3 um.
+.. include:: generated/pins_base.rst
 
 6.4 Record path and late change
 -------------------------------
@@ -738,12 +701,11 @@ spread over its gap at 16 to 18 um. The densest group is the APB's, at
 Records of every strip reach the merger in the output stage through
 their skid registers. The FIFO output runs east along the notch's south
 side to ``u_record_output`` by the east pins, about 1 mm and a full
-cycle register to register. For the late change, the record pins move
-to the north edge west of the notch, above the output stage, from
-1,517.76 to 2,172.96 um at a pitch of 10.08 um (Bauru-CLS Integration
-Notes, section 2.1). The record paths are repaired by buffering and
-sizing alone, and the late change adds no flops. Its script and
-disturbed-instance count are recorded in
+cycle register to register. For the late change, the record pins move to
+the north edge west of the notch, above the output stage, 21 Metal2
+tracks apart (Bauru-CLS Integration Notes, section 2.1). The record
+paths are repaired by buffering and sizing alone, and the late change
+adds no flops. Its script and disturbed-instance count are recorded in
 runs/2026-12-23_eco_revision.rst.
 
 7 Power grid
@@ -754,8 +716,9 @@ runs/2026-12-23_eco_revision.rst.
 
 The sign-off's power analysis of the routed layout on the sustained
 workload (typical corner, 1.20 V and 25 C, ``clk`` at 6.4 ns) gives
-102.1 mW in sign-off run 4. Its parts are listed below, beside those of
-run 3, which had no clock gate.
+102.1 mW in sign-off runs 4 and 5, which judged the same layout. Its
+parts are listed below, beside those of run 3, which had no clock
+gate.
 
 =============================== ========== ==========
 Group                           Run 3      Run 4
@@ -794,8 +757,8 @@ TopMetal1   vertical    4.0 um   151.2 um, VDD and VSS 75.6 um      block supply
 
 The first VSS strap on TopMetal1 is centred at x = 47.88 um and the
 first VDD strap at x = 123.48 um. There are 21 VDD and 22 VSS straps,
-of which the seven of each net east of x = 2,201.76 um stop below the
-notch.
+of which the seven of each net east of the notch's west edge stop below
+the notch.
 
 The macros' supply pins are Metal4 stripes across their height.
 ``VDD!`` covers the peripheral band (the first 47 um from the pin edge
@@ -818,8 +781,8 @@ package. The block's drop is judged with feed points where top-level
 TopMetal2 straps cross the block's TopMetal1 straps of the same net. The
 TopMetal2 straps are assumed horizontal and 150 um apart for each net,
 with VDD at y = 37.5 + 150k um and VSS at y = 112.5 + 150k um (Bauru-CLS
-Integration Notes, section 7). This gives 238 VDD and 229 VSS feed
-points.
+Integration Notes, section 7). This gives 224 VDD and 229 VSS feed
+points (``signoff/bauru_cls.power.toml``).
 
 The kit's technology LEF gives 0.135 ohm a square for Metal1 and 0.021
 for TopMetal1, 20 ohm a cut for Via1 to Via4 and 4 ohm for TopVia1. At
@@ -841,15 +804,16 @@ power and with those feed points, measured the drops below.
 ======= ================== ===============================================
 Rail    Worst drop         Place
 ======= ================== ===============================================
-VDD     8.94 mV (0.745%)   a leaf clock buffer of the output tap,
-                           (1,714, 1,822 um)
-VSS     4.58 mV (0.381%)   a clock buffer of the output tap,
-                           (2,064, 1,825 um)
+VDD     1.76 mV (0.147%)   a clock buffer of tap 2 by the west edge,
+                           (21, 1,171 um)
+VSS     1.74 mV (0.145%)   a cell of strip 2 beside the column edge,
+                           (2,202, 313 um)
 ======= ================== ===============================================
 
-Both rails stay within the block's 1%. The worst points lie in the
-output stage near the north core edge, and the uniform estimate above
-is about a fifth of the measured VDD drop, so it is not a bound. The
+The figures are those of sign-off run 5 (runs/2026-12-23_closure.rst,
+section 5). Both rails stay well within the block's 1%. The uniform
+estimate above comes within 10% of the measured VDD drop but lies
+below it, so it is not a bound. The
 macros' internal drop is their own and is not counted.
 
 8 Test
@@ -859,15 +823,15 @@ Every flop is a scan flop, ``sg13g2_sdfrbpq_1``. The flops are swapped
 after the floorplan and stitched by location after the first global
 placement, by a script in the flow. The 32 chains each hold flops of one
 clock domain. The ``apb_clk`` domain's 128 flops make one chain, and the
-``clk`` domain's 19,839 make 31 chains of 639 or 640. No chain ends on
+``clk`` domain's 20,673 make 31 chains of 666 or 667. No chain ends on
 the first stage of a synchronizer.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the wrapper
 ``cls_clock_gate``, with the test enable on ``test_mode``, so every gate
 is open in test mode. The reset synchronizers pass their reset pins
 through in ``test_mode``. In shift mode the tester drives both clocks at
-25 MHz and holds both resets released, so a full load takes 640 cycles
-(25.6 us).
+25 MHz and holds both resets released, so a full load takes 667 cycles
+(26.7 us).
 
 The 12 macros are not covered by scan. Their BIST ports are tied off,
 and the logic that only drives macro inputs is observed through the
@@ -879,7 +843,8 @@ routed netlist.
 
 The plan's figures were estimated for six strips before any netlist
 existed. The measured figures below are for three strips, from the
-routed layout of sign-off run 5 unless the source says otherwise. The
+routed layout of sign-off run 5 (runs/2026-12-23_closure.rst, section
+5) unless the source says otherwise. The
 macro figures come from the kit's characterized Liberty views at three
 corners and are not abstract models.
 
@@ -890,12 +855,14 @@ Cells                  106,000                          120,699 synthesized, 147
 Registers              23,000                           20,801                               sign-off
 Cell area              2.25 mm\ :sup:`2`                2.241 mm\ :sup:`2` synthesized,      floorplan stage, sign-off
                                                         2.582 mm\ :sup:`2` routed
-Outline                3,680 um by 2,046 um             3,244.32 um by 1,806.84 um           floorplan stage
+Outline                3,680 um by 2,046 um             core bounding box of section 5.3     outline table, routed base
 Utilization over the L 62%                              61.8% synthesized, 68.6% routed      floorplan stage, sign-off
 Macro read margins     0.13 to 0.47 ns, no wire         +0.18 to +0.46 ns, placement wires   Run record: clock trunk and trees below
                                                                                              taps, section 4
-Insertion delay        about 2.3 ns                     2.96 ns at most                      clock tree report, slow corner
-Skew                   at most 0.6 ns                   0.43 ns                              clock tree report, slow corner
+Insertion delay        about 2.3 ns                     2.96 ns at most                      clock tree report, slow corner, runs 4
+                                                                                             and 5 layout
+Skew                   at most 0.6 ns                   0.43 ns                              clock tree report, slow corner, runs 4
+                                                                                             and 5 layout
 Setup slack            at least 0 ns                    +0.091 ns                            sign-off, slow corner
 Power                  318 mW bound, 170 mW workload    102.1 mW workload                    sign-off power
 Static drop            1.7 mV                           1.76 mV (VDD), 1.74 mV (VSS)         sign-off static drop

@@ -24,15 +24,19 @@ The block's physical properties are listed below.
 Property              Value
 ===================== =============================================================
 Cell                  ``bauru_cls``
-Outline               L of 3,307.68 um by 1,852.20 um, less the north-east notch
-                      from (2,211.84, 1,118.88) to (3,307.68, 1,852.20), which
-                      stays free for the bias DAC and temperature monitor
+Outline               L, less a north-east notch that stays free for the bias DAC
+                      and temperature monitor
 Signal layers         Metal1 to Metal5
 Supply layer          TopMetal1, vertical straps
 Reserved              TopMetal2 belongs to the top level
 Supplies              ``VDD`` and ``VSS``, 1.20 V nominal, 1.08 V at the slow corner
 Macros                12 kit SRAMs inside the block, none exposed
 ===================== =============================================================
+
+The outline of the delivered layout is given below in the block's
+coordinates. The late change keeps it.
+
+.. include:: generated/outline.rst
 
 If a tool cannot take the outline as a polygon, the block is built as
 its bounding box with the notch blocked inside it on every layer. Its
@@ -43,24 +47,15 @@ and the monitor in the notch.
 2 Pins
 ======
 
-Pins are placed by edge, as listed below, in the block's coordinates.
-South pins are on Metal2, and west and east pins on Metal3. The lane
-pins lie in strip order from west to east, and each lane has 14 pins
-(``pix_valid[k]``, ``pix_sof[k]`` and ``pix_data[12k+11:12k]``).
+The lane pins lie in strip order from west to east, and each lane has
+14 pins (``pix_valid[k]``, ``pix_sof[k]`` and ``pix_data[12k+11:12k]``).
+In the pin tables, scan and test covers ``scan_en``, ``test_mode``,
+``scan_in`` and ``scan_out``, and APB3 covers every ``apb_`` port, its
+clock and reset included. The pins of the base revision are listed
+below by edge, with positions of pin centres along the edge in the
+block's coordinates.
 
-=========================================== ================ ==========================================
-Ports                                       Edge             Position
-=========================================== ================ ==========================================
-Lane 0                                      south            12.00 to 247.20 um
-Lane 1                                      south            1,107.84 to 1,311.84 um
-``clk``, ``rst_n``                          south            1,327.68 and 1,343.04 um
-Lane 2                                      south            2,203.68 to 2,438.88 um
-``scan_en``, ``test_mode``, scan chains     west             572.46 to 816.06 um
-APB3, ``apb_clk``, ``apb_rst_n``            west             826.14 to 1,026.06 um
-Record bus, base revision                   east             829.08 to 1,108.80 um, below the notch
-Record bus, late change                     north            west of the notch, above the output stage
-                                                             (1,517.76 to 2,172.96 um)
-=========================================== ================ ==========================================
+.. include:: generated/pins_base.rst
 
 The record bus has 66 pins (``rec_data[63:0]``, ``rec_valid`` and
 ``rec_ready``). In the late change they stand in the packer's order,
@@ -71,10 +66,12 @@ which is delivered with that revision's views.
 
 In the late change revision the record bus stands on the north edge,
 west of the notch and above the output stage. Its 66 pins are on
-Metal2, as the other pins of a horizontal edge are, and 10.08 um apart
-(21 Metal2 tracks). Each pin's outer edge lies on the die's north edge
-at y = 1,852.20 um. Every other pin stays where the base revision has
-it.
+Metal2, as the other pins of a horizontal edge are, and 21 Metal2
+tracks apart. Each pin's outer edge lies on the die's north edge. Every
+other pin stays where the base revision has it, as the revision's pin
+table below shows.
+
+.. include:: generated/pins_eco.rst
 
 The packer order runs from west to east: the low data word
 (``rec_data[0]`` to ``rec_data[31]``), then ``rec_valid`` and
@@ -82,79 +79,10 @@ The packer order runs from west to east: the low data word
 ``rec_data[63]``). The packer takes a record as two 32-bit words, so
 each word meets its own half of the packer's register in bit order, and
 the handshake pins stand between them, equally far from both halves.
-The pins are listed below, with the x of each pin's centre as
-``eco/record_pins.py`` writes it.
+The pins are listed below in that order, with the x of each pin's
+centre as ``eco/record_pins.py`` places it.
 
-=================== ====== ========== ========
-Pin                 Order  x (um)     Layer
-=================== ====== ========== ========
-``rec_data[0]``     1      1,517.76   Metal2
-``rec_data[1]``     2      1,527.84   Metal2
-``rec_data[2]``     3      1,537.92   Metal2
-``rec_data[3]``     4      1,548.00   Metal2
-``rec_data[4]``     5      1,558.08   Metal2
-``rec_data[5]``     6      1,568.16   Metal2
-``rec_data[6]``     7      1,578.24   Metal2
-``rec_data[7]``     8      1,588.32   Metal2
-``rec_data[8]``     9      1,598.40   Metal2
-``rec_data[9]``     10     1,608.48   Metal2
-``rec_data[10]``    11     1,618.56   Metal2
-``rec_data[11]``    12     1,628.64   Metal2
-``rec_data[12]``    13     1,638.72   Metal2
-``rec_data[13]``    14     1,648.80   Metal2
-``rec_data[14]``    15     1,658.88   Metal2
-``rec_data[15]``    16     1,668.96   Metal2
-``rec_data[16]``    17     1,679.04   Metal2
-``rec_data[17]``    18     1,689.12   Metal2
-``rec_data[18]``    19     1,699.20   Metal2
-``rec_data[19]``    20     1,709.28   Metal2
-``rec_data[20]``    21     1,719.36   Metal2
-``rec_data[21]``    22     1,729.44   Metal2
-``rec_data[22]``    23     1,739.52   Metal2
-``rec_data[23]``    24     1,749.60   Metal2
-``rec_data[24]``    25     1,759.68   Metal2
-``rec_data[25]``    26     1,769.76   Metal2
-``rec_data[26]``    27     1,779.84   Metal2
-``rec_data[27]``    28     1,789.92   Metal2
-``rec_data[28]``    29     1,800.00   Metal2
-``rec_data[29]``    30     1,810.08   Metal2
-``rec_data[30]``    31     1,820.16   Metal2
-``rec_data[31]``    32     1,830.24   Metal2
-``rec_valid``       33     1,840.32   Metal2
-``rec_ready``       34     1,850.40   Metal2
-``rec_data[32]``    35     1,860.48   Metal2
-``rec_data[33]``    36     1,870.56   Metal2
-``rec_data[34]``    37     1,880.64   Metal2
-``rec_data[35]``    38     1,890.72   Metal2
-``rec_data[36]``    39     1,900.80   Metal2
-``rec_data[37]``    40     1,910.88   Metal2
-``rec_data[38]``    41     1,920.96   Metal2
-``rec_data[39]``    42     1,931.04   Metal2
-``rec_data[40]``    43     1,941.12   Metal2
-``rec_data[41]``    44     1,951.20   Metal2
-``rec_data[42]``    45     1,961.28   Metal2
-``rec_data[43]``    46     1,971.36   Metal2
-``rec_data[44]``    47     1,981.44   Metal2
-``rec_data[45]``    48     1,991.52   Metal2
-``rec_data[46]``    49     2,001.60   Metal2
-``rec_data[47]``    50     2,011.68   Metal2
-``rec_data[48]``    51     2,021.76   Metal2
-``rec_data[49]``    52     2,031.84   Metal2
-``rec_data[50]``    53     2,041.92   Metal2
-``rec_data[51]``    54     2,052.00   Metal2
-``rec_data[52]``    55     2,062.08   Metal2
-``rec_data[53]``    56     2,072.16   Metal2
-``rec_data[54]``    57     2,082.24   Metal2
-``rec_data[55]``    58     2,092.32   Metal2
-``rec_data[56]``    59     2,102.40   Metal2
-``rec_data[57]``    60     2,112.48   Metal2
-``rec_data[58]``    61     2,122.56   Metal2
-``rec_data[59]``    62     2,132.64   Metal2
-``rec_data[60]``    63     2,142.72   Metal2
-``rec_data[61]``    64     2,152.80   Metal2
-``rec_data[62]``    65     2,162.88   Metal2
-``rec_data[63]``    66     2,172.96   Metal2
-=================== ====== ========== ========
+.. include:: generated/record_pins_eco.rst
 
 The revision raises three outside delays, listed below against the mean
 clock arrival at the port registers. Every other budget is as in
@@ -257,14 +185,16 @@ SDC               one file for each mode, ``func`` and ``shift``
 The block's supply pins are its TopMetal1 straps, vertical and 4.0 um
 wide. The straps of each net are 151.2 um apart, and VDD and VSS are
 75.6 um apart, with the first VSS strap centred at x = 47.88 um and the
-first VDD strap at x = 123.48 um. The seven straps of each net east of
-x = 2,201.76 um stop below the notch.
+first VDD strap at x = 123.48 um. The seven straps of each net that
+stand east of the notch's west edge stop below the notch.
 
 The top level joins them from horizontal TopMetal2 straps, with a
 TopVia2 array at every crossing of like nets. The block's drop analysis
 assumes TopMetal2 straps 150 um apart for each net, with VDD at
 y = 37.5 + 150k um and VSS at y = 112.5 + 150k um in the block's
-coordinates, which gives 238 VDD and 229 VSS crossings. A top-level grid
+coordinates, which gives 224 VDD and 229 VSS crossings
+(``signoff/bauru_cls.power.toml``, which CI holds to the grid as
+built). A top-level grid
 with a wider pitch than this must be checked again against the block's
 share below.
 
@@ -277,24 +207,25 @@ measured figures are listed below.
 Figure                          Value
 =============================== ==============================================
 Power on the sustained workload 102.1 mW (clock network 32.0 mW), typical
-                                corner, 1.20 V and 25 C, sign-off run 4
-Static drop, VDD                1.76 mV (0.147%), sign-off run 4
-Static drop, VSS                1.74 mV (0.145%), sign-off run 4
+                                corner, 1.20 V and 25 C, sign-off run 5
+Static drop, VDD                1.76 mV (0.147%), sign-off run 5
+Static drop, VSS                1.74 mV (0.145%), sign-off run 5
 =============================== ==============================================
 
 The power comes from the routed layout with the sustained workload's
 activity, which was simulated without cell delays, so glitch power is
 left out. The drops are static, with ideal supplies at the crossings
-above.
+above. Sign-off run 5 is recorded in runs/2026-12-23_closure.rst
+(section 5).
 
 8 Scan and test mode
 ====================
 
-The block has 32 scan chains (``scan_in[31:0]`` and ``scan_out[31:0]``),
-each of one clock domain and at most 640 flops. One chain holds the
-``apb_clk`` domain's 128 flops and the other 31 the ``clk`` domain's
-19,839. The chain of
-each port and its length are delivered with the netlist. The SRAM
+The block has 32 scan chains (``scan_in[31:0]`` and ``scan_out[31:0]``)
+of 20,801 flops, each chain of one clock domain and at most 667 flops.
+One chain holds the ``apb_clk`` domain's 128 flops and the other 31 the
+``clk`` domain's 20,673. The chain of each port and its length are
+delivered with the netlist. The SRAM
 macros are not covered by scan.
 
 A test uses the following sequence.
@@ -320,8 +251,8 @@ revision, with its own sign-off and a measured count of disturbed
 instances. It makes the following changes.
 
 - The record bus (64 data bits, ``rec_valid`` and ``rec_ready``) moves
-  to the north edge west of the notch, above the output stage
-  (1,517.76 to 2,172.96 um), in the packer's order.
+  to the north edge west of the notch, above the output stage, in the
+  packer's order (section 2.1).
 - The record output and ``rec_ready`` input delays rise to 3.5 ns.
 - The pixel input delay rises to 3.0 ns.
 
