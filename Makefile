@@ -305,6 +305,7 @@ signoff: $(B)/$(DESIGN_NAME).gds
 	signoff run signoff/bauru_cls_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) eco-equivalence eco-equivalence-bad eco-disturbed eco-disturbed-bad
 	$(MAKE) handoff check-views REVISION=bauru_cls_eco
+	$(MAKE) doc-tables-check doc-tables-check-bad
 
 ci:
 	.ci/run

@@ -72,8 +72,9 @@ export VER_PIN_LAYER      = Metal2
 
 # The block's share of the 3% drop limit is 1% (12 mV at 1.2 V). Fed
 # at the crossings of top-level TopMetal2 straps 150 um apart for each
-# net, VDD drops 8.9 mV on the workload. The straps are this wide for
-# current density and for the stacked vias down to the rails.
+# net, VDD drops 1.76 mV on the workload (sign-off run 5). The straps
+# are this wide for current density and for the stacked vias down to
+# the rails.
 export RAIL_WIDTH         = 0.44
 export TM1_STRAP_WIDTH    = 4.0
 export TM1_STRAP_PITCH    = 151.2

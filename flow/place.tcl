@@ -36,7 +36,7 @@ estimate_parasitics -placement
 repair_design
 
 # test_mode is held at 0 in the flow, and repair leaves a constant net
-# alone. Its tree from synthesis reaches the 333 clock gates through
+# alone. Its tree from synthesis reaches the 357 clock gates through
 # single-drive buffers, which gave 3.3 ns of slew at the far strip, so
 # every buffer and inverter of the tree takes the strong size. Freeing
 # test_mode for repair instead cost 1 ns of reset recovery, since the

@@ -93,7 +93,7 @@ L area at 62% utilization        5,064,324 um2                   floorplan stage
 Core, bounding box               3,244.32 x 1,806.84 um          floorplan stage, after snapping
 Notch (north-east)               1,081.44 x 725.76 um            floorplan stage
 Die, bounding box                3,264.48 x 1,829.52 um          DEF DIEAREA
-Die bounding box area            5,972,384 um2                   sign-off die_area_um2, run 4
+Die bounding box area            5,972,431 um2                   sign-off die_area_um2, run 4
 ================================ =============================== ===================================
 
 At the second freeze, coverage is 100% of lines and 99.2% of branches,
