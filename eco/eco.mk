@@ -21,6 +21,19 @@ RECORD_PIN_PITCH  = 10.08
 RECORD_PIN_TRACK  = 0.48
 RECORD_PIN_REGION = output_stage
 
+# --------------------------------------------------------------------
+# Record repeaters
+# --------------------------------------------------------------------
+
+# One sg13g2_buf_8 every 1,000 um at most keeps the slow corner's
+# transition under 0.4 ns on Metal4 and Metal5, whose wire is mostly
+# capacitance. Shorter steps of sg13g2_buf_4 added 0.9 ns of cell delay.
+export RECORD_REPEATER_CELL   = sg13g2_buf_8
+export RECORD_REPEATER_STEP   = 1000
+export RECORD_BAND_MARGIN     = 20
+export RECORD_ROUTING_LAYERS  = Metal4-Metal5
+export ECO_LAYER_HOOK        ?= tools/hooks/eco_layers.tcl
+
 .PHONY: eco-revision eco-picture eco-timing eco-gds eco-equivalence eco-equivalence-bad eco-disturbed eco-disturbed-bad \
         eco-signoff-part
 
@@ -31,7 +44,7 @@ RECORD_PIN_REGION = output_stage
 # The revision runs again when the base's routed DEF, the ECO's own
 # files or the routing settings that it reads change.
 KEY_revision      = $(call hash_files,$(ECO_BASE).def eco/revision.tcl eco/record_pins.py eco/func.sdc eco/eco.mk \
-                      flow/common.tcl flow/views.tcl flow/route.mk $(ECO_REPAIR_HOOK)) \
+                      flow/common.tcl flow/views.tcl flow/route.mk $(ECO_REPAIR_HOOK) $(ECO_LAYER_HOOK)) \
                     $(call settings,Kit views) $(call settings,Floorplan) $(call settings,Placement) \
                     $(call settings,Clock tree and routing) $(call section,tools/tools.mk,Layout step)
 
@@ -65,7 +78,7 @@ eco-timing: $(ECO_B)/revision.odb
 	  $(LAYOUT_CMD) -log $(ECO_LOGS)/timing_base.log eco/timing.tcl > /dev/null
 	INPUT_ODB=$(ECO_B)/revision.odb INPUT_SPEF= TIMING_SDC=eco/func.sdc \
 	  $(LAYOUT_CMD) -log $(ECO_LOGS)/timing_revision.log eco/timing.tcl > /dev/null
-	grep -h '^ports \|^port paths' $(ECO_LOGS)/timing_base.log $(ECO_LOGS)/timing_revision.log
+	grep -h '^ports \|^port paths\|^design ' $(ECO_LOGS)/timing_base.log $(ECO_LOGS)/timing_revision.log
 
 # --------------------------------------------------------------------
 # GDS
@@ -148,6 +161,53 @@ eco-disturbed-bad: $(ECO_B)/revision.odb
 
 eco-signoff-part: $(ECO_B)/$(ECO_NAME).gds
 	signoff run $(ECO_SIGNOFF_CFG) --only equiv,frozen,slack -j $(THREADS) --out $(BUILD)/signoff_eco_part
+
+# --------------------------------------------------------------------
+# Port tables of the integration notes
+# --------------------------------------------------------------------
+
+# Output transitions and input loads of both revisions at the slow
+# corner, from each revision's routed views. The view rules take the
+# revision from REVISION, so each revision's SPEF has a make call of
+# its own.
+PORT_LOADS_DOC   = doc/generated/port_loads.rst
+PORT_LOADS_CHECK ?= $(PORT_LOADS_DOC)
+PORT_LOADS_DIR   = $(BUILD)/port_loads
+BASE_VIEWS       = $(BUILD)/$(DESIGN_NAME)/views
+ECO_VIEWS        = $(ECO_B)/views
+
+.PHONY: port-loads port-loads-tables port-loads-check port-loads-check-bad
+
+port-loads-tables: $(ECO_B)/revision.odb
+	mkdir -p $(PORT_LOADS_DIR)
+	$(MAKE) $(BASE_VIEWS)/$(DESIGN_NAME)_slow.spef REVISION=$(DESIGN_NAME)
+	$(MAKE) $(ECO_VIEWS)/$(DESIGN_NAME)_slow.spef REVISION=$(ECO_NAME)
+	INPUT_ODB=$(BUILD)/$(DESIGN_NAME)/$(FINAL_STAGE).odb VIEW_LIBS='$(SLOW_LIB_FILES)' \
+	VIEW_SPEF=$(BASE_VIEWS)/$(DESIGN_NAME)_slow.spef MODE_SDC=$(SDC_FUNC) PORT_LOADS=$(PORT_LOADS_DIR)/base.tsv \
+	  $(LAYOUT_CMD) -log $(PORT_LOADS_DIR)/base.log eco/port_loads.tcl > /dev/null
+	INPUT_ODB=$(ECO_B)/revision.odb VIEW_LIBS='$(SLOW_LIB_FILES)' \
+	VIEW_SPEF=$(ECO_VIEWS)/$(DESIGN_NAME)_slow.spef MODE_SDC=eco/func.sdc PORT_LOADS=$(PORT_LOADS_DIR)/revision.tsv \
+	  $(LAYOUT_CMD) -log $(PORT_LOADS_DIR)/revision.log eco/port_loads.tcl > /dev/null
+	$(PYTHON) eco/port_loads.py --base $(PORT_LOADS_DIR)/base.tsv --revision $(PORT_LOADS_DIR)/revision.tsv \
+	  --out $(PORT_LOADS_DIR)/port_loads.rst
+
+port-loads: port-loads-tables
+	mkdir -p $(dir $(PORT_LOADS_DOC))
+	cp $(PORT_LOADS_DIR)/port_loads.rst $(PORT_LOADS_DOC)
+
+port-loads-check: port-loads-tables
+	cmp $(PORT_LOADS_DIR)/port_loads.rst $(PORT_LOADS_CHECK) || \
+	  { echo "port-loads-check: $(PORT_LOADS_CHECK) is stale, run make port-loads"; exit 1; }
+	@echo "port-loads-check: the port tables match both revisions"
+
+# A copy with the first output transition raised by 0.1 ns must fail.
+port-loads-check-bad: port-loads-tables
+	awk '!done && /^``/ { $$2 = sprintf("%.3f", $$2 + 0.1); done = 1 } { print }' $(PORT_LOADS_DOC) \
+	  > $(PORT_LOADS_DIR)/stale.rst
+	! cmp -s $(PORT_LOADS_DOC) $(PORT_LOADS_DIR)/stale.rst
+	! $(MAKE) port-loads-check PORT_LOADS_CHECK=$(PORT_LOADS_DIR)/stale.rst > $(PORT_LOADS_DIR)/check_bad.log 2>&1
+	grep -q "is stale" $(PORT_LOADS_DIR)/check_bad.log
+	@echo "port-loads-check-bad: failed as expected"
 
 # --------------------------------------------------------------------
 # Picture

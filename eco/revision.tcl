@@ -30,6 +30,86 @@ proc sequential_count {} {
   return $count
 }
 
+# Spans of the placement rows
+proc read_row_spans {} {
+  set ::row_spans [dict create]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    dict lappend ::row_spans [to_um [$box yMin]] [list [to_um [$box xMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+  }
+}
+
+# Top of the rows above x, where the band of record wires runs
+proc row_top {x} {
+  set top ""
+  dict for {low spans} $::row_spans {
+    foreach span $spans {
+      lassign $span x1 x2 high
+      if {$x >= $x1 && $x <= $x2 && ($top eq "" || $high > $top)} {
+        set top $high
+      }
+    }
+  }
+  return $top
+}
+
+# Length of a way given by its corners
+proc way_length {corners} {
+  set length 0.0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
+}
+
+# Points at equal steps along a way given by its corners
+proc points_along {corners count} {
+  set legs {}
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    lappend legs $from $to
+  }
+  set length [way_length $corners]
+  set points {}
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    lappend points [point_on $legs [expr {$length * $stage / ($count + 1.0)}]]
+  }
+  return $points
+}
+
+proc point_on {legs along} {
+  foreach {from to} $legs {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$along <= $length || $length == 0} {
+      set share [expr {$length == 0 ? 0.0 : $along / $length}]
+      return [list [expr {$x1 + $share * ($x2 - $x1)}] [expr {$y1 + $share * ($y2 - $y1)}]]
+    }
+    set along [expr {$along - $length}]
+  }
+  return $to
+}
+
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list [to_um $x] [to_um $y]
+}
+
+proc port_point {bterm} {
+  lassign [$bterm getFirstPinLocation] found x y
+  list [to_um $x] [to_um $y]
+}
+
+proc centre {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
 proc destroy_wire {net} {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     return 0
@@ -89,6 +169,77 @@ foreach port $moved_ports {
 puts "revision: [llength $moved_ports] record pins moved north, $destroyed wires taken off"
 
 # --------------------------------------------------------------------
+# Record repeaters
+# --------------------------------------------------------------------
+
+# Each moved net runs from the record output stage up to a band just
+# below the top of its rows, then along the band and up to its north
+# pin, so that it passes strip 2 above its top rows rather than beside
+# the cells that it times tightly. The first repeater stands where the
+# way meets the band, because small hold buffers of the base drive
+# these nets and the repair cannot size them once the nets are held.
+# The rest of the way gets one repeater every step. insert_buffer puts
+# each new buffer next to the far end of the port's net, so the
+# repeaters go in from the far end towards the pin.
+read_row_spans
+set step $::env(RECORD_REPEATER_STEP)
+set band_margin $::env(RECORD_BAND_MARGIN)
+set repeaters {}
+set record_net_set {}
+foreach port $moved_ports {
+  set net [$port getNet]
+  set name [$port getName]
+  set pin [port_point $port]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm isInputSignal]} {
+      lappend far [pin_point $iterm]
+    }
+  }
+  if {[llength $far] == 0} {
+    error "revision: $name has no cell on its net"
+  }
+  lassign [centre $far] far_x far_y
+  set band [expr {[row_top $far_x] - $band_margin}]
+
+  set start [list $far_x $far_y]
+  if {$band - $far_y > $band_margin} {
+    set start [list $far_x $band]
+  }
+  set points [list $start]
+  set corners [list $start [list [lindex $pin 0] [lindex $start 1]] $pin]
+  set count [expr {int(ceil([way_length $corners] / $step)) - 1}]
+  if {$count > 0} {
+    lappend points {*}[points_along $corners $count]
+  }
+
+  foreach point $points {
+    set buffer [insert_buffer -buffer_cell $::env(RECORD_REPEATER_CELL) -net $name \
+      -location $point -buffer_name record_repeater -net_name record_wire]
+    set inst [sta::sta_to_db_inst $buffer]
+    lappend repeaters $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set record_net_set [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  dict set record_net_set $name 1
+}
+set record_nets [dict keys $record_net_set]
+puts "revision: [llength $repeaters] record repeaters, [expr {$step}] um apart at most, on [llength $record_nets] nets"
+
+# The record wires keep to the upper layers and twice the spacing, so
+# that the logic that they pass sees less of their coupling.
+if {[info exists ::env(ECO_LAYER_HOOK)] && $::env(ECO_LAYER_HOOK) ne ""} {
+  source $::env(ECO_LAYER_HOOK)
+}
+create_ndr -name record_spacing -spacing *2
+foreach name $record_nets {
+  assign_ndr -ndr record_spacing -net $name
+}
+
+# --------------------------------------------------------------------
 # Repair of the port paths
 # --------------------------------------------------------------------
 
@@ -114,9 +265,13 @@ foreach cell $cone_cells {
     dict set cone [[sta::sta_to_db_inst $cell] getName] 1
   }
 }
+# Cells that the base holds, the spares among them, stay held, and so
+# do the record nets, so that the repair can size their repeaters but
+# puts no new buffer on the way. In a trial it put 127 there, some of
+# them among the strip 2 cells that miss first.
 set untouched {}
 foreach inst [$block getInsts] {
-  if {![dict exists $cone [$inst getName]]} {
+  if {![dict exists $cone [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend untouched $inst
   }
@@ -132,7 +287,7 @@ foreach net [$block getNets] {
       break
     }
   }
-  if {!$inside} {
+  if {(!$inside || [dict exists $record_net_set [$net getName]]) && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend untouched $net
   }
@@ -180,6 +335,11 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+  }
+}
+foreach inst $changed {
+  if {[string match spare_* [$inst getName]]} {
+    error "revision: spare cell [$inst getName] was changed"
   }
 }
 detailed_placement

@@ -70,6 +70,26 @@ report_port_group record_out min fast -to $record_out
 report_port_group rec_ready  min fast -from [get_ports rec_ready]
 report_port_group lanes      min fast -from $lanes
 
+# The worst transition at a record pin, which the slow corner sets
+set worst 0.0
+set worst_port ""
+foreach port $record_out {
+  set slew [get_property $port slew_max]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_port [get_full_name $port]
+  }
+}
+puts [format "ports %-14s slew  slow  worst %7.3f ns  at %s" record_out $worst $worst_port]
+
+# Worst path of each group, so that recovery stands apart from setup
+foreach {delay corner} {max slow min fast} {
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+    puts [format "design %-3s %-4s worst %7.3f ns  to %s" $delay $corner [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 report_checks -path_delay max -corner slow -to $record_out -fields {slew cap fanout}
 report_checks -path_delay max -corner slow -from [get_ports rec_ready]
 report_checks -path_delay max -corner slow -from $lanes
