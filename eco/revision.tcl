@@ -178,9 +178,10 @@ puts "revision: [llength $moved_ports] record pins moved north, $destroyed wires
 # the cells that it times tightly. The first repeater stands where the
 # way meets the band, because small hold buffers of the base drive
 # these nets and the repair cannot size them once the nets are held.
-# The rest of the way gets one repeater every step. insert_buffer puts
-# each new buffer next to the far end of the port's net, so the
-# repeaters go in from the far end towards the pin.
+# The rest of the way gets one repeater every step, and an input gets
+# one more beside its pin, so that the top level drives a short stub
+# only. insert_buffer puts each new buffer next to the far end of the
+# port's net, so the repeaters go in from the far end towards the pin.
 read_row_spans
 set step $::env(RECORD_REPEATER_STEP)
 set band_margin $::env(RECORD_BAND_MARGIN)
@@ -211,6 +212,9 @@ foreach port $moved_ports {
   set count [expr {int(ceil([way_length $corners] / $step)) - 1}]
   if {$count > 0} {
     lappend points {*}[points_along $corners $count]
+  }
+  if {[$port getIoType] eq "INPUT"} {
+    lappend points $pin
   }
 
   foreach point $points {
