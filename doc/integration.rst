@@ -232,7 +232,11 @@ APB3 outputs    apb_clk   output    11 ns                11 ns
 =============== ========= ========= ==================== ====================
 
 The minimum delay of every port is 0 ns. The scan ports are timed in
-shift mode only.
+shift mode only. The tables below are generated from the routed views
+of both revisions by ``make port-loads``, and ``make port-loads-check``
+fails when they no longer match the layout.
+
+.. include:: generated/port_loads.rst
 
 6 Delivered views
 =================

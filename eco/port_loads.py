@@ -8,6 +8,7 @@ import argparse
 import csv
 import re
 import sys
+import textwrap
 
 HEADER = """\
 .. ====================================================================
@@ -73,7 +74,7 @@ def main():
         ports = sorted((port for kind, port in base if kind == direction), key=port_order)
         rows = [[f"``{port}``", f"{base[(direction, port)]:.{digits}f}", f"{revision[(direction, port)]:.{digits}f}"]
                 for port in ports]
-        text += f"{sentence}\n\n"
+        text += textwrap.fill(sentence, width=72) + "\n\n"
         text += table(rows, ["Port", f"Base ({unit})", f"Late change ({unit})"]) + "\n"
         worst = max(ports, key=lambda port: revision[(direction, port)])
         print(f"port_loads: {len(ports)} {direction}s, late change worst {worst} "
