@@ -305,7 +305,7 @@ signoff: $(B)/$(DESIGN_NAME).gds
 	signoff run signoff/bauru_cls_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) eco-equivalence eco-equivalence-bad eco-disturbed eco-disturbed-bad
 	$(MAKE) handoff check-views REVISION=bauru_cls_eco
-	$(MAKE) doc-tables-check doc-tables-check-bad
+	$(MAKE) doc-tables-check doc-tables-check-bad port-loads-check port-loads-check-bad
 
 ci:
 	.ci/run
@@ -341,6 +341,8 @@ ci-checks:
 	$(MAKE) eco-revision
 	$(MAKE) doc-tables-check
 	$(MAKE) doc-tables-check-bad
+	$(MAKE) port-loads-check
+	$(MAKE) port-loads-check-bad
 	signoff run signoff/bauru_cls_eco.toml -j $(THREADS) --only frozen,antenna,slack --out $(BUILD)/signoff_eco_ci
 	$(MAKE) eco-equivalence
 	$(MAKE) eco-disturbed
