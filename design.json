@@ -17,6 +17,7 @@
     "rtl/cls_ram_label.sv",
     "rtl/cls_ram_pixel.sv",
     "rtl/cls_record_fifo.sv",
+    "rtl/cls_reset_stage.sv",
     "rtl/cls_reset_sync.sv",
     "rtl/cls_resolver.sv",
     "rtl/cls_skid.sv",

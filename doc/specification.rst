@@ -297,17 +297,45 @@ FIFO, 2 in the output register and 2 in the skid buffer of each strip.
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Each
 is asserted asynchronously and released through a two-flop synchronizer
-of its own domain. The minimum length of each is 8 cycles of
-``apb_clk`` (200 ns) with both clocks running, which clears both
-synchronizers of every handshake between the domains.
+of its own domain. In the core the synchronized reset passes one more
+register in each region before it reaches the region's flops. The
+regions are each strip, the output stage (merger, record FIFO, core
+configuration and counters) and the record output register. These
+region registers are reset asynchronously together with the
+synchronizer, so every region enters reset at once and leaves it in the
+same ``clk`` cycle.
 
-While ``rst_n`` is asserted, and for the synchronizer's release cycles,
-the lanes' samples are neither processed nor counted, and ``rec_valid``
-is low. The core comes out of reset with no configuration and asks the
-APB side for it. Meanwhile APB reads of counter registers and snapshot
-requests complete with ``apb_slverr`` high, and ``STATUS.CORE_RESET``
-reads 1. Configuration written during a core reset is kept on the APB
-side and sent when the core asks for it.
+The release is counted in rising edges of the domain's own clock,
+starting at the first edge at which ``rst_n`` or ``apb_rst_n`` is high.
+When the reset input rises within the recovery time before that edge,
+the count may start one edge later. The minimum length of either reset
+is 8 cycles of ``apb_clk`` (200 ns) with both clocks running, which
+clears both synchronizers of every handshake between the domains.
+
+The release of each reset is given below.
+
+=============== ============= ================== ======================= =====================
+Reset           Clock         Domain leaves      First edge whose inputs Minimum length
+                              reset at edge      are taken
+=============== ============= ================== ======================= =====================
+``rst_n``       ``clk``       3                  4 (lane samples)        8 ``apb_clk`` cycles
+``apb_rst_n``   ``apb_clk``   2                  3 (APB access)          8 ``apb_clk`` cycles
+=============== ============= ================== ======================= =====================
+
+While ``rst_n`` is asserted, and up to edge 3 of its release, the lanes'
+samples are neither processed nor counted, and ``rec_valid`` is low. The
+core comes out of reset with no configuration and asks the APB side for
+it. Meanwhile APB reads of counter registers and snapshot requests
+complete with ``apb_slverr`` high, and ``STATUS.CORE_RESET`` reads 1.
+Configuration written during a core reset is kept on the APB side and
+sent when the core asks for it.
+
+``STATUS.CORE_RESET`` is taken from the output of the core's
+synchronizer, which falls with the regions' reset and rises one ``clk``
+cycle before the regions leave it. The APB side passes it through a
+two-flop synchronizer of ``apb_clk``, which takes at least one
+``apb_clk`` period (25 ns), so ``STATUS`` never shows the core out of
+reset while a region is still held.
 
 While ``apb_rst_n`` is asserted, ``apb_ready`` is low, so no APB
 transfer completes. An APB access that begins within two ``apb_clk``

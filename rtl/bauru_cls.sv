@@ -53,10 +53,13 @@ module bauru_cls #(
   // Resets
   // ------------------------------------------------------------------
 
-  // The APB side also samples core_reset_n as a level for STATUS.
+  // The APB side samples core_reset_n as a level for STATUS, and the
+  // output stage's clock gates read its release as an enable.
   // verilator lint_off SYNCASYNCNET
   logic core_reset_n;
+  logic output_stage_reset_n;
   // verilator lint_on SYNCASYNCNET
+  logic record_output_reset_n;
   logic apb_reset_n;
 
   // Crossing rst_n to clk by reset synchronizer
@@ -65,6 +68,23 @@ module bauru_cls #(
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
     .rst_out_n (core_reset_n)
+  );
+
+  // Each region is released by a stage flop of its own, placed with
+  // the region, so that no release path crosses the die. The stages
+  // share core_reset_n, so every region leaves reset in the same cycle.
+  cls_reset_stage u_output_stage_reset (
+    .clk       (clk),
+    .rst_in_n  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_out_n (output_stage_reset_n)
+  );
+
+  cls_reset_stage u_record_output_reset (
+    .clk       (clk),
+    .rst_in_n  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_out_n (record_output_reset_n)
   );
 
   // Crossing apb_rst_n to apb_clk by reset synchronizer
@@ -99,6 +119,15 @@ module bauru_cls #(
     logic [63:0]             record_data;
     logic [EVENTS-1:0]       events;
     logic [8:0]              list_free;
+    logic                    strip_reset_n;
+
+    // Region release
+    cls_reset_stage u_reset_stage (
+      .clk       (clk),
+      .rst_in_n  (core_reset_n),
+      .test_mode (test_mode),
+      .rst_out_n (strip_reset_n)
+    );
 
     // Lane
     cls_pipe #(
@@ -106,7 +135,7 @@ module bauru_cls #(
       .STAGES (LANE_STAGES)
     ) u_lane_control (
       .clk   (clk),
-      .rst_n (core_reset_n),
+      .rst_n (strip_reset_n),
       .d     ({pix_valid[k], pix_sof[k]}),
       .q     ({lane_valid, lane_sof})
     );
@@ -126,7 +155,7 @@ module bauru_cls #(
       .STAGES (CONFIG_STAGES)
     ) u_config_valid (
       .clk   (clk),
-      .rst_n (core_reset_n),
+      .rst_n (strip_reset_n),
       .d     (cfg_valid),
       .q     (strip_config_valid)
     );
@@ -144,7 +173,7 @@ module bauru_cls #(
       .STRIP (k)
     ) u_strip (
       .clk           (clk),
-      .rst_n         (core_reset_n),
+      .rst_n         (strip_reset_n),
       .test_mode     (test_mode),
       .pix_valid     (lane_valid),
       .pix_sof       (lane_sof),
@@ -164,7 +193,7 @@ module bauru_cls #(
       .STAGES (EVENT_STAGES)
     ) u_event_pipe (
       .clk   (clk),
-      .rst_n (core_reset_n),
+      .rst_n (strip_reset_n),
       .d     (events),
       .q     (strip_events[k])
     );
@@ -175,7 +204,7 @@ module bauru_cls #(
       .RESET_VALUE (9'd256)
     ) u_list_free_pipe (
       .clk   (clk),
-      .rst_n (core_reset_n),
+      .rst_n (strip_reset_n),
       .d     (list_free),
       .q     (strip_list_free[k])
     );
@@ -185,7 +214,7 @@ module bauru_cls #(
       .WIDTH (64)
     ) u_record_skid (
       .clk       (clk),
-      .rst_n     (core_reset_n),
+      .rst_n     (strip_reset_n),
       .test_mode (test_mode),
       .in_valid  (record_valid),
       .in_ready  (record_ready),
@@ -215,7 +244,7 @@ module bauru_cls #(
     .WIDTH  (64)
   ) u_merger (
     .clk       (clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (output_stage_reset_n),
     .in_valid  (queue_valid),
     .in_ready  (queue_ready),
     .in_data   (queue_data),
@@ -228,7 +257,7 @@ module bauru_cls #(
     .WIDTH (64)
   ) u_record_fifo (
     .clk       (clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (output_stage_reset_n),
     .test_mode (test_mode),
     .in_valid  (merged_valid),
     .in_ready  (merged_ready),
@@ -244,7 +273,7 @@ module bauru_cls #(
     .WIDTH (64)
   ) u_record_output (
     .clk       (clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (record_output_reset_n),
     .test_mode (test_mode),
     .in_valid  (fifo_valid),
     .in_ready  (fifo_ready),
@@ -261,7 +290,7 @@ module bauru_cls #(
     .STAGES (COUNT_STAGES)
   ) u_record_count_pipe (
     .clk   (clk),
-    .rst_n (core_reset_n),
+    .rst_n (output_stage_reset_n),
     .d     (record_accepted),
     .q     (record_counted)
   );
@@ -312,7 +341,7 @@ module bauru_cls #(
     .STRIPS (STRIPS)
   ) u_config (
     .clk                    (clk),
-    .rst_n                  (core_reset_n),
+    .rst_n                  (output_stage_reset_n),
     .test_mode              (test_mode),
     .config_request         (config_request),
     .config_ack             (config_ack),
