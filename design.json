@@ -20,6 +20,7 @@
     "rtl/cls_reset_stage.sv",
     "rtl/cls_reset_sync.sv",
     "rtl/cls_resolver.sv",
+    "rtl/cls_revision_bit.sv",
     "rtl/cls_skid.sv",
     "rtl/cls_split_cell.sv",
     "rtl/cls_split_centroid.sv",

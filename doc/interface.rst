@@ -78,7 +78,7 @@ The registers are listed below. Offsets are byte addresses.
 ================= ================== ====== ========== ====================================
 Offset            Name               Access Reset      Content
 ================= ================== ====== ========== ====================================
-0x000             ``ID``             RO     0x434C5301 block identifier
+0x000             ``ID``             RO     0x434C5301 block code and revision
 0x004             ``CTRL``           W1     0          bit 0 ``COMMIT``, bit 1 ``SNAPSHOT``;
                                                        reads 0
 0x008             ``STATUS``         RO     0          see below
@@ -89,6 +89,21 @@ Offset            Name               Access Reset      Content
 0x300             ``RECORDS_OUT``    RO     --         snapshot of records accepted on the
                                                        record bus
 ================= ================== ====== ========== ====================================
+
+``ID`` holds the block code 0x434C53 in bits 31:8 and the revision in
+bits 7:0. The revision changes with every metal-only revision of the
+layout. Each revision bit is wired to one cell of a tie-high and
+tie-low pair that both stay in the layout, so that a metal-only change
+can set any bit by wiring alone. The revisions of this release read the
+values below. The late change revision reads the base's value, because
+it is proved equivalent to the base at the ports.
+
+================= ============================== ============
+Revision          Layout                         ``ID``
+================= ============================== ============
+Base              ``bauru_cls``                  0x434C5301
+Late change       ``bauru_cls_eco``              0x434C5301
+================= ============================== ============
 
 ``STATUS`` holds these bits.
 

@@ -38,7 +38,9 @@ module cls_apb_regs #(
   input  logic                    core_reset_n
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h434C_5301;
+  // ID is the block code above the revision byte
+  localparam logic [23:0] BLOCK_CODE = 24'h434C_53;
+  localparam logic [7:0]  REVISION   = 8'h01;
 
   // Word addresses
   localparam logic [9:0] WORD_ID          = 10'h000;
@@ -94,6 +96,20 @@ module cls_apb_regs #(
     .d     (core_reset_n),
     .q     (core_running)
   );
+
+  // ------------------------------------------------------------------
+  // Revision
+  // ------------------------------------------------------------------
+
+  logic [7:0] revision;
+
+  for (genvar b = 0; b < 8; b++) begin : g_revision
+    cls_revision_bit #(
+      .VALUE (REVISION[b])
+    ) u_revision_bit (
+      .value (revision[b])
+    );
+  end
 
   // ------------------------------------------------------------------
   // Status
@@ -186,7 +202,7 @@ module cls_apb_regs #(
     writable   = 1'b0;
     counter    = 1'b0;
     if (word == WORD_ID) begin
-      read_value = BLOCK_ID;
+      read_value = {BLOCK_CODE, revision};
     end else if (is_ctrl) begin
       writable = 1'b1;
     end else if (word == WORD_STATUS) begin

@@ -51,7 +51,7 @@ mkdir -p "$build"
 
 # The SRAM models come first in both runs. A netlist also takes the
 # kit's cell models, the RTL takes design.json's file list and the
-# testbench's model of the clock gate cell.
+# testbench's models of the clock gate and tie cells.
 python3 - "$build/files.f" "$netlist" "${replacements[@]}" <<'EOF' || fail "source list not written"
 import json, os, sys
 
@@ -75,7 +75,7 @@ else:
     if unused:
         sys.exit("not an RTL file: " + " ".join(sorted(unused)))
     files += [replace.get(name, name) for name in design["files"]]
-    files.append("tb/sg13g2_slgcp_1.sv")
+    files += ["tb/sg13g2_slgcp_1.sv", "tb/sg13g2_tiehi.sv", "tb/sg13g2_tielo.sv"]
 files.append("tb/tb_four_state.sv")
 missing = [name for name in files if not os.path.isfile(name)]
 if missing:

@@ -54,8 +54,8 @@ files = [os.path.join(models, name + ".v") for name in design["macros"]]
 files += [os.path.join(models, "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
           os.path.join(models, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
 files += design["files"] + design["bench"]["files"]
-# The kit ships no model of its clock gate cell for Verilator
-files.append("tb/sg13g2_slgcp_1.sv")
+# The kit ships no models of its clock gate and tie cells for Verilator
+files += ["tb/sg13g2_slgcp_1.sv", "tb/sg13g2_tiehi.sv", "tb/sg13g2_tielo.sv"]
 missing = [name for name in files if not os.path.isfile(name)]
 if missing:
     sys.exit("missing sources: " + " ".join(missing))
