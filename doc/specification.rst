@@ -299,8 +299,9 @@ FIFO, 2 in the output register and 2 in the skid buffer of each strip.
 is asserted asynchronously and released through a two-flop synchronizer
 of its own domain. In the core the synchronized reset passes one more
 register in each region before it reaches the region's flops. The
-regions are each strip, the output stage (merger, record FIFO, core
-configuration and counters) and the record output register. These
+regions are the five units of each strip, the lane, event and record
+pipes of each strip, the merger with the record FIFO, the core
+configuration and counters, and the record output register. These
 region registers are reset asynchronously together with the
 synchronizer, so every region enters reset at once and leaves it in the
 same ``clk`` cycle.

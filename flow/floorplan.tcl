@@ -381,7 +381,7 @@ foreach port [$block getBTerms] {
 # pins, so that only registered signals cross the notch's south side.
 set corner_x [expr {$margin_x + $inner_x}]
 set corner_y [expr {$margin_y + $lower_h}]
-fence_region output_stage {^(u_merger|u_record_fifo|u_config|u_output_stage_reset)[./]} $corner_x $corner_y -1 1 \
+fence_region output_stage {^(u_merger|u_record_fifo|u_config|u_output_stage_reset|u_config_reset)[./]} $corner_x $corner_y -1 1 \
   [expr {$notch_h - $row_height}]
 fence_region record_output {^u_record_output(_reset)?[./]} [expr {$margin_x + $core_w}] $corner_y -1 -1
 fence_region apb {^u_apb_regs[./]} $margin_x $apb_low 1 1

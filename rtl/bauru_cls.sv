@@ -54,10 +54,11 @@ module bauru_cls #(
   // ------------------------------------------------------------------
 
   // The APB side samples core_reset_n as a level for STATUS, and the
-  // output stage's clock gates read its release as an enable.
+  // output stage's clock gates read their release as an enable.
   // verilator lint_off SYNCASYNCNET
   logic core_reset_n;
   logic output_stage_reset_n;
+  logic config_reset_n;
   // verilator lint_on SYNCASYNCNET
   logic record_output_reset_n;
   logic apb_reset_n;
@@ -78,6 +79,13 @@ module bauru_cls #(
     .rst_in_n  (core_reset_n),
     .test_mode (test_mode),
     .rst_out_n (output_stage_reset_n)
+  );
+
+  cls_reset_stage u_config_reset (
+    .clk       (clk),
+    .rst_in_n  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_out_n (config_reset_n)
   );
 
   cls_reset_stage u_record_output_reset (
@@ -121,7 +129,8 @@ module bauru_cls #(
     logic [8:0]              list_free;
     logic                    strip_reset_n;
 
-    // Region release
+    // Release of the lane, event and record pipes. The strip's units
+    // have stages of their own.
     cls_reset_stage u_reset_stage (
       .clk       (clk),
       .rst_in_n  (core_reset_n),
@@ -173,7 +182,7 @@ module bauru_cls #(
       .STRIP (k)
     ) u_strip (
       .clk           (clk),
-      .rst_n         (strip_reset_n),
+      .rst_n         (core_reset_n),
       .test_mode     (test_mode),
       .pix_valid     (lane_valid),
       .pix_sof       (lane_sof),
@@ -341,7 +350,7 @@ module bauru_cls #(
     .STRIPS (STRIPS)
   ) u_config (
     .clk                    (clk),
-    .rst_n                  (output_stage_reset_n),
+    .rst_n                  (config_reset_n),
     .test_mode              (test_mode),
     .config_request         (config_request),
     .config_ack             (config_ack),

@@ -30,6 +30,54 @@ module cls_strip #(
 );
 
   // ------------------------------------------------------------------
+  // Unit resets
+  // ------------------------------------------------------------------
+
+  // Each unit is released by a stage flop of its own, so that every
+  // release tree stays inside one unit. The stages share rst_n, so the
+  // units leave reset in the same cycle.
+  logic threshold_reset_n;
+  logic labeler_reset_n;
+  logic resolver_reset_n;
+  logic pixel_list_reset_n;
+  logic peak_split_reset_n;
+
+  cls_reset_stage u_threshold_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (threshold_reset_n)
+  );
+
+  cls_reset_stage u_labeler_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (labeler_reset_n)
+  );
+
+  cls_reset_stage u_resolver_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (resolver_reset_n)
+  );
+
+  cls_reset_stage u_pixel_list_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (pixel_list_reset_n)
+  );
+
+  cls_reset_stage u_peak_split_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (peak_split_reset_n)
+  );
+
+  // ------------------------------------------------------------------
   // Threshold front end
   // ------------------------------------------------------------------
 
@@ -46,7 +94,7 @@ module cls_strip #(
 
   cls_threshold u_threshold (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (threshold_reset_n),
     .pix_valid          (pix_valid),
     .pix_sof            (pix_sof),
     .pix_data           (pix_data),
@@ -85,7 +133,7 @@ module cls_strip #(
 
   cls_labeler u_labeler (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (labeler_reset_n),
     .px_valid          (px_valid),
     .px_active         (px_active),
     .px_sample         (px_sample),
@@ -122,7 +170,7 @@ module cls_strip #(
 
   cls_resolver u_resolver (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (resolver_reset_n),
     .test_mode           (test_mode),
     .event_valid         (event_valid),
     .event_data          (event_data),
@@ -154,7 +202,7 @@ module cls_strip #(
 
   cls_pixel_list u_pixel_list (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (pixel_list_reset_n),
     .test_mode   (test_mode),
     .free_avail  (free_avail),
     .free_index  (free_index),
@@ -182,7 +230,7 @@ module cls_strip #(
     .STRIP (STRIP)
   ) u_peak_split (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (peak_split_reset_n),
     .test_mode         (test_mode),
     .close_valid       (close_valid),
     .close_ready       (close_ready),
