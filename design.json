@@ -17,8 +17,10 @@
     "rtl/cls_ram_label.sv",
     "rtl/cls_ram_pixel.sv",
     "rtl/cls_record_fifo.sv",
+    "rtl/cls_reset_stage.sv",
     "rtl/cls_reset_sync.sv",
     "rtl/cls_resolver.sv",
+    "rtl/cls_revision_bit.sv",
     "rtl/cls_skid.sv",
     "rtl/cls_split_cell.sv",
     "rtl/cls_split_centroid.sv",
