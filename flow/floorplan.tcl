@@ -387,6 +387,30 @@ fence_region record_output {^u_record_output(_reset)?[./]} [expr {$margin_x + $c
 fence_region apb {^u_apb_regs[./]} $margin_x $apb_low 1 1
 
 # --------------------------------------------------------------------
+# Revision tie pairs
+# --------------------------------------------------------------------
+
+# Both tie cells of each revision bit stay, one of them unloaded, so
+# that a metal-only revision can move the bit to the other cell. Scan
+# clean-up and repair would otherwise delete or merge them.
+set revision_ties 0
+foreach inst [$block getInsts] {
+  if {[string match {u_apb_regs.g_revision*} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        $net setDoNotTouch 1
+      }
+    }
+    incr revision_ties
+  }
+}
+if {$revision_ties != 16} {
+  error "floorplan: $revision_ties revision tie cells, expected 16"
+}
+
+# --------------------------------------------------------------------
 # Results
 # --------------------------------------------------------------------
 

@@ -200,7 +200,7 @@ proc stitch_scan_chains {chain_file} {
 
   # Tie cells that only fed the scan outputs
   foreach inst [$block getInsts] {
-    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
       set net [[lindex [$inst getITerms] 0] getNet]
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
