@@ -47,7 +47,8 @@ KEY_synth     = $(call hash_files,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT)) $(ca
 KEY_floorplan = $(KEY_synth) $(call hash_files,flow/floorplan.tcl flow/common.tcl) $(call settings,Floorplan) $(call section,tools/tools.mk,Layout step)
 KEY_pdn       = $(KEY_floorplan) $(call hash_files,flow/pdn.tcl) $(call settings,Power grid)
 KEY_scan      = $(KEY_pdn) $(call hash_files,flow/scan.tcl) $(call settings,Scan)
-KEY_place     = $(KEY_scan) $(call hash_files,flow/place.tcl $(SDC_FUNC)) $(call settings,Placement)
+KEY_place     = $(KEY_scan) $(call hash_files,flow/place.tcl flow/spares.tcl $(SDC_FUNC)) $(call settings,Placement) \
+                $(call settings,Spares)
 KEY_cts       = $(KEY_place) $(call hash_files,flow/cts.tcl) $(call settings,Clock tree and routing)
 KEY_grt       = $(KEY_cts) $(call hash_files,flow/grt.tcl flow/views.tcl flow/route.mk tools/hooks/repair.tcl)
 KEY_route     = $(KEY_grt) $(call hash_files,flow/route.tcl scripts/scale_spef.py)
@@ -179,8 +180,8 @@ LEF_ARGS      = $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
 check-floorplan: $(B)/5_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(B)/5_place.def --chains $(B)/scan_chains.txt $(LEF_ARGS)
 
-# The bad case must fail, with the faults that it was built to show.
-check-floorplan-bad:
+# The bad cases must fail, with the faults that they were built to show.
+check-floorplan-bad: $(B)/5_place.odb
 	mkdir -p $(LOGS)
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
 	    --chains tests/cases/floorplan_bad_chains.txt $(LEF_ARGS) > $(LOGS)/check_floorplan_bad.log 2>&1
@@ -190,6 +191,12 @@ check-floorplan-bad:
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad_utilization.def \
 	    --chains tests/cases/floorplan_bad_chains.txt $(LEF_ARGS) > $(LOGS)/check_floorplan_bad_utilization.log 2>&1
 	grep -q "FAIL utilization" $(LOGS)/check_floorplan_bad_utilization.log
+	awk -f tests/cases/spares_bad.awk $(B)/5_place.def > $(B)/spares_bad.def
+	! $(PYTHON) scripts/check_floorplan.py --def $(B)/spares_bad.def \
+	    --chains $(B)/scan_chains.txt $(LEF_ARGS) > $(LOGS)/check_floorplan_bad_spares.log 2>&1
+	grep -q "FAIL spare_distance" $(LOGS)/check_floorplan_bad_spares.log
+	grep -q "FAIL spare_fences: .*none in apb" $(LOGS)/check_floorplan_bad_spares.log
+	! grep -q "FAIL chains" $(LOGS)/check_floorplan_bad_spares.log
 	@echo "check-floorplan-bad: failed as expected"
 
 # Clock insertion delay and skew, in one session a corner. The routed

@@ -106,6 +106,19 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN  = 0.1
 
 # --------------------------------------------------------------------
+# Spares
+# --------------------------------------------------------------------
+
+# Clusters stand on a checkerboard whose pitch is the distance less a
+# margin for clusters moved off macros and for the 10 um sampling of
+# the rows that finds the holes. The distance is counted along x and y
+# from the cluster's centre.
+export SPARE_DISTANCE     = 150
+export SPARE_PITCH        = 140
+export SPARE_MARGIN       = 5
+export SPARE_FENCES       = output_stage record_output apb
+
+# --------------------------------------------------------------------
 # Clock tree and routing
 # --------------------------------------------------------------------
 

@@ -26,6 +26,15 @@ source flow/scan.tcl
 stitch_scan_chains $::env(RESULT_DIR)/scan_chains.txt
 
 # --------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------
+
+# Placed once the chains are stitched, so that no spare flop joins one,
+# and fixed ahead of repair and legalization, which then work around
+# them.
+source flow/spares.tcl
+
+# --------------------------------------------------------------------
 # Repair and legalization
 # --------------------------------------------------------------------
 
