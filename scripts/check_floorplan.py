@@ -39,6 +39,30 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_pins(paths):
+    """Signal pin directions of each macro, by pin name."""
+    pins = {}
+    for path in paths:
+        macro, pin = None, None
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                    pins[macro] = {}
+                elif macro and words[:1] == ["PIN"]:
+                    pin = words[1]
+                elif macro and pin and words[:1] == ["DIRECTION"]:
+                    pins[macro][pin] = words[1]
+                elif macro and pin and words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
+                    pins[macro].pop(pin, None)
+                elif macro and words[:2] == ["END", pin]:
+                    pin = None
+                elif macro and words[:2] == ["END", macro]:
+                    macro = None
+    return pins
+
+
 def plain(name):
     return name.replace("\\", "")
 
@@ -58,7 +82,8 @@ def statements(lines):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "die": None}
+    design = {"components": {}, "pins": {}, "nets": {}, "die": None, "rows": [], "blockages": [],
+              "regions": {}, "groups": {}, "fixed": set()}
     sections = {}
     current = None
     with open(path) as text:
@@ -71,7 +96,11 @@ def read_def(path):
             elif words[0] == "DIEAREA":
                 numbers = [float(word) for word in words if re.match(r"^-?\d+(\.\d+)?$", word)]
                 design["die"] = list(zip(numbers[0::2], numbers[1::2]))
-            elif words[0] in ("COMPONENTS", "PINS", "NETS") and len(words) > 1:
+            elif words[0] == "ROW":
+                if len(words) < 12 or words[6] != "DO" or words[10] != "STEP":
+                    raise ValueError("unparsed DEF row: " + line.strip())
+                design["rows"].append((float(words[3]), float(words[4]), int(words[7]), float(words[11])))
+            elif words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES", "REGIONS", "GROUPS") and len(words) > 1:
                 current = words[0]
                 sections[current] = []
             elif words[0] == "END" and words[1:2] == [current]:
@@ -84,12 +113,29 @@ def read_def(path):
     if not design["die"] or "dbu" not in design:
         raise ValueError("DEF has no UNITS or DIEAREA")
     dbu = design["dbu"]
+    design["rows"] = [(x / dbu, y / dbu, count, step / dbu) for x, y, count, step in design["rows"]]
+    for words in statements(sections.get("BLOCKAGES", [])):
+        if words[0] == "PLACEMENT":
+            numbers = [float(word) / dbu for word in words if re.match(r"^-?\d+$", word)]
+            if len(numbers) != 4:
+                raise ValueError("unparsed DEF blockage: " + " ".join(words))
+            design["blockages"].append(tuple(numbers))
+    for words in statements(sections.get("REGIONS", [])):
+        numbers = [float(word) / dbu for word in words[1:] if re.match(r"^-?\d+$", word)]
+        if len(numbers) != 4:
+            raise ValueError("unparsed DEF region: " + " ".join(words))
+        design["regions"][words[0]] = tuple(numbers)
+    for words in statements(sections.get("GROUPS", [])):
+        members = words[1:words.index("+")] if "+" in words else words[1:]
+        design["groups"][words[0]] = {plain(member) for member in members}
     for words in statements(sections["COMPONENTS"]):
         name, master = plain(words[0]), words[1]
         place = None
         for index, word in enumerate(words):
             if word in ("PLACED", "FIXED", "FIRM", "COVER"):
                 place = (float(words[index + 2]) / dbu, float(words[index + 3]) / dbu, words[index + 5])
+                if word == "FIXED":
+                    design["fixed"].add(name)
         design["components"][name] = (master, place)
     for words in statements(sections["PINS"]):
         name = plain(words[0])
@@ -394,9 +440,14 @@ def check_chains(report, design, settings, path):
         else:
             if source_of(design, net_of, net_of.get(("PIN", f"scan_out[{chain}]"))) != previous:
                 problems.append(f"chain {chain} does not reach scan_out[{chain}]")
-    # Repair may give a scan flop another drive strength
+    # Repair may give a scan flop another drive strength. Spare flops
+    # stay out of the chains.
     family = settings["SCAN_CELL"].rsplit("_", 1)[0] + "_"
-    flops = {name for name, (master, place) in design["components"].items() if master.startswith(family)}
+    flops = {name for name, (master, place) in design["components"].items()
+             if master.startswith(family) and not SPARE.match(name)}
+    chained_spares = [instance for _, _, _, instance in rows if SPARE.match(instance)]
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flops in chains, such as {chained_spares[0]}")
     listed = [instance for _, _, _, instance in rows]
     if set(listed) != flops or len(listed) != len(set(listed)):
         problems.append(f"{len(set(listed))} flops listed of {len(flops)} in the layout")
@@ -406,6 +457,137 @@ def check_chains(report, design, settings, path):
     lengths = [len(members) for members in chains.values()] or [0]
     report.result("chains", not problems, f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "
                   f"one domain each, stitched in the layout" + (f"; {'; '.join(problems[:4])}" if problems else ""))
+
+
+# --------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------
+
+SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
+
+
+def spare_clusters(design):
+    clusters = {}
+    for name, (master, place) in design["components"].items():
+        match = SPARE.match(name)
+        if match:
+            clusters.setdefault(int(match.group(1)), {})[name] = (master, place)
+    return clusters
+
+
+def cluster_centre(cells, sizes):
+    boxes = [box_of(place, sizes[master]) for master, place in cells.values() if place]
+    if not boxes:
+        return None
+    return ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+            (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+
+
+def check_spares(report, design, sizes, pins_of, settings):
+    clusters = spare_clusters(design)
+    if not clusters:
+        report.result("spares", False, "no spare cell in the layout")
+        return
+    mixes = {}
+    for index, cells in clusters.items():
+        mix = tuple(sorted(master for master, place in cells.values()))
+        mixes.setdefault(mix, []).append(index)
+    mix = max(mixes, key=lambda key: len(mixes[key]))
+    odd = sorted(index for key, members in mixes.items() if key != mix for index in members)
+    loose = sorted(name for cells in clusters.values() for name in cells if name not in design["fixed"])
+    counts = {}
+    for cells in clusters.values():
+        for master, place in cells.values():
+            counts[master] = counts.get(master, 0) + 1
+    total = sum(counts.values())
+    report.result("spares", not odd and not loose,
+                  f"{len(clusters)} clusters of {len(mix)} cells, {total} in all: " +
+                  ", ".join(f"{count} {master}" for master, count in sorted(counts.items())) +
+                  (f"; clusters off the mix: {odd[:4]}" if odd else "") +
+                  (f"; not fixed: {', '.join(loose[:4])}" if loose else ""))
+
+    # Inputs on a tie cell of the same cluster, outputs open
+    pins = {}
+    for net, (members, layers) in design["nets"].items():
+        for inst, pin in members:
+            if SPARE.match(inst):
+                pins[(inst, pin)] = net
+    drivers = {}
+    for net, (members, layers) in design["nets"].items():
+        for inst, pin in members:
+            if pin in ("L_LO", "L_HI") and SPARE.match(inst):
+                drivers[net] = inst
+    faults = []
+    for index, cells in clusters.items():
+        for name, (master, place) in cells.items():
+            if master.startswith("sg13g2_tie"):
+                continue
+            if master not in pins_of:
+                raise ValueError(f"no LEF pins for {master}")
+            for pin, direction in pins_of[master].items():
+                net = pins.get((name, pin))
+                if direction == "OUTPUT" and net is not None:
+                    faults.append(f"{name}/{pin} drives {net}")
+                elif direction == "INPUT":
+                    tie = drivers.get(net)
+                    if tie is None or SPARE.match(tie).group(1) != str(index):
+                        faults.append(f"{name}/{pin} is on {net}")
+    report.result("spare_ties", not faults, "every spare input held by a tie cell of its own cluster, "
+                  "every output open" + (f"; {len(faults)} pins not so, such as {faults[0]}" if faults else ""))
+
+    # Largest distance, along x and y, from a row place outside macros
+    # and blockages to the nearest cluster centre
+    limit = float(settings["SPARE_DISTANCE"])
+    centres = [centre for centre in (cluster_centre(cells, sizes) for cells in clusters.values()) if centre]
+    rows = {}
+    for x, y, count, step in design["rows"]:
+        rows.setdefault(y, []).append((x, x + count * step))
+    if not rows or not centres:
+        report.result("spare_distance", False, "no rows or no placed cluster to measure")
+        return
+    heights = sorted({b - a for a, b in zip(sorted(rows), sorted(rows)[1:]) if b > a})
+    height = heights[0] if heights else 3.78
+    keepouts = list(design["blockages"])
+    for name, (master, place) in design["components"].items():
+        if master.startswith("RM_IHPSG13") and place:
+            keepouts.append(box_of(place, sizes[master]))
+    worst, worst_place, samples = 0.0, None, 0
+    for y, spans in sorted(rows.items()):
+        for left, right in spans:
+            free = [(left, right)]
+            for x1, y1, x2, y2 in keepouts:
+                if y < y2 and y + height > y1:
+                    free = [piece for low, high in free
+                            for piece in ((low, min(high, x1)), (max(low, x2), high)) if piece[1] > piece[0]]
+            for low, high in free:
+                points = [low + 2.0 * step for step in range(int((high - low) / 2.0) + 1)] + [high]
+                middle = y + height / 2
+                for x in points:
+                    nearest = min(abs(x - cx) + abs(middle - cy) for cx, cy in centres)
+                    samples += 1
+                    if nearest > worst:
+                        worst, worst_place = nearest, (x, middle)
+    report.result("spare_distance", worst <= limit,
+                  f"largest distance from a row place to a cluster centre {worst:.1f} um along x and y, "
+                  f"limit {limit:g} um, at ({worst_place[0]:.1f}, {worst_place[1]:.1f}), {samples} places sampled")
+
+    # A cluster inside every fence and in its group
+    missing = []
+    found = []
+    for fence in settings["SPARE_FENCES"].split():
+        box = design["regions"].get(fence)
+        group = design["groups"].get(fence, set())
+        inside = 0
+        for cells in clusters.values():
+            boxes = [box_of(place, sizes[master]) for master, place in cells.values() if place]
+            if box and boxes and all(box[0] <= b[0] and b[2] <= box[2] and box[1] <= b[1] and b[3] <= box[3]
+                                     for b in boxes) and set(cells) <= group:
+                inside += 1
+        found.append(f"{fence} {inside}")
+        if not inside:
+            missing.append(fence)
+    report.result("spare_fences", not missing, "clusters inside each fence and in its group: " + ", ".join(found) +
+                  (f"; none in {', '.join(missing)}" if missing else ""))
 
 
 # --------------------------------------------------------------------
@@ -430,6 +612,7 @@ def main():
         check_pins(report, design, settings)
         check_layers(report, design, settings)
         check_chains(report, design, settings, arguments.chains)
+        check_spares(report, design, sizes, read_lef_pins(arguments.lef), settings)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL could not run: {type(error).__name__}: {error}")
         return 2
