@@ -26,15 +26,6 @@ source flow/scan.tcl
 stitch_scan_chains $::env(RESULT_DIR)/scan_chains.txt
 
 # --------------------------------------------------------------------
-# Spare cells
-# --------------------------------------------------------------------
-
-# Placed once the chains are stitched, so that no spare flop joins one,
-# and fixed ahead of repair and legalization, which then work around
-# them.
-source flow/spares.tcl
-
-# --------------------------------------------------------------------
 # Repair and legalization
 # --------------------------------------------------------------------
 
@@ -122,6 +113,18 @@ foreach inst $capture {
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 gather_read_gates
+
+# --------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------
+
+# Spares are placed after the chains are stitched, so that no spare
+# flop joins a chain, and after repair, so that only the last
+# legalization sees them. Clusters placed before repair changed the
+# reset tree enough that the repair at global routing was taken back
+# and left recovery 1.5 ns short.
+source flow/spares.tcl
+
 detailed_placement
 check_placement
 

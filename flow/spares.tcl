@@ -242,9 +242,11 @@ proc build_cluster {left low region} {
     }
     incr y $::row_height
   }
+  # A net named like its tie cell breaks netlist readers, which keep
+  # cells and wires in one name space.
   foreach tie $::spare_ties {
     lassign $tie name pin loads
-    set net [odb::dbNet_create $block spare_${index}_$name]
+    set net [odb::dbNet_create $block spare_${index}_tie_$name]
     [[dict get $cells $name] findITerm $pin] connect $net
     foreach load $loads {
       lassign [split $load /] cell input
