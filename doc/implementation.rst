@@ -746,6 +746,88 @@ sizing alone, and the late change adds no flops. Its script and
 disturbed-instance count are recorded in
 runs/2026-12-23_eco_revision.rst.
 
+6.5 Spare cells
+---------------
+
+Spare cells give a metal-only change gates near the logic that it
+fixes. They stand in clusters of 15 cells, each cluster in two abutted
+rows 25.44 um wide and 183 um\ :sup:`2` in area. The mix of a cluster is
+given below.
+
+======================= ===== ==================================================
+Cell                    Count Inputs held by
+======================= ===== ==================================================
+``sg13g2_nand2_1``      2     the second tie-low cell
+``sg13g2_nor2_1``       2     the first tie-high cell
+``sg13g2_inv_1``        2     the first tie-low cell
+``sg13g2_a21oi_1``      2     the first and the second tie-high cell
+``sg13g2_mux2_1``       1     the second tie-low cell
+``sg13g2_buf_4``        1     the first tie-low cell
+``sg13g2_sdfrbpq_1``    1     the first tie-low cell (clock, scan enable, reset,
+                              data and scan data)
+``sg13g2_tielo``        2
+``sg13g2_tiehi``        2
+======================= ===== ==================================================
+
+Every input of a spare is held by a tie cell of its own cluster, and
+every output is left open. Four tie cells are needed because the
+library limits a tie cell to a fanout of 8, and they also give a change
+both constants on the spot. The spare flop is held in reset with its
+clock low, so its Q is 0. Cells are named ``spare_<cluster>_<cell>``.
+
+The clusters stand on a checkerboard of 140 um pitch over the core, so
+that every point of the core lies within 140 um of a grid point,
+counted along x and y. The rule is that every row place outside the
+macros and their halos lies within 150 um of a cluster's centre, in
+the same measure, and the 10 um between pitch and rule is taken by
+clusters that are moved off a grid point. A grid point on a macro, a
+halo or a capture band moves to the nearest free place of two rows,
+and is dropped when a cluster already stands within half a pitch.
+Clusters keep one row clear of every region, except in the three
+fences, where they stand inside and join the fence's group. Each fence
+first gets a cluster at its centre. The script then samples every
+other row at 10 um and adds a cluster wherever a place is farther than
+145 um from every cluster.
+
+Each grid point serves 2 x 140\ :sup:`2` = 39,200 um\ :sup:`2` of the
+L's 5.08 mm\ :sup:`2`, which gives 130 clusters, and the points on the
+core edges and those moved off macros bring the count to 149. The table
+below gives the routed layout's figures.
+
+============================================ ======================================
+Item                                         Value
+============================================ ======================================
+Clusters                                     149 (3 at fence centres, 140 on the
+                                             grid, 6 in holes)
+Clusters in fences                           14 output stage, 1 record output, 2 APB
+Spare cells                                  2,235
+Share of the placed cells                    1.5% (of 150,999, fill aside)
+Area                                         27,304 um\ :sup:`2` (0.54% of the L)
+Largest distance from a row place            147.0 um, against 150 um
+============================================ ======================================
+
+A cluster reaches at most 2 x 150\ :sup:`2` = 45,000 um\ :sup:`2`
+under the rule, so the L needs 113 clusters even where their reach
+tiles it exactly. A count of 1% of the placed cells (100 clusters)
+would need a rule of at least 160 um, or clusters of about 10 cells.
+The 150 um rule was kept, and its half point of extra cells costs 0.5%
+of the core's area.
+
+Spares are placed after the chains are stitched, so none is on a
+chain, and after the placement's setup repair, ahead of its last
+legalization, so that only the cells which that legalization moves see
+them. Clusters placed before repair changed the reset tree enough that
+the repair at global routing was taken back, and reset recovery ended
+0.22 ns short on the routed layout. Every spare but the flop is
+``dont_touch``, and every spare is fixed, so that repair, resizing,
+buffer removal and legalization leave them alone. The flop is not
+``dont_touch`` because the tree builder stops on a ``dont_touch``
+register. Fixed, with every pin tied and no timing path through it, it
+is never moved, resized or removed either. The floorplan check counts
+the spares by cell, checks the ties and open outputs, measures the
+largest distance on a 2 um sampling of every row and checks that every
+fence holds a cluster in its group.
+
 7 Power grid
 ============
 

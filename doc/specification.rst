@@ -416,7 +416,8 @@ reach every gate within one cycle.
 With ``test_mode`` as the test enable, a capture cycle never exercises
 the gate's enable logic. The enable's fan-in, the latch and the output
 gating of each ``sg13g2_slgcp_1`` are therefore not tested by scan. They
-are covered only by the functional testbench.
+are covered only by the functional testbench. The spare cells that the
+layout holds for metal-only changes are not tested by scan.
 
 ``test_mode`` must be held low in operation. When it is high every gated
 bank loads in every cycle, which overwrites FIFO entries, configuration
