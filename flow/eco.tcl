@@ -46,19 +46,23 @@ antenna_rounds $::env(RESULT_DIR)/eco_drc.rpt
 # small drivers meet timing there and miss it once the slow corner's
 # 12% more capacitance is read. Up to two more rounds repair on the
 # scaled SPEF of each corner, mostly by sizing, and route the touched
-# nets.
+# nets. A round also runs for a slew or capacitance miss, since the
+# routed repair above fixes timing only.
 for {set round 1} {$round <= $::env(ECO_CORNER_ROUNDS)} {incr round} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULT_DIR)/9_eco_round.spef
   read_corner_parasitics $::env(RESULT_DIR)/9_eco_round.spef
   puts "before corner round $round"
   report_corners
-  if {[sta::worst_slack -max] >= $::env(ECO_CORNER_MARGIN)} {
+  set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "slew and capacitance misses: $electrical_misses"
+  if {[sta::worst_slack -max] >= $::env(ECO_CORNER_MARGIN) && $electrical_misses == 0} {
     break
   }
 
   remove_fillers
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin $::env(ECO_CORNER_MARGIN) -skip_pin_swap
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
