@@ -42,9 +42,10 @@ proc trunk_buffer {name pins point} {
     -location $point -buffer_name $name -net_name $name
 }
 
-# Sinks split in two halves of equal count across the longer side of
-# their box, again and again, until there are 2^levels groups. Each
-# entry holds a list of clock pins that stay together, and its place.
+# Sinks split in two halves of equal register count across the longer
+# side of their box, again and again, until there are 2^levels groups.
+# Each entry holds a list of clock pins that stay together, its place
+# and the registers behind those pins.
 proc split_sinks {sinks levels} {
   if {$levels == 0} {
     return [list $sinks]
@@ -55,7 +56,7 @@ proc split_sinks {sinks levels} {
   foreach sink $sinks {
     lappend xs [lindex $sink 1]
     lappend ys [lindex $sink 2]
-    incr total [llength [lindex $sink 0]]
+    incr total [lindex $sink 3]
   }
   set xs [lsort -real $xs]
   set ys [lsort -real $ys]
@@ -67,7 +68,7 @@ proc split_sinks {sinks levels} {
     if {2 * $count >= $total} {
       break
     }
-    incr count [llength [lindex $sink 0]]
+    incr count [lindex $sink 3]
     incr half
   }
   concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] [expr {$levels - 1}]] \
@@ -463,10 +464,14 @@ dict for {macro pins} $macro_pins {
 # --------------------------------------------------------------------
 
 # The sinks (registers and clock gates) are split by place into groups
-# of equal count, one tap at the centre of each. Equal groups of about
-# 2,500 sinks give trees of the same depth below every tap, whatever
-# unit the sinks belong to. The read data capture flops of each macro
-# stay in one group, so that the macro can be clocked with all of them.
+# of equal register count, one tap at the centre of each. A gate counts
+# the registers behind it, because the tree builder takes those as the
+# sinks of its tap. Counted by pins, the output stage's tap held over
+# five times the registers of a strip's, and its tree came out 11
+# levels deep against 4 to 9. Equal groups give trees of about the same
+# depth below every tap, whatever unit the sinks belong to. The read
+# data capture flops of each macro stay in one group, so that the macro
+# can be clocked with all of them.
 proc capture_flops {macro} {
   set wrapper [string map {.u_macro {}} [plain_name $macro]]
   set flops {}
@@ -479,6 +484,14 @@ proc capture_flops {macro} {
     error "cts: no capture flop found for [plain_name $macro]"
   }
   return $flops
+}
+
+proc sink_weight {iterm} {
+  set inst [$iterm getInst]
+  if {[is_gate $inst]} {
+    return [llength [register_sinks [output_net $inst]]]
+  }
+  return 1
 }
 
 # A capture flop behind a gate counts by the gate's clock pin
@@ -498,7 +511,11 @@ dict for {macro pins} $macro_pins {
     }
   }
   if {[llength $iterms]} {
-    lappend bundles [concat [list $iterms] [centre [lmap iterm $iterms {pin_location $iterm}]]]
+    set weight 0
+    foreach iterm $iterms {
+      incr weight [sink_weight $iterm]
+    }
+    lappend bundles [concat [list $iterms] [centre [lmap iterm $iterms {pin_location $iterm}]] $weight]
   }
 }
 
@@ -506,17 +523,19 @@ set sinks $bundles
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal] && ![dict exists $captured $iterm]} {
     lassign [pin_location $iterm] x y
-    lappend sinks [list [list $iterm] $x $y]
+    lappend sinks [list [list $iterm] $x $y [sink_weight $iterm]]
   }
 }
 
 set taps  {}
 set index 0
 foreach group [split_sinks $sinks $::env(CTS_TAP_LEVELS)] {
-  set pins   {}
-  set points {}
+  set pins      {}
+  set points    {}
+  set registers 0
   foreach sink $group {
-    lassign $sink iterms x y
+    lassign $sink iterms x y weight
+    incr registers $weight
     foreach iterm $iterms {
       lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       lappend points [pin_location $iterm]
@@ -526,7 +545,7 @@ foreach group [split_sinks $sinks $::env(CTS_TAP_LEVELS)] {
   set tap [insert_buffer -buffer_cell $::env(CTS_TAP_CELL) -load_pins $pins \
     -location $place -buffer_name clk_tap_$index -net_name clk_tap_$index]
   lappend taps [list $tap $place $index]
-  puts [format "cts: tap %d for %d sinks at %.0f %.0f um" $index [llength $pins] {*}$place]
+  puts [format "cts: tap %d for %d sinks and %d registers at %.0f %.0f um" $index [llength $pins] $registers {*}$place]
   incr index
 }
 
@@ -646,6 +665,39 @@ if {[llength $gates]} {
   build_trees [lmap gate $gates {output_net $gate}]
   join_regions
 }
+
+# The builder sets the root of a gated tree at the centre of its
+# registers, while the gate stays by its enable logic. The output
+# stage's counter gates then drove up to 540 um to their roots
+# themselves, with 0.35 to 0.6 ns of slew there, and their registers
+# came last in the die. Each root now stands beside its gate, so that
+# the gate drives one short wire and the root the long one. Roots are
+# fixed, so that the joins to regions do not take them back.
+set roots {}
+foreach gate $gates {
+  set loads [input_pins [output_net $gate]]
+  if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  if {[$gate getGroup] ne [$root getGroup]} {
+    if {[$root getGroup] ne "NULL"} {
+      [$root getGroup] removeInst $root
+    }
+    if {[$gate getGroup] ne "NULL"} {
+      [$gate getGroup] addInst $root
+    }
+  }
+  lassign [$gate getLocation] x y
+  $root setLocation $x $y
+  lappend roots $root
+}
+detailed_placement
+foreach root $roots {
+  $root setPlacementStatus FIRM
+}
+puts "cts: [llength $roots] roots of gated trees set beside their gates"
+
 build_trees $root_nets
 join_regions
 
