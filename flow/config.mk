@@ -119,4 +119,9 @@ export CTS_TAP_LEVELS     = 3
 export CTS_BUF_LIST       = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 export CTS_CLUSTER_SIZE   = 8
 export CTS_MAX_SKEW       = 0.3
+
+# Macros are clocked this far ahead of their read data capture flops,
+# the mean by which routing delayed them against those flops.
+export CTS_MACRO_LEAD     = 0.04
+
 export FILL_CELLS         = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -783,13 +783,62 @@ puts "cts: $count tree cells without loads removed"
 # Macro clock pins
 # --------------------------------------------------------------------
 
-# A macro's clock pins join a net of the free-running tree within 300 um
-# of the macro whose arrival is nearest that of its earliest read data
-# capture flop without passing it, a leaf net where one fits, so that
-# the macro is clocked at the level of those flops and never after them.
-# Where that net is at the fanout limit, the pins get a cell of their
-# own beside its driver, on the same parent net. Capture flops behind a
+# A macro's clock pins join a leaf of the free-running tree within
+# 300 um of the macro, or get a cell of their own at the macro on that
+# leaf's parent net, so that the macro is clocked at the level of its
+# read data capture flops and never after them. Capture flops behind a
 # gate never share their leaf with the macro, whose clock must not stop.
+#
+# Each trial is timed with the macro on it, since the macro's own wire
+# and pins slowed a leaf by up to 0.1 ns, and the latest net that keeps
+# the macro CTS_MACRO_LEAD before its earliest capture flop is kept.
+# Routed, the macros came on average 0.04 ns later against their
+# capture flops than the placement estimate gave (up to 0.11 ns), and
+# the read path has no other margin.
+proc macro_hookup {pins net cell_master place} {
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  if {$cell_master eq ""} {
+    return ""
+  }
+  set macro    [[lindex $pins 0] getInst]
+  set sta_pins [lmap iterm $pins {sta::find_pin [$macro getName]/[[$iterm getMTerm] getName]}]
+  set cell [insert_buffer -buffer_cell $cell_master -load_pins $sta_pins \
+    -location $place -buffer_name clk_macro -net_name clk_macro]
+  [ord::get_db_block] findInst [$cell getName]
+}
+
+proc macro_unhook {pins cell} {
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  if {$cell ne ""} {
+    set net [output_net $cell]
+    foreach iterm [$cell getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+}
+
+proc latest_arrival {iterms} {
+  set latest -1e30
+  foreach iterm $iterms {
+    set latest [expr {max($latest, [pin_arrival $iterm])}]
+  }
+  return $latest
+}
+
+proc earliest_arrival {iterms} {
+  set earliest 1e30
+  foreach iterm $iterms {
+    set earliest [expr {min($earliest, [pin_arrival $iterm])}]
+  }
+  return $earliest
+}
+
 estimate_parasitics -placement
 
 set leaves {}
@@ -799,14 +848,11 @@ foreach tap $taps {
   }
 }
 
+set lead $::env(CTS_MACRO_LEAD)
 dict for {macro pins} $macro_pins {
-  set times {}
-  foreach flop [capture_flops $macro] {
-    lappend times [pin_arrival [$flop findITerm CLK]]
-  }
-  set times  [lsort -real $times]
-  set target [lindex $times 0]
-  set place  [pin_location [lindex $pins 0]]
+  set flop_pins [lmap flop [capture_flops $macro] {$flop findITerm CLK}]
+  set target    [expr {[earliest_arrival $flop_pins] - $lead}]
+  set place     [pin_location [lindex $pins 0]]
 
   set candidates {}
   dict for {net leaf} $leaves {
@@ -815,38 +861,51 @@ dict for {macro pins} $macro_pins {
       lappend candidates [list $net $time]
     }
   }
-  set done 0
-  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+  # The ten latest candidates are tried both ways. The latest arrival
+  # that keeps the lead wins, else the latest still ahead of the flops.
+  set trials {}
+  foreach candidate [lrange [lsort -real -decreasing -index 1 $candidates] 0 9] {
     lassign $candidate leaf time
-    if {[load_count $leaf] + [llength $pins] <= $fanout_limit} {
-      foreach iterm $pins {
-        $iterm connect $leaf
-      }
-      puts [format "cts: %s clocked from %s at %.3f ns, its capture flops %.3f to %.3f ns" \
-        [plain_name $macro] [$leaf getName] $time $target [lindex $times end]]
-      set done 1
-      break
-    }
     set driver [net_driver $leaf]
     set parent [[$driver findITerm A] getNet]
+    set options {}
+    if {[load_count $leaf] + [llength $pins] <= $fanout_limit} {
+      lappend options [list $leaf ""]
+    }
     if {[load_count $parent] < $fanout_limit} {
-      set sta_pins {}
-      foreach iterm $pins {
-        $iterm connect $parent
-        lappend sta_pins [sta::find_pin [$macro getName]/[[$iterm getMTerm] getName]]
+      lappend options [list $parent [[$driver getMaster] getName]]
+    }
+    foreach option $options {
+      lassign $option net master
+      set cell [macro_hookup $pins $net $master $place]
+      estimate_parasitics -placement
+      set arrival [latest_arrival $pins]
+      set ahead   [expr {[earliest_arrival $flop_pins] - $arrival}]
+      macro_unhook $pins $cell
+      lappend trials [list $net $master $arrival $ahead $driver]
+    }
+  }
+
+  set best {}
+  foreach least [list [expr {$lead - 0.005}] -0.005] {
+    foreach trial $trials {
+      lassign $trial net master arrival ahead
+      if {$ahead >= $least && ($best eq "" || $arrival > [lindex $best 2])} {
+        set best $trial
       }
-      set cell [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $sta_pins \
-        -location $place -buffer_name clk_macro -net_name clk_macro]
-      puts [format "cts: %s clocked by %s beside %s at %.3f ns, its capture flops %.3f to %.3f ns" \
-        [plain_name $macro] [$cell getName] [$driver getName] $time $target [lindex $times end]]
-      set done 1
+    }
+    if {$best ne ""} {
       break
     }
   }
-  if {!$done} {
-    error [format "cts: no net of the free-running tree within 300 um arrives by %.3f ns with room for %s" \
-      $target [plain_name $macro]]
+  if {$best eq ""} {
+    error [format "cts: no net of the free-running tree within 300 um clocks %s by %.3f ns" \
+      [plain_name $macro] $target]
   }
+  lassign $best net master arrival ahead driver
+  set cell [macro_hookup $pins $net $master $place]
+  puts [format "cts: %s clocked %s at %.3f ns, %.3f ns before its capture flops" [plain_name $macro] \
+    [expr {$cell eq "" ? "from [$net getName]" : "by [$cell getName] beside [$driver getName]"}] $arrival $ahead]
 }
 detailed_placement
 
