@@ -120,6 +120,9 @@ export CTS_BUF_LIST       = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 export CTS_CLUSTER_SIZE   = 8
 export CTS_MAX_SKEW       = 0.3
 
+# Cells that set back an early tap, fastest first
+export CTS_PAD_CELLS      = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
+
 # Macros are clocked this far ahead of their read data capture flops,
 # the mean by which routing delayed them against those flops.
 export CTS_MACRO_LEAD     = 0.04

@@ -916,9 +916,11 @@ detailed_placement
 # The builder picks the depth of each tap's tree, and a tap with gated
 # registers comes out later by the gates and their own trees, so the
 # taps differ although their trunk does not. A tap whose sinks arrive
-# early on average gets cells of the tree's root kind between it and
-# its tree, one at a time, as long as that brings its mean nearer the
-# latest tap's.
+# early on average gets cells between it and its tree, one at a time,
+# as long as that brings its mean nearer the latest tap's. Each cell
+# takes the size of CTS_PAD_CELLS that brings the mean nearest. With
+# one size the taps' means ended up to 0.08 ns apart, and the labeler
+# paths that cross from one tap to the next lost that much.
 proc tap_mean {tap} {
   estimate_parasitics -placement
   mean_arrival [register_sinks [output_net $tap]]
@@ -932,18 +934,28 @@ foreach tap $taps {
   set latest [expr {max($latest, $mean)}]
 }
 
-set pad_cell [lindex $::env(CTS_BUF_LIST) 0]
+set pad_cells $::env(CTS_PAD_CELLS)
 foreach tap $taps {
   lassign $tap inst place index
   set mean [dict get $means $inst]
   set pads 0
   while {1} {
-    set pad [insert_buffer -buffer_cell $pad_cell -net [get_nets [[output_net $inst] getName]] -location $place \
-      -buffer_name clk_pad_$index -net_name clk_pad_$index]
+    set pad [insert_buffer -buffer_cell [lindex $pad_cells 0] -net [get_nets [[output_net $inst] getName]] \
+      -location $place -buffer_name clk_pad_$index -net_name clk_pad_$index]
     set pad [[ord::get_db_block] findInst [$pad getName]]
-    set padded [tap_mean $inst]
-    if {abs($latest - $padded) < abs($latest - $mean)} {
-      set mean $padded
+    set best_cell ""
+    set best_mean $mean
+    foreach cell $pad_cells {
+      $pad swapMaster [[ord::get_db] findMaster $cell]
+      set padded [tap_mean $inst]
+      if {abs($latest - $padded) < abs($latest - $best_mean)} {
+        set best_cell $cell
+        set best_mean $padded
+      }
+    }
+    if {$best_cell ne ""} {
+      $pad swapMaster [[ord::get_db] findMaster $best_cell]
+      set mean $best_mean
       incr pads
       continue
     }
@@ -961,6 +973,9 @@ foreach tap $taps {
     break
   }
   puts [format "cts: tap %d mean arrival %.3f ns with %d cells added, latest tap %.3f ns" $index [tap_mean $inst] $pads $latest]
+  foreach cell [get_cells clk_pad_${index}*] {
+    puts "cts:   [get_full_name $cell] [get_property $cell ref_name]"
+  }
 }
 detailed_placement
 
