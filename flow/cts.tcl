@@ -937,8 +937,8 @@ foreach tap $taps {
 set pad_cells $::env(CTS_PAD_CELLS)
 foreach tap $taps {
   lassign $tap inst place index
-  set mean [dict get $means $inst]
-  set pads 0
+  set mean  [dict get $means $inst]
+  set sizes {}
   while {1} {
     set pad [insert_buffer -buffer_cell [lindex $pad_cells 0] -net [get_nets [[output_net $inst] getName]] \
       -location $place -buffer_name clk_pad_$index -net_name clk_pad_$index]
@@ -956,7 +956,7 @@ foreach tap $taps {
     if {$best_cell ne ""} {
       $pad swapMaster [[ord::get_db] findMaster $best_cell]
       set mean $best_mean
-      incr pads
+      lappend sizes $best_cell
       continue
     }
     set above [[$pad findITerm A] getNet]
@@ -972,10 +972,8 @@ foreach tap $taps {
     odb::dbNet_destroy $below
     break
   }
-  puts [format "cts: tap %d mean arrival %.3f ns with %d cells added, latest tap %.3f ns" $index [tap_mean $inst] $pads $latest]
-  foreach cell [get_cells clk_pad_${index}*] {
-    puts "cts:   [get_full_name $cell] [get_property $cell ref_name]"
-  }
+  puts [format "cts: tap %d mean arrival %.3f ns with %d cells added (%s), latest tap %.3f ns" \
+    $index [tap_mean $inst] [llength $sizes] [join $sizes] $latest]
 }
 detailed_placement
 
