@@ -42,9 +42,10 @@ proc trunk_buffer {name pins point} {
     -location $point -buffer_name $name -net_name $name
 }
 
-# Sinks split in two halves of equal count across the longer side of
-# their box, again and again, until there are 2^levels groups. Each
-# entry holds a list of clock pins that stay together, and its place.
+# Sinks split in two halves of equal register count across the longer
+# side of their box, again and again, until there are 2^levels groups.
+# Each entry holds a list of clock pins that stay together, its place
+# and the registers behind those pins.
 proc split_sinks {sinks levels} {
   if {$levels == 0} {
     return [list $sinks]
@@ -55,7 +56,7 @@ proc split_sinks {sinks levels} {
   foreach sink $sinks {
     lappend xs [lindex $sink 1]
     lappend ys [lindex $sink 2]
-    incr total [llength [lindex $sink 0]]
+    incr total [lindex $sink 3]
   }
   set xs [lsort -real $xs]
   set ys [lsort -real $ys]
@@ -67,7 +68,7 @@ proc split_sinks {sinks levels} {
     if {2 * $count >= $total} {
       break
     }
-    incr count [llength [lindex $sink 0]]
+    incr count [lindex $sink 3]
     incr half
   }
   concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] [expr {$levels - 1}]] \
@@ -463,10 +464,14 @@ dict for {macro pins} $macro_pins {
 # --------------------------------------------------------------------
 
 # The sinks (registers and clock gates) are split by place into groups
-# of equal count, one tap at the centre of each. Equal groups of about
-# 2,500 sinks give trees of the same depth below every tap, whatever
-# unit the sinks belong to. The read data capture flops of each macro
-# stay in one group, so that the macro can be clocked with all of them.
+# of equal register count, one tap at the centre of each. A gate counts
+# the registers behind it, because the tree builder takes those as the
+# sinks of its tap. Counted by pins, the output stage's tap held over
+# five times the registers of a strip's, and its tree came out 11
+# levels deep against 4 to 9. Equal groups give trees of about the same
+# depth below every tap, whatever unit the sinks belong to. The read
+# data capture flops of each macro stay in one group, so that the macro
+# can be clocked with all of them.
 proc capture_flops {macro} {
   set wrapper [string map {.u_macro {}} [plain_name $macro]]
   set flops {}
@@ -479,6 +484,14 @@ proc capture_flops {macro} {
     error "cts: no capture flop found for [plain_name $macro]"
   }
   return $flops
+}
+
+proc sink_weight {iterm} {
+  set inst [$iterm getInst]
+  if {[is_gate $inst]} {
+    return [llength [register_sinks [output_net $inst]]]
+  }
+  return 1
 }
 
 # A capture flop behind a gate counts by the gate's clock pin
@@ -498,7 +511,11 @@ dict for {macro pins} $macro_pins {
     }
   }
   if {[llength $iterms]} {
-    lappend bundles [concat [list $iterms] [centre [lmap iterm $iterms {pin_location $iterm}]]]
+    set weight 0
+    foreach iterm $iterms {
+      incr weight [sink_weight $iterm]
+    }
+    lappend bundles [concat [list $iterms] [centre [lmap iterm $iterms {pin_location $iterm}]] $weight]
   }
 }
 
@@ -506,17 +523,19 @@ set sinks $bundles
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal] && ![dict exists $captured $iterm]} {
     lassign [pin_location $iterm] x y
-    lappend sinks [list [list $iterm] $x $y]
+    lappend sinks [list [list $iterm] $x $y [sink_weight $iterm]]
   }
 }
 
 set taps  {}
 set index 0
 foreach group [split_sinks $sinks $::env(CTS_TAP_LEVELS)] {
-  set pins   {}
-  set points {}
+  set pins      {}
+  set points    {}
+  set registers 0
   foreach sink $group {
-    lassign $sink iterms x y
+    lassign $sink iterms x y weight
+    incr registers $weight
     foreach iterm $iterms {
       lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       lappend points [pin_location $iterm]
@@ -526,7 +545,7 @@ foreach group [split_sinks $sinks $::env(CTS_TAP_LEVELS)] {
   set tap [insert_buffer -buffer_cell $::env(CTS_TAP_CELL) -load_pins $pins \
     -location $place -buffer_name clk_tap_$index -net_name clk_tap_$index]
   lappend taps [list $tap $place $index]
-  puts [format "cts: tap %d for %d sinks at %.0f %.0f um" $index [llength $pins] {*}$place]
+  puts [format "cts: tap %d for %d sinks and %d registers at %.0f %.0f um" $index [llength $pins] $registers {*}$place]
   incr index
 }
 
@@ -646,6 +665,39 @@ if {[llength $gates]} {
   build_trees [lmap gate $gates {output_net $gate}]
   join_regions
 }
+
+# The builder sets the root of a gated tree at the centre of its
+# registers, while the gate stays by its enable logic. The output
+# stage's counter gates then drove up to 540 um to their roots
+# themselves, with 0.35 to 0.6 ns of slew there, and their registers
+# came last in the die. Each root now stands beside its gate, so that
+# the gate drives one short wire and the root the long one. Roots are
+# fixed, so that the joins to regions do not take them back.
+set roots {}
+foreach gate $gates {
+  set loads [input_pins [output_net $gate]]
+  if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  if {[$gate getGroup] ne [$root getGroup]} {
+    if {[$root getGroup] ne "NULL"} {
+      [$root getGroup] removeInst $root
+    }
+    if {[$gate getGroup] ne "NULL"} {
+      [$gate getGroup] addInst $root
+    }
+  }
+  lassign [$gate getLocation] x y
+  $root setLocation $x $y
+  lappend roots $root
+}
+detailed_placement
+foreach root $roots {
+  $root setPlacementStatus FIRM
+}
+puts "cts: [llength $roots] roots of gated trees set beside their gates"
+
 build_trees $root_nets
 join_regions
 
@@ -731,13 +783,62 @@ puts "cts: $count tree cells without loads removed"
 # Macro clock pins
 # --------------------------------------------------------------------
 
-# A macro's clock pins join a net of the free-running tree within 300 um
-# of the macro whose arrival is nearest that of its earliest read data
-# capture flop without passing it, a leaf net where one fits, so that
-# the macro is clocked at the level of those flops and never after them.
-# Where that net is at the fanout limit, the pins get a cell of their
-# own beside its driver, on the same parent net. Capture flops behind a
+# A macro's clock pins join a leaf of the free-running tree within
+# 300 um of the macro, or get a cell of their own at the macro on that
+# leaf's parent net, so that the macro is clocked at the level of its
+# read data capture flops and never after them. Capture flops behind a
 # gate never share their leaf with the macro, whose clock must not stop.
+#
+# Each trial is timed with the macro on it, since the macro's own wire
+# and pins slowed a leaf by up to 0.1 ns, and the latest net that keeps
+# the macro CTS_MACRO_LEAD before its earliest capture flop is kept.
+# Routed, the macros came on average 0.04 ns later against their
+# capture flops than the placement estimate gave (up to 0.11 ns), and
+# the read path has no other margin.
+proc macro_hookup {pins net cell_master place} {
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  if {$cell_master eq ""} {
+    return ""
+  }
+  set macro    [[lindex $pins 0] getInst]
+  set sta_pins [lmap iterm $pins {sta::find_pin [$macro getName]/[[$iterm getMTerm] getName]}]
+  set cell [insert_buffer -buffer_cell $cell_master -load_pins $sta_pins \
+    -location $place -buffer_name clk_macro -net_name clk_macro]
+  [ord::get_db_block] findInst [$cell getName]
+}
+
+proc macro_unhook {pins cell} {
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  if {$cell ne ""} {
+    set net [output_net $cell]
+    foreach iterm [$cell getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+}
+
+proc latest_arrival {iterms} {
+  set latest -1e30
+  foreach iterm $iterms {
+    set latest [expr {max($latest, [pin_arrival $iterm])}]
+  }
+  return $latest
+}
+
+proc earliest_arrival {iterms} {
+  set earliest 1e30
+  foreach iterm $iterms {
+    set earliest [expr {min($earliest, [pin_arrival $iterm])}]
+  }
+  return $earliest
+}
+
 estimate_parasitics -placement
 
 set leaves {}
@@ -747,14 +848,11 @@ foreach tap $taps {
   }
 }
 
+set lead $::env(CTS_MACRO_LEAD)
 dict for {macro pins} $macro_pins {
-  set times {}
-  foreach flop [capture_flops $macro] {
-    lappend times [pin_arrival [$flop findITerm CLK]]
-  }
-  set times  [lsort -real $times]
-  set target [lindex $times 0]
-  set place  [pin_location [lindex $pins 0]]
+  set flop_pins [lmap flop [capture_flops $macro] {$flop findITerm CLK}]
+  set target    [expr {[earliest_arrival $flop_pins] - $lead}]
+  set place     [pin_location [lindex $pins 0]]
 
   set candidates {}
   dict for {net leaf} $leaves {
@@ -763,38 +861,51 @@ dict for {macro pins} $macro_pins {
       lappend candidates [list $net $time]
     }
   }
-  set done 0
-  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+  # The ten latest candidates are tried both ways. The latest arrival
+  # that keeps the lead wins, else the latest still ahead of the flops.
+  set trials {}
+  foreach candidate [lrange [lsort -real -decreasing -index 1 $candidates] 0 9] {
     lassign $candidate leaf time
-    if {[load_count $leaf] + [llength $pins] <= $fanout_limit} {
-      foreach iterm $pins {
-        $iterm connect $leaf
-      }
-      puts [format "cts: %s clocked from %s at %.3f ns, its capture flops %.3f to %.3f ns" \
-        [plain_name $macro] [$leaf getName] $time $target [lindex $times end]]
-      set done 1
-      break
-    }
     set driver [net_driver $leaf]
     set parent [[$driver findITerm A] getNet]
+    set options {}
+    if {[load_count $leaf] + [llength $pins] <= $fanout_limit} {
+      lappend options [list $leaf ""]
+    }
     if {[load_count $parent] < $fanout_limit} {
-      set sta_pins {}
-      foreach iterm $pins {
-        $iterm connect $parent
-        lappend sta_pins [sta::find_pin [$macro getName]/[[$iterm getMTerm] getName]]
+      lappend options [list $parent [[$driver getMaster] getName]]
+    }
+    foreach option $options {
+      lassign $option net master
+      set cell [macro_hookup $pins $net $master $place]
+      estimate_parasitics -placement
+      set arrival [latest_arrival $pins]
+      set ahead   [expr {[earliest_arrival $flop_pins] - $arrival}]
+      macro_unhook $pins $cell
+      lappend trials [list $net $master $arrival $ahead $driver]
+    }
+  }
+
+  set best {}
+  foreach least [list [expr {$lead - 0.005}] -0.005] {
+    foreach trial $trials {
+      lassign $trial net master arrival ahead
+      if {$ahead >= $least && ($best eq "" || $arrival > [lindex $best 2])} {
+        set best $trial
       }
-      set cell [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $sta_pins \
-        -location $place -buffer_name clk_macro -net_name clk_macro]
-      puts [format "cts: %s clocked by %s beside %s at %.3f ns, its capture flops %.3f to %.3f ns" \
-        [plain_name $macro] [$cell getName] [$driver getName] $time $target [lindex $times end]]
-      set done 1
+    }
+    if {$best ne ""} {
       break
     }
   }
-  if {!$done} {
-    error [format "cts: no net of the free-running tree within 300 um arrives by %.3f ns with room for %s" \
-      $target [plain_name $macro]]
+  if {$best eq ""} {
+    error [format "cts: no net of the free-running tree within 300 um clocks %s by %.3f ns" \
+      [plain_name $macro] $target]
   }
+  lassign $best net master arrival ahead driver
+  set cell [macro_hookup $pins $net $master $place]
+  puts [format "cts: %s clocked %s at %.3f ns, %.3f ns before its capture flops" [plain_name $macro] \
+    [expr {$cell eq "" ? "from [$net getName]" : "by [$cell getName] beside [$driver getName]"}] $arrival $ahead]
 }
 detailed_placement
 
@@ -805,9 +916,11 @@ detailed_placement
 # The builder picks the depth of each tap's tree, and a tap with gated
 # registers comes out later by the gates and their own trees, so the
 # taps differ although their trunk does not. A tap whose sinks arrive
-# early on average gets cells of the tree's root kind between it and
-# its tree, one at a time, as long as that brings its mean nearer the
-# latest tap's.
+# early on average gets cells between it and its tree, one at a time,
+# as long as that brings its mean nearer the latest tap's. Each cell
+# takes the size of CTS_PAD_CELLS that brings the mean nearest. With
+# one size the taps' means ended up to 0.08 ns apart, and the labeler
+# paths that cross from one tap to the next lost that much.
 proc tap_mean {tap} {
   estimate_parasitics -placement
   mean_arrival [register_sinks [output_net $tap]]
@@ -821,19 +934,29 @@ foreach tap $taps {
   set latest [expr {max($latest, $mean)}]
 }
 
-set pad_cell [lindex $::env(CTS_BUF_LIST) 0]
+set pad_cells $::env(CTS_PAD_CELLS)
 foreach tap $taps {
   lassign $tap inst place index
-  set mean [dict get $means $inst]
-  set pads 0
+  set mean  [dict get $means $inst]
+  set sizes {}
   while {1} {
-    set pad [insert_buffer -buffer_cell $pad_cell -net [get_nets [[output_net $inst] getName]] -location $place \
-      -buffer_name clk_pad_$index -net_name clk_pad_$index]
+    set pad [insert_buffer -buffer_cell [lindex $pad_cells 0] -net [get_nets [[output_net $inst] getName]] \
+      -location $place -buffer_name clk_pad_$index -net_name clk_pad_$index]
     set pad [[ord::get_db_block] findInst [$pad getName]]
-    set padded [tap_mean $inst]
-    if {abs($latest - $padded) < abs($latest - $mean)} {
-      set mean $padded
-      incr pads
+    set best_cell ""
+    set best_mean $mean
+    foreach cell $pad_cells {
+      $pad swapMaster [[ord::get_db] findMaster $cell]
+      set padded [tap_mean $inst]
+      if {abs($latest - $padded) < abs($latest - $best_mean)} {
+        set best_cell $cell
+        set best_mean $padded
+      }
+    }
+    if {$best_cell ne ""} {
+      $pad swapMaster [[ord::get_db] findMaster $best_cell]
+      set mean $best_mean
+      lappend sizes $best_cell
       continue
     }
     set above [[$pad findITerm A] getNet]
@@ -849,7 +972,8 @@ foreach tap $taps {
     odb::dbNet_destroy $below
     break
   }
-  puts [format "cts: tap %d mean arrival %.3f ns with %d cells added, latest tap %.3f ns" $index [tap_mean $inst] $pads $latest]
+  puts [format "cts: tap %d mean arrival %.3f ns with %d cells added (%s), latest tap %.3f ns" \
+    $index [tap_mean $inst] [llength $sizes] [join $sizes] $latest]
 }
 detailed_placement
 
