@@ -33,7 +33,8 @@ module tb_bauru_cls;
   localparam logic [11:0] REG_COUNTER     = 12'h100;
   localparam logic [11:0] REG_RECORDS_OUT = 12'h300;
 
-  localparam logic [31:0] ID_VALUE        = 32'h434C_5301;
+  localparam logic [23:0] ID_BLOCK        = 24'h434C_53;
+  localparam logic [7:0]  REVISION        = 8'h01;
   localparam logic [31:0] CTRL_COMMIT     = 32'h1;
   localparam logic [31:0] CTRL_SNAPSHOT   = 32'h2;
 
@@ -59,7 +60,7 @@ module tb_bauru_cls;
   localparam int FLAG_CHECKPOINT     = 9;
 
   localparam int RESET_APB_CYCLES    = 8;
-  localparam int START_RESET_CYCLES  = 10;
+  localparam int START_RESET_CYCLES  = RESET_APB_CYCLES;
   localparam int APB_READY_LIMIT     = 64;
   localparam int POLL_LIMIT          = 400;
   localparam int CONFIG_GAP_CYCLES   = 400;
@@ -69,9 +70,14 @@ module tb_bauru_cls;
   localparam int QUIET_CYCLES        = 1000;
   localparam int PROBE_SAMPLES       = 2 * LANE_COLUMNS;
   localparam int PROBE_COLUMN        = 10;
-  localparam int PROBE_WAIT_CYCLES   = 600;
+  localparam int BURST_SAMPLES       = 20;
   localparam int SWEEP_OFFSETS       = 13;
   localparam int ERROR_PRINT_LIMIT   = 30;
+
+  // First edge of a release whose inputs are taken, counting from the
+  // first rising edge at which the reset input is high
+  localparam int CORE_FIRST_EDGE     = 4;
+  localparam int APB_FIRST_EDGE      = 3;
 
   // ==================================================================
   // Design under test
@@ -134,6 +140,7 @@ module tb_bauru_cls;
   bit          frames_finished = 1'b0;
   int          error_count = 0;
   int unsigned random_state = 32'h1234_5678;
+  logic [31:0] id_value = {ID_BLOCK, REVISION};
 
   // Case file
   logic [31:0] case_words [CASE_WORDS];
@@ -187,8 +194,11 @@ module tb_bauru_cls;
   int          lane_complete_frames [MAX_STRIPS];
   int unsigned lanes_done_edge = 0;
   bit          probe_request = 1'b0;
+  bit          probe_release = 1'b0;
+  int          probe_length = 0;
+  int          probe_sof_edge = 0;
   bit          probe_active = 1'b0;
-  int          probe_position = 0;
+  int          probe_edge = 0;
 
   // Record bus
   int          ready_hold_frame = -1;
@@ -525,6 +535,18 @@ module tb_bauru_cls;
   endfunction
 
   always @(posedge clk) begin
+    // A probe that releases rst_n does so just after this rising edge,
+    // so the next edge is edge 1 of the release and takes the first
+    // sample.
+    if (probe_request) begin
+      probe_request = 1'b0;
+      probe_active = 1'b1;
+      probe_edge = 1;
+      if (probe_release) begin
+        rst_n <= 1'b1;
+      end
+    end
+
     for (int k = 0; k < MAX_STRIPS; k++) begin
       logic        valid;
       logic        sof;
@@ -571,11 +593,11 @@ module tb_bauru_cls;
         end
       end
 
-      // Probe after a core reset
+      // Probe samples, numbered by the rising edge that takes them
       if (probe_active && k < strips) begin
         valid = 1'b1;
-        sof = (probe_position == 0);
-        data = (probe_position == PROBE_COLUMN) ? 12'hFA0 : 12'h0;
+        sof = (probe_edge == probe_sof_edge);
+        data = (probe_sof_edge > 0 && probe_edge == probe_sof_edge + PROBE_COLUMN) ? 12'hFA0 : 12'h0;
       end
 
       pix_valid[k] <= valid;
@@ -585,25 +607,10 @@ module tb_bauru_cls;
 
     // Probe sequencing
     if (probe_active) begin
-      probe_position++;
-      if (probe_position == PROBE_SAMPLES) begin
+      if (probe_edge == probe_length) begin
         probe_active = 1'b0;
       end
-    end
-
-    // A probe starts in the cycle that releases rst_n, so that its
-    // pix_sof is taken at the first rising edge after the release.
-    if (probe_request) begin
-      probe_request = 1'b0;
-      probe_active = 1'b1;
-      probe_position = 0;
-      rst_n <= 1'b1;
-      for (int k = 0; k < strips; k++) begin
-        pix_valid[k] <= 1'b1;
-        pix_sof[k] <= 1'b1;
-        pix_data[12*k +: 12] <= 12'h0;
-      end
-      probe_position = 1;
+      probe_edge++;
     end
   end
 
@@ -823,6 +830,35 @@ module tb_bauru_cls;
     !apb_rst_n |-> !apb_ready)
     else $error("apb_ready is high while apb_rst_n is asserted");
 
+  // Rising edges since each reset input rose, as sampled at the edge: 0
+  // at edge 1 of the release
+  int core_release_edges = 0;
+  int apb_release_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      core_release_edges <= 0;
+    end else if (core_release_edges < CORE_FIRST_EDGE) begin
+      core_release_edges <= core_release_edges + 1;
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    if (apb_rst_n !== 1'b1) begin
+      apb_release_edges <= 0;
+    end else if (apb_release_edges < APB_FIRST_EDGE) begin
+      apb_release_edges <= apb_release_edges + 1;
+    end
+  end
+
+  a_rec_release: assert property (@(posedge clk) disable iff (!armed)
+    rst_n && core_release_edges < CORE_FIRST_EDGE |-> !rec_valid)
+    else $error("rec_valid is high at edge %0d of the core reset's release", core_release_edges + 1);
+
+  a_apb_release: assert property (@(posedge apb_clk) disable iff (!armed)
+    apb_rst_n && apb_release_edges < APB_FIRST_EDGE |-> !apb_ready)
+    else $error("apb_ready is high at edge %0d of the APB reset's release", apb_release_edges + 1);
+
   // ==================================================================
   // APB3 requester
   // ==================================================================
@@ -959,7 +995,7 @@ module tb_bauru_cls;
     apb_write_check(REG_STATUS, 32'hFFFF_FFFF, 1'b1);
     apb_write_check(REG_RECORDS_OUT, 32'h0, 1'b1);
     apb_read_check(REG_ID, read_data);
-    if (read_data !== ID_VALUE) begin
+    if (read_data !== id_value) begin
       report_error($sformatf("ID reads %08h after a write to it", read_data));
     end
     apb_read_check(REG_STRIPS, read_data);
@@ -969,7 +1005,7 @@ module tb_bauru_cls;
 
     // Byte lanes of the address are ignored
     apb_read_check(REG_ID | 12'h3, read_data);
-    if (read_data !== ID_VALUE) begin
+    if (read_data !== id_value) begin
       report_error($sformatf("ID at offset 003 reads %08h", read_data));
     end
   endtask
@@ -1062,7 +1098,7 @@ module tb_bauru_cls;
 
   // Assert the chosen resets at a falling edge of apb_clk, hold them
   // for the given number of apb_clk cycles and release them.
-  task automatic hold_resets(bit core, bit apb, int length, bit probe);
+  task automatic hold_resets(bit core, bit apb, int length, int probe_sof_at = 0);
     logic [31:0] status;
     if (core) begin
       rst_n = 1'b0;
@@ -1076,23 +1112,84 @@ module tb_bauru_cls;
     if (apb) begin
       apb_rst_n = 1'b1;
       if (core) begin
-        release_core(probe);
+        release_core(probe_sof_at);
       end
       read_status(status, 1'b1);
-      if (status[STATUS_CONFIG_SENT] || status[STATUS_SNAPSHOT_VALID] || status[STATUS_CONFIG_BUSY]) begin
+      if (status[STATUS_CONFIG_SENT] || status[STATUS_SNAPSHOT_VALID] || status[STATUS_CONFIG_BUSY]
+          || status[STATUS_SNAPSHOT_BUSY]) begin
         report_error($sformatf("STATUS %08h right after an APB reset", status));
       end
     end else if (core) begin
-      release_core(probe);
+      release_core(probe_sof_at);
     end
   endtask
 
-  task automatic release_core(bit probe);
-    if (probe) begin
+  // With a probe, rst_n rises just after a rising edge of clk, and every
+  // lane sends samples from edge 1 of the release with pix_sof at the
+  // given edge.
+  task automatic release_core(int probe_sof_at);
+    if (probe_sof_at > 0) begin
+      probe_release = 1'b1;
+      probe_length = PROBE_SAMPLES;
+      probe_sof_edge = probe_sof_at;
       probe_request = 1'b1;
     end else begin
       rst_n = 1'b1;
     end
+  endtask
+
+  // Valid samples without pix_sof on every lane, outside any frame
+  task automatic send_burst();
+    @(negedge clk);
+    probe_release = 1'b0;
+    probe_length = BURST_SAMPLES;
+    probe_sof_edge = 0;
+    probe_request = 1'b1;
+    do begin
+      @(negedge clk);
+    end while (probe_request || probe_active);
+  endtask
+
+  // Counters 0 to 3 of every strip, from a new snapshot or the last one
+  task automatic read_lane_counters(output logic [31:0] value [MAX_STRIPS][4], input bit new_snapshot);
+    if (new_snapshot) begin
+      apb_write_check(REG_CTRL, CTRL_SNAPSHOT);
+      poll_status(32'h1 << STATUS_SNAPSHOT_BUSY, 32'h0, "the counter snapshot");
+    end
+    for (int k = 0; k < strips; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        apb_read_check(REG_COUNTER + 12'(64 * k + 4 * i), value[k][i]);
+      end
+    end
+  endtask
+
+  function automatic void check_lane_counters(logic [31:0] value [MAX_STRIPS][4], logic [31:0] expected [4], string when);
+    for (int k = 0; k < strips; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (value[k][i] !== expected[i]) begin
+          report_error($sformatf("strip %0d %s reads %0d %s, expected %0d", k, counter_name(i), value[k][i], when, expected[i]));
+        end
+      end
+    end
+  endfunction
+
+  // The probe's pix_sof starts a frame only from the first edge that
+  // takes lane samples. That frame has no configuration and is dropped,
+  // and every later sample of the probe is a dropped sample.
+  task automatic check_probe_counters(int probe_sof_at);
+    logic [31:0] value [MAX_STRIPS][4];
+    logic [31:0] expected [4];
+    bit          taken;
+    taken = probe_sof_at >= CORE_FIRST_EDGE;
+    expected[0] = 0;
+    expected[1] = taken ? 1 : 0;
+    expected[2] = 0;
+    expected[3] = PROBE_SAMPLES - CORE_FIRST_EDGE + 1 - (taken ? 1 : 0);
+    while (probe_active) begin
+      @(negedge clk);
+    end
+    read_lane_counters(value, 1'b1);
+    check_lane_counters(value, expected, $sformatf("after pix_sof at edge %0d of the release", probe_sof_at));
   endtask
 
   // Recover as software would: rewrite and commit after an APB reset,
@@ -1191,20 +1288,82 @@ module tb_bauru_cls;
         held_core_reset_check();
       end
       for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
-        bit probe;
-        probe = core && !(kind == 2 && offset == SWEEP_OFFSETS - 1);
+        int probe_sof_at;
+        probe_sof_at = 0;
+        if (core && !(kind == 2 && offset == SWEEP_OFFSETS - 1)) begin
+          probe_sof_at = (offset % 2 == 0) ? CORE_FIRST_EDGE : CORE_FIRST_EDGE - 1;
+        end
         apb_write_check(REG_CTRL, CTRL_COMMIT);
         repeat (offset) @(negedge apb_clk);
-        hold_resets(core, apb, RESET_APB_CYCLES, probe);
+        hold_resets(core, apb, RESET_APB_CYCLES, probe_sof_at);
         recover_after_reset(apb);
-        if (probe) begin
-          repeat (PROBE_SAMPLES + PROBE_WAIT_CYCLES) @(negedge clk);
+        if (probe_sof_at > 0) begin
+          check_probe_counters(probe_sof_at);
         end
         trials++;
       end
     end
     records_forbidden = 1'b0;
     $display("BENCH reset sweep: %0d resets at offsets 0 to %0d apb_clk cycles after a commit", trials, SWEEP_OFFSETS - 1);
+  endtask
+
+  // Resets at every offset after a snapshot request. A snapshot in
+  // flight at a core reset lands after it, with the counts before or
+  // since the reset, whichever it took. An APB reset cancels it.
+  task automatic snapshot_sweep();
+    logic [31:0] value [MAX_STRIPS][4];
+    logic [31:0] expected [4];
+    logic [31:0] status;
+    int          trials;
+    int unsigned counted;
+
+    // The reset sweep ends with a core reset, so nothing is counted yet
+    counted = 0;
+    trials = 0;
+    records_forbidden = 1'b1;
+    expected[0] = 0;
+    expected[1] = 0;
+    expected[2] = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      bit core;
+      bit apb;
+      apb = (kind != 2);
+      core = (kind != 0);
+      for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+        send_burst();
+        counted += BURST_SAMPLES;
+        apb_write_check(REG_CTRL, CTRL_SNAPSHOT);
+        repeat (offset) @(negedge apb_clk);
+        hold_resets(core, apb, RESET_APB_CYCLES);
+        recover_after_reset(apb);
+
+        // The snapshot in flight
+        poll_status(32'h1 << STATUS_SNAPSHOT_BUSY, 32'h0, "the snapshot in flight at the reset");
+        read_status(status);
+        if (status[STATUS_SNAPSHOT_VALID] == apb) begin
+          report_error($sformatf("STATUS %08h after a snapshot cut by %s reset", status, apb ? "an APB" : "a core"));
+        end
+        read_lane_counters(value, 1'b0);
+        for (int k = 0; k < strips; k++) begin
+          if (value[k][3] !== 0 && (apb || value[k][3] !== counted)) begin
+            report_error($sformatf("strip %0d SAMPLES_DROPPED reads %0d from the snapshot in flight at the reset, %0d counted before it",
+                                   k, value[k][3], counted));
+          end
+        end
+
+        // A new snapshot
+        if (core) begin
+          counted = 0;
+        end
+        expected[3] = counted;
+        read_lane_counters(value, 1'b1);
+        check_lane_counters(value, expected, "in a snapshot after the reset");
+        trials++;
+      end
+    end
+    records_forbidden = 1'b0;
+    $display("BENCH snapshot sweep: %0d resets at offsets 0 to %0d apb_clk cycles after a snapshot request", trials,
+             SWEEP_OFFSETS - 1);
   endtask
 
   // Wait until every lane has sent frame f and no record has moved for
@@ -1226,6 +1385,7 @@ module tb_bauru_cls;
 
   initial begin
     int unsigned seed;
+    int unsigned revision;
     int unsigned watchdog_cycles;
     int          shown_missing;
     longint      key;
@@ -1250,6 +1410,12 @@ module tb_bauru_cls;
     end
     seed = $urandom;
     void'($value$plusargs("seed=%d", seed));
+
+    // Revision under test, the low byte of ID
+    if ($value$plusargs("revision=%h", revision)) begin
+      id_value[7:0] = revision[7:0];
+    end
+    $display("BENCH expecting ID %08h", id_value);
     random_state = (seed == 0) ? 32'h1234_5678 : seed;
 
     load_case();
@@ -1286,8 +1452,8 @@ module tb_bauru_cls;
     repeat (START_RESET_CYCLES - 2) @(negedge apb_clk);
     apb_rst_n = 1'b1;
     apb_read_check(REG_ID, read_data, 1'b0, 1'b1);
-    if (read_data !== ID_VALUE) begin
-      report_error($sformatf("ID reads %08h in the first transfer after reset", read_data));
+    if (read_data !== id_value) begin
+      report_error($sformatf("ID reads %08h in the first transfer after reset, expected %08h", read_data, id_value));
     end
     @(negedge clk);
     rst_n = 1'b1;
@@ -1300,6 +1466,7 @@ module tb_bauru_cls;
     end
     if (case_name == "resets") begin
       reset_sweep();
+      snapshot_sweep();
     end
 
     // Frames
