@@ -72,6 +72,7 @@ module tb_bauru_cls;
   localparam int PROBE_COLUMN        = 10;
   localparam int BURST_SAMPLES       = 20;
   localparam int SWEEP_OFFSETS       = 13;
+  localparam int SWEEP_CLK_OFFSETS   = 52;
   localparam int ERROR_PRINT_LIMIT   = 30;
 
   // First edge of a release whose inputs are taken, counting from the
@@ -1279,22 +1280,28 @@ module tb_bauru_cls;
     int trials;
     trials = 0;
     records_forbidden = 1'b1;
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int kind = 0; kind < 4; kind++) begin
       bit core;
       bit apb;
-      apb = (kind != 2);
+      bit by_clk;
+      apb = (kind < 2);
       core = (kind != 0);
+      by_clk = (kind == 3);
       if (kind == 2) begin
         held_core_reset_check();
       end
-      for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      for (int offset = 0; offset < (by_clk ? SWEEP_CLK_OFFSETS : SWEEP_OFFSETS); offset++) begin
         int probe_sof_at;
         probe_sof_at = 0;
-        if (core && !(kind == 2 && offset == SWEEP_OFFSETS - 1)) begin
+        if (core && !by_clk) begin
           probe_sof_at = (offset % 2 == 0) ? CORE_FIRST_EDGE : CORE_FIRST_EDGE - 1;
         end
         apb_write_check(REG_CTRL, CTRL_COMMIT);
-        repeat (offset) @(negedge apb_clk);
+        if (by_clk) begin
+          repeat (offset) @(negedge clk);
+        end else begin
+          repeat (offset) @(negedge apb_clk);
+        end
         hold_resets(core, apb, RESET_APB_CYCLES, probe_sof_at);
         recover_after_reset(apb);
         if (probe_sof_at > 0) begin
@@ -1304,7 +1311,8 @@ module tb_bauru_cls;
       end
     end
     records_forbidden = 1'b0;
-    $display("BENCH reset sweep: %0d resets at offsets 0 to %0d apb_clk cycles after a commit", trials, SWEEP_OFFSETS - 1);
+    $display("BENCH reset sweep: %0d resets at offsets 0 to %0d apb_clk cycles or %0d clk cycles after a commit", trials,
+             SWEEP_OFFSETS - 1, SWEEP_CLK_OFFSETS - 1);
   endtask
 
   // Resets at every offset after a snapshot request. A snapshot in
@@ -1324,16 +1332,22 @@ module tb_bauru_cls;
     expected[0] = 0;
     expected[1] = 0;
     expected[2] = 0;
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int kind = 0; kind < 4; kind++) begin
       bit core;
       bit apb;
-      apb = (kind != 2);
+      bit by_clk;
+      apb = (kind < 2);
       core = (kind != 0);
-      for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      by_clk = (kind == 3);
+      for (int offset = 0; offset < (by_clk ? SWEEP_CLK_OFFSETS : SWEEP_OFFSETS); offset++) begin
         send_burst();
         counted += BURST_SAMPLES;
         apb_write_check(REG_CTRL, CTRL_SNAPSHOT);
-        repeat (offset) @(negedge apb_clk);
+        if (by_clk) begin
+          repeat (offset) @(negedge clk);
+        end else begin
+          repeat (offset) @(negedge apb_clk);
+        end
         hold_resets(core, apb, RESET_APB_CYCLES);
         recover_after_reset(apb);
 
@@ -1362,8 +1376,8 @@ module tb_bauru_cls;
       end
     end
     records_forbidden = 1'b0;
-    $display("BENCH snapshot sweep: %0d resets at offsets 0 to %0d apb_clk cycles after a snapshot request", trials,
-             SWEEP_OFFSETS - 1);
+    $display("BENCH snapshot sweep: %0d resets at offsets 0 to %0d apb_clk cycles or %0d clk cycles after a snapshot request",
+             trials, SWEEP_OFFSETS - 1, SWEEP_CLK_OFFSETS - 1);
   endtask
 
   // Wait until every lane has sent frame f and no record has moved for
