@@ -208,8 +208,8 @@ CLOCK_SPEF    = $(if $(wildcard $(B)/$(CLOCK_STAGE)_slow.spef),--spef-slow $(B)/
 clock-report: $(B)/$(CLOCK_STAGE).odb
 	LAYOUT_CMD='$(LAYOUT_CMD)' scripts/clock_tree_report.sh --log-dir $(LOGS) $(CLOCK_SPEF) $<
 
-# The bad cases must fail: a fast corner whose library is missing, and
-# a skew limit below the tree's own.
+# The bad cases must fail: a fast corner whose library is missing, a
+# skew limit below the tree's own, and clocked flops taken for spares.
 clock-report-bad: $(B)/6_cts.odb
 	mkdir -p $(LOGS)
 	! LAYOUT_CMD='$(LAYOUT_CMD)' FAST_LIB_FILES=$(B)/missing_fast.lib scripts/clock_tree_report.sh \
@@ -218,6 +218,9 @@ clock-report-bad: $(B)/6_cts.odb
 	! LAYOUT_CMD='$(LAYOUT_CMD)' scripts/clock_tree_report.sh --corners slow --max-skew 0.05 \
 	    --log-dir $(LOGS)/clock_bad $< > $(LOGS)/clock_report_bad_limit.log 2>&1
 	grep -q "FAIL skew clk slow" $(LOGS)/clock_report_bad_limit.log
+	! LAYOUT_CMD='$(LAYOUT_CMD)' SPARE_PATTERN='g_strip*' scripts/clock_tree_report.sh --corners slow \
+	    --log-dir $(LOGS)/clock_bad $< > $(LOGS)/clock_report_bad_spares.log 2>&1
+	grep -q "FAIL spares slow" $(LOGS)/clock_report_bad_spares.log
 	@echo "clock-report-bad: failed as expected"
 
 early: $(B)/5_place.odb

@@ -96,6 +96,8 @@ APB completer               ``u_apb_regs``         apb_clk    APB3 completer, st
 Configuration and counters  ``u_config``           clk        core copy of the configuration, counters
                                                               and their snapshot
 Core reset synchronizer     ``u_core_reset_sync``  clk        release of ``rst_n``
+Region reset stages         ``u_*_reset`` and the  clk        registered release of the core reset for
+                            strips' ``*_reset``               each region
 APB reset synchronizer      ``u_apb_reset_sync``   apb_clk    release of ``apb_rst_n``
 =========================== ====================== ========== ==========================================
 
@@ -255,6 +257,18 @@ of one clock domain, so no lockup latch is needed.
 
 ``rst_n`` and ``apb_rst_n`` are asserted asynchronously and released
 through a two-flop synchronizer of their own domain (``cls_reset_sync``).
+The core's synchronized reset then passes one register
+(``cls_reset_stage``) in each region before it reaches the region's
+flops. There are 21 such stages: the threshold, labeler, resolver, pixel
+list and peak-and-split units of each strip, the lane, event and record
+pipes of each strip, and the output stage, the core configuration and
+the record output register. Each stage is reset together with the
+synchronizer, so every region enters reset at once and leaves it in the
+same ``clk`` cycle, one cycle after the synchronizer. The recovery paths
+then start at a flop that the placer sets among its loads, in place of
+one synchronizer whose tree crossed the die. In ``test_mode`` each stage
+is passed by, as the synchronizer is.
+
 Only control flops are reset. Datapath registers, the held
 configuration and the snapshot set have no reset, so a reset of one
 side can never present cleared or half-changed data as a transfer. In

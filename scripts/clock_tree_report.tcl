@@ -176,12 +176,25 @@ foreach clock [all_clocks] {
   }
 }
 
-set sinks     {}
-set unclocked {}
+# Spare flops have their clock pin tied low and must stay off every
+# tree, so they are counted apart and failed if a clock reaches them.
+set sinks          {}
+set unclocked      {}
+set spares         0
+set clocked_spares {}
+set spare_pattern  [setting SPARE_PATTERN spare_*]
 foreach {kind pins} [list register $register_pins macro $macro_pins] {
   foreach pin $pins {
     set name   [get_full_name $pin]
     set clocks [get_property $pin clocks]
+    if {[string match $spare_pattern $name]} {
+      if {[llength $clocks] == 0} {
+        incr spares
+      } else {
+        lappend clocked_spares $name
+      }
+      continue
+    }
     if {[llength $clocks] != 1} {
       lappend unclocked "$name ([llength $clocks] clocks)"
       continue
@@ -244,6 +257,13 @@ foreach clock_name [setting CLOCK_NAMES "clk apb_clk"] {
   lappend verdicts [format "%s skew %s %s: %.3f ns from %s to %s, limit %.2f ns" \
     [expr {$skew_ok ? "PASS" : "FAIL"}] $clock_name $corner $skew [lindex $earliest 2] [lindex $latest 2] $max_skew]
   incr failed [expr {!$insertion_ok + !$skew_ok}]
+}
+
+if {$clocked_spares ne ""} {
+  lappend verdicts "FAIL spares $corner: [llength $clocked_spares] spare clock pins reached by a clock, such as [lindex $clocked_spares 0]"
+  incr failed
+} else {
+  lappend verdicts "PASS spares $corner: $spares spare flops, none on a clock"
 }
 
 if {$unclocked ne ""} {
