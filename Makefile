@@ -197,6 +197,7 @@ check-floorplan-bad: $(B)/5_place.odb
 	    --chains $(B)/scan_chains.txt $(LEF_ARGS) > $(LOGS)/check_floorplan_bad_spares.log 2>&1
 	grep -q "FAIL spare_distance" $(LOGS)/check_floorplan_bad_spares.log
 	grep -q "FAIL spare_fences: .*none in apb" $(LOGS)/check_floorplan_bad_spares.log
+	grep -q "FAIL spare_ties: .*spare_0_inv0" $(LOGS)/check_floorplan_bad_spares.log
 	! grep -q "FAIL chains" $(LOGS)/check_floorplan_bad_spares.log
 	@echo "check-floorplan-bad: failed as expected"
 

@@ -1,6 +1,6 @@
 # ====================================================================
 # spares_bad.awk
-# Placed DEF without the spare clusters west of 1,100 um
+# Placed DEF with spares lost in the west and one input left open
 # ====================================================================
 
 /^UNITS DISTANCE MICRONS/ {
@@ -14,5 +14,6 @@
 }
 
 {
+  gsub(/\( spare_0_inv0 A \) /, "")
   print
 }
