@@ -47,7 +47,7 @@ antenna_rounds $::env(RESULT_DIR)/eco_drc.rpt
 # 12% more capacitance is read. Up to two more rounds repair on the
 # scaled SPEF of each corner, mostly by sizing, and route the touched
 # nets. A round also runs for a slew or capacitance miss, since the
-# routed repair above fixes timing only.
+# routed repair above fixes timing only, and for hold under its floor.
 for {set round 1} {$round <= $::env(ECO_CORNER_ROUNDS)} {incr round} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULT_DIR)/9_eco_round.spef
@@ -56,7 +56,8 @@ for {set round 1} {$round <= $::env(ECO_CORNER_ROUNDS)} {incr round} {
   report_corners
   set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts "slew and capacitance misses: $electrical_misses"
-  if {[sta::worst_slack -max] >= $::env(ECO_CORNER_MARGIN) && $electrical_misses == 0} {
+  if {[sta::worst_slack -max] >= $::env(ECO_CORNER_MARGIN) && $electrical_misses == 0 &&
+      [sta::worst_slack -min] >= $::env(ECO_HOLD_FLOOR)} {
     break
   }
 

@@ -42,3 +42,8 @@ export ECO_SETUP_MARGIN   = 0.45
 # margin covers what rerouting the touched nets moves.
 export ECO_CORNER_MARGIN  = 0.1
 export ECO_CORNER_ROUNDS  = 2
+
+# Rerouting a round's hold buffers can eat most of the hold margin at a
+# macro input (+0.006 ns at sign-off once), so a round also runs while
+# the fast corner's hold is under this floor.
+export ECO_HOLD_FLOOR     = 0.05
