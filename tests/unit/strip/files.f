@@ -11,6 +11,9 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bis
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 rtl/cls_pkg.sv
 rtl/cls_label_pkg.sv
+rtl/cls_clock_gate.sv
+tb/sg13g2_slgcp_1.sv
+rtl/cls_reset_stage.sv
 rtl/cls_ram_label.sv
 rtl/cls_ram_acc.sv
 rtl/cls_ram_pixel.sv

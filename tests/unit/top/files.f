@@ -2,6 +2,12 @@
 rtl/cls_pkg.sv
 rtl/cls_sync.sv
 rtl/cls_reset_sync.sv
+rtl/cls_reset_stage.sv
+rtl/cls_clock_gate.sv
+tb/sg13g2_slgcp_1.sv
+rtl/cls_revision_bit.sv
+tb/sg13g2_tiehi.sv
+tb/sg13g2_tielo.sv
 rtl/cls_pipe.sv
 rtl/cls_pipe_data.sv
 rtl/cls_skid.sv
