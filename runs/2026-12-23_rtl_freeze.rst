@@ -100,3 +100,47 @@ At the second freeze, coverage is 100% of lines and 99.2% of branches,
 and 26 of 30 mutants are caught (18 of 20 in control logic), by
 runs/2026-12-23_bench_merged.rst. After placement the cells fill 63.6%
 of the L (floorplan check on the layout of run 4).
+
+4 Third freeze
+==============
+
+The RTL is frozen again as of commit f6696e5, for release 1.1. Two
+changes were made after the second freeze, each for the reason listed
+below.
+
+================================= ==================================================
+Change                            Reason
+================================= ==================================================
+Core reset released by a stage    recovery at the slow corner was the block's
+flop in each region               worst slack in both revisions of release 1.0
+(``cls_reset_stage``)             (+0.091 ns), through a tree that repair grew
+                                  across the die (runs/2026-12-24_reset_release.rst)
+Revision byte of ``ID`` from      a metal-only revision must be able to change the
+kept tie pairs                    revision by wiring alone
+(``cls_revision_bit``)
+================================= ==================================================
+
+The outline is derived again from the synthesized cell area at the
+same utilization of 62%. The figures below come from the floorplan
+stage of the rehearsal build of release 1.1
+(runs/2026-12-24_release_1_1.rst, section 4).
+
+================================ =============================== ===================================
+Figure                           Value                           Source
+================================ =============================== ===================================
+Synthesized cells                120,658                         synthesis log
+Registers                        20,822                          synthesized netlist
+Cell area                        2,237,910 um2                   floorplan stage log
+Macro area (12 macros)           898,627 um2                     floorplan stage log
+L area at 62% utilization        5,058,930 um2                   floorplan stage log
+Core, bounding box               3,242.88 x 1,806.84 um          floorplan stage, after snapping
+Notch (north-east)               1,080.96 x 725.76 um            floorplan stage
+Die, bounding box                3,263.04 x 1,829.52 um          DEF DIEAREA
+Die bounding box area            5,969,797 um2                   sign-off die_area_um2
+================================ =============================== ===================================
+
+The spare cells (2,235 cells, 27,304 um2) are placed after the outline
+is derived and are not counted in it. After placement the cells fill
+64.0% of the L (floorplan check). At the third freeze, coverage is 100%
+of lines and 99.0% of branches (497 of 502), and 26 of 30 mutants are
+caught (18 of 20 in control logic), in the rehearsal's sign-off run.

@@ -1,19 +1,19 @@
 name,figure,value
 bauru_cls,bench_electrons_per_100_pixels,1.03
 bauru_cls,bench_record_latency_cycles,305
-bauru_cls,cell_area_um2,2.58204e+06
-bauru_cls,core_area_um2,5.86197e+06
-bauru_cls,die_area_um2,5.97243e+06
-bauru_cls,excepted_endpoints,306
+bauru_cls,cell_area_um2,2.57568e+06
+bauru_cls,core_area_um2,5.85937e+06
+bauru_cls,die_area_um2,5.9698e+06
+bauru_cls,excepted_endpoints,318
 bauru_cls,exceptions,15
-bauru_cls,hold_slack_ns,0.097724
+bauru_cls,hold_slack_ns,0.101511
 bauru_cls,max_delays_ns,6.4
 bauru_cls,period_ns,6.4
-bauru_cls,power_mw,102.144
-bauru_cls,setup_slack_ns,0.090712
-bauru_cls,synth_cells,120699
-bauru_cls,timed_endpoints,92691
-bauru_cls,wire_length_um,7.95688e+06
+bauru_cls,power_mw,102.494
+bauru_cls,setup_slack_ns,0.111874
+bauru_cls,synth_cells,120646
+bauru_cls,timed_endpoints,92760
+bauru_cls,wire_length_um,7.79798e+06
 bauru_cls_eco,bench_electrons_per_100_pixels,1.03
 bauru_cls_eco,bench_record_latency_cycles,305
 bauru_cls_eco,cell_area_um2,2.58267e+06
