@@ -70,7 +70,12 @@ EQUIV_CMD         = $(EQUIV_TOOL) --config job.yaml
 
 # The late change against the frozen base: both are routed netlists with
 # the same registers, so they are paired one to one in every mode, scan
-# included, and the pulse rule stays on.
+# included, and the pulse rule stays on. Each region's reset stage
+# passes its input by in test mode, and that input is the synchronizer's
+# own test bypass, so the synchronizer's output meets every region clear
+# through two muxes on test_mode that never both select it. The checker
+# refuses such logic before a clear unless it is allowed, and both
+# netlists carry it from the RTL.
 define EQUIV_ECO_JOB
 input_paths: ['in/base.v', 'in/revision.v']
 verilog_design1_top: '$(DESIGN_NAME)'
@@ -78,6 +83,7 @@ verilog_design2_top: '$(DESIGN_NAME)'
 liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIB_FILES),'$(lib)'))]
 registers: paired
 clock: ['clk', 'apb_clk']
+logic_that_cancels: allow
 threads: $(THREADS)
 budget_wall_s: $(EQUIV_WALL)
 report_json: 'report.json'
