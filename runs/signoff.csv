@@ -16,17 +16,17 @@ bauru_cls,timed_endpoints,92760
 bauru_cls,wire_length_um,7.79798e+06
 bauru_cls_eco,bench_electrons_per_100_pixels,1.03
 bauru_cls_eco,bench_record_latency_cycles,305
-bauru_cls_eco,cell_area_um2,2.58267e+06
-bauru_cls_eco,core_area_um2,5.86197e+06
-bauru_cls_eco,die_area_um2,5.97243e+06
-bauru_cls_eco,eco_disturbed_pct,0.100009
-bauru_cls_eco,excepted_endpoints,306
+bauru_cls_eco,cell_area_um2,2.58025e+06
+bauru_cls_eco,core_area_um2,5.85937e+06
+bauru_cls_eco,die_area_um2,5.9698e+06
+bauru_cls_eco,eco_disturbed_pct,0.190972
+bauru_cls_eco,excepted_endpoints,318
 bauru_cls_eco,exceptions,15
-bauru_cls_eco,hold_slack_ns,0.097897
+bauru_cls_eco,hold_slack_ns,0.099566
 bauru_cls_eco,max_delays_ns,6.4
 bauru_cls_eco,period_ns,6.4
-bauru_cls_eco,power_mw,102.193
-bauru_cls_eco,setup_slack_ns,0.01993
-bauru_cls_eco,synth_cells,147980
-bauru_cls_eco,timed_endpoints,92691
-bauru_cls_eco,wire_length_um,8.10367e+06
+bauru_cls_eco,power_mw,102.555
+bauru_cls_eco,setup_slack_ns,0.111874
+bauru_cls_eco,synth_cells,146949
+bauru_cls_eco,timed_endpoints,92760
+bauru_cls_eco,wire_length_um,7.97546e+06
