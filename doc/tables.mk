@@ -20,11 +20,12 @@ doc-tables:
 	$(call doc_tables,doc/generated)
 
 # Nothing is built here, so a missing DEF fails the check rather than
-# starting the flow.
+# starting the flow. The port load table shares the folder but comes
+# from the views, and port-loads-check holds it.
 doc-tables-check:
 	rm -rf $(DOC_TABLES_WORK)
 	$(call doc_tables,$(DOC_TABLES_WORK)) > /dev/null
-	diff -r -u $(DOC_TABLES) $(DOC_TABLES_WORK) || \
+	diff -r -u -x $(notdir $(PORT_LOADS_DOC)) $(DOC_TABLES) $(DOC_TABLES_WORK) || \
 	  { echo "doc-tables-check: $(DOC_TABLES) differs from the layout, run make doc-tables"; exit 1; }
 	@echo "doc-tables-check: document tables match the layout"
 
