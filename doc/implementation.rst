@@ -25,9 +25,10 @@ the record output register stands by the east record pins.
 
 The main figures of the block are listed below. Sizes and margins are
 derived from the targets and from the kit's LEF and Liberty views.
-Figures marked as measured come from the routed layout of sign-off
-run 4 (runs/2026-12-23_closure.rst), and section 9 sets them against
-the estimates of the plan.
+Figures marked as measured come from the rehearsal build of release 1.1
+(runs/2026-12-24_release_1_1.rst, section 4), which built the base from
+synthesis and signed it off, and section 9 sets them against the
+estimates of the plan.
 
 ========================= ==========================================
 Figure                    Value
@@ -36,14 +37,15 @@ Core clock                156.25 MHz, 6.4 ns
 APB clock                 40 MHz, 25 ns, asynchronous
 Strips                    3 (``STRIPS``)
 SRAM macros               12, 0.899 mm\ :sup:`2`
-Standard cells            120,699 synthesized, 147,980 placed
-                          (measured)
+Standard cells            120,646 synthesized, 146,949 placed
+                          without fill (measured, sign-off)
 Planned size              212,000 cells, so the size check allows
                           318,000 synthesized cells (1.5 times)
-Registers                 20,801 scan flops in 32 chains, 12,571
+Registers                 20,822 scan flops in 32 chains, 12,571
                           behind 357 clock gates (measured)
 Core outline              L of three columns, section 5.3
-Utilization over the L    62% planned, 63.6% placed (measured)
+Utilization over the L    62% planned, 64.0% placed (measured,
+                          floorplan check)
 Clock insertion delay     at most 3.0 ns, skew at most 0.6 ns
 Static drop               at most 1% per rail in the block, 3% in all
 ========================= ==========================================
@@ -259,15 +261,20 @@ of one clock domain, so no lockup latch is needed.
 through a two-flop synchronizer of their own domain (``cls_reset_sync``).
 The core's synchronized reset then passes one register
 (``cls_reset_stage``) in each region before it reaches the region's
-flops. There are 21 such stages: the threshold, labeler, resolver, pixel
-list and peak-and-split units of each strip, the lane, event and record
-pipes of each strip, and the output stage, the core configuration and
-the record output register. Each stage is reset together with the
+flops. There are 21 such stages: one for each of the threshold,
+labeler, resolver, pixel list and peak-and-split units of each strip,
+one for the lane, event and record pipes of each strip, and one each
+for the output stage, the core configuration and the record output
+register. Each stage is reset together with the
 synchronizer, so every region enters reset at once and leaves it in the
 same ``clk`` cycle, one cycle after the synchronizer. The recovery paths
 then start at a flop that the placer sets among its loads, in place of
 one synchronizer whose tree crossed the die. In ``test_mode`` each stage
-is passed by, as the synchronizer is.
+is passed by, as the synchronizer is. The worst recovery slack of the
+rehearsal build of release 1.1 is +0.911 ns at the slow corner
+(sign-off slack group), from the strip 1 pixel list's stage
+(``g_strip[1].u_strip.u_pixel_list_reset``) to a flop of that unit's
+free count.
 
 Only control flops are reset. Datapath registers, the held
 configuration and the snapshot set have no reset, so a reset of one
@@ -336,9 +343,13 @@ to settle on either side.
 ``clk`` enters on the south edge in the lane gap of column 1, east of
 lane 1's pins (section 6.3). Its sinks on the pin's net (registers
 and clock gates) are halved by place three times, each time across the
-longer side of their box, into eight groups of equal count. Each group
-gets a tap (``sg13g2_buf_16``) at its centre, or at the nearest free
-site outside a region. The read data capture flops of a macro, or the
+longer side of their box, into eight groups of equal register count. A
+clock gate counts the registers behind it, because the tree builder
+takes those as the sinks of its tap. Counted by pins, the output
+stage's tap held over five times the registers of a strip's tap in
+release 1.0, and its tree came out 11 levels deep against 4 to 9. Each
+group gets a tap (``sg13g2_buf_16``) at its centre, or at the nearest
+free site outside a region. The read data capture flops of a macro, or the
 gates in front of them, stay in one group, so that the macro and its
 capture flops share a tap.
 
@@ -351,16 +362,20 @@ wire per stage. A tap nearer the hub is reached by way of a turning
 point. Turning points and buffer places are chosen so that no trunk
 wire runs over a macro, where the lower layers are blocked, and no
 trunk buffer stands in a region, whose rows are closed to other cells.
-Every branch has two buffers and the tap. The trunk's cells of the
-routed base are listed below by stage from the pin, the taps being
-stage 6.
+Every branch has two buffers and the tap. The trunk's cells in the
+routed base of the rehearsal build of release 1.1 are listed below by
+stage from the pin, the taps being stage 6.
 
 .. include:: generated/clock_trunk.rst
 
 The tree builder builds below each tap, with a fanout of at most 8,
 which the kit's Liberty sets. The nets behind the 357 clock gates get
-their trees first, and the taps' trees are built afterwards. The
-builder then counts the time behind each gate and balances the gated
+their trees first, and the taps' trees are built afterwards. The root
+of each gated tree is then set beside its gate, so that the gate drives
+one short wire and the root the long one. In release 1.0 the builder
+left the roots at the centre of their registers, and the output
+stage's counter gates drove up to 540 um themselves. The builder then
+counts the time behind each gate and balances the gated
 registers against the rest of their tap. Tree cells whose loads all lie
 in one region (the output stage, the record output, the APB completer
 and the macro bands) are moved into that region, at the centre of their
@@ -370,36 +385,45 @@ clock tree with matched trunk stages, section 2).
 
 The builder picks the depth of each tap's tree, and a tap whose gated
 registers sit behind deep gated trees comes out later than the others.
-Each tap whose registers arrive early on average therefore gets
-``sg13g2_buf_8`` cells, the kind that starts every tap's tree, between
-the tap and its tree, one at a time, as long as that brings its mean
-nearer that of the latest tap. The taps of the routed base are listed
-below with these balance cells (``clk_pad_*``) and with the sinks that
-each one clocks, through its gates, which are registers and macro
-clock pins. The clock tree stage's log gives the mean arrival of each
-tap before and after its balance cells.
+Each tap whose sinks arrive early on average therefore gets cells
+between the tap and its tree, one at a time, as long as that brings its
+mean nearer that of the latest tap. Each cell takes the size of
+``sg13g2_buf_16``, ``sg13g2_buf_8`` or ``sg13g2_buf_4`` that brings the
+mean nearest. With one size the taps' means ended up to 0.08 ns apart,
+and the labeler paths that cross from one tap to the next lost that
+much. The taps of the routed base of the rehearsal build are listed
+below with these balance cells (``clk_pad_*``, 11 of ``sg13g2_buf_4``
+and 4 of ``sg13g2_buf_8``) and with the sinks that each one clocks,
+through its gates, which are registers and macro clock pins. The clock
+tree stage's log gives each tap's mean arrival after its balance cells
+on placement wires, 2.614 to 2.686 ns against 2.640 ns for the latest
+tap without them.
 
 .. include:: generated/clock_taps.rst
 
-The tree has 20,694 sinks, which are 20,673 registers and the 21 macro
+The tree has 20,715 sinks, which are 20,694 registers and the 21 macro
 clock pins (seven a strip, two on the label table, two on each
-accumulator macro and one on the pixel list). The builder gives macro
+accumulator macro and one on the pixel list). The 149 spare flops have
+their clock pins tied low and are not sinks. The builder gives macro
 clock pins a shallower tree of their own, which clocked the label
 tables 0.2 to 0.4 ns before their strip. The macro clock pins are
 therefore taken off the clock net before the tree is built. Afterwards
-each macro's pins join the net of the free-running tree, within 300 um
-of the macro, whose arrival is nearest that of the macro's earliest
-capture flop without passing it by more than 5 ps. A leaf net takes them where it has
-room, and otherwise they get a cell of their own beside that net's
-driver, of the same kind and on the same parent net. A macro is
-never clocked by a gated net. In the routed base eight macros are
-clocked between 0.03 ns before and 0.01 ns after their earliest capture
-flop, on placement wires at the slow corner. Four macros (both
-accumulators of strip 2, the first accumulator of strip 0 and the pixel
-list of strip 1) have no leaf at that level within 300 um and are
-clocked 0.12 to 0.16 ns before their capture flops, from the level
-above. The macros' clock pins must see
-at most 0.2 ns of slew at the slow corner. The port registers (lane
+each macro's pins are tried on the latest nets of the free-running
+tree whose driver stands within 300 um of the macro, either on the net
+itself where its fanout allows, or through a cell of their own beside
+the net's driver, of the same kind and on the same parent net. Each
+trial is timed with the macro on it, because the macro's own wire and
+pins slowed a net by up to 0.1 ns. The latest trial that keeps the
+macro 0.04 ns (``CTS_MACRO_LEAD``) ahead of its earliest capture flop
+is kept, because routing delayed the macros by that much on average
+against their capture flops, and the read path has no other margin. A
+macro is never clocked by a gated net. In the rehearsal build the
+clock tree stage's log, on placement wires at the slow corner, gives
+all 12 macros clocked 0.039 to 0.156 ns before their earliest capture
+flop. Seven of them (the four of strip 2 and both accumulators and the
+pixel list of strip 0) have a cell of their own, and the other five
+join a net of the tree. The macros' clock pins must see at most 0.2 ns
+of slew at the slow corner. The port registers (lane
 registers, ``u_record_output`` and the APB registers) are timed
 against their mean arrival, which the port budgets assume.
 
@@ -420,26 +444,27 @@ Trunk buffer         Spacing  Delay a stage   Per mm       2.5 mm trunk
 ==================== ======== =============== ============ ==============
 
 The trunk is therefore built of ``sg13g2_buf_16`` with one buffer at
-most every 600 um, which gives steps of about 550 um. The clock tree
-report (``make clock-report``) measures the routed tree with extracted
-wires and without derates. Its figures on the layout of sign-off runs 4
-and 5 are listed below.
+most every 600 um, which gives steps of 546 um in the rehearsal build.
+The clock tree report (``make clock-report``) measures the routed tree
+with extracted wires and without derates. Its figures on the routed
+base of the rehearsal build of release 1.1 are listed below.
 
-======== ================ ======== ============================================
-Corner   Insertion delay  Skew     Earliest and latest sinks
-======== ================ ======== ============================================
-slow     2.54 to 2.96 ns  0.43 ns  clock pin of ``u_acc_ram0`` in strip 0,
-                                   peak-and-split's ``select_index`` in strip 2
-fast     1.09 to 1.27 ns  0.18 ns  clock pin of ``u_acc_ram0`` in strip 2,
-                                   the resolver's ``acc_last_data`` in strip 0
-======== ================ ======== ============================================
+======== ================== ======== ============================================
+Corner   Insertion delay    Skew     Earliest and latest sinks
+======== ================== ======== ============================================
+slow     2.333 to 2.694 ns  0.362 ns clock pin B of ``u_label_ram`` in strip 2,
+                                     the labeler's ``row_label[128]`` in strip 2
+fast     0.985 to 1.207 ns  0.222 ns clock pin B of ``u_label_ram`` in strip 2,
+                                     the resolver's ``acc_older_data`` in strip 0
+======== ================== ======== ============================================
 
-Both targets are met at both corners (runs/2026-12-23_closure.rst,
-section 4).
+Both targets are met at both corners (runs/2026-12-24_release_1_1.rst,
+section 4). Release 1.0 had 2.96 ns of insertion and 0.43 ns of skew
+at the slow corner, with 40 balance cells of ``sg13g2_buf_8``.
 
 ``apb_clk`` has a small tree of its own by the west edge, for the APB
 completer and its synchronizers, with the five APB clock gates balanced
-in the same way. Its 128 sinks see 0.79 to 0.85 ns at the slow corner
+in the same way. Its 128 sinks see 0.726 to 0.776 ns at the slow corner
 in the same report.
 
 4 Timing budgets
@@ -504,8 +529,8 @@ Record bus      clk       3.0 ns (3.5 ns)    3.2 ns        2.7 ns
 APB3            apb_clk   11 ns              13.4 ns       13.4 ns
 =============== ========= ================== ============= ====================
 
-The lane registers have no fence. In the routed base both of their
-stages stand within 850 um north of their pins. ``u_record_output``
+The lane registers have no fence. In the routed base of the rehearsal
+build both of their stages stand within 880 um north of their pins. ``u_record_output``
 stands by the record pins in either revision, and ``rec_ready`` drives
 nothing but that register's control.
 
@@ -553,10 +578,11 @@ Total                      106,000                          2.249 mm\ :sup:`2`
 
 The relabelling of stored labels (section 2.4) and the macro input
 delay cells (section 4.2) add about 16,000 cells that the estimate does
-not hold. At three strips the synthesized netlist has 120,699 cells and
-20,801 registers, which take 2,241,254 um\ :sup:`2` with every flop
-counted at its scan twin's area, and the outline of section 5.3 is
-derived from that figure.
+not hold. At three strips the synthesized netlist of the rehearsal
+build of release 1.1 has 120,646 standard cells beside its 12 macros
+and 20,822 registers, which take 2,237,910 um\ :sup:`2` with every flop
+counted at its scan twin's area (floorplan stage log), and the outline
+of section 5.3 is derived from that figure.
 
 5.2 Macro area
 --------------
@@ -577,32 +603,35 @@ Total                                                     299,542 um\ :sup:`2` a
 -----------
 
 The floorplan stage derives the outline from the synthesized netlist,
-with every flop counted at the area of its scan twin. The cells take
-2,241,254 um\ :sup:`2` and the macros 898,627 um\ :sup:`2`, so at 62%
-utilization the L needs 5,064,324 um\ :sup:`2`. An L of aspect 1.8 to 1
-less a notch of a third of its width and 40% of its height covers
-1 - 0.4 / 3 = 0.867 of its bounding box, which is therefore
-5,843,451 um\ :sup:`2`. The height is (5,843,451 / 1.8)\ :sup:`1/2` =
-1,801.77 um. The width, 1.8 x 1,801.77 = 3,243.19 um, is split into
-three columns rounded up to the 0.48 um site, 1,081.44 um each, and the
-height is rounded up to two rows of 3.78 um (1,806.84 um).
+with every flop counted at the area of its scan twin. In the rehearsal
+build of release 1.1 the cells take 2,237,910 um\ :sup:`2` and the
+macros 898,627 um\ :sup:`2`, so at 62% utilization the L needs
+5,058,930 um\ :sup:`2`. An L of aspect 1.8 to 1 less a notch of a third
+of its width and 40% of its height covers 1 - 0.4 / 3 = 0.867 of its
+bounding box, which is therefore 5,837,228 um\ :sup:`2`. The height is
+(5,837,228 / 1.8)\ :sup:`1/2` = 1,800.81 um. The width,
+1.8 x 1,800.81 = 3,241.45 um, is split into three columns rounded up to
+the 0.48 um site, 1,080.96 um each, and the height is rounded up to two
+rows of 3.78 um (1,806.84 um).
 
-The notch is a third of the width (1,081.44 um, column 2) and 40% of the
+The notch is a third of the width (1,080.96 um, column 2) and 40% of the
 height rounded up to a row (725.76 um). The die adds a margin of
 10.08 um (21 sites) on the west and east and 11.34 um (three rows) on
 the south and north, and its notch edges stand the same margin outside
-the core's. The outline of the routed base is listed below, in die
-coordinates.
+the core's. The outline of the routed base of the rehearsal build is
+listed below, in die coordinates.
 
 .. include:: generated/outline.rst
 
 The rounding leaves the synthesized cells and macros at 61.8% of the
-core L. After routing, the placed cells without fill take
-2,582,042 um\ :sup:`2` (sign-off runs 4 and 5), which with the macros is
-68.6% of the L. Note that the sign-off's die area, core area and
-utilization figures (5,972,431 and 5,861,967 um\ :sup:`2`, 59.4%) are
-taken over the bounding boxes, and that the die bounding box stays
-within the locked 6,130,000 um\ :sup:`2`.
+core L. After placement the cells fill 64.0% of the L (floorplan check
+of the rehearsal build). After routing, the placed cells without fill
+take 2,575,675 um\ :sup:`2` (sign-off of the rehearsal build), which
+with the macros is 68.5% of the L. Note that the sign-off's die area,
+core area and utilization figures (5,969,797 and
+5,859,365 um\ :sup:`2`, 59.3%) are taken over the bounding boxes, and
+that the die bounding box stays within the locked
+6,130,000 um\ :sup:`2`.
 
 The die is the rectilinear L, which ``initialize_floorplan`` takes as a
 polygon, and routing, GDS and sign-off all run on it. The fallback of a
@@ -625,9 +654,9 @@ The strips are not fenced, because the placer keeps every region closed
 to other cells. Their cells follow their lanes and macro groups. Only
 the small stages below are fenced, each sized for its cells at a density
 of 0.55 and grown from one corner toward the core, and the placement
-density over the die is 0.72. The fences of the routed base are listed
-below, with the cells that each holds after routing, repair cells
-included. The output stage (``output_stage``) holds ``u_merger``,
+density over the die is 0.72. The fences of the routed base of the
+rehearsal build are listed below, with the cells that each holds after
+routing, repair cells and spares included. The output stage (``output_stage``) holds ``u_merger``,
 ``u_record_fifo`` and ``u_config`` at the notch's inside corner, no
 taller than the notch, the record output (``record_output``) holds
 ``u_record_output`` by the east pins, and ``apb`` holds ``u_apb_regs``
@@ -673,8 +702,8 @@ columns that far apart, against the rule of at least 40 um. Halos are 20
 um on every side but the channel side, which has 5 um. Macros are placed
 only in N or FS, on the 0.005 um manufacturing grid. The floorplan
 script finds each macro by instance name and places it by query from
-these numbers. The macros of the routed base are listed below, each by
-the wrapper that holds it as ``u_macro``.
+these numbers. The macros of the routed base of the rehearsal build are
+listed below, each by the wrapper that holds it as ``u_macro``.
 
 .. include:: generated/macros.rst
 
@@ -683,8 +712,8 @@ edge, just outside the halo, in the channel for the accumulators and
 above the 20 um halo for the label table and pixel list. The band is
 sized for its cells at the guide density, two rows at least. After the
 second global placement each read capture flop is set at the foot of
-its own data pin. The bands of the routed base are listed below, with
-the cells that each holds after routing.
+its own data pin. The bands of the routed base of the rehearsal build
+are listed below, with the cells that each holds after routing.
 
 .. include:: generated/bands.rst
 
@@ -703,8 +732,8 @@ Pins are placed by edge and in strip order. Each lane has 14 pins
 lane gap, and ``clk`` and ``rst_n`` stand in the gap of column 1 east of
 lane 1. The record bus has 64 data pins, ``rec_valid`` and
 ``rec_ready``, in the top 300 um of the east edge below the notch. The
-pins of the routed base are listed below, with positions of pin centres
-along the edge in die coordinates. The pitch varies within a group
+pins of the routed base of the rehearsal build are listed below, with
+positions of pin centres along the edge in die coordinates. The pitch varies within a group
 because every pin is set on a routing track.
 
 .. include:: generated/pins_base.rst
@@ -719,8 +748,15 @@ cycle register to register. For the late change, the record pins move to
 the north edge west of the notch, above the output stage, 21 Metal2
 tracks apart (Bauru-CLS Integration Notes, section 2.1). The record
 paths are repaired by buffering and sizing alone, and the late change
-adds no flops. Its script and disturbed-instance count are recorded in
-runs/2026-12-23_eco_revision.rst.
+adds no flops. Its script is recorded in
+runs/2026-12-23_eco_revision.rst. In the rehearsal build of release
+1.1 the late change's sign-off counts 281 cells added, removed, resized
+or moved, 0.19% of the revision's 147,142 placed cells, against the
+limit of 3%, and finds no change in the frozen ports, logic, clock tree,
+pins and outline. ``make eco-disturbed``, which counts against the
+base's own cells, did not run in that rehearsal, because ``make
+signoff`` stopped before it at the revision's equivalence proof, which
+ended without a verdict.
 
 6.5 Spare cells
 ---------------
@@ -766,9 +802,11 @@ other row at 10 um and adds a cluster wherever a place is farther than
 145 um from every cluster.
 
 Each grid point serves 2 x 140\ :sup:`2` = 39,200 um\ :sup:`2` of the
-L's 5.08 mm\ :sup:`2`, which gives 130 clusters, and the points on the
+L's 5.07 mm\ :sup:`2`, which gives 130 clusters, and the points on the
 core edges and those moved off macros bring the count to 149. The table
-below gives the routed layout's figures.
+below gives the figures of the rehearsal build of release 1.1, from the
+placement stage's log and the floorplan check, with the placed cells
+counted in its routed base.
 
 ============================================ ======================================
 Item                                         Value
@@ -777,8 +815,8 @@ Clusters                                     149 (3 at fence centres, 140 on the
                                              grid, 6 in holes)
 Clusters in fences                           14 output stage, 1 record output, 2 APB
 Spare cells                                  2,235
-Share of the placed cells                    1.5% (of 150,999, fill aside)
-Area                                         27,304 um\ :sup:`2` (0.54% of the L)
+Share of the placed cells                    1.5% (of 146,949, fill aside)
+Area                                         27,305 um\ :sup:`2` (0.54% of the L)
 Largest distance from a row place            147.0 um, against 150 um
 ============================================ ======================================
 
@@ -812,25 +850,25 @@ fence holds a cluster in its group.
 
 The sign-off's power analysis of the routed layout on the sustained
 workload (typical corner, 1.20 V and 25 C, ``clk`` at 6.4 ns) gives
-102.1 mW in sign-off runs 4 and 5, which judged the same layout. Its
-parts are listed below, beside those of run 3, which had no clock
-gate.
+102.5 mW on the rehearsal build of release 1.1. Its parts are listed
+below, beside those of sign-off run 3 of release 1.0, which had no
+clock gate.
 
-=============================== ========== ==========
-Group                           Run 3      Run 4
-=============================== ========== ==========
-Clock network                   53.8 mW    32.0 mW
-Sequential cells                122.5 mW   58.1 mW
-Combinational cells             6.7 mW     5.5 mW
-Macros                          6.5 mW     6.5 mW
-Total                           189.6 mW   102.1 mW
-=============================== ========== ==========
+=============================== =================== ===================
+Group                           Run 3, release 1.0  Rehearsal, 1.1
+=============================== =================== ===================
+Clock network                   53.8 mW             32.3 mW
+Sequential cells                122.5 mW            58.2 mW
+Combinational cells             6.7 mW              5.5 mW
+Macros                          6.5 mW              6.5 mW
+Total                           189.6 mW            102.5 mW
+=============================== =================== ===================
 
-The 357 clock gates hold 12,571 of the 20,801 flops (60%), and take
-46% off the workload's power. Internal power is 82.3 mW, switching
-power 19.8 mW and leakage 0.04 mW. The activity comes from a
+The 357 clock gates hold 12,571 of the 20,822 flops (60%), and take
+46% off the workload's power. Internal power is 82.7 mW, switching
+power 19.7 mW and leakage 0.04 mW. The activity comes from a
 simulation without cell delays, so glitch power is left out. Over the
-L of 5.077 mm\ :sup:`2` the block averages 20 mW/mm\ :sup:`2`. The
+L of 5.075 mm\ :sup:`2` the block averages 20 mW/mm\ :sup:`2`. The
 grid is sized for 100 mW/mm\ :sup:`2` everywhere.
 
 7.2 Grid
@@ -894,23 +932,22 @@ Via stack from Metal1 to TopMetal1           95 uA x 9 ohm                      
 Total to a cell                                                                            1.6 mV
 ============================================ ============================================= =========
 
-The sign-off's static analysis on the routed layout, at the workload's
-power and with those feed points, measured the drops below.
+The sign-off's static analysis of the rehearsal build of release 1.1,
+on the routed base at the workload's power and with those feed points,
+measured the drops below.
 
 ======= ================== ===============================================
 Rail    Worst drop         Place
 ======= ================== ===============================================
-VDD     1.76 mV (0.147%)   a clock buffer of tap 2 by the west edge,
-                           (21, 1,171 um)
-VSS     1.74 mV (0.145%)   a cell of strip 2 beside the column edge,
-                           (2,202, 313 um)
+VDD     2.07 mV (0.172%)   a row label flop of strip 0's labeler by the
+                           west edge, (18, 1,293 um)
+VSS     1.58 mV (0.132%)   a cell of strip 2 near the west side of
+                           column 2, (2,220, 291 um)
 ======= ================== ===============================================
 
-The figures are those of sign-off run 5 (runs/2026-12-23_closure.rst,
-section 5). Both rails stay well within the block's 1%. The uniform
-estimate above comes within 10% of the measured VDD drop but lies
-below it, so it is not a bound. The
-macros' internal drop is their own and is not counted.
+Both rails stay well within the block's 1%. The uniform estimate above
+lies 23% below the measured VDD drop, so it is not a bound. The macros'
+internal drop is their own and is not counted.
 
 8 Test
 ======
@@ -919,14 +956,15 @@ Every flop is a scan flop, ``sg13g2_sdfrbpq_1``. The flops are swapped
 after the floorplan and stitched by location after the first global
 placement, by a script in the flow. The 32 chains each hold flops of one
 clock domain. The ``apb_clk`` domain's 128 flops make one chain, and the
-``clk`` domain's 20,673 make 31 chains of 666 or 667. No chain ends on
+``clk`` domain's 20,694 make 31 chains of 667 or 668 (scan shift
+simulation of the rehearsal build of release 1.1). No chain ends on
 the first stage of a synchronizer.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the wrapper
 ``cls_clock_gate``, with the test enable on ``test_mode``, so every gate
 is open in test mode. The reset synchronizers pass their reset pins
 through in ``test_mode``. In shift mode the tester drives both clocks at
-25 MHz and holds both resets released, so a full load takes 667 cycles
+25 MHz and holds both resets released, so a full load takes 668 cycles
 (26.7 us).
 
 The 12 macros are not covered by scan. Their BIST ports are tied off,
@@ -939,32 +977,35 @@ routed netlist.
 
 The plan's figures were estimated for six strips before any netlist
 existed. The measured figures below are for three strips, from the
-routed layout of sign-off run 5 (runs/2026-12-23_closure.rst, section
-5) unless the source says otherwise. The
-macro figures come from the kit's characterized Liberty views at three
-corners and are not abstract models.
+rehearsal build of release 1.1 (runs/2026-12-24_release_1_1.rst,
+section 4) unless the source says otherwise. The macro figures come
+from the kit's characterized Liberty views at three corners and are not
+abstract models.
 
 ====================== ================================ ==================================== ========================================
 Figure                 Estimate (six strips)            Measured (three strips)              Source
 ====================== ================================ ==================================== ========================================
-Cells                  106,000                          120,699 synthesized, 147,980 placed  sign-off
-Registers              23,000                           20,801                               sign-off
-Cell area              2.25 mm\ :sup:`2`                2.241 mm\ :sup:`2` synthesized,      floorplan stage, sign-off
-                                                        2.582 mm\ :sup:`2` routed
+Cells                  106,000                          120,646 synthesized, 146,949 placed  sign-off
+Registers              23,000                           20,822                               sign-off
+Cell area              2.25 mm\ :sup:`2`                2.238 mm\ :sup:`2` synthesized,      floorplan stage, sign-off
+                                                        2.576 mm\ :sup:`2` routed
 Outline                3,680 um by 2,046 um             core bounding box of section 5.3     outline table, routed base
-Utilization over the L 62%                              61.8% synthesized, 68.6% routed      floorplan stage, sign-off
-Macro read margins     0.13 to 0.47 ns, no wire         +0.18 to +0.46 ns, placement wires   Run record: clock trunk and trees below
-                                                                                             taps, section 4
-Insertion delay        about 2.3 ns                     2.96 ns at most                      clock tree report, slow corner, runs 4
-                                                                                             and 5 layout
-Skew                   at most 0.6 ns                   0.43 ns                              clock tree report, slow corner, runs 4
-                                                                                             and 5 layout
-Setup slack            at least 0 ns                    +0.091 ns                            sign-off, slow corner
-Power                  318 mW bound, 170 mW workload    102.1 mW workload                    sign-off power
-Static drop            1.7 mV                           1.76 mV (VDD), 1.74 mV (VSS)         sign-off static drop
+Utilization over the L 62%                              61.8% synthesized, 64.0% placed,     floorplan stage, floorplan check,
+                                                        68.5% routed                         sign-off
+Macro read margins     0.13 to 0.47 ns, no wire         +0.18 to +0.46 ns, placement wires,  Run record: clock trunk and trees below
+                                                        release 1.0 layout                   taps, section 4
+Insertion delay        about 2.3 ns                     2.694 ns at most                     clock tree report, slow corner
+Skew                   at most 0.6 ns                   0.362 ns                             clock tree report, slow corner
+Setup slack            at least 0 ns                    +0.112 ns                            sign-off, slow corner
+Recovery slack         at least 0 ns                    +0.911 ns                            sign-off, slow corner
+Hold slack             at least 0 ns                    +0.102 ns                            sign-off, fast corner
+Power                  318 mW bound, 170 mW workload    102.5 mW workload                    sign-off power
+Static drop            1.7 mV                           2.07 mV (VDD), 1.58 mV (VSS)         sign-off static drop
 ====================== ================================ ==================================== ========================================
 
 Every endpoint meets timing in both modes at every corner. Routing
-used Metal2 to Metal5 with 7.96 m of wire and left no router violation,
-and DRC and LVS are clean in sign-off run 5. The macro read margins have
-not been reported per macro on the routed layout.
+used Metal2 to Metal5 with 7.80 m of wire and left no router violation,
+and DRC and LVS are clean in the rehearsal's sign-off. The macro read
+margins were last measured per macro on the placed layout of release
+1.0, and neither that run nor the rehearsal reported them per macro on
+a routed layout.
