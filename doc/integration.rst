@@ -34,7 +34,9 @@ Macros                12 kit SRAMs inside the block, none exposed
 ===================== =============================================================
 
 The outline of the delivered layout is given below in the block's
-coordinates. The late change keeps it.
+coordinates, as built by the rehearsal build of release 1.1
+(runs/2026-12-24_release_1_1.rst, section 4). The late change keeps
+it.
 
 .. include:: generated/outline.rst
 
@@ -53,7 +55,7 @@ In the pin tables, scan and test covers ``scan_en``, ``test_mode``,
 ``scan_in`` and ``scan_out``, and APB3 covers every ``apb_`` port, its
 clock and reset included. The pins of the base revision are listed
 below by edge, with positions of pin centres along the edge in the
-block's coordinates.
+block's coordinates, from the routed base of the rehearsal build.
 
 .. include:: generated/pins_base.rst
 
@@ -69,7 +71,8 @@ west of the notch and above the output stage. Its 66 pins are on
 Metal2, as the other pins of a horizontal edge are, and 21 Metal2
 tracks apart. Each pin's outer edge lies on the die's north edge. Every
 other pin stays where the base revision has it, as the revision's pin
-table below shows.
+table below shows, from the late change layout of the rehearsal
+build.
 
 .. include:: generated/pins_eco.rst
 
@@ -161,8 +164,11 @@ APB3 outputs    apb_clk   output    11 ns                11 ns
 
 The minimum delay of every port is 0 ns. The scan ports are timed in
 shift mode only. The tables below are generated from the routed views
-of both revisions by ``make port-loads``, and ``make port-loads-check``
-fails when they no longer match the layout.
+of both revisions of the rehearsal build of release 1.1 by ``make
+port-loads``, and ``make port-loads-check`` fails when they no longer
+match the layout. Note that ``test_mode`` presents 204.2 fF, mostly the
+wire to the three buffers that it drives inside the block, against
+23.6 fF in release 1.0.
 
 .. include:: generated/port_loads.rst
 
@@ -210,26 +216,28 @@ measured figures are listed below.
 =============================== ==============================================
 Figure                          Value
 =============================== ==============================================
-Power on the sustained workload 102.1 mW (clock network 32.0 mW), typical
-                                corner, 1.20 V and 25 C, sign-off run 5
-Static drop, VDD                1.76 mV (0.147%), sign-off run 5
-Static drop, VSS                1.74 mV (0.145%), sign-off run 5
+Power on the sustained workload 102.5 mW (clock network 32.3 mW), typical
+                                corner, 1.20 V and 25 C
+Static drop, VDD                2.07 mV (0.172%)
+Static drop, VSS                1.58 mV (0.132%)
 =============================== ==============================================
 
-The power comes from the routed layout with the sustained workload's
-activity, which was simulated without cell delays, so glitch power is
-left out. The drops are static, with ideal supplies at the crossings
-above. Sign-off run 5 is recorded in runs/2026-12-23_closure.rst
-(section 5).
+The figures come from the sign-off of the base revision in the
+rehearsal build of release 1.1 (runs/2026-12-24_release_1_1.rst,
+section 4). The power comes from the routed layout with the sustained
+workload's activity, which was simulated without cell delays, so glitch
+power is left out. The drops are static, with ideal supplies at the
+crossings above.
 
 8 Scan and test mode
 ====================
 
 The block has 32 scan chains (``scan_in[31:0]`` and ``scan_out[31:0]``)
-of 20,801 flops, each chain of one clock domain and at most 667 flops.
+of 20,822 flops, each chain of one clock domain and at most 668 flops.
 One chain holds the ``apb_clk`` domain's 128 flops and the other 31 the
-``clk`` domain's 20,673. The chain of each port and its length are
-delivered with the netlist. The SRAM
+``clk`` domain's 20,694 (scan shift simulation of the rehearsal build
+of release 1.1). The chain of each port and its length are delivered
+with the netlist. The SRAM
 macros are not covered by scan.
 
 A test uses the following sequence.
@@ -329,9 +337,11 @@ them.
 and its early and late output delays with flat timing of the routed
 block at the same corner, on the same SPEF and constraints, with an
 output load of 10 fF. Every arc must agree within 20 ps, which is
-twice the largest difference seen on the routed block and less than
-half of the 50 ps hold uncertainty of ``clk``. A slow model written on
-the typical SPEF misses by up to 0.32 ns and fails it.
+twice the largest difference seen on the routed block of release 1.0
+and less than half of the 50 ps hold uncertainty of ``clk``. On the
+base of the rehearsal build of release 1.1 the largest difference is
+4.8 ps, at the slow corner. In release 1.0 a slow model written on the
+typical SPEF missed by up to 0.32 ns and failed the check.
 
 The block is not filled. Metal fill and the density rules of every
 layer are left to the top level, which fills the block's area together

@@ -94,9 +94,11 @@ Offset            Name               Access Reset      Content
 bits 7:0. The revision changes with every metal-only revision of the
 layout. Each revision bit is wired to one cell of a tie-high and
 tie-low pair that both stay in the layout, so that a metal-only change
-can set any bit by wiring alone. The revisions of this release read the
-values below. The late change revision reads the base's value, because
-it is proved equivalent to the base at the ports.
+can set any bit by wiring alone. Both layouts of the rehearsal build of
+release 1.1 hold all 16 tie cells of the eight bits. The revisions of
+this release read the values below. The late change revision reads the
+base's value, because it is proved equivalent to the base at the
+ports.
 
 ================= ============================== ============
 Revision          Layout                         ``ID``

@@ -24,8 +24,9 @@ the APB clock ``apb_clk`` at 40 MHz, asynchronous to it. The top module
 is ``bauru_cls``. Its parameter ``STRIPS`` (3 to 6) gives the number of
 strips. It is set to 3, which reads columns 0 to 383 of the tile, because
 three strips come nearest to the planned size of the block (about
-132,000 synthesized cells at three strips, 259,000 at six). Figures below
-are per strip unless they say otherwise.
+132,000 synthesized cells at three strips and 259,000 at six in the
+first synthesis). Figures below are per strip unless they say
+otherwise.
 
 2 Function
 ==========
@@ -431,8 +432,9 @@ Pixel-list join entry       clk      16      24    join written to that entry
 Pixel list read capture     clk      30      3     read of the pixel list
 =========================== ======== ======= ===== ==========================================
 
-At three strips the 357 gates serve 12,571 of the block's 20,801 flops
-(60.4%).
+At three strips the 357 gates serve 12,571 of the block's 20,822 flops
+(60.4%), counted in the routed netlist of the rehearsal build of
+release 1.1.
 
 The test enable of every gate is ``test_mode``, not ``scan_en``.
 ``test_mode`` is static for a whole test session, so every gate is open
