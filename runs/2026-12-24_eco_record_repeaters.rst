@@ -157,8 +157,42 @@ copy by 0.1 ns, failed as it must.
 =============
 
 The routing, clocks, DRC, LVS, drop and power groups of sign-off were
-not run on the new layout, nor the scan shift and four-state runs on
-its netlist. Attempt 1 was not timed on its register paths. All runs
-are on the base of release 1.0, and the base of release 1.1 will bring
-new reset stages, spare cells and clock tree, which the script finds
-by query and holds.
+not run on the layouts of sections 3 and 4, nor the scan shift and
+four-state runs on their netlists. Attempt 1 was not timed on its
+register paths. The attempts were all built on the base of release
+1.0. The whole sign-off of the revision on the base of release 1.1 is
+in section 7.
+
+7 On the base of release 1.1
+============================
+
+The same script built the revision on the base of release 1.1, with the
+reset stages, spare cells and new clock tree, in the rehearsal of
+release 1.1 (runs/2026-12-24_release_1_1.rst, section 4). It placed 179
+repeaters on 245 nets and kept the spare cells and every other base
+cell held. The figures are listed below, sign-off's for the slack and
+disturbed rows, ``make eco-timing`` for the port budgets and ``make
+port-loads`` for the pin transition.
+
+=============================== ============= =============
+Figure                          Base 1.1      Late change
+=============================== ============= =============
+Setup, register paths           +0.112 ns     +0.112 ns
+Recovery                        +0.911 ns     +0.916 ns
+Hold                            +0.102 ns     +0.100 ns
+Record output budget (3.5 ns)   +1.358 ns     +0.502 ns
+``rec_ready`` budget (3.5 ns)   +0.474 ns     +0.268 ns
+Record pin transition           0.257 ns      0.268 ns
+Disturbed cells                 n/a           281 (0.19%)
+=============================== ============= =============
+
+The revision's worst setup path is the base's own, the read capture
+``g_strip[0].u_strip.u_resolver.u_label_ram.rd_data[15]`` to
+``link_last_data[15]``, so the revision keeps the base's setup slack.
+Both aims of the review are met on this base: no record pin sees more
+than 0.6 ns of transition, and setup stays within 20 ps of the base's.
+The disturbed count is 193 added, 61 resized and 27 moved cells.
+``make eco-equivalence`` proved the revision equal to the base register
+by register once the job allowed the reset stages' cancelling test
+bypass (tools/tools.mk), and its bad case failed as it must.
+
