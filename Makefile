@@ -57,7 +57,7 @@ KEY_eco       = $(KEY_route) $(call hash_files,flow/eco.tcl tools/hooks/routed_r
 
 STAGES        = synth floorplan pdn scan place cts grt route eco
 
-.PHONY: all $(STAGES) gds power-sources power-sources-check power-sources-check-bad clock-report clock-report-bad scan-shift scan-shift-bad four-state four-state-bad model bench check-floorplan check-floorplan-bad early equivalence tools-check signoff ci ci-checks picture doc-picture report clean FORCE
+.PHONY: all $(STAGES) gds power-sources power-sources-check power-sources-check-bad clock-report clock-report-bad scan-shift scan-shift-bad four-state four-state-bad mutant-proofs mutant-proofs-bad model bench check-floorplan check-floorplan-bad early equivalence tools-check signoff ci ci-checks picture doc-picture report clean FORCE
 
 all: place
 
@@ -287,6 +287,35 @@ four-state-bad:
 	grep -q '^output rec_valid .*unknown' $(LOGS)/four_state_bad.log
 	@echo "four-state-bad: failed as expected"
 
+# --------------------------------------------------------------------
+# Mutant proofs
+# --------------------------------------------------------------------
+
+# Survivors of the mutant draw that no port shows are proved equal at
+# the ports of the module that holds them, which is enough for the
+# block's ports. The label table's proof reads a behavioral model of
+# its macro on both sides. The labeler's proof needs an invariant,
+# because the mutant differs in registers that no output reads.
+LABEL_MODEL     = tests/proofs/RM_IHPSG13_2P_256x16_c2_bm_bist.sv
+LABEL_PROOF     = -t cls_resolver -m $(LABEL_MODEL) -k test_mode=0
+LABELER_PROOF   = -t cls_labeler -i tests/proofs/labeler_empty_flags.svh -r late_valid,row_flag,nw_flag
+
+mutant-proofs:
+	scripts/mutant_proof.sh -p tests/cases/label_parent_bit0_low.patch $(LABEL_PROOF)
+	scripts/mutant_proof.sh -p tests/cases/labeler_continuation_relabel.patch $(LABELER_PROOF)
+
+# A label table tail bit and a fold at every continuation pixel reach
+# the ports, and each proof must find the difference.
+mutant-proofs-bad:
+	mkdir -p $(LOGS)
+	status=0; scripts/mutant_proof.sh -p tests/cases/label_tail_bit0_low.patch $(LABEL_PROOF) \
+	  > $(LOGS)/mutant_proof_bad_tail.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -q '^MUTANT PROOF FAIL label_tail_bit0_low: cls_resolver differs' $(LOGS)/mutant_proof_bad_tail.log
+	status=0; scripts/mutant_proof.sh -p tests/cases/labeler_fold_always.patch $(LABELER_PROOF) \
+	  > $(LOGS)/mutant_proof_bad_fold.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -q '^MUTANT PROOF FAIL labeler_fold_always: cls_labeler differs' $(LOGS)/mutant_proof_bad_fold.log
+	@echo "mutant-proofs-bad: failed as expected"
+
 tools-check:
 	@for tool in signoff $(TOOL_COMMANDS); do \
 	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
@@ -330,6 +359,8 @@ ci-checks:
 	mkdir -p $(LOGS)
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,coverage
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only mutants
+	$(MAKE) mutant-proofs
+	$(MAKE) mutant-proofs-bad
 	$(PYTHON) -m unittest discover -s model
 	$(MAKE) eco
 	$(MAKE) early
