@@ -492,6 +492,16 @@ above take the joins of events already issued and no event waits while
 pixels are dropped. The order and content of the events are the same
 whatever the join load.
 
+Because every label read is a root, no output depends on the parent
+field of the label table. Only the chain tail is used. The table keeps
+the field for two reasons. The requirements fix the label table as a
+256x16 macro that holds the union-find parent pointers. The field is
+also the reference of the resolver's check in simulation that every
+read returns the label's own number, which shows at once a replacement
+that the labeler missed, before it can merge two clusters wrongly. A
+fault in the parent field is therefore seen by that check only, and
+never at the ports.
+
 5 Labeler row register
 ======================
 
