@@ -101,6 +101,7 @@ class Case:
     thresholds: list
     frames: list
     flags: int = 0
+    isolated: bool = False
 
 
 @dataclass
@@ -358,6 +359,84 @@ def zigzag_isolated(cluster, active):
 
 
 # ====================================================================
+# Pixel-list entries of one cluster
+# ====================================================================
+
+def stored_entries(cluster):
+    # Entries that a cluster stores under the lower bound of section 2.7,
+    # when no other cluster shares its rows. The bound at a pixel counts
+    # the run's pixels before it, one for each label folded into the run
+    # so far and one for a label kept from earlier in the row. Runs are
+    # followed in raster order with the window of the labeler: N, else
+    # NW and NE, at a run start, and NE at each later pixel.
+    if cluster.size <= SPLIT_MAX:
+        return cluster.size
+    spots = {(row, col) for row, col, _ in cluster.pixels}
+    parent = {}
+
+    def root(spot):
+        while parent[spot] != spot:
+            parent[spot] = parent[parent[spot]]
+            spot = parent[spot]
+        return spot
+
+    def join(first, second):
+        parent[root(first)] = root(second)
+
+    def above(row, col):
+        spot = (row - 1, col)
+        return root(spot) if spot in parent else None
+
+    stored = 0
+    completed = 0
+    for row in sorted({row for row, _ in spots}):
+        cols = sorted(col for r, col in spots if r == row)
+        runs = []
+        for col in cols:
+            if runs and col == runs[-1][-1] + 1:
+                runs[-1].append(col)
+            else:
+                runs.append([col])
+        current = set()
+        for run in runs:
+            # The resolver's own count reaches the labeler a few cycles
+            # late, so a cluster that has 32 pixels before a run starts
+            # has no exact outcome.
+            if completed >= SPLIT_MAX:
+                raise ValueError(f"cluster at {cluster.last} reaches {SPLIT_MAX} pixels before its last run")
+            start = run[0]
+            north = above(row, start)
+            side_a = north if north is not None else (above(row, start - 1) if start > 0 else None)
+            side_b = None if north is not None or start == LANE_COLS - 1 else above(row, start + 1)
+            if side_a is None or side_b == side_a:
+                side_a, side_b = (side_b if side_a is None else side_a), None
+            current_roots = {root(spot) for spot in current}
+            kept = side_a in current_roots or side_b in current_roots
+            label = side_a if side_a in current_roots else side_b if kept else None
+            folds = sum(1 for side in (side_a, side_b) if side is not None and side != label)
+
+            bound = int(kept) + folds
+            parent[(row, start)] = (row, start)
+            for side in (side_a, side_b):
+                if side is not None:
+                    join(side, (row, start))
+            for index, col in enumerate(run):
+                if index:
+                    parent[(row, col)] = (row, col)
+                    join((row, col), (row, start))
+                    east = above(row, col + 1) if col < LANE_COLS - 1 else None
+                    if east is not None and east != root((row, start)):
+                        bound += 1
+                        join(east, (row, start))
+                if bound < SPLIT_MAX:
+                    stored += 1
+                bound += 1
+                current.add((row, col))
+            completed += len(run)
+    return stored
+
+
+# ====================================================================
 # One frame of one strip
 # ====================================================================
 
@@ -392,6 +471,7 @@ class _Strip:
         self.counters = [0] * COUNTERS
         self.accepted = 0
         self.cut_pending = False
+        self.most_stored = 0
 
 
 def run_case(case):
@@ -411,6 +491,8 @@ def run_case(case):
             values = list(state.counters)
             values[LIST_FREE] = LIST_ENTRIES
             values[LIST_MIN_FREE] = UNPREDICTED
+            if case.isolated and not drops_since_reset:
+                values[LIST_MIN_FREE] = LIST_ENTRIES - state.most_stored
             if core_reset_seen:
                 values[SAMPLES_DROPPED] = UNPREDICTED
             if drops_since_reset:
@@ -482,6 +564,9 @@ def run_case(case):
                 for value in cluster_records(cluster, strip, parity, bool(dropped)):
                     records.append(Expected(index, strip, last_pixel(cluster), value, marks))
                     strip_records += 1
+            if case.isolated:
+                stored = [stored_entries(cluster) for cluster in clusters]
+                state.most_stored = max([state.most_stored] + stored)
             counters[CLUSTERS] += len(clusters)
             counters[RECORDS] += strip_records
             records_out += strip_records
@@ -502,6 +587,7 @@ def run_case(case):
             for state in strips:
                 state.counters = [0] * COUNTERS
                 state.accepted = 0
+                state.most_stored = 0
                 state.cut_pending = False
         elif frame.flags & FLAG_LOSSY:
             # A frame that may only flag its records keeps the record counts

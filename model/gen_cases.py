@@ -331,6 +331,13 @@ def case_workload():
     return case, electrons
 
 
+def kept_label_run(rng):
+    # Row 0: a bar of 3. Row 1: one pixel under the bar's start, a gap,
+    # then a run of 39 from under the bar's end.
+    spots = [(0, 0), (0, 1), (0, 2), (1, 0)] + [(1, col) for col in range(2, 41)]
+    return {spot: rng.randint(THRESHOLD + 1, 900) for spot in spots}
+
+
 def case_latency():
     rng = random.Random(202)
     makers = [
@@ -352,11 +359,19 @@ def case_latency():
         col = 128 * strip + rng.randint(10, 120 - (max(cols) - min(cols))) - min(cols)
         canvas.place(shape, 8 * slot - min(rows), col)
 
+    # A 43-pixel cluster in every strip whose long run keeps the label of
+    # a pixel earlier in its row. The run stores 31 entries, because the
+    # kept label counts one pixel, so the cluster stores 35 and sets
+    # LIST_MIN_FREE, which only these clusters reach.
+    for strip in range(model.STRIPS):
+        canvas.place(kept_label_run(rng), 756, 128 * strip + 10)
+
     # Four pixels in rows 766 and 767 of every strip, in the last frame
     for strip in range(model.STRIPS):
         square_2x2 = {(0, 0): 900, (0, 1): 700, (1, 0): 650, (1, 1): 400}
         canvas.place(square_2x2, 766, 128 * strip + 40)
-    return Case("latency", [THRESHOLD] * model.STRIPS, [Frame(canvas.pixels, idle=100)])
+    return Case("latency", [THRESHOLD] * model.STRIPS, [Frame(canvas.pixels, idle=100)],
+                isolated=True)
 
 
 def random_traffic(rng, count, isolated=True, sizes=(1, 25), rows=(0, model.FRAME_ROWS)):

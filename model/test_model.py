@@ -401,6 +401,45 @@ class Frames(unittest.TestCase):
 
 
 # ====================================================================
+# Pixel-list entries
+# ====================================================================
+
+def cluster_of(spots):
+    return model.Cluster(sorted((row, col, 100) for row, col in spots))
+
+
+class StoredEntries(unittest.TestCase):
+
+    def test_small_cluster_stores_every_pixel(self):
+        spots = [(0, col) for col in range(10, 42)]
+        self.assertEqual(model.stored_entries(cluster_of(spots)), 32)
+
+    def test_long_run_stores_thirty_two(self):
+        spots = [(0, col) for col in range(10, 50)]
+        self.assertEqual(model.stored_entries(cluster_of(spots)), 32)
+
+    def test_kept_label_counts_one_pixel(self):
+        # Bar of 3, then a pixel under its start and a run of 39 that
+        # keeps the row's label: 3 + 1 + 31 entries
+        spots = [(0, 10), (0, 11), (0, 12), (1, 10)] + [(1, col) for col in range(12, 51)]
+        self.assertEqual(model.stored_entries(cluster_of(spots)), 35)
+
+    def test_fold_counts_one_pixel(self):
+        # A run of 36 under a single pixel folds its label at the start
+        spots = [(0, 10)] + [(1, col) for col in range(10, 46)]
+        self.assertEqual(model.stored_entries(cluster_of(spots)), 1 + 31)
+
+    def test_latency_case_predicts_list_min_free(self):
+        result = model.run_case(gen_cases.case_latency())
+        self.assertEqual([values[model.LIST_MIN_FREE] for values in result.counters], [221] * model.STRIPS)
+
+    def test_early_count_of_32_is_refused(self):
+        spots = [(0, col) for col in range(10, 45)] + [(1, 10)] + [(1, col) for col in range(12, 20)]
+        with self.assertRaises(ValueError):
+            model.stored_entries(cluster_of(spots))
+
+
+# ====================================================================
 # Zigzags under a full join queue
 # ====================================================================
 
