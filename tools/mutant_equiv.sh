@@ -5,7 +5,9 @@
 # ====================================================================
 
 # Called as: mutant_equiv.sh DIR TOP GOLDEN_FILES CANDIDATE_FILES LIB...
-# MUTANT_CONSTANTS may hold inputs held constant, as NAME=VALUE words.
+# MUTANT_CONSTANTS may hold inputs held constant, as NAME=VALUE words,
+# and MUTANT_CLOCKS and MUTANT_RESETS the clocks and active-low resets
+# (clk and rst_n by default).
 # Exits with the checker's status: 0 equal, 1 different, 2 no answer.
 set -u -o pipefail
 dir=$(realpath "$1")
@@ -37,7 +39,20 @@ constants=""
 for pair in ${MUTANT_CONSTANTS:-}; do
   constants+="${constants:+, }${pair%%=*}: ${pair#*=}"
 done
+clocks=""
+for clock in ${MUTANT_CLOCKS:-clk}; do
+  clocks+="${clocks:+, }'$clock'"
+done
+resets=""
+for reset in ${MUTANT_RESETS:-rst_n}; do
+  resets+="${resets:+, }$reset: 0"
+done
 lib_list=$(printf "'%s', " "$@")
+
+# Clocks that are asynchronous to each other turn the pulse rule off,
+# as in the netlist proof, and crossings are left to sign-off.
+control_rule=""
+[ "$clocks" = "${clocks%%,*}" ] || control_rule="control_rule: off"
 
 # Registers are free, since the mutant may hold other values in them
 # than the original does.
@@ -51,9 +66,10 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [$clocks]
+$control_rule
 constants: {$constants}
-reset: {rst_n: 0}
+reset: {$resets}
 reset_cycles: 4
 hints: ['in/stages']
 threads: $threads
