@@ -5,6 +5,7 @@
 # ====================================================================
 
 import argparse
+import re
 import sys
 
 
@@ -25,6 +26,15 @@ def read_ports(path, module):
                 direction = "input" if "input" in words else "output"
                 ports.append((words[-1].lstrip("\\"), width, direction))
     return ports
+
+
+def local(name):
+    # Flattened registers carry dots and brackets in their names
+    return re.sub(r"[^A-Za-z0-9_]", "_", name)
+
+
+def pin(name):
+    return name if local(name) == name else f"\\{name} "
 
 
 def main():
@@ -50,33 +60,35 @@ def main():
 
     inputs = [(name, width) for name, width, direction in exposed if direction == "input"]
     outputs = [(name, width) for name, width, direction in exposed if direction == "output"]
+    if len({local(name) for name, _, _ in exposed}) != len(exposed):
+        sys.exit("mutant_miter: two ports share one local name")
     if args.ports_only:
         compared = [name for name, _ in outputs if name in original]
     else:
         compared = [name for name, _ in outputs if name not in relaxed]
 
     lines = ["module mutant_miter ("]
-    lines.append(",\n".join(f"  input logic [{width - 1}:0] {name}" for name, width in inputs))
+    lines.append(",\n".join(f"  input logic [{width - 1}:0] {local(name)}" for name, width in inputs))
     lines.append(");")
     lines.append("")
 
     for side in ("gold", "gate"):
         for name, width in outputs:
-            lines.append(f"  logic [{width - 1}:0] {side}_{name};")
+            lines.append(f"  logic [{width - 1}:0] {side}_{local(name)};")
         lines.append("")
 
     for side in ("gold", "gate"):
-        pins = [f".{name}({name})" for name, _ in inputs]
-        pins += [f".{name}({side}_{name})" for name, _ in outputs]
+        pins = [f".{pin(name)}({local(name)})" for name, _ in inputs]
+        pins += [f".{pin(name)}({side}_{local(name)})" for name, _ in outputs]
         lines.append(f"  {side} u_{side} (")
-        lines.append(",\n".join("    " + pin for pin in pins))
+        lines.append(",\n".join("    " + entry for entry in pins))
         lines.append("  );")
         lines.append("")
 
     # Outputs, then registers
     lines.append("  always_comb begin")
     for name in sorted(compared, key=lambda name: name not in original):
-        lines.append(f"    assert (gold_{name} == gate_{name});")
+        lines.append(f"    assert (gold_{local(name)} == gate_{local(name)});")
     lines.append("  end")
 
     if args.invariant and not args.ports_only:

@@ -9,11 +9,13 @@ set -u -o pipefail
 usage() {
   cat <<EOF
 usage: scripts/mutant_proof.sh -p PATCH -t TOP [-m MODEL]... [-k NAME=VALUE]...
-                               [-i INVARIANT -r NAMES] [-o DIR]
+                               [-c NAMES] [-z NAMES] [-i INVARIANT -r NAMES] [-o DIR]
   -p PATCH       the mutation, a patch against rtl/
   -t TOP         module whose outputs are compared
   -m MODEL       behavioral model of a macro, read on both sides
   -k NAME=VALUE  input held constant (equivalence checker only)
+  -c NAMES       clocks, space separated (default clk)
+  -z NAMES       active-low resets, space separated (default rst_n)
   -i INVARIANT   prove by induction with these further assertions,
                  instead of with the equivalence checker
   -r NAMES       registers that may differ, comma separated (with -i)
@@ -31,12 +33,16 @@ constants=()
 invariant=""
 relax=""
 build=""
-while getopts "p:t:m:k:i:r:o:h" option; do
+clocks="clk"
+resets="rst_n"
+while getopts "p:t:m:k:c:z:i:r:o:h" option; do
   case $option in
     p) patch_file=$(realpath -m "$OPTARG") ;;
     t) top=$OPTARG ;;
     m) models+=("$(realpath -m "$OPTARG")") ;;
     k) constants+=("$OPTARG") ;;
+    c) clocks=$OPTARG ;;
+    z) resets=$OPTARG ;;
     i) invariant=$(realpath -m "$OPTARG") ;;
     r) relax=$OPTARG ;;
     o) build=$OPTARG ;;
@@ -103,7 +109,7 @@ if [ -z "$invariant" ]; then
   equiv_hook=${MUTANT_EQUIV_HOOK:-$root/tools/mutant_equiv.sh}
   [ -x "$equiv_hook" ] || fail "no equivalence hook $equiv_hook"
   rm -rf "$build/equivalence"
-  verdict=$(MUTANT_CONSTANTS="${constants[*]}" MUTANT_WALL=$limit_s \
+  verdict=$(MUTANT_CONSTANTS="${constants[*]}" MUTANT_CLOCKS=$clocks MUTANT_RESETS=$resets MUTANT_WALL=$limit_s \
     "$equiv_hook" "$build/equivalence" "$top" "$build/golden.f" "$build/candidate.f" "${libs[@]}")
   status=$?
   case $status in
@@ -118,11 +124,13 @@ fi
 # --------------------------------------------------------------------
 
 # Each side is read with its assertions left out, as in the mutant
-# draw, and its registers are made outputs so that the invariant can
-# name them. Registers start at zero, and the reset is a free input.
+# draw, and flattened. Its registers are made outputs so that the
+# invariant can name them, with dots and brackets as underscores.
+# Registers start at zero, and the reset is a free input.
 for tool in yosys yosys-abc; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
+[ "$clocks" = clk ] && [ "$resets" = rst_n ] || fail "induction takes the clock clk and the reset rst_n alone"
 induction=$build/induction
 rm -rf "$induction"
 mkdir -p "$induction"
@@ -130,6 +138,7 @@ mkdir -p "$induction"
 {
   echo "read_slang --top $top --ignore-assertions $(tr '\n' ' ' < "$build/golden.f")"
   echo "prep -top $top"
+  echo "flatten"
   echo "write_rtlil $induction/ports.il"
   echo "expose -dff"
   echo "rename $top gold"
@@ -137,6 +146,7 @@ mkdir -p "$induction"
   echo "design -reset"
   echo "read_slang --top $top --ignore-assertions $(tr '\n' ' ' < "$build/candidate.f")"
   echo "prep -top $top"
+  echo "flatten"
   echo "expose -dff"
   echo "rename $top gate"
   echo "write_rtlil $induction/gate.il"
@@ -145,7 +155,9 @@ yosys -q -l "$induction/sides.log" "$induction/sides.ys" > /dev/null 2>&1 \
   || fail "sides not read, see $induction/sides.log"
 
 # A miter of the two sides, written as AIGER for ABC's sequential
-# proof. Undefined values are set to zero alike on both sides.
+# proof. Memories start at zero like the registers, and undriven or
+# undefined values are set to zero alike on both sides, since a free
+# value of its own on each side would make them differ.
 prove() {
   local miter=$1
   shift
@@ -159,12 +171,12 @@ hierarchy -top mutant_miter
 proc
 flatten
 async2sync
+memory_map -formal
 setundef -init -zero
-setundef -undriven -anyseq
+setundef -undriven -zero
 opt -full
 techmap
 opt -fast
-memory_map -formal
 formalff -clk2ff -ff2anyinit
 simplemap
 dffunmap
