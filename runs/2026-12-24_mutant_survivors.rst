@@ -235,10 +235,13 @@ comparison of ``cls_peak_split`` gave no answer in 600 s
 (``INCONCLUSIVE (exit 2)`` at 554 s), nor in 900 s with
 ``unset_registers: chosen_after_reset``. The miter of the unit and its
 mutant, with its clock gates taken as enables, was undecided by ABC
-after 194 s. An invariant at the unit's ports would also need the pixel
-list's grant rule, because the walk grant is a free input there, and a
+after 194 s. At the unit's ports the walk grant is a free input, and a
 grant without a request can insert a pixel during the sweep and start
-it again.
+it again. A last attempt therefore assumed the pixel list's grant rule
+(a grant only with a request) and gave an invariant of the sweep (turn
+order, walked count, reads in flight). ABC was still undecided after
+335 s, with most registers of the two sides not matched, and the files
+of that attempt were not kept.
 
 6 Not run
 =========
