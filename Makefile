@@ -338,6 +338,7 @@ bench:
 signoff: $(B)/$(DESIGN_NAME).gds
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) scan-shift scan-shift-bad four-state four-state-bad check-floorplan check-floorplan-bad clock-report-bad
+	$(MAKE) mutant-proofs mutant-proofs-bad
 	$(MAKE) clock-report || $(call listed_miss,clock-skew)
 	$(MAKE) equivalence EQUIV_STAGE=$(FINAL_STAGE)
 	$(MAKE) handoff check-views check-views-bad

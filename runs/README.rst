@@ -35,6 +35,7 @@ closure, one corner round     sign-off  +0.059    0.00         +0.10     0      
 closure, join queue of 16     eco       -0.12     -0.12        +0.10     0        0     n/a
 closure, test_mode freed      grt       -1.01     -75.0        +0.10     n/a      n/a   n/a
 closure, run 5 layout         sign-off  +0.091    0.00         +0.098    0        0     3.481
+release_1_1, rehearsal       sign-off  +0.112    0.00         +0.102    0        0     3.474
 ============================= ========= ========= ============ ========= ======== ===== ===========
 
 The worst setup slack of the final placement is +0.08 ns and that after
@@ -42,5 +43,7 @@ the clock tree +0.18 ns. The routed rows are timed after extraction,
 the first with nominal capacitance and the sign-off rows with 1.12
 times it, as sign-off does, and hold is at the fast corner. Their area
 is the placed cells and macros. The RTL freeze is recorded in
-2026-12-23_rtl_freeze.rst. Hold before the clock tree is read with ideal
+2026-12-23_rtl_freeze.rst. From release 1.1 the WNS column gives the
+worst setup slack of register data paths, and the worst recovery slack
+is given in the run's record (+0.911 ns in the rehearsal). Hold before the clock tree is read with ideal
 clocks and is repaired in the clock tree stage.
