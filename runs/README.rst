@@ -39,11 +39,12 @@ release_1_1, rehearsal       sign-off  +0.112    0.00         +0.102    0       
 ============================= ========= ========= ============ ========= ======== ===== ===========
 
 The worst setup slack of the final placement is +0.08 ns and that after
-the clock tree +0.18 ns. The routed rows are timed after extraction,
-the first with nominal capacitance and the sign-off rows with 1.12
-times it, as sign-off does, and hold is at the fast corner. Their area
-is the placed cells and macros. The RTL freeze is recorded in
+the clock tree +0.18 ns. The routed rows are timed after extraction, the
+first with nominal capacitance and the sign-off rows with 1.12 times it,
+as sign-off does, and hold is at the fast corner. Their area is the
+placed cells and macros. The RTL freeze is recorded in
 2026-12-23_rtl_freeze.rst. From release 1.1 the WNS column gives the
 worst setup slack of register data paths, and the worst recovery slack
-is given in the run's record (+0.911 ns in the rehearsal). Hold before the clock tree is read with ideal
-clocks and is repaired in the clock tree stage.
+is given in the run's record (+0.911 ns in the rehearsal). Hold before
+the clock tree is read with ideal clocks and is repaired in the clock
+tree stage.
