@@ -127,7 +127,7 @@ Mutants caught, all and control     26 of 30, 18 of 20     27 of 30, 18 of 20
 =========
 
 The kit's own DRC rule tables and its maximal deck were not run on the
-GDS of release 1.1. ``.ci/run`` ran on a clean clone of commit bee9ece
-with an empty home folder and passed in 33 minutes. That commit precedes the merge of the
-mutant proofs, which CI now also runs, and no CI run was made on the
-release commit itself.
+GDS of release 1.1. ``.ci/run`` ran on clean clones with an empty home
+folder and passed twice, on commit bee9ece in 33 minutes and on the
+declaring commit 10c25ad, which adds the mutant proofs to CI, in 37
+minutes.
