@@ -414,7 +414,7 @@ itself where its fanout allows, or through a cell of their own beside
 the net's driver, of the same kind and on the same parent net. Each
 trial is timed with the macro on it, because the macro's own wire and
 pins slowed a net by up to 0.1 ns. The latest trial that keeps the
-macro 0.04 ns (``CTS_MACRO_LEAD``) ahead of its earliest capture flop
+macro 0.04 ns (``CTS_MACRO_ADVANCE``) ahead of its earliest capture flop
 is kept, because routing delayed the macros by that much on average
 against their capture flops, and the read path has no other margin. A
 macro is never clocked by a gated net. In the rehearsal build the

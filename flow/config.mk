@@ -139,6 +139,6 @@ export CTS_PAD_CELLS      = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 
 # Macros are clocked this far ahead of their read data capture flops,
 # the mean by which routing delayed them against those flops.
-export CTS_MACRO_LEAD     = 0.04
+export CTS_MACRO_ADVANCE  = 0.04
 
 export FILL_CELLS         = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -791,7 +791,7 @@ puts "cts: $count tree cells without loads removed"
 #
 # Each trial is timed with the macro on it, since the macro's own wire
 # and pins slowed a leaf by up to 0.1 ns, and the latest net that keeps
-# the macro CTS_MACRO_LEAD before its earliest capture flop is kept.
+# the macro CTS_MACRO_ADVANCE before its earliest capture flop is kept.
 # Routed, the macros came on average 0.04 ns later against their
 # capture flops than the placement estimate gave (up to 0.11 ns), and
 # the read path has no other margin.
@@ -848,10 +848,10 @@ foreach tap $taps {
   }
 }
 
-set lead $::env(CTS_MACRO_LEAD)
+set advance $::env(CTS_MACRO_ADVANCE)
 dict for {macro pins} $macro_pins {
   set flop_pins [lmap flop [capture_flops $macro] {$flop findITerm CLK}]
-  set target    [expr {[earliest_arrival $flop_pins] - $lead}]
+  set target    [expr {[earliest_arrival $flop_pins] - $advance}]
   set place     [pin_location [lindex $pins 0]]
 
   set candidates {}
@@ -862,7 +862,7 @@ dict for {macro pins} $macro_pins {
     }
   }
   # The ten latest candidates are tried both ways. The latest arrival
-  # that keeps the lead wins, else the latest still ahead of the flops.
+  # that keeps the advance wins, else the latest still ahead of the flops.
   set trials {}
   foreach candidate [lrange [lsort -real -decreasing -index 1 $candidates] 0 9] {
     lassign $candidate leaf time
@@ -887,7 +887,7 @@ dict for {macro pins} $macro_pins {
   }
 
   set best {}
-  foreach least [list [expr {$lead - 0.005}] -0.005] {
+  foreach least [list [expr {$advance - 0.005}] -0.005] {
     foreach trial $trials {
       lassign $trial net master arrival ahead
       if {$ahead >= $least && ($best eq "" || $arrival > [lindex $best 2])} {

@@ -47,7 +47,7 @@ group on the same layout.
 2. Each macro's clock pins join a leaf of the free-running tree within
    300 um, or a cell of their own on that leaf's parent, timed with the
    macro on the trial net. The latest hookup that keeps the macro
-   ``CTS_MACRO_LEAD`` (0.04 ns) ahead of its earliest capture flop is
+   ``CTS_MACRO_ADVANCE`` (0.04 ns) ahead of its earliest capture flop is
    kept. The worst macro read path rose to +0.17 ns on the flow's
    parasitics.
 3. Each balance cell takes the size of ``CTS_PAD_CELLS`` (buf_16, buf_8,
