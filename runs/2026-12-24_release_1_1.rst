@@ -89,6 +89,17 @@ Document and port tables           equal to the layouts built
 4 Rehearsal and figures
 =======================
 
+A first integrated build on main, at four threads, passed the sign-off
+layout and timing groups with hold at only +0.006 ns, at a strip 2
+accumulator macro input (``s2_event[11]`` to ``u_acc_ram1``). The ECO
+stage had stopped after its first corner round, since setup and the
+electrical limits were met, and that round's rerouted hold buffers had
+taken the margin. A round now also runs while hold is under 0.05 ns
+(commit 7d9337a), which brought hold to +0.102 ns. The same build's
+clock report failed its rule of one clock a pin on the 149 spare flops,
+whose clock pins are tied low. They are now counted apart and must
+reach no clock (commit bad9730).
+
 A rehearsal of the same command ran on commit 7d9337a's flow and RTL in
 the working checkout, with an emptied build folder, in 80 minutes. Both
 sign-off runs gave SIGNOFF PASS and wrote their figures to
