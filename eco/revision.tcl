@@ -100,16 +100,6 @@ proc port_point {bterm} {
   list [to_um $x] [to_um $y]
 }
 
-proc centre {points} {
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
-}
-
 proc destroy_wire {net} {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     return 0

@@ -43,6 +43,16 @@ proc to_um {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+proc centre {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
 proc inst_box {inst} {
   set box [$inst getBBox]
   list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]

@@ -21,16 +21,6 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-proc centre {points} {
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
-}
-
 proc pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
   list [to_um $x] [to_um $y]
