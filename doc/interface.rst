@@ -65,10 +65,24 @@ is given in the specification, section 2.5.
 The completer follows APB3 with one wait state at least: ``apb_ready``
 rises in the second cycle of the access phase at the earliest, and
 ``apb_rdata``, ``apb_ready`` and ``apb_slverr`` come from registers.
-Address bits 1 and 0 are ignored. A read or write of an unmapped address,
-and a write to a read-only register, completes with ``apb_slverr`` high
-and changes nothing. While ``apb_rst_n`` is asserted ``apb_ready`` stays
-low.
+A read or write of an unmapped address, and a write to a read-only
+register, completes with ``apb_slverr`` high and changes nothing. While
+``apb_rst_n`` is asserted ``apb_ready`` stays low.
+
+Address bits 1 and 0 are treated by revision, as listed below. A
+refused access has the timing of any other access. Its read data is 0,
+and no register, staging value, commit or snapshot request takes effect.
+
+================= ============================== ==========================================
+Revision          Layout                         Access with ``apb_addr[1:0]`` not 00
+================= ============================== ==========================================
+Base              ``bauru_cls``                  bits 1 and 0 ignored, word register
+                                                 accessed
+Late change       ``bauru_cls_eco``              bits 1 and 0 ignored, word register
+                                                 accessed
+Metal             ``bauru_cls_metal``            refused with ``apb_slverr`` high
+================= ============================== ==========================================
+
 
 4.1 Register map
 ----------------
@@ -78,7 +92,7 @@ The registers are listed below. Offsets are byte addresses.
 ================= ================== ====== ========== ====================================
 Offset            Name               Access Reset      Content
 ================= ================== ====== ========== ====================================
-0x000             ``ID``             RO     0x434C5301 block code and revision
+0x000             ``ID``             RO     see below  block code and revision
 0x004             ``CTRL``           W1     0          bit 0 ``COMMIT``, bit 1 ``SNAPSHOT``;
                                                        reads 0
 0x008             ``STATUS``         RO     0          see below
@@ -95,16 +109,18 @@ bits 7:0. The revision changes with every metal-only revision of the
 layout. Each revision bit is wired to one cell of a tie-high and
 tie-low pair that both stay in the layout, so that a metal-only change
 can set any bit by wiring alone. Both layouts of the rehearsal build of
-release 1.1 hold all 16 tie cells of the eight bits. The revisions of
-this release read the values below. The late change revision reads the
-base's value, because it is proved equivalent to the base at the
-ports.
+release 1.1 hold all 16 tie cells of the eight bits. The revisions
+read the values below. The late change revision reads the base's value,
+because it is proved equivalent to the base at the ports. The metal
+revision wires bit 0 to its tie-low cell and bit 1 to its tie-high
+cell.
 
 ================= ============================== ============
 Revision          Layout                         ``ID``
 ================= ============================== ============
 Base              ``bauru_cls``                  0x434C5301
 Late change       ``bauru_cls_eco``              0x434C5301
+Metal             ``bauru_cls_metal``            0x434C5302
 ================= ============================== ============
 
 ``STATUS`` holds these bits.

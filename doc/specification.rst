@@ -455,6 +455,24 @@ bank loads in every cycle, which overwrites FIFO entries, configuration
 and snapshot registers, and the reset synchronizers pass their reset
 pins straight through.
 
+3.7 Revisions
+-------------
+
+The block is delivered in three revisions of one layout. The base
+revision ``bauru_cls`` and the late change revision ``bauru_cls_eco``
+behave alike at every port. The metal revision ``bauru_cls_metal`` is
+the base with one change made in the wiring alone, and reads 0x02 in
+the revision byte of ``ID``.
+
+In the base and late change revisions an APB access ignores address
+bits 1 and 0, so a byte offset reaches the word register. In the metal
+revision a read or write whose ``apb_addr[1:0]`` is not 00 is refused.
+It completes with ``apb_slverr`` high and ``apb_rdata`` 0, in the same
+cycle as any other access, and takes no effect. No register, staging
+value, commit or snapshot request changes, so a later access and the
+core see the block as if the access had not been made. Every other
+access, port and register behaves as in the base revision.
+
 4 Resolver protocol
 ===================
 
