@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/route.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/metal/metal.mk
 include doc/tables.mk
 
 BUILD        ?= build
