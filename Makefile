@@ -15,6 +15,7 @@ include flow/route.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/metal/metal.mk
+include eco/metal/masks.mk
 include doc/tables.mk
 
 BUILD        ?= build
