@@ -59,7 +59,7 @@ KEY_eco       = $(KEY_route) $(call hash_files,flow/eco.tcl tools/hooks/routed_r
 
 STAGES        = synth floorplan pdn scan place cts grt route eco
 
-.PHONY: all $(STAGES) gds power-sources power-sources-check power-sources-check-bad clock-report clock-report-bad scan-shift scan-shift-bad four-state four-state-bad mutant-proofs mutant-proofs-bad model bench check-floorplan check-floorplan-bad early equivalence tools-check signoff ci ci-checks picture doc-picture report clean FORCE
+.PHONY: all $(STAGES) ci-function ci-layout gds power-sources power-sources-check power-sources-check-bad clock-report clock-report-bad scan-shift scan-shift-bad four-state four-state-bad mutant-proofs mutant-proofs-bad model bench check-floorplan check-floorplan-bad early equivalence tools-check signoff ci ci-checks picture doc-picture report clean FORCE
 
 all: place
 
@@ -334,9 +334,10 @@ bench:
 	scripts/run_bench.sh
 
 # The whole sign-off on the GDS, then the project's own checks that it
-# does not make, for the base and then the late change revision. After a
-# change that moves the main figures, SIGNOFF_ARGS=--record renews
-# runs/signoff.csv. Not part of CI, since the decks take half an hour.
+# does not make, for the base, the late change revision and the metal
+# revision. After a change that moves the main figures,
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. Not part of CI, since
+# the decks take half an hour a revision.
 signoff: $(B)/$(DESIGN_NAME).gds
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) scan-shift scan-shift-bad four-state four-state-bad check-floorplan check-floorplan-bad clock-report-bad
@@ -348,6 +349,10 @@ signoff: $(B)/$(DESIGN_NAME).gds
 	signoff run signoff/bauru_cls_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) eco-equivalence eco-equivalence-bad eco-disturbed eco-disturbed-bad
 	$(MAKE) handoff check-views REVISION=bauru_cls_eco
+	$(MAKE) metal-gds
+	signoff run $(METAL_SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) metal-masks metal-masks-bad metal-masks-wire metal-equivalence metal-scan-shift metal-four-state
+	$(MAKE) handoff check-views REVISION=bauru_cls_metal
 	$(MAKE) doc-tables-check doc-tables-check-bad port-loads-check port-loads-check-bad
 
 ci:
@@ -362,18 +367,31 @@ ci:
 LAYOUT_CHECKS = placement,macros,grid,routing,antenna,sdc,constrained,exceptions,clocks,slack
 listed_miss   = grep -q '^$(1) ' signoff/pending
 
+# The function checks need no layout, so they run beside the layout
+# sequence, on cores of their own. Each sign-off run has its own
+# folder, since a run empties its folder first.
+FUNCTION_THREADS ?= 6
+
 ci-checks:
 	mkdir -p $(LOGS)
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,coverage
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only mutants
-	$(MAKE) mutant-proofs
-	$(MAKE) mutant-proofs-bad
+	$(MAKE) -j2 --output-sync=line ci-function ci-layout
+
+ci-function:
+	signoff run $(SIGNOFF_CFG) -j $(FUNCTION_THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff_function_ci
+	signoff run $(SIGNOFF_CFG) -j $(FUNCTION_THREADS) --only mutants --out $(BUILD)/signoff_mutants_ci
+	$(MAKE) mutant-proofs THREADS=$(FUNCTION_THREADS)
+	$(MAKE) mutant-proofs-bad THREADS=$(FUNCTION_THREADS)
 	$(PYTHON) -m unittest discover -s model
+	$(MAKE) metal-sources
+	cd $(METAL_SRC) && $(PYTHON) -m unittest discover -s model
+	signoff run $(METAL_SIGNOFF_CFG) -j $(FUNCTION_THREADS) --only bench --out $(BUILD)/signoff_metal_bench_ci
+
+ci-layout:
 	$(MAKE) eco
 	$(MAKE) early
 	$(MAKE) power-sources-check
 	$(MAKE) power-sources-check-bad
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only $(LAYOUT_CHECKS)
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff_layout_ci
 	$(MAKE) equivalence EQUIV_STAGE=$(FINAL_STAGE)
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
@@ -391,6 +409,10 @@ ci-checks:
 	signoff run signoff/bauru_cls_eco.toml -j $(THREADS) --only frozen,antenna,slack --out $(BUILD)/signoff_eco_ci
 	$(MAKE) eco-equivalence
 	$(MAKE) eco-disturbed
+	$(MAKE) metal-gds
+	$(MAKE) metal-masks
+	$(MAKE) metal-masks-bad
+	signoff run $(METAL_SIGNOFF_CFG) -j $(THREADS) --only frozen,slack --out $(BUILD)/signoff_metal_ci
 
 clean:
 	rm -rf $(B)

@@ -4,8 +4,9 @@
 # ====================================================================
 
 # A revision is a build folder with its routed database, DEF and GDS.
-# The base is the default, and REVISION=bauru_cls_eco gives the late
-# change with its own stage and constraints.
+# The base is the default, REVISION=bauru_cls_eco gives the late change
+# with its own stage and constraints, and REVISION=bauru_cls_metal the
+# metal revision with the base's constraints.
 BUILD          ?= build
 REVISION       ?= $(DESIGN_NAME)
 
@@ -13,6 +14,10 @@ ifeq ($(REVISION),$(DESIGN_NAME)_eco)
 REVISION_STAGE ?= revision
 MODE_SDC_func  ?= eco/func.sdc
 MODE_SDC_shift ?= eco/shift.sdc
+endif
+
+ifeq ($(REVISION),$(DESIGN_NAME)_metal)
+REVISION_STAGE ?= revision
 endif
 
 REVISION_STAGE ?= 9_eco

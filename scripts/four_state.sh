@@ -8,9 +8,10 @@ set -u -o pipefail
 
 usage() {
   cat <<EOF
-usage: scripts/four_state.sh [-o DIR] [-n NETLIST] [-r FILE=COPY]... [-t SECONDS]
+usage: scripts/four_state.sh [-o DIR] [-n NETLIST] [-b BENCH] [-r FILE=COPY]... [-t SECONDS]
   -o DIR        build and log folder (default build/four_state)
   -n NETLIST    run this gate-level netlist instead of the RTL
+  -b BENCH      testbench file (default tb/tb_four_state.sv)
   -r FILE=COPY  use COPY in place of the RTL file FILE
   -t SECONDS    time limit of the simulation (default 900)
 EOF
@@ -20,12 +21,14 @@ EOF
 root=$(cd "$(dirname "$0")/.." && pwd)
 build="$root/build/four_state"
 netlist=""
+bench="tb/tb_four_state.sv"
 replacements=()
 limit_s=900
-while getopts "o:n:r:t:h" option; do
+while getopts "o:n:b:r:t:h" option; do
   case $option in
     o) build=$(mkdir -p "$OPTARG" && cd "$OPTARG" && pwd) ;;
     n) netlist=$(realpath -m "$OPTARG") ;;
+    b) bench=$(realpath -m "$OPTARG") ;;
     r) [[ $OPTARG == *=* ]] || usage
        replacements+=("${OPTARG%%=*}=$(realpath -m "${OPTARG#*=}")") ;;
     t) limit_s=$OPTARG ;;
@@ -52,12 +55,12 @@ mkdir -p "$build"
 # The SRAM models come first in both runs. A netlist also takes the
 # kit's cell models, the RTL takes design.json's file list and the
 # testbench's models of the clock gate and tie cells.
-python3 - "$build/files.f" "$netlist" "${replacements[@]}" <<'EOF' || fail "source list not written"
+python3 - "$build/files.f" "$netlist" "$bench" "${replacements[@]}" <<'EOF' || fail "source list not written"
 import json, os, sys
 
-out_path, netlist = sys.argv[1], sys.argv[2]
+out_path, netlist, bench = sys.argv[1], sys.argv[2], sys.argv[3]
 replace = {}
-for entry in sys.argv[3:]:
+for entry in sys.argv[4:]:
     original, _, copy = entry.partition("=")
     replace[original] = copy
 
@@ -76,7 +79,7 @@ else:
         sys.exit("not an RTL file: " + " ".join(sorted(unused)))
     files += [replace.get(name, name) for name in design["files"]]
     files += ["tb/sg13g2_slgcp_1.sv", "tb/sg13g2_tiehi.sv", "tb/sg13g2_tielo.sv"]
-files.append("tb/tb_four_state.sv")
+files.append(bench)
 missing = [name for name in files if not os.path.isfile(name)]
 if missing:
     sys.exit("missing sources: " + " ".join(missing))

@@ -311,3 +311,31 @@
      apb_read_check(REG_ID, read_data, 1'b0, 1'b1);
      if (read_data !== id_value) begin
        report_error($sformatf("ID reads %08h in the first transfer after reset, expected %08h", read_data, id_value));
+@@ -1584,6 +1820,16 @@
+         $display("FIGURE record_latency_cycles %0d", worst_latency);
+       end
+     end
++
++    // The sign-off bench takes at most 12 runs, so the configuration run
++    // ends with the byte offset run, after both resets.
++    if (case_name == "config") begin
++      rst_n = 1'b0;
++      apb_rst_n = 1'b0;
++      repeat (START_RESET_CYCLES) @(negedge apb_clk);
++      apb_rst_n = 1'b1;
++      misaligned_case();
++    end
+     finish_run();
+   end
+ 
+--- a/tb/tb_four_state.sv
++++ b/tb/tb_four_state.sv
+@@ -15,7 +15,7 @@
+   localparam int  RESET_CYCLES    = 8;
+   localparam int  IDLE_CYCLES     = 64;
+   localparam int  READY_LIMIT     = 16;
+-  localparam logic [31:0] ID_VALUE = 32'h434C_5301;
++  localparam logic [31:0] ID_VALUE = 32'h434C_5302;
+ 
+   // ------------------------------------------------------------------
+   // Clocks

@@ -76,8 +76,7 @@
       "+case=merges",
       "+case=random",
       "+case=config",
-      "+case=relabel",
-      "+case=misaligned"
+      "+case=relabel"
     ]
   },
   "spec": "doc/specification.rst",
