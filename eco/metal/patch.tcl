@@ -267,6 +267,7 @@ foreach entry $order {
   }
 }
 set order [lsearch -all -inline -not -index 0 $order $logic_index]
+set buffer_clusters {}
 set logic [dict get $clusters $logic_index]
 puts [format "metal: patch at %.1f %.1f um, logic from spare cluster %s at %.1f um" \
   [to_um $patch_x] [to_um $patch_y] $logic_index [to_um $logic_distance]]
@@ -275,11 +276,34 @@ puts [format "metal: patch at %.1f %.1f um, logic from spare cluster %s at %.1f 
 # Logic
 # --------------------------------------------------------------------
 
+# Every input port meets a buffer first, as the base's ports do. The
+# byte offset bits take the spare buffers nearest their pins.
+set address_nets {}
+foreach bit {0 1} {
+  set port [$block findBTerm "apb_addr\[$bit\]"]
+  lassign [$port getFirstPinLocation] found pin_x pin_y
+  set buffer ""
+  foreach entry [by_distance $pin_x $pin_y] {
+    set index [lindex $entry 0]
+    set cells [dict get $clusters $index]
+    if {$index ni $buffer_clusters && [pins_open $cells {buf0 {A X}}]} {
+      set buffer [dict get $cells buf0]
+      lappend buffer_clusters $index
+      break
+    }
+  }
+  wire_pin $buffer A [$port getNet]
+  set net [new_net metal_address_$bit]
+  wire_pin $buffer X $net
+  lappend address_nets $net
+  puts "metal: apb_addr\[$bit\] buffered by [$buffer getName]"
+}
+
 # aligned = NOR(apb_addr[1:0]) gates the accept term, so that a byte
 # offset reads as a refused access at every load of the old term.
 set aligned [new_net metal_aligned]
-wire_pin [dict get $logic nor0] A [$block findNet {apb_addr[0]}]
-wire_pin [dict get $logic nor0] B [$block findNet {apb_addr[1]}]
+wire_pin [dict get $logic nor0] A [lindex $address_nets 0]
+wire_pin [dict get $logic nor0] B [lindex $address_nets 1]
 wire_pin [dict get $logic nor0] Y $aligned
 
 set gate_out  [new_net metal_gate]
@@ -461,6 +485,11 @@ close $out
 puts "metal: [llength [lsort -unique $used_cells]] spare cells used, [llength $changed] nets changed"
 foreach stage $used_stages {
   puts "metal:   hold stage $stage"
+}
+foreach name [lsort -unique $used_cells] {
+  lassign [[find_cell $name] getLocation] x y
+  puts [format "metal:   %-22s %-16s at %7.1f %7.1f um, %6.1f um from the patch" $name \
+    [[[find_cell $name] getMaster] getName] [to_um $x] [to_um $y] [to_um [expr {abs($x - $patch_x) + abs($y - $patch_y)}]]]
 }
 
 puts "after the patch"
