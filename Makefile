@@ -351,6 +351,7 @@ signoff: $(B)/$(DESIGN_NAME).gds
 	$(MAKE) handoff check-views REVISION=bauru_cls_eco
 	$(MAKE) metal-gds
 	signoff run $(METAL_SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) metal-slack-check metal-slack-check-bad
 	$(MAKE) metal-masks metal-masks-bad metal-masks-wire metal-equivalence metal-scan-shift metal-four-state
 	$(MAKE) handoff check-views REVISION=bauru_cls_metal
 	$(MAKE) doc-tables-check doc-tables-check-bad port-loads-check port-loads-check-bad
@@ -413,6 +414,8 @@ ci-layout:
 	$(MAKE) metal-masks
 	$(MAKE) metal-masks-bad
 	signoff run $(METAL_SIGNOFF_CFG) -j $(THREADS) --only frozen,slack --out $(BUILD)/signoff_metal_ci
+	$(MAKE) metal-slack-check metal-slack-check-bad METAL_SLACK_BASE=$(BUILD)/signoff_layout_ci/report.json \
+	  METAL_SLACK_REVISION=$(BUILD)/signoff_metal_ci/report.json
 
 clean:
 	rm -rf $(B)

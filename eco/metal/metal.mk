@@ -14,7 +14,7 @@ METAL_SIGNOFF_CFG = signoff/$(METAL_NAME).toml
 METAL_RTL_FILES   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["files"]))')
 
 .PHONY: metal-sources metal-synth metal-patch metal-route metal-revision metal-gds metal-equivalence \
-        metal-scan-shift metal-four-state
+        metal-scan-shift metal-four-state metal-slack-check metal-slack-check-bad
 
 # --------------------------------------------------------------------
 # Stage keys
@@ -173,3 +173,29 @@ metal-scan-shift: $(METAL_B)/revision.v
 
 metal-four-state: $(METAL_B)/revision.v $(METAL_SRC)/applied
 	scripts/four_state.sh -o $(METAL_B)/four_state_netlist -n $(METAL_B)/revision.v -b $(METAL_SRC)/tb/tb_four_state.sv | tee $(METAL_LOGS)/four_state_netlist.log
+
+# --------------------------------------------------------------------
+# Slack against the base
+# --------------------------------------------------------------------
+
+# Setup, hold and recovery of every mode and corner may lose at most
+# 20 ps against the base's, from the two sign-off reports.
+METAL_SLACK_BASE     ?= $(BUILD)/signoff/$(DESIGN_NAME)/report.json
+METAL_SLACK_REVISION ?= $(BUILD)/signoff/$(METAL_NAME)/report.json
+METAL_SLACK_COMPARE   = $(PYTHON) scripts/slack_compare.py --base $(METAL_SLACK_BASE) --margin 0.020
+
+metal-slack-check:
+	mkdir -p $(METAL_LOGS)
+	$(METAL_SLACK_COMPARE) --revision $(METAL_SLACK_REVISION) | tee $(METAL_LOGS)/slack_compare.log
+
+# A copy of the revision's report with its fast hold 30 ps lower must
+# fail on that item alone.
+metal-slack-check-bad:
+	mkdir -p $(METAL_LOGS)
+	$(PYTHON) tests/cases/report_lower_slack.py --report $(METAL_SLACK_REVISION) \
+	  --item hold/func/fast_1p32V_m40C --lower 0.030 --out $(METAL_B)/slack_bad.json
+	status=0; $(METAL_SLACK_COMPARE) --revision $(METAL_B)/slack_bad.json > $(METAL_LOGS)/slack_compare_bad.log 2>&1 \
+	  || status=$$?; test $$status -eq 1
+	grep -q '^hold/func/fast_1p32V_m40C .* FAIL$$' $(METAL_LOGS)/slack_compare_bad.log
+	test $$(grep -c ' FAIL$$' $(METAL_LOGS)/slack_compare_bad.log) -eq 1
+	@echo "metal-slack-check-bad: failed as expected"
