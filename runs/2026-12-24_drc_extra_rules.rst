@@ -1,0 +1,47 @@
+.. ====================================================================
+.. 2026-12-24_drc_extra_rules.rst
+.. Kit DRC with the extra rules on the base GDS
+.. ====================================================================
+
+==================================
+DRC With Extra Rules, 2026-12-24
+==================================
+
+1 Run
+=====
+
+The release configurations leave the kit's extra DRC rules out, as the
+sign-off does by default for a design of this size, and the extra rules
+had not been run on any layout since the first whole run of release
+1.0. They were run once on the base's GDS of release 1.2, which is the
+GDS of release 1.1, since the base did not change. The routed DEF was
+byte-identical to the release 1.1 run's. The command was::
+
+    signoff run signoff/bauru_cls_drc_extra.toml --only drc -j 4 --out build/signoff_drc_extra
+
+``signoff/bauru_cls_drc_extra.toml`` differs from the base's
+configuration only in ``extra_rules = true`` and carries no more than
+the drc check needs. The run took 88 minutes, 5,255 s of it in the
+decks, with the longest extra rule set alone for over an hour.
+
+2 Result
+========
+
+The check passed with no marker. Its lines read:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5255 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The deck item reports 862 KLayout rules run, and the GDS matched the
+database in every wire and cell. The kit's SRAMs were black boxes, and
+density was not checked, since the block is not filled.
+
+3 Not run
+=========
+
+The extra rules were not run on the late change or the metal
+revision's GDS. The metal revision changes Metal1 to Metal3 and their
+vias in 29 nets only, and the main rules passed on it.
