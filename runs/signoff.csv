@@ -30,3 +30,19 @@ bauru_cls_eco,setup_slack_ns,0.111874
 bauru_cls_eco,synth_cells,146949
 bauru_cls_eco,timed_endpoints,92760
 bauru_cls_eco,wire_length_um,7.97546e+06
+bauru_cls_metal,bench_electrons_per_100_pixels,1.03
+bauru_cls_metal,bench_record_latency_cycles,305
+bauru_cls_metal,cell_area_um2,2.57568e+06
+bauru_cls_metal,core_area_um2,5.85937e+06
+bauru_cls_metal,die_area_um2,5.9698e+06
+bauru_cls_metal,excepted_endpoints,318
+bauru_cls_metal,exceptions,15
+bauru_cls_metal,hold_slack_ns,0.101511
+bauru_cls_metal,max_delays_ns,6.4
+bauru_cls_metal,metal_cells_changed,0
+bauru_cls_metal,period_ns,6.4
+bauru_cls_metal,power_mw,102.495
+bauru_cls_metal,setup_slack_ns,0.111874
+bauru_cls_metal,synth_cells,120644
+bauru_cls_metal,timed_endpoints,92760
+bauru_cls_metal,wire_length_um,7.79933e+06
