@@ -161,14 +161,8 @@ dict for {name net} $shared {
   set cone [fanin_nets [lindex [input_loads $net] 0]]
   set behind 0
   dict for {other unused} $shared {
-    if {$other ne $name} {
-      set found 0
-      foreach load [input_loads $net] {
-        if {[dict exists [fanin_nets $load] $other]} {
-          set found 1
-        }
-      }
-      incr behind $found
+    if {$other ne $name && [dict exists $cone $other]} {
+      incr behind
     }
   }
   if {$behind == [dict size $shared] - 1} {
@@ -266,6 +260,9 @@ foreach entry $order {
     break
   }
 }
+if {$logic_index eq ""} {
+  error "metal: no spare cluster has open NOR, NAND, inverter and mux pins"
+}
 set order [lsearch -all -inline -not -index 0 $order $logic_index]
 set buffer_clusters {}
 set logic [dict get $clusters $logic_index]
@@ -291,6 +288,9 @@ foreach bit {0 1} {
       lappend buffer_clusters $index
       break
     }
+  }
+  if {$buffer eq ""} {
+    error "metal: no spare buffer with open pins for apb_addr\[$bit\]"
   }
   wire_pin $buffer A [$port getNet]
   set net [new_net metal_address_$bit]
