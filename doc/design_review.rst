@@ -423,3 +423,62 @@ Two altered labelers, one with the late relabel applied to the new entry
 relabel, were each caught within 2,000 cycles. The bench passed every
 case in both simulators on the change. The placement slack that the
 change gains was not checked.
+
+5 Review of the metal revision
+==============================
+
+The metal revision (Bauru-CLS Specification, section 3.7) was reviewed
+from the requirements, the changed specification and interface, the RTL
+patch, the layout scripts and the built revision, by a reviewer who had
+no part in it. The RTL change, the proof against the patched RTL, the
+fanout of the spare tie cells, the spare cells' freedom, the layer check
+of the splice and the frozen table were found sound. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 30 30 26
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-36
+     - medium
+     - Held nets become special wiring, which carries no non-default
+       rule. ``metal_result`` on Metal3 ran 0.22 um from the gated clock
+       ``u_apb_regs._003_`` against its rule's 0.44 um, and
+       ``metal_delay_65_aoi1`` on Metal2 0.28 um from
+       ``u_apb_regs._001_`` against 0.56 um. No DRC rule is broken.
+     - A routing blockage around every ruled piece on Metal1 to Metal3,
+       grown by the rule's spacing less the layer's, and a check in the
+       splice that fails on a changed wire inside one.
+     - ``eco/metal/splice.py``, which failed on exactly these two wires
+       of the earlier layout (runs/2026-12-24_metal_revision.rst,
+       section 2)
+   * - DR-37
+     - low
+     - A refused read at 0x182 loads the counter select in its setup
+       phase, while the specification said that no register changes.
+       No port shows it, since every transfer loads its own select.
+     - The specification and interface now except the counter select
+       and name the registers that do not change.
+     - Reading of the RTL and specification 3.7
+   * - DR-38
+     - low
+     - A commit at 0x006 while ``CONFIG_BUSY`` is 1 is refused with
+       ``apb_slverr`` in the metal revision, and the interface's rule
+       for a commit while busy said it completes without error.
+     - The interface (section 4.2) states that a byte offset is refused
+       before any rule of that list.
+     - misaligned sequence of the patched configuration run (refused
+       accesses while ``CONFIG_BUSY`` is 1)
+   * - DR-39
+     - low
+     - The base does not read ``apb_addr[1:0]``, so a top level may
+       leave them undriven, and in the metal revision they reach two
+       spare buffers.
+     - The integration notes (section 11) ask for both pins to be
+       driven and give their loads in the revision's views.
+     - Hand-off views of the metal revision, 466 items checked

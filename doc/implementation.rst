@@ -842,6 +842,140 @@ the spares by cell, checks the ties and open outputs, measures the
 largest distance on a 2 um sampling of every row and checks that every
 fence holds a cluster in its group.
 
+6.6 Metal revision
+------------------
+
+The metal revision ``bauru_cls_metal`` refuses an APB access at a byte
+offset (Bauru-CLS Specification, section 3.7) and reads 0x02 in the
+revision byte. It is built on the base's routed database by
+``eco/metal/patch.tcl`` and changes wiring alone. No cell is added,
+removed, resized or moved, and every mask from Via3 up and every
+front-end mask is the base's.
+
+The RTL change adds the byte offset to the access error. Synthesis
+merged that error into one net
+that is high when an access is accepted, ``u_apb_regs._042_`` in the
+base. Its four loads are the error response register, through a hold
+buffer, the enable of the three staging clock gates, the commit and
+snapshot logic, and the read data gating. The script finds that net as
+the last one shared by the fan-in of the ``apb_slverr`` register and of
+the four write clock gates, and not by the ``apb_ready`` register. It
+takes the net's polarity from constant propagation of an ``ID`` read,
+which is never refused, and an ``ID`` write, which always is. The
+four loads then move to the output of an inverter behind a NAND of the
+old net and NOR(``apb_addr[1:0]``).
+
+Each byte offset pin first meets the ``sg13g2_buf_4`` of the nearest
+cluster, as every input of the base meets a buffer. The byte offset
+inputs had no path in the base. Their input delay is 0 ns at the mean
+clock arrival, and ``apb_clk`` carries 0.6 ns of hold uncertainty, so a
+path from them needs about 0.75 ns at the fast corner. The NOR's output therefore reaches the NAND through a chain of
+spare stages, each a mux with its select tied low or two gates used as
+inverters. The script adds stages from the nearest clusters until the
+estimated hold slack of the address paths reaches 0.15 ns. Five stages
+were needed, from -0.264 ns without a stage to +0.284 ns, and the
+routed address paths hold by +0.319 ns at the fast corner.
+
+A spare pin that Metal2 of the base covers cannot be reached without
+moving a held wire. ``eco/metal/open_pins.py`` lists such pins, 140 of
+the 5,960 spare pins, from the tracks over each pin and the Metal2 wires
+and vias beside them, and the script uses no cell with a listed pin.
+The first trial, without the list, chose ``spare_53_mux0``, whose output
+lies under two Metal2 wires, and the router could reach it only with a
+short.
+
+The two revision bits move to their other tie cells: the load of bit 0
+goes from its tie-high to its tie-low cell, and that of bit 1 the other
+way.
+
+The spare cells used are listed below, from the patch log of the
+rehearsal build of release 1.2 (runs/2026-12-24_metal_revision.rst).
+
+=================== ================== ============================ =========
+Cell                Kind               Use                          Distance
+=================== ================== ============================ =========
+``spare_65_buf0``   ``sg13g2_buf_4``   ``apb_addr[0]`` buffer       35.6 um
+``spare_2_buf0``    ``sg13g2_buf_4``   ``apb_addr[1]`` buffer       76.1 um
+``spare_2_nor0``    ``sg13g2_nor2_1``  NOR of the byte offset       73.6 um
+``spare_2_mux0``    ``sg13g2_mux2_1``  hold stage 1                 66.9 um
+``spare_65_mux0``   ``sg13g2_mux2_1``  hold stage 2                 52.3 um
+``spare_65_nand0``  ``sg13g2_nand2_1`` hold stage 3                 56.2 um
+``spare_65_nand1``  ``sg13g2_nand2_1`` hold stage 3                 54.2 um
+``spare_65_aoi0``   ``sg13g2_a21oi_1`` hold stage 4                 41.8 um
+``spare_65_aoi1``   ``sg13g2_a21oi_1`` hold stage 4                 37.4 um
+``spare_53_nand0``  ``sg13g2_nand2_1`` hold stage 5                 206.1 um
+``spare_53_nand1``  ``sg13g2_nand2_1`` hold stage 5                 208.0 um
+``spare_2_nand0``   ``sg13g2_nand2_1`` NAND with the accept term    63.1 um
+``spare_2_inv0``    ``sg13g2_inv_1``   new accept term to 4 loads   79.9 um
+=================== ================== ============================ =========
+
+Distances are counted along x and y from the centre of the old accept
+net's pins (54.1, 832.6 um) to the cell's origin. A NAND or an AOI
+used as an inverter has its other inputs tied to its own cluster's tie
+cells.
+
+The change touches 29 nets: the two address nets, the old accept net,
+13 new nets, the four revision bit nets and the nine spare tie nets
+that lose or gain a pin. Every other net keeps its wiring. The
+router's own ECO mode moves neighbouring wires, so the script routes in
+a scratch session in which every other net, 145,998 of them, is special
+wiring that the router keeps (``eco/metal/hold_wires.py``). The 29 nets
+are routed there on Metal2 and Metal3 with no violation and no antenna
+fault, and ``eco/metal/splice.py`` writes their wiring into the base's
+DEF. It fails if a changed net uses another layer. Special wiring
+carries no non-default rule, so the clock nets' wider spacing (0.44 um
+on Metal3 and 0.56 um on Metal2, against 0.21 um) is kept by a routing
+blockage around each of their pieces on Metal1 to Metal3, 3,343 in all,
+grown by the rule's spacing less the layer's. ``splice.py`` also fails
+if a changed wire comes inside one. Without the blockages, two new wires
+ran at 0.22 um and 0.28 um from gated ``apb_clk`` nets, which no DRC
+rule forbids. The masks check
+(``make metal-masks``) compares the GDS layer by layer with the base's.
+Metal1, Via1, Metal2, Via2 and Metal3 differ, Metal1 only by the pads of
+new Via1 cuts, and no other layer does.
+
+The table below gives the worst slack of the functional mode at each
+corner in the sign-off of the base (release 1.1 run) and of the metal
+revision (rehearsal of release 1.2). Shift mode and the removal and
+port checks are equal too. No worst path passes the changed nets, and
+``make metal-slack-check`` holds every item to the base's within 20 ps.
+
+========= ============ ============ ============ ============
+Check     Corner       Base         Metal        Change
+========= ============ ============ ============ ============
+Setup     slow         +0.112 ns    +0.112 ns    0
+Setup     typical      +1.903 ns    +1.903 ns    0
+Setup     fast         +2.398 ns    +2.398 ns    0
+Hold      slow         +0.297 ns    +0.297 ns    0
+Hold      typical      +0.173 ns    +0.173 ns    0
+Hold      fast         +0.102 ns    +0.102 ns    0
+Recovery  slow         +0.911 ns    +0.911 ns    0
+Recovery  typical      +2.935 ns    +2.935 ns    0
+Recovery  fast         +4.099 ns    +4.099 ns    0
+========= ============ ============ ============ ============
+
+In the flow's own extraction the new address paths hold by +0.319 ns at
+the fast corner and have +8.69 ns of setup slack at the slow corner.
+
+6.7 Further metal changes
+-------------------------
+
+A further change is made the same way on the newest revision's routed
+DEF. The patched RTL, testbench and model go into eco/ as patches, and
+the specification states the change by revision first. The patch points
+are found by a query that names registers, ports and clock gates
+rather than synthesized nets, and the query must fail when it finds no
+single net. Spare cells come from the nearest clusters whose pins are
+open, which leaves the APB fence with ``spare_2``'s second inverter, NAND
+and NOR, both AOIs and flop, and ``spare_65``'s inverters, NORs and
+flop. The revision byte moves to the next value. Sign-off's frozen check then holds every cell, the clock tree, the pins
+and the masks above the change's layers, equivalence is proved against
+the resynthesized patched RTL, and the masks check lists the changed
+layers. A change that needs a flop uses the cluster's spare flop, whose
+clock pin must then join a clock tree leaf net on Metal1 to Metal3. The
+frozen check's clock tree item must then list that flop as an
+exception, and the clock report must show it on its clock.
+
 7 Power grid
 ============
 

@@ -13,10 +13,12 @@ Bauru-CLS Integration Notes
 Bauru-CLS is delivered as one hard block, ``bauru_cls``, in IHP SG13G2.
 It is the chip's counting engine. It takes three pixel lanes from the
 digitizer, emits electron records to the record packer and is configured
-over APB3. Two revisions are delivered, each signed off on its own. The
-base revision has the record bus on the east edge. The late change moves
-the record bus to the north edge and is made by ECO on the base's routed
-database.
+over APB3. Three revisions are delivered, each signed off on its own.
+The base revision has the record bus on the east edge. The late change
+moves the record bus to the north edge and is made by ECO on the base's
+routed database. The metal revision refuses APB accesses at a byte
+offset and changes only the base's wiring on Metal1 to Metal3
+(section 11).
 
 The block's physical properties are listed below.
 
@@ -67,9 +69,14 @@ which is delivered with that revision's views.
 ------------------------
 
 In the late change revision the record bus stands on the north edge,
-west of the notch and above the output stage. Its 66 pins are on
-Metal2, as the other pins of a horizontal edge are, and 21 Metal2
-tracks apart. Each pin's outer edge lies on the die's north edge. Every
+west of the notch and above the output stage, as the routed layout
+below shows.
+
+.. image:: layout_eco.png
+   :width: 480
+
+Its 66 pins are on Metal2, as the other pins of a horizontal edge are,
+and 21 Metal2 tracks apart. Each pin's outer edge lies on the die's north edge. Every
 other pin stays where the base revision has it, as the revision's pin
 table below shows, from the late change layout of the rehearsal
 build.
@@ -277,8 +284,9 @@ base netlist.
 =================
 
 Every view of a revision is made from its routed database by ``make
-handoff``, which builds the base revision by default and the late change
-with ``REVISION=bauru_cls_eco``, from that revision's database and
+handoff``, which builds the base revision by default, the late change
+with ``REVISION=bauru_cls_eco`` and the metal revision with
+``REVISION=bauru_cls_metal``, from that revision's database and
 constraints. The views are written to ``build/REVISION/views`` beside
 the revision's GDS, and none is kept in the repository. They are listed
 below.
@@ -346,3 +354,48 @@ typical SPEF missed by up to 0.32 ns and failed the check.
 The block is not filled. Metal fill and the density rules of every
 layer are left to the top level, which fills the block's area together
 with its own and checks density over the whole chip.
+
+11 Metal revision
+=================
+
+The metal revision ``bauru_cls_metal`` is the base revision with one
+functional change made in the wiring alone. An APB read or write whose
+``apb_addr[1:0]`` is not 00 completes with ``apb_slverr`` high and
+``apb_rdata`` 0 and has no effect, and ``ID`` reads 0x434C5302
+(Bauru-CLS Interface, section 4). Its pins, outline, clock tree and
+port budgets are those of the base, and its views are made in the same
+way from its own routed database. The revisions carry the behaviour
+listed below.
+
+=================== ============ ============================== ===============================
+Revision            ``ID``       Byte offset on APB             Record bus
+=================== ============ ============================== ===============================
+``bauru_cls``       0x434C5301   ignored, word register reached east edge, 3.0 ns budgets
+``bauru_cls_eco``   0x434C5301   ignored, word register reached north edge, 3.5 ns budgets
+``bauru_cls_metal`` 0x434C5302   refused with ``apb_slverr``    east edge, 3.0 ns budgets
+=================== ============ ============================== ===============================
+
+The base and the late change revision do not read ``apb_addr[1:0]``.
+The metal revision does, so both pins must be driven from the bus
+address. Tied low, they turn the refusal off. Their loads and timing
+checks are in the metal revision's own views.
+
+The late change revision does not carry the metal change. A chip that
+needs both would take the metal change again on the late change's
+routed database, as its own revision.
+
+The metal revision reuses every front-end mask of the base and every
+mask from Via3 up. Its GDS differs from the base's on the layers below,
+as ``make metal-masks`` measures them on the two GDS files of the
+rehearsal build of release 1.2 (runs/2026-12-24_metal_revision.rst,
+section 4).
+
+=========== ====== =================================================
+Layer       GDS    Change
+=========== ====== =================================================
+Metal1      8/0    pads of new Via1 cuts
+Via1        19/0   new and removed cuts
+Metal2      10/0   wires of the 29 changed nets
+Via2        29/0   new and removed cuts
+Metal3      30/0   wires of the 29 changed nets
+=========== ====== =================================================

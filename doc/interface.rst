@@ -71,7 +71,8 @@ register, completes with ``apb_slverr`` high and changes nothing. While
 
 Address bits 1 and 0 are treated by revision, as listed below. A
 refused access has the timing of any other access. Its read data is 0,
-and no register, staging value, commit or snapshot request takes effect.
+and no register that software can read, no staging value, commit or
+snapshot request takes effect.
 
 ================= ============================== ==========================================
 Revision          Layout                         Access with ``apb_addr[1:0]`` not 00
@@ -158,7 +159,9 @@ i   Name                  Counts
 ----------------------
 
 These are the outcomes where two requests meet on one register or
-resource.
+resource. In the metal revision an access at a byte offset is refused
+before any rule below applies, so a commit at a byte offset while
+``CONFIG_BUSY`` is 1 completes with ``apb_slverr`` high.
 
 - A write to ``THRESHOLD[k]`` while ``CONFIG_BUSY`` is 1 changes the
   staging register only. The transfer in flight carries the set copied

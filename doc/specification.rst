@@ -468,10 +468,13 @@ In the base and late change revisions an APB access ignores address
 bits 1 and 0, so a byte offset reaches the word register. In the metal
 revision a read or write whose ``apb_addr[1:0]`` is not 00 is refused.
 It completes with ``apb_slverr`` high and ``apb_rdata`` 0, in the same
-cycle as any other access, and takes no effect. No register, staging
-value, commit or snapshot request changes, so a later access and the
-core see the block as if the access had not been made. Every other
-access, port and register behaves as in the base revision.
+cycle as any other access, and takes no effect. No register that
+software can read, no staging value, configuration, commit or snapshot
+request changes, so a later access and the core see the block as if
+the access had not been made. The counter select loads in the setup
+phase of a refused access as of any other, as in the base, and every
+later access loads its own. Every other access, port and register
+behaves as in the base revision.
 
 4 Resolver protocol
 ===================

@@ -35,7 +35,10 @@ closure, one corner round     sign-off  +0.059    0.00         +0.10     0      
 closure, join queue of 16     eco       -0.12     -0.12        +0.10     0        0     n/a
 closure, test_mode freed      grt       -1.01     -75.0        +0.10     n/a      n/a   n/a
 closure, run 5 layout         sign-off  +0.091    0.00         +0.098    0        0     3.481
-release_1_1, rehearsal       sign-off  +0.112    0.00         +0.102    0        0     3.474
+release_1_1, rehearsal        sign-off  +0.112    0.00         +0.102    0        0     3.474
+metal_revision, no pin list   metal     n/a       n/a          n/a       n/a      1     n/a
+metal_revision, rehearsal     sign-off  +0.112    0.00         +0.102    0        0     3.474
+metal_revision, guards        metal     +0.11     0.00         +0.10     0        0     3.474
 ============================= ========= ========= ============ ========= ======== ===== ===========
 
 The worst setup slack of the final placement is +0.08 ns and that after
@@ -45,6 +48,8 @@ as sign-off does, and hold is at the fast corner. Their area is the
 placed cells and macros. The RTL freeze is recorded in
 2026-12-23_rtl_freeze.rst. From release 1.1 the WNS column gives the
 worst setup slack of register data paths, and the worst recovery slack
-is given in the run's record (+0.911 ns in the rehearsal). Hold before
+is given in the run's record (+0.911 ns in the rehearsal). The metal
+rows come from the metal revision's own stages, timed in the flow's
+extraction (2026-12-24_metal_revision.rst). Hold before
 the clock tree is read with ideal clocks and is repaired in the clock
 tree stage.

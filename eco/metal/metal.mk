@@ -104,11 +104,16 @@ $(METAL_B)/patched.def: $(METAL_B)/patch.key
 export METAL_BOTTOM_LAYER = Metal2
 export METAL_TOP_LAYER    = Metal3
 
+# The clock nets' wider spacing is kept on every layer that the changed
+# nets can reach.
+METAL_GUARD_LAYERS = Metal1 Metal2 Metal3
+
 metal-route: $(METAL_B)/routed.def
 
 $(METAL_B)/routed.def: $(METAL_B)/route.key $(METAL_B)/patched.def
 	$(PYTHON) eco/metal/hold_wires.py --def $(METAL_B)/patched.def --lef $(TECH_LEF) \
-	  --changed $(METAL_B)/changed_nets.txt --out $(METAL_B)/scratch.def
+	  --changed $(METAL_B)/changed_nets.txt --guard-layers $(METAL_GUARD_LAYERS) --guards $(METAL_B)/guards.txt \
+	  --out $(METAL_B)/scratch.def
 	SCRATCH_DEF=$(METAL_B)/scratch.def RESULT_DEF=$@.tmp RESULT_DIR=$(METAL_B) \
 	  $(LAYOUT_CMD) -log $(METAL_LOGS)/route.log eco/metal/route.tcl > /dev/null
 	rm $(METAL_B)/scratch.def
@@ -126,7 +131,8 @@ metal-revision: $(METAL_B)/revision.odb
 
 $(METAL_B)/revision.odb: $(METAL_B)/revision.key $(METAL_B)/routed.def
 	$(PYTHON) eco/metal/splice.py --patched $(METAL_B)/patched.def --routed $(METAL_B)/routed.def \
-	  --changed $(METAL_B)/changed_nets.txt --layers '$(METAL_LAYERS)' --out $(METAL_B)/revision.def \
+	  --changed $(METAL_B)/changed_nets.txt --layers '$(METAL_LAYERS)' --lef $(TECH_LEF) \
+	  --guards $(METAL_B)/guards.txt --out $(METAL_B)/revision.def \
 	  | tee $(METAL_LOGS)/splice.log
 	REVISION_DEF=$(METAL_B)/revision.def RESULT_ODB=$@.tmp RESULT_DIR=$(METAL_B) \
 	  $(LAYOUT_CMD) -log $(METAL_LOGS)/finish.log eco/metal/finish.tcl > /dev/null

@@ -41,7 +41,40 @@ global_route -congestion_report_file $::env(RESULT_DIR)/congestion.rpt
 detailed_route -output_drc $::env(RESULT_DIR)/route_drc.rpt \
   -bottom_routing_layer $bottom -top_routing_layer $top
 
+# The report holds the violations of the last iteration. Those between a
+# held net and a spacing guard are the guards' own overlaps with held
+# wiring, which the final layout does not carry, so only a violation
+# that names a routed net or no guard counts.
+set routed_names [dict create]
+foreach name $routed {
+  dict set routed_names [string map {\\ {}} $name] 1
+}
+set report [open $::env(RESULT_DIR)/route_drc.rpt]
+set left 0
+set guard_only 0
+foreach violation [lrange [split [string map {"violation type:" \x01} [read $report]] \x01] 1 end] {
+  set counted [expr {[string first obstruction $violation] < 0}]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $violation] {
+    if {[dict exists $routed_names [string map {\\ {}} $name]]} {
+      set counted 1
+    }
+  }
+  if {$counted} {
+    incr left
+  } else {
+    incr guard_only
+  }
+}
+close $report
+puts "metal route: $left violations on routed nets, $guard_only between held wiring and guards"
+if {$left} {
+  error "metal route: $left router violations left"
+}
+
 set violations [check_antennas]
 puts "metal route: $violations antenna violations"
+if {$violations} {
+  error "metal route: $violations antenna violations"
+}
 
 write_def $::env(RESULT_DEF)

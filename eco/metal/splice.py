@@ -5,8 +5,12 @@
 # ====================================================================
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from hold_wires import layer_rules, special_wiring, split_net  # noqa: E402
 
 
 def net_entries(lines, path):
@@ -34,8 +38,16 @@ def main():
     parser.add_argument("--routed", required=True, help="scratch DEF with the changed nets routed")
     parser.add_argument("--changed", required=True)
     parser.add_argument("--layers", required=True, help="routing layers and vias the changed nets may use")
+    parser.add_argument("--lef", required=True, help="technology LEF")
+    parser.add_argument("--guards", required=True, help="rule spacing guards of the held nets")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    widths, _ = layer_rules(args.lef)
+    guards = {}
+    for line in open(args.guards):
+        layer, x1, y1, x2, y2, name = line.split()
+        guards.setdefault(layer, []).append((int(x1), int(y1), int(x2), int(y2), name))
 
     changed = [line.strip() for line in open(args.changed) if line.strip()]
     allowed = set(args.layers.split())
@@ -56,6 +68,18 @@ def main():
         for via in re.findall(r"\)\s+(\w+)\s*(?=NEW|;|$)", " ".join(entry)):
             used[via.split("_")[0]] = used.get(via.split("_")[0], 0) + 1
         entries[name] = entry
+
+    # No changed wire may come inside a held net's rule spacing
+    intrusions = []
+    for name in changed:
+        _, wiring = split_net(entries[name])
+        _, boxes = special_wiring(name, wiring, widths)
+        for layer, (x1, y1, x2, y2) in boxes:
+            for gx1, gy1, gx2, gy2, held in guards.get(layer, []):
+                if x1 < gx2 and x2 > gx1 and y1 < gy2 and y2 > gy1:
+                    intrusions.append(f"{name} on {layer} at ({x1} {y1}) ({x2} {y2}) within the rule spacing of {held}")
+    if intrusions:
+        sys.exit("splice: " + "; ".join(intrusions))
 
     outside = sorted(set(used) - allowed)
     if outside:
