@@ -349,7 +349,7 @@ signoff: $(B)/$(DESIGN_NAME).gds
 	signoff run signoff/bauru_cls_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) eco-equivalence eco-equivalence-bad eco-disturbed eco-disturbed-bad
 	$(MAKE) handoff check-views REVISION=bauru_cls_eco
-	$(MAKE) metal-gds
+	$(MAKE) metal-gds metal-sources metal-synth
 	signoff run $(METAL_SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) metal-slack-check metal-slack-check-bad
 	$(MAKE) metal-masks metal-masks-bad metal-masks-wire metal-equivalence metal-scan-shift metal-four-state
