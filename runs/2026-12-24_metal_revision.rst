@@ -108,8 +108,9 @@ and eight threads gave the same DEF byte for byte.
 3 Sign-off
 ==========
 
-The whole sign-off of the final layout ran on the rehearsal build with
-``--record`` in 37 minutes at eight threads and gave:
+The whole sign-off of the layout before the spacing guards ran on the
+rehearsal build with ``--record`` in 37 minutes at eight threads and
+gave:
 
 .. code-block:: text
 
@@ -120,6 +121,11 @@ The whole sign-off of the final layout ran on the rehearsal build with
    PASS  mutants      2 of 2 items passed, 1989 s
    PASS  goals        4 of 4 items passed, 0 s
    SIGNOFF PASS bauru_cls_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The layout with the guards passed the frozen, routing, antenna,
+parasitics, electrical and slack groups on the working build, and its
+whole sign-off ran in the release build (runs/2026-12-24_release_1_2.rst,
+section 3). The figures below are those of the rehearsal run.
 
 The frozen check counts 0 cells added, removed, resized or moved and 29
 nets rerouted, and finds no change in the ports, clock tree, pins, pin
