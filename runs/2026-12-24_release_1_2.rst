@@ -113,8 +113,14 @@ Metal: cells changed, nets rerouted none                   0, 29
 5 CI
 ====
 
-``.ci/run`` runs on a clean clone of commit b732d7a, with an empty home
-folder, beside the metal revision's continuation in the release build.
+``.ci/run`` passed on a clean clone of commit b732d7a inside the
+project's parent folder, with an empty home folder, in 35 minutes 46 s
+(200 minutes of processor time), against the aim of 45. It ran its
+function and layout sequences side by side, while the metal revision's
+continuation ran in the release build on four more threads, so the
+machine was oversubscribed. The lock check passed, and the metal
+revision's masks check, frozen and slack groups and slack comparison
+passed with their bad cases failing.
 
 6 Not run
 =========
