@@ -79,8 +79,22 @@ The rest of the metal revision's part of the sequence was then run in
 the release build on commit b732d7a, from ``make metal-sources
 metal-synth`` on: its whole sign-off, the slack comparison, the masks
 check, the proof against the patched RTL, the scan shift and four-state
-runs, its hand-off views and the table checks. Its results are given
-below once the run ends.
+runs, its hand-off views and the table checks. It took 71 minutes at
+four threads, beside CI, and every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS bauru_cls_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SLACK COMPARE PASS: 30 items within 0.020 ns of the base or better
+   PASS no front end layer differs, back end layers that differ: Metal1.drawing, Metal2.drawing, Via1.drawing, Via2.drawing, Metal3.drawing
+   SCAN SHIFT PASS: 32 chains, 20822 flops, simulation 3 s
+   four-state: PASS on the netlist .../bauru_cls_metal/revision.v in 1 s
+   PASS slow: 466 items within 0.02 ns
+
+The proof of the routed netlist against the patched RTL ended with
+exit 0, and the bad cases of the slack comparison and the masks check
+failed as they must. This run judged the final layout, with the
+spacing guards.
 
 A release needs one end-to-end run of a commit that passes all three
 revisions, and none has been made of b732d7a, so release 1.2 is not
