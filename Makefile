@@ -322,10 +322,16 @@ mutant-proofs-bad:
 	grep -q '^MUTANT PROOF FAIL labeler_fold_always: cls_labeler differs' $(LOGS)/mutant_proof_bad_fold.log
 	@echo "mutant-proofs-bad: failed as expected"
 
+# The kit and the flow's platform files are found through PDK_ROOT and
+# FLOW_HOME, which the installed tools set.
 tools-check:
 	@for tool in signoff $(TOOL_COMMANDS); do \
 	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
 	done
+	@test -n "$(PDK_ROOT)" && test -d "$(PDK_ROOT)/ihp-sg13g2" || \
+	  { echo "tools-check: PDK_ROOT does not hold ihp-sg13g2"; exit 1; }
+	@test -n "$(FLOW_HOME)" && test -d "$(FLOW_HOME)/platforms/ihp-sg13g2" || \
+	  { echo "tools-check: FLOW_HOME does not hold platforms/ihp-sg13g2"; exit 1; }
 
 model:
 	$(MAKE) -C model/murphi
