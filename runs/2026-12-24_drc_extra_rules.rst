@@ -1,6 +1,6 @@
 .. ====================================================================
 .. 2026-12-24_drc_extra_rules.rst
-.. Kit DRC with the extra rules on the base GDS
+.. Kit DRC with the extra rules on the base and metal revision GDS
 .. ====================================================================
 
 ==================================
@@ -39,9 +39,35 @@ The deck item reports 862 KLayout rules run, and the GDS matched the
 database in every wire and cell. The kit's SRAMs were black boxes, and
 density was not checked, since the block is not filled.
 
-3 Not run
+3 Metal revision
+================
+
+The extra rules were run once more on the metal revision's GDS, from
+the first release run of 1.2 (commit 7996555), whose routed DEF equals
+that of the release run of 1.2 byte for byte. The configuration
+``signoff/bauru_cls_metal_drc_extra.toml`` differs from the metal
+revision's only in ``extra_rules = true`` and carries no more than the
+drc check needs. The command was::
+
+    signoff run signoff/bauru_cls_metal_drc_extra.toml --only drc -j 4 --out EMPTY_FOLDER
+
+A first attempt ran beside the release run of 1.2 and was stopped after
+25 minutes when free memory fell to 2 GB; it decided nothing. The
+second ran beside ``.ci/run`` and took 87 minutes, 5,227 s of it in
+the decks. It passed with no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5227 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The deck item again reports 862 KLayout rules, and the GDS matched the
+database in every wire and cell.
+
+4 Not run
 =========
 
-The extra rules were not run on the late change or the metal
-revision's GDS. The metal revision changes Metal1 to Metal3 and their
-vias in 29 nets only, and the main rules passed on it.
+The extra rules were not run on the late change revision's GDS. Its
+routed DEF is release 1.1's, and the main rules passed on it in every
+release run.

@@ -146,22 +146,35 @@ Metal: hand-off view check          none                   466 items within
 6 CI and other runs
 ===================
 
-``.ci/run`` passed on a clean clone of commit b732d7a inside the
-project's parent folder, with an empty home folder, in 35 minutes 46 s
-(200 minutes of processor time), against the aim of 45. It ran its
-function and layout sequences side by side, while the metal revision's
-continuation of the first release run used four more threads, so the
-machine was oversubscribed. The lock check passed, and the metal
-revision's masks check, frozen and slack groups and slack comparison
-passed with their bad cases failing. The commits after b732d7a change
-only the README, the run records and ``signoff/pending``.
+``.ci/run`` passed on a clean clone of commit b551cf0 inside the
+project's parent folder, with an empty home folder, in 32 minutes 59 s
+(186 minutes of processor time), against the aim of 45. It ran its
+function and layout sequences side by side, while the DRC of the metal
+revision with the kit's extra rules ran on four more threads. The lock
+check passed, and the metal revision's masks check, frozen and slack
+groups and slack comparison passed with their bad cases failing.
+Commit b551cf0 differs from the release commit 3d54a69 in the README,
+the run records, ``signoff/pending`` and the tools check of the
+Makefile, which now fails first when ``PDK_ROOT`` or ``FLOW_HOME``
+does not hold the kit or the flow's platform files. A trial of
+``.ci/run`` under an emptied environment had reached synthesis with the
+platform's Liberty path cut short and failed there; the new check was
+seen to fail with ``FLOW_HOME`` empty or unset and with ``PDK_ROOT``
+naming a folder without the kit.
+
+An earlier ``.ci/run``, on commit b732d7a, passed in 35 minutes 46 s
+beside the metal continuation of the first release run.
+
+The DRC of the metal revision's GDS with the kit's extra rules passed
+with no marker in 862 rules, in 87 minutes at four threads
+(runs/2026-12-24_drc_extra_rules.rst, section 3).
 
 7 Not run
 =========
 
-The kit's extra DRC rules ran on the base's GDS only
-(runs/2026-12-24_drc_extra_rules.rst), and the release configurations
-leave them out. Density
+The kit's extra DRC rules ran on the base's and the metal revision's
+GDS, not on the late change's (runs/2026-12-24_drc_extra_rules.rst),
+and the release configurations leave them out. Density
 rules, scan capture patterns and glitch power are not checked, as in
 release 1.1. The testbench runs take longer than the 40 s that the
 sign-off bench asks for, and the check passes with a note.
