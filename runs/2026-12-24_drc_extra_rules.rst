@@ -42,17 +42,19 @@ density was not checked, since the block is not filled.
 3 Metal revision
 ================
 
-The extra rules were run once more on the metal revision's GDS, from
-the first release run of 1.2 (commit 7996555), whose routed DEF equals
-that of the release run of 1.2 byte for byte. The configuration
+The extra rules were run once more on the metal revision's GDS from
+the release run of 1.2 (commit 3d54a69); the report's input digest
+of the GDS is that run's (4d0c2c61...). The configuration
 ``signoff/bauru_cls_metal_drc_extra.toml`` differs from the metal
 revision's only in ``extra_rules = true`` and carries no more than the
 drc check needs. The command was::
 
     signoff run signoff/bauru_cls_metal_drc_extra.toml --only drc -j 4 --out EMPTY_FOLDER
 
-A first attempt ran beside the release run of 1.2 and was stopped after
-25 minutes when free memory fell to 2 GB; it decided nothing. The
+A first attempt, on the GDS of the first release run of 1.2 (commit
+7996555, whose routed DEF is the same byte for byte), ran beside the
+release run and was stopped after 25 minutes when free memory fell to
+2 GB; it decided nothing. The
 second ran beside ``.ci/run`` and took 87 minutes, 5,227 s of it in
 the decks. It passed with no marker:
 

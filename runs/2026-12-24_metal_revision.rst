@@ -126,8 +126,7 @@ The layout with the guards passed the frozen, routing, antenna,
 parasitics, electrical and slack groups on the working build, and its
 whole sign-off passed in the release run of 1.2
 (runs/2026-12-24_release_1_2.rst, section 3) with the same routed DEF
-and the figures below. The figures below are those of the rehearsal
-run.
+and the same figures as the rehearsal run, which are listed below.
 
 The frozen check counts 0 cells added, removed, resized or moved and 29
 nets rerouted, and finds no change in the ports, clock tree, pins, pin

@@ -165,8 +165,8 @@ naming a folder without the kit.
 An earlier ``.ci/run``, on commit b732d7a, passed in 35 minutes 46 s
 beside the metal continuation of the first release run.
 
-The DRC of the metal revision's GDS with the kit's extra rules passed
-with no marker in 862 rules, in 87 minutes at four threads
+The DRC of this run's metal revision GDS with the kit's extra rules
+passed with no marker in 862 rules, in 87 minutes at four threads
 (runs/2026-12-24_drc_extra_rules.rst, section 3).
 
 7 Not run
