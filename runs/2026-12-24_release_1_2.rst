@@ -162,6 +162,11 @@ platform's Liberty path cut short and failed there; the new check was
 seen to fail with ``FLOW_HOME`` empty or unset and with ``PDK_ROOT``
 naming a folder without the kit.
 
+``.ci/run`` passed again on a clean clone of commit ea92467, which
+changes only run records after b551cf0, with an empty home folder and
+nothing else running, in 32 minutes 25 s (188 minutes of processor
+time).
+
 An earlier ``.ci/run``, on commit b732d7a, passed in 35 minutes 46 s
 beside the metal continuation of the first release run.
 
