@@ -5,6 +5,7 @@
 
 module cls_labeler (
   input  logic                        clk,
+  input  logic                        test_mode,
   // The assertions' disable iff reads rst_n as a plain signal
   /* verilator lint_off SYNCASYNCNET */
   input  logic                        rst_n,
@@ -521,9 +522,9 @@ module cls_labeler (
   localparam int GROUP_SIZE = (COLS + GROUPS - 1) / GROUPS;
   localparam int HEAD       = 2;
 
-  (* keep *) logic       late_valid [GROUPS];
-  (* keep *) logic [7:0] late_old   [GROUPS];
-  (* keep *) logic [7:0] late_new   [GROUPS];
+  logic                  late_valid [GROUPS];
+  logic [7:0]            late_old   [GROUPS];
+  logic [7:0]            late_new   [GROUPS];
   logic                  late_skip;
 
   // The entry written last cycle at 133 came after that cycle's relabel
@@ -623,16 +624,100 @@ module cls_labeler (
     end
   end
 
+  // ------------------------------------------------------------------
+  // Row register storage and its clock gates
+  // ------------------------------------------------------------------
+
+  // Entries below HEAD take this cycle's relabel and load every cycle.
+  // The others load in groups of GATE_SIZE, and a group's clock opens
+  // only when its next value can differ from its present one: when the
+  // shift brings in an entry that differs from its neighbour, when a
+  // late relabel is held, or when the write or the flag clear lands in
+  // the group. Nearly all entries hold the empty label, and the shift
+  // then moves the empty label onto itself, so most groups stay closed.
+  // The terms read registers and the write position only, so that the
+  // gate's enable stays off the label decision's long path.
+  localparam int GATE_SIZE   = 4;
+  localparam int GATE_GROUPS = (COLS - HEAD + GATE_SIZE - 1) / GATE_SIZE;
+
+  logic [COLS-1:0] row_change;
+
+  always_comb begin
+    for (int k = 0; k < COLS; k++) begin
+      if (k == COLS - 1) begin
+        row_change[k] = shift && (row_label[k] != NO_LABEL || row_flag[k]);
+      end else begin
+        row_change[k] = shift && (row_label[k+1] != row_label[k] || row_flag[k+1] != row_flag[k]);
+      end
+
+      row_change[k] = row_change[k] || late_valid[k / GROUP_SIZE]
+                   || (k + 1 < COLS && late_valid[(k + 1) / GROUP_SIZE])
+                   || (write_en && write_pos == 8'(k))
+                   || (clear_prev && write_pos == 8'(k + 1));
+    end
+  end
+
+  logic [7:0] head_label [HEAD];
+  logic [HEAD-1:0] head_flag;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_label <= '{default: NO_LABEL};
-      row_flag  <= '0;
+      head_label <= '{default: NO_LABEL};
+      head_flag  <= '0;
+    end else begin
+      for (int k = 0; k < HEAD; k++) begin
+        head_label[k] <= label_next[k];
+        head_flag[k]  <= flag_next[k];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < HEAD; k++) begin : g_row_head
+    assign row_label[k] = head_label[k];
+    assign row_flag[k]  = head_flag[k];
+  end
+
+  for (genvar g = 0; g < GATE_GROUPS; g++) begin : g_row_group
+    localparam int FIRST = HEAD + g * GATE_SIZE;
+    localparam int SIZE  = (FIRST + GATE_SIZE <= COLS) ? GATE_SIZE : COLS - FIRST;
+
+    logic            group_open;
+    logic            group_clk;
+    logic [7:0]      group_label [SIZE];
+    logic [SIZE-1:0] group_flag;
+
+    assign group_open = (|row_change[FIRST +: SIZE]) || !rst_n;
+
+    cls_clock_gate u_clock_gate_row (
+      .clk       (clk),
+      .enable    (group_open),
+      .test_mode (test_mode),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_label <= '{default: NO_LABEL};
+        group_flag  <= '0;
+      end else begin
+        for (int i = 0; i < SIZE; i++) begin
+          group_label[i] <= label_next[FIRST + i];
+          group_flag[i]  <= flag_next[FIRST + i];
+        end
+      end
+    end
+
+    for (genvar i = 0; i < SIZE; i++) begin : g_entry
+      assign row_label[FIRST + i] = group_label[i];
+      assign row_flag[FIRST + i]  = group_flag[i];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       nw_label <= NO_LABEL;
       nw_flag  <= 1'b0;
     end else begin
-      row_label <= label_next;
-      row_flag  <= flag_next;
-
       if (pixel && !row_zero) begin
         nw_label <= hit[0] ? apply_new : row_label[0];
         nw_flag  <= row_flag[0] && !hit[0];
@@ -646,17 +731,49 @@ module cls_labeler (
     end
   end
 
+  // Without a pending relabel and an active pixel there is no relabel,
+  // and the slot's next value is not valid with the empty label in both
+  // fields. Each copy then loads only if it holds anything else. The
+  // enable reads registers and the pixel's flags, not the relabel.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_late_reg
+    logic            copy_open;
+    logic            copy_clk;
+    (* keep *) logic       copy_valid;
+    (* keep *) logic [7:0] copy_old;
+    (* keep *) logic [7:0] copy_new;
+
+    assign copy_open = pend_valid || active || copy_valid || copy_old != NO_LABEL
+                    || copy_new != NO_LABEL || !rst_n;
+
+    cls_clock_gate u_clock_gate_late (
+      .clk       (clk),
+      .enable    (copy_open),
+      .test_mode (test_mode),
+      .gated_clk (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy_valid <= 1'b0;
+        copy_old   <= NO_LABEL;
+        copy_new   <= NO_LABEL;
+      end else begin
+        copy_valid <= apply_valid;
+        copy_old   <= apply_old;
+        copy_new   <= apply_new;
+      end
+    end
+
+    assign late_valid[g] = copy_valid;
+    assign late_old[g]   = copy_old;
+    assign late_new[g]   = copy_new;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      late_valid <= '{default: 1'b0};
-      late_old   <= '{default: NO_LABEL};
-      late_new   <= '{default: NO_LABEL};
-      late_skip  <= 1'b0;
+      late_skip <= 1'b0;
     end else begin
-      late_valid <= '{default: apply_valid};
-      late_old   <= '{default: apply_old};
-      late_new   <= '{default: apply_new};
-      late_skip  <= pixel && !row_zero;
+      late_skip <= pixel && !row_zero;
     end
   end
 
@@ -702,18 +819,40 @@ module cls_labeler (
     if (pixel) begin
       frame_parity <= px_parity;
     end
+  end
 
+  // The run registers with short inputs load only on an active pixel.
+  // Those that take the label decision, the store or the cap stay on
+  // the free clock, since a gated register is clocked earlier and these
+  // inputs come late.
+  logic run_clk;
+
+  cls_clock_gate u_clock_gate_run (
+    .clk       (clk),
+    .enable    (active),
+    .test_mode (test_mode),
+    .gated_clk (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
+    if (active) begin
+      if (!run_active) begin
+        run_row <= px_row;
+      end
+      run_count  <= grown_count;
+      run_charge <= grown_charge;
+      run_first  <= grown_first;
+      run_last   <= px_col;
+      run_edge   <= grown_edge;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (active) begin
       if (!run_active) begin
         run_label <= label;
         run_fresh <= fresh;
-        run_row   <= px_row;
       end
-      run_count     <= grown_count;
-      run_charge    <= grown_charge;
-      run_first     <= grown_first;
-      run_last      <= px_col;
-      run_edge      <= grown_edge;
       run_dropped   <= grown_dropped;
       run_has_chain <= grown_has_chain;
       run_head      <= grown_head;

@@ -568,6 +568,23 @@ module cls_peak_split #(
   // Scratch cells
   // ------------------------------------------------------------------
 
+
+  // The slots' state flops load only in a cycle with one of the
+  // broadcasts that can change them: a new cluster, an insertion, an
+  // assignment, a peak's sums or a member pick. The label of each slot
+  // stays on the free clock.
+  logic state_open;
+  logic state_clk;
+
+  assign state_open = accept || insert || select_valid || load_peak || pick || !rst_n;
+
+  cls_clock_gate u_clock_gate_state (
+    .clk       (clk),
+    .enable    (state_open),
+    .test_mode (test_mode),
+    .gated_clk (state_clk)
+  );
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_cell
     logic        before_above;
     logic        before_valid;
@@ -593,6 +610,7 @@ module cls_peak_split #(
       .INDEX (slot)
     ) u_cell (
       .clk           (clk),
+      .state_clk     (state_clk),
       .rst_n         (rst_n),
       .test_mode     (test_mode),
       .clear         (accept),

@@ -99,13 +99,39 @@ module cls_pixel_list (
   // free_avail stays low in reset and rises one cycle after it ends
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_map   <= '1;
       free_avail <= 1'b0;
       free_index <= '0;
     end else begin
-      free_map                 <= free_map_next;
       {free_avail, free_index} <= store_valid ? taken_first : kept_first;
     end
+  end
+
+  // A group of 16 map bits loads only when the returned or the taken
+  // entry lies in it, since no other bit can change
+  for (genvar g = 0; g < GROUPS; g++) begin : g_map_group
+    logic        group_open;
+    logic        group_clk;
+    logic [15:0] group_map;
+
+    assign group_open = (free_valid && free_addr[7:4] == 4'(g))
+                     || (store_valid && free_index[7:4] == 4'(g)) || !rst_n;
+
+    cls_clock_gate u_clock_gate_map (
+      .clk       (clk),
+      .enable    (group_open),
+      .test_mode (test_mode),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_map <= '1;
+      end else begin
+        group_map <= free_map_next[16*g +: 16];
+      end
+    end
+
+    assign free_map[16*g +: 16] = group_map;
   end
 
   // Free count

@@ -241,9 +241,39 @@ module cls_resolver (
     end
   end
 
+  // The event stages load only when their next value differs, which an
+  // idle queue, whose head stands still, never gives
+  logic s1_open;
+  logic s2_open;
+  logic s1_clk;
+  logic s2_clk;
+
+  assign s1_open = head_event != s1_event;
+  assign s2_open = s1_event != s2_event;
+
+  cls_clock_gate u_clock_gate_s1 (
+    .clk       (clk),
+    .enable    (s1_open),
+    .test_mode (test_mode),
+    .gated_clk (s1_clk)
+  );
+
+  cls_clock_gate u_clock_gate_s2 (
+    .clk       (clk),
+    .enable    (s2_open),
+    .test_mode (test_mode),
+    .gated_clk (s2_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_event <= head_event;
+  end
+
+  always_ff @(posedge s2_clk) begin
+    s2_event <= s1_event;
+  end
+
   always_ff @(posedge clk) begin
-    s1_event       <= head_event;
-    s2_event       <= s1_event;
     acc_use_last   <= acc_wr_en && acc_wr_addr == s1_event.label;
     acc_use_older  <= acc_last_valid && acc_last_addr == s1_event.label;
     link_use_last  <= link_wr_en && link_wr_addr == s1_event.label;

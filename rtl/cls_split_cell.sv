@@ -7,6 +7,8 @@ module cls_split_cell #(
   parameter int INDEX = 0
 ) (
   input  logic        clk,
+  // Clock of the slot state, gated in the scratch store for all slots
+  input  logic        state_clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        clear,
@@ -107,7 +109,7 @@ module cls_split_cell #(
   assign near_row       = row_difference == 6'd0 || row_difference == 6'd1 || row_difference == 6'h3F;
   assign ascend         = assign_valid && assign_later && valid && !latched && near_col && near_row;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid       <= 1'b0;
       latched     <= 1'b0;
@@ -143,6 +145,8 @@ module cls_split_cell #(
     end
   end
 
+  // The label takes the assignment's select late, so it stays on the
+  // free clock, which reaches it later than a gated one would
   always_ff @(posedge clk) begin
     if (assign_self && !latched) begin
       label <= SELF;

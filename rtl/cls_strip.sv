@@ -133,6 +133,7 @@ module cls_strip #(
 
   cls_labeler u_labeler (
     .clk               (clk),
+    .test_mode         (test_mode),
     .rst_n             (labeler_reset_n),
     .px_valid          (px_valid),
     .px_active         (px_active),
