@@ -47,6 +47,9 @@ export SYNTH_KEEP_MODULES ?= cls_strip cls_merger cls_record_fifo cls_apb_regs c
 
 export PLACE_SITE         = CoreSite
 export CORE_UTILIZATION   = 62
+# Release 1.3 keeps the outline of release 1.2, which was sized from
+# 2,237,910 um2 of synthesized cells at 62% (runs/2026-12-24_release_1_2.rst).
+export OUTLINE_CELL_AREA  = 2237910
 export CORE_ASPECT_RATIO  = 1.8
 export NOTCH_WIDTH_SHARE  = 0.3333333
 export NOTCH_HEIGHT_SHARE = 0.4
@@ -119,6 +122,12 @@ export SPARE_PITCH        = 140
 export SPARE_MARGIN       = 5
 export SPARE_FENCES       = output_stage record_output apb
 
+# From release 1.3 on, the clusters stand where release 1.2 placed
+# them, so that the base keeps its spare cells through a respin. The
+# file is written by scripts/spare_places.py from that release's
+# routed DEF.
+export SPARE_PLACES       = flow/spare_places.txt
+
 # --------------------------------------------------------------------
 # Clock tree and routing
 # --------------------------------------------------------------------
@@ -140,5 +149,13 @@ export CTS_PAD_CELLS      = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 # Macros are clocked this far ahead of their read data capture flops,
 # the mean by which routing delayed them against those flops.
 export CTS_MACRO_ADVANCE  = 0.04
+
+# Distance along x and y from a macro to the driver of the free-running
+# leaf that may clock it. It was 300 um up to release 1.2. From release
+# 1.3 most of the labeler's and pixel list's registers sit behind gates,
+# so the free-running tree has fewer leaves, and a strip's accumulator
+# macro found none within 300 um that reaches it ahead of its capture
+# flops.
+export CTS_MACRO_REACH    = 450
 
 export FILL_CELLS         = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

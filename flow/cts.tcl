@@ -774,8 +774,8 @@ puts "cts: $count tree cells without loads removed"
 # --------------------------------------------------------------------
 
 # A macro's clock pins join a leaf of the free-running tree within
-# 300 um of the macro, or get a cell of their own at the macro on that
-# leaf's parent net, so that the macro is clocked at the level of its
+# CTS_MACRO_REACH of the macro, or get a cell of their own at the macro
+# on that leaf's parent net, so that the macro is clocked at the level of its
 # read data capture flops and never after them. Capture flops behind a
 # gate never share their leaf with the macro, whose clock must not stop.
 #
@@ -847,7 +847,7 @@ dict for {macro pins} $macro_pins {
   set candidates {}
   dict for {net leaf} $leaves {
     lassign $leaf time driver_place
-    if {$time <= $target + 0.005 && [distance $driver_place $place] <= 300.0} {
+    if {$time <= $target + 0.005 && [distance $driver_place $place] <= $::env(CTS_MACRO_REACH)} {
       lappend candidates [list $net $time]
     }
   }
@@ -889,8 +889,8 @@ dict for {macro pins} $macro_pins {
     }
   }
   if {$best eq ""} {
-    error [format "cts: no net of the free-running tree within 300 um clocks %s by %.3f ns" \
-      [plain_name $macro] $target]
+    error [format "cts: no net of the free-running tree within %s um clocks %s by %.3f ns (%d candidates, %d trials)" \
+      $::env(CTS_MACRO_REACH) [plain_name $macro] $target [llength $candidates] [llength $trials]]
   }
   lassign $best net master arrival ahead driver
   set cell [macro_hookup $pins $net $master $place]

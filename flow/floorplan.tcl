@@ -175,7 +175,15 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set columns    $::env(STRIP_COLUMNS)
 
-set l_area     [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+# A respin keeps the outline of the release it follows, so the L is
+# then sized from the cell area that release was sized from
+# (OUTLINE_CELL_AREA), and the synthesized area sets only the
+# utilization reported below.
+set outline_area $cell_area
+if {[info exists ::env(OUTLINE_CELL_AREA)] && $::env(OUTLINE_CELL_AREA) ne ""} {
+  set outline_area $::env(OUTLINE_CELL_AREA)
+}
+set l_area     [expr {($outline_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set box_area   [expr {$l_area / (1.0 - $::env(NOTCH_WIDTH_SHARE) * $::env(NOTCH_HEIGHT_SHARE))}]
 set core_h     [expr {sqrt($box_area / $::env(CORE_ASPECT_RATIO))}]
 set column_w   [snap_up [expr {$core_h * $::env(CORE_ASPECT_RATIO) / $columns}] $site_width]
@@ -190,7 +198,10 @@ lassign $::env(CORE_MARGIN) margin_x margin_y
 set die_w [expr {$core_w + 2 * $margin_x}]
 set die_h [expr {$core_h + 2 * $margin_y}]
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, L %.0f um2" $cell_area $macro_area $l_area]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, L %.0f um2 sized from %.0f um2 of cells" \
+  $cell_area $macro_area $l_area $outline_area]
+puts [format "floorplan: cells and macros fill %.1f%% of the nominal L" \
+  [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 puts [format "floorplan: core %.2f x %.2f um, notch %.2f x %.2f um, columns of %.2f um" \
   $core_w $core_h $notch_w $notch_h $column_w]
 

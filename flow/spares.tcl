@@ -279,6 +279,72 @@ proc nearest_cluster {x y} {
 }
 
 # --------------------------------------------------------------------
+# Clusters kept from a release before
+# --------------------------------------------------------------------
+
+# A respin keeps the clusters of the release before at their places,
+# read from SPARE_PLACES (written by scripts/spare_places.py), so that
+# a later metal change finds its spare cells where they stood. Each
+# place must lie on two rows, clear of every obstacle and inside its
+# fence, or the stage stops.
+set kept_places [expr {[info exists ::env(SPARE_PLACES)] && $::env(SPARE_PLACES) ne ""}]
+set skipped 0
+if {$kept_places} {
+  set handle [open $::env(SPARE_PLACES)]
+  set lines [split [read $handle] \n]
+  close $handle
+  set top_rows [expr {[llength $spare_rows] * $row_height}]
+  foreach line $lines {
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 4 || ![string is integer [lindex $line 0]]
+        || [lindex $line 0] != [llength $clusters]} {
+      error "spares: cannot read '$line' in $::env(SPARE_PLACES)"
+    }
+    lassign $line index left low fence
+    set region [expr {$fence eq "-" ? "" : $fence}]
+    if {$region ne "" && ![dict exists $regions $region]} {
+      error "spares: cluster $index names no region $region"
+    }
+    for {set y $low} {$y < $low + $top_rows} {incr y $row_height} {
+      set inside 0
+      foreach span [expr {[dict exists $row_spans $y] ? [dict get $row_spans $y] : {}}] {
+        if {$left >= [lindex $span 0] && $left + $cluster_width <= [lindex $span 1]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        error [format "spares: cluster %d at %.2f %.2f um lies off the rows" $index [to_um $left] [to_um $low]]
+      }
+    }
+    set right [expr {$left + $cluster_width}]
+    set high  [expr {$low + $top_rows}]
+    foreach box $obstacles {
+      lassign $box x1 y1 x2 y2
+      if {$left < $x2 && $right > $x1 && $low < $y2 && $high > $y1} {
+        error [format "spares: cluster %d at %.2f %.2f um meets an obstacle at %.2f %.2f %.2f %.2f um" \
+          $index [to_um $left] [to_um $low] [to_um $x1] [to_um $y1] [to_um $x2] [to_um $y2]]
+      }
+    }
+    if {$region ne ""} {
+      lassign [dict get $regions $region] x1 y1 x2 y2
+      if {$left < $x1 || $right > $x2 || $low < $y1 || $high > $y2} {
+        error [format "spares: cluster %d at %.2f %.2f um lies outside its region %s" \
+          $index [to_um $left] [to_um $low] $region]
+      }
+    }
+    build_cluster $left $low $region
+  }
+  if {![llength $clusters]} {
+    error "spares: no cluster in $::env(SPARE_PLACES)"
+  }
+  set grid_clusters [llength $clusters]
+}
+
+if {!$kept_places} {
+
+# --------------------------------------------------------------------
 # Fence clusters
 # --------------------------------------------------------------------
 
@@ -307,7 +373,6 @@ set columns [expr {int(ceil(([$core xMax] - [$core xMin]) / double($pitch)))}]
 set lines   [expr {int(ceil(([$core yMax] - [$core yMin]) / double($pitch)))}]
 set step_x  [expr {([$core xMax] - [$core xMin]) / double($columns)}]
 set step_y  [expr {([$core yMax] - [$core yMin]) / double($lines)}]
-set skipped 0
 for {set line 0} {$line <= $lines} {incr line} {
   for {set column [expr {$line % 2}]} {$column <= $columns} {incr column 2} {
     set x [expr {int([$core xMin] + $column * $step_x)}]
@@ -438,6 +503,8 @@ while {1} {
   set samples $updated
 }
 
+}
+
 global_connect
 
 set cells 0
@@ -450,5 +517,10 @@ foreach cluster $clusters {
     incr fenced
   }
 }
-puts [format "spares: %d clusters of %d cells, %d on the grid and %d in holes, %d in fences, %d grid points skipped" \
-  [llength $clusters] $cells $grid_clusters [expr {[llength $clusters] - $grid_clusters}] $fenced $skipped]
+if {$kept_places} {
+  puts [format "spares: %d clusters of %d cells kept at the places in %s, %d in fences" \
+    [llength $clusters] $cells $::env(SPARE_PLACES) $fenced]
+} else {
+  puts [format "spares: %d clusters of %d cells, %d on the grid and %d in holes, %d in fences, %d grid points skipped" \
+    [llength $clusters] $cells $grid_clusters [expr {[llength $clusters] - $grid_clusters}] $fenced $skipped]
+}
