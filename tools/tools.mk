@@ -90,6 +90,35 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
 
+# The RTL of the release before, written as a reference, against the
+# synthesized netlist of this RTL, which make equivalence proves equal
+# to this RTL. Clock gates stand for enables, so a register that a gate
+# now holds is compared with the same register loaded by an enable.
+# Registers are matched freely, since this RTL renames the ones that
+# moved behind gates.
+define EQUIV_RTL_JOB
+input_paths:
+  - ['in/before.v', 'in/before.v.boxes']
+  - ['in/netlist.v', 'in/before.v.boxes']
+verilog_design1_top: '$(DESIGN_NAME)'
+verilog_design2_top: '$(DESIGN_NAME)'
+liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIB_FILES),'$(lib)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock_gates: as_enables
+clock: ['clk', 'apb_clk']
+control_rule: off
+constants: {test_mode: 0}
+reset: {rst_n: 0, apb_rst_n: 0}
+reset_cycles: 4
+hints: ['in/stages']
+threads: $(THREADS)
+budget_wall_s: $(EQUIV_WALL)
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+
 # --------------------------------------------------------------------
 # Hooks
 # --------------------------------------------------------------------
