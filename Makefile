@@ -59,7 +59,7 @@ KEY_eco       = $(KEY_route) $(call hash_files,flow/eco.tcl tools/hooks/routed_r
 
 STAGES        = synth floorplan pdn scan place cts grt route eco
 
-.PHONY: all $(STAGES) ci-function ci-layout gds power-sources power-sources-check power-sources-check-bad clock-report clock-report-bad scan-shift scan-shift-bad four-state four-state-bad mutant-proofs mutant-proofs-bad model bench check-floorplan check-floorplan-bad early equivalence tools-check signoff ci ci-checks picture doc-picture report clean FORCE
+.PHONY: all $(STAGES) ci-function ci-layout gds power-sources power-sources-check power-sources-check-bad clock-report clock-report-bad scan-shift scan-shift-bad four-state four-state-bad mutant-proofs mutant-proofs-bad model bench check-floorplan check-floorplan-bad early equivalence rtl-equivalence tools-check signoff ci ci-checks picture doc-picture report clean FORCE
 
 all: place
 
@@ -250,6 +250,26 @@ equivalence: $(B)/$(EQUIV_STAGE).v
 	  > $(LOGS)/equivalence_ref_$(EQUIV_STAGE).log 2>&1
 	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_CMD) > ../logs/equivalence_$(EQUIV_STAGE).log 2>&1
+
+# The RTL of the release before (RTL_BEFORE, a commit), written as a
+# reference, against the synthesized netlist of this RTL, with clock
+# gates read as enables. make equivalence proves that netlist equal to
+# this RTL.
+RTL_BEFORE      ?= 3d54a69
+RTL_EQUIV_DIR    = $(B)/rtl_equivalence
+export EQUIV_RTL_JOB
+
+rtl-equivalence: $(B)/1_synth.v
+	rm -rf $(RTL_EQUIV_DIR)
+	mkdir -p $(RTL_EQUIV_DIR)/in $(RTL_EQUIV_DIR)/before $(LOGS)
+	git archive $(RTL_BEFORE) rtl design.json | tar -x -C $(RTL_EQUIV_DIR)/before
+	cd $(RTL_EQUIV_DIR)/before && $(REFERENCE_CMD) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
+	  -o ../in/before.v $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  > $(CURDIR)/$(LOGS)/rtl_equivalence_before.log 2>&1
+	cp $(B)/1_synth.v $(RTL_EQUIV_DIR)/in/netlist.v
+	cp -r $(B)/synth_stages $(RTL_EQUIV_DIR)/in/stages
+	printf '%s\n' "$$EQUIV_RTL_JOB" > $(RTL_EQUIV_DIR)/job.yaml
+	cd $$(realpath $(RTL_EQUIV_DIR)) && $(EQUIV_CMD) > ../logs/rtl_equivalence.log 2>&1
 
 $(B)/$(FINAL_STAGE).v: $(B)/$(FINAL_STAGE).odb
 
