@@ -267,6 +267,17 @@ Traffic of 5x5 electrons only, at the same rate, exceeds the pixel
 list, and pixels are then dropped and counted. This is a limit of the
 design. The largest cluster that is split has 32 pixels.
 
+2.9 Power
+---------
+
+From release 1.3 on, the block's workload power is at most 87.0 mW. It
+is the power of the routed base revision at the typical corner
+(1.20 V, 25 C) with its extracted parasitics, on the activity of the
+workload run of the sign-off bench: one frame of the sustained workload
+of section 2.8 on every strip, with ``rec_ready`` high. Glitch power is
+not counted, since that run has no cell delays. Release 1.2 drew
+102.5 mW on the same run.
+
 3 Interfaces
 ============
 
@@ -392,6 +403,16 @@ Every gate serves at least 8 flops, and a flop behind a gate keeps its
 reset. A bank with a reset is also clocked while its domain is in reset,
 as it was without the gate. Gate instances are named ``u_clock_gate_*``.
 
+From release 1.3 on, five kinds of bank that used to load in every
+cycle take a gate whose enable holds in every cycle in which the bank's
+next value can differ from its present one (marked "changes" below),
+and the labeler's run position and sums take a gate on their load
+enable. The five kinds skip only cycles in which they would have
+loaded the value they hold, so they hold the same values as before in
+every cycle, and nothing seen at the ports changes. Each such enable
+reads registers and early controls only, not the late results of the
+same cycle.
+
 The gated banks are listed below. The flops are counted for one gate,
 and the gates for three strips.
 
@@ -430,11 +451,24 @@ Last and older writes       clk      70, 62  6     accumulator write
 Macro read capture          clk      8 to 32 9     read of that macro
 Pixel-list join entry       clk      16      24    join written to that entry
 Pixel list read capture     clk      30      3     read of the pixel list
+Previous-row entries        clk      36      99    changes: a shifted-in neighbour differs, a
+                                                   late relabel is held, or the write or flag
+                                                   clear lands in the group of four entries
+Late relabel copy           clk      17      24    changes: a pending relabel, an active
+                                                   pixel, or a copy that holds a relabel
+Run position and sums       clk      52      3     active pixel
+Free map group              clk      16      48    changes: the returned or the taken entry
+                                                   lies in the group, or reset
+Resolver event stage        clk      91      6     changes: next value differs
+Scratch slot state flags    clk      128     3     changes: new cluster, insertion,
+                                                   assignment, peak sums or member pick, or
+                                                   reset
 =========================== ======== ======= ===== ==========================================
 
-At three strips the 357 gates serve 12,571 of the block's 20,822 flops
-(60.4%), counted in the routed netlist of the rehearsal build of
-release 1.1.
+At three strips the 540 gates serve 18,397 of the block's 20,822 flops
+(88.4%), counted in the synthesized netlist of release 1.3 by
+``scripts/gated_flops.py``. In release 1.2 the 357 gates served 12,571
+(60.4%).
 
 The test enable of every gate is ``test_mode``, not ``scan_en``.
 ``test_mode`` is static for a whole test session, so every gate is open

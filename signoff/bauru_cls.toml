@@ -79,6 +79,16 @@ names  = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[12]",
 reason = "registers are word aligned, so the byte offset is not decoded, and no writable field reaches above bit 11 (Bauru-CLS Interface, section 4.1)"
 
 # ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# Workload power at the typical corner, from release 1.3 on
+# (Bauru-CLS Specification, section 2.9)
+[[goal]]
+figure = "power_mw"
+max    = 87.0
+
+# ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------
 
