@@ -39,6 +39,8 @@ release_1_1, rehearsal        sign-off  +0.112    0.00         +0.102    0      
 metal_revision, no pin list   metal     n/a       n/a          n/a       n/a      1     n/a
 metal_revision, rehearsal     sign-off  +0.112    0.00         +0.102    0        0     3.474
 metal_revision, guards        metal     +0.11     0.00         +0.10     0        0     3.474
+power_recovery, trial 1       sign-off  -0.120    -0.26        +0.096    0        0     n/a
+power_recovery, trial 2       sign-off  +0.092    0.00         +0.100    0        0     n/a
 ============================= ========= ========= ============ ========= ======== ===== ===========
 
 The worst setup slack of the final placement is +0.08 ns and that after
@@ -50,6 +52,9 @@ placed cells and macros. The RTL freeze is recorded in
 worst setup slack of register data paths, and the worst recovery slack
 is given in the run's record (+0.911 ns in the rehearsal). The metal
 rows come from the metal revision's own stages, timed in the flow's
-extraction (2026-12-24_metal_revision.rst). Hold before
+extraction (2026-12-24_metal_revision.rst). The power recovery rows
+are sign-off slack groups run alone on each trial's routed layout, with
+the router's own DRC count, and their power is in
+2026-12-25_power_recovery.rst. Hold before
 the clock tree is read with ideal clocks and is repaired in the clock
 tree stage.
