@@ -409,7 +409,9 @@ clock pins a shallower tree of their own, which clocked the label
 tables 0.2 to 0.4 ns before their strip. The macro clock pins are
 therefore taken off the clock net before the tree is built. Afterwards
 each macro's pins are tried on the latest nets of the free-running
-tree whose driver stands within 300 um of the macro, either on the net
+tree whose driver stands within 300 um of the macro (450 um from release
+1.3, ``CTS_MACRO_REACH``, since the free-running tree lost most of the
+labeler's and pixel list's leaves to gates), either on the net
 itself where its fanout allows, or through a cell of their own beside
 the net's driver, of the same kind and on the same parent net. Each
 trial is timed with the macro on it, because the macro's own wire and
@@ -633,6 +635,15 @@ core area and utilization figures (5,969,797 and
 that the die bounding box stays within the locked
 6,130,000 um\ :sup:`2`.
 
+From release 1.3 the outline is held: the floorplan stage sizes the L
+from ``OUTLINE_CELL_AREA``, the 2,237,910 um\ :sup:`2` above, while the
+gated RTL of release 1.3 synthesizes to 2,302,797 um\ :sup:`2` (2.9%
+more), which fills 63.3% of the nominal L. The die, the macro places,
+the pins and the power grid therefore equal release 1.2's, compared in
+the floorplan and grid stages' DEFs. The fences, which follow their
+units' cell area, moved by at most 1.44 um (``apb`` is 131.52 um wide
+against 132.00 um, ``record_output`` 130.08 um against 131.52 um).
+
 The die is the rectilinear L, which ``initialize_floorplan`` takes as a
 polygon, and routing, GDS and sign-off all run on it. The fallback of a
 bounding box with the notch blocked on every layer has not been needed.
@@ -827,6 +838,14 @@ would need a rule of at least 160 um, or clusters of about 10 cells.
 The 150 um rule was kept, and its half point of extra cells costs 0.5%
 of the core's area.
 
+From release 1.3 the clusters are not placed by this search: the
+placement stage builds them at the places that release 1.2 gave them,
+read by ``scripts/spare_places.py`` from that release's routed DEF into
+``flow/spare_places.txt``, so that a metal change finds its spare cells
+where they stood through the respin. The stage stops when a kept place
+leaves the rows, meets a macro, halo, capture band or another cluster,
+or leaves its fence.
+
 Spares are placed after the chains are stitched, so none is on a
 chain, and after the placement's setup repair, ahead of its last
 legalization, so that only the cells which that legalization moves see
@@ -983,27 +1002,70 @@ exception, and the clock report must show it on its clock.
 ---------
 
 The sign-off's power analysis of the routed layout on the sustained
-workload (typical corner, 1.20 V and 25 C, ``clk`` at 6.4 ns) gives
-102.5 mW on the rehearsal build of release 1.1. Its parts are listed
-below, beside those of sign-off run 3 of release 1.0, which had no
-clock gate.
+workload (typical corner, 1.20 V and 25 C, ``clk`` at 6.4 ns) gave
+102.5 mW for release 1.2 (and its rehearsal build of 1.1). From release
+1.3 the specification holds the workload power to 87.0 mW (Bauru-CLS
+Specification, section 2.9), and the base draws 69.1 mW. The power
+groups of release 1.0's sign-off run 3, which had no clock gate, of
+release 1.2 and of release 1.3 are listed below.
 
-=============================== =================== ===================
-Group                           Run 3, release 1.0  Rehearsal, 1.1
-=============================== =================== ===================
-Clock network                   53.8 mW             32.3 mW
-Sequential cells                122.5 mW            58.2 mW
-Combinational cells             6.7 mW              5.5 mW
-Macros                          6.5 mW              6.5 mW
-Total                           189.6 mW            102.5 mW
-=============================== =================== ===================
+=============================== =================== =================== ===================
+Group                           Run 3, release 1.0  Release 1.2         Release 1.3
+=============================== =================== =================== ===================
+Clock network                   53.8 mW             32.3 mW             27.2 mW
+Sequential cells                122.5 mW            58.2 mW             29.3 mW
+Combinational cells             6.7 mW              5.5 mW              6.0 mW
+Macros                          6.5 mW              6.5 mW              6.5 mW
+Total                           189.6 mW            102.5 mW            69.1 mW
+=============================== =================== =================== ===================
 
-The 357 clock gates hold 12,571 of the 20,822 flops (60%), and take
-46% off the workload's power. Internal power is 82.7 mW, switching
-power 19.7 mW and leakage 0.04 mW. The activity comes from a
-simulation without cell delays, so glitch power is left out. Over the
-L of 5.075 mm\ :sup:`2` the block averages 20 mW/mm\ :sup:`2`. The
-grid is sized for 100 mW/mm\ :sup:`2` everywhere.
+In release 1.2 the 357 clock gates held 12,571 of the 20,822 flops
+(60%). The 8,251 flops on the free-running clock drew 54.8 mW, 6.7 uW
+each, and the trees below the clock taps that clocked them drew 27.7 mW
+(runs/2026-12-25_power_breakdown.rst). The labeler's previous-row
+register alone, 3,618 flops loaded in every cycle, drew 25.0 mW.
+Release 1.3 puts 5,826 more flops behind 183 new gates whose enables
+hold whenever a bank's next value can differ from its present one
+(Bauru-CLS Specification, section 3.6), so 18,397 flops (88.4%) sit
+behind 540 gates. The budget by unit and by cell class, before and
+after, is below; "gate" is the clock gate cells, and the strips' logic
+and pipes stand under "strip logic", since the netlist keeps only the
+strip's name on combinational cells.
+
+=================================== ========== ========== ========== =====================================
+Unit (three strips)                 1.2 (mW)   1.3 (mW)   Change     Change made
+=================================== ========== ========== ========== =====================================
+Labeler                             31.36      12.14      -19.22     previous-row groups, late copies,
+                                                                     run position and sums gated
+Peak and split                      10.00      8.33       -1.68      slot flags gated
+Resolver, with its three macros     11.28      8.62       -2.66      event stages gated
+Pixel list, with its macro          8.39       3.65       -4.73      free map gated in 16-bit groups
+Threshold                           1.80       1.81       +0.01      none
+Strip logic and pipes               6.02       6.48       +0.47      enable logic added
+Output stage, APB and its clock     0.99       1.00       +0.01      none
+Trees below the taps (free clock)   27.74      15.07      -12.67     fewer free sinks
+Trees below gates, macro clocks     2.21       9.31       +7.10      more gated sinks
+Clock trunk                         1.29       1.17       -0.11      none
+Repair buffers at the top           1.43       1.51       +0.09      none
+Total                               102.49     69.10      -33.39
+=================================== ========== ========== ========== =====================================
+
+=================================== ========== ========== ==========
+Cell class                          1.2 (mW)   1.3 (mW)   Change
+=================================== ========== ========== ==========
+Flops                               58.23      29.34      -28.90
+Clock buffers                       31.30      25.63      -5.67
+Clock gates                         0.97       1.60       +0.63
+Logic                               4.06       4.52       +0.46
+Repair buffers                      1.43       1.51       +0.09
+Macros                              6.51       6.51       0.00
+=================================== ========== ========== ==========
+
+Internal power is 53.6 mW, switching power 15.5 mW and leakage
+0.04 mW. The activity comes from a simulation without cell delays, so
+glitch power is left out. Over the L of 5.075 mm\ :sup:`2` the block
+averages 14 mW/mm\ :sup:`2`. The grid is sized for 100 mW/mm\ :sup:`2`
+everywhere.
 
 7.2 Grid
 --------
