@@ -59,7 +59,7 @@ KEY_eco       = $(KEY_route) $(call hash_files,flow/eco.tcl tools/hooks/routed_r
 
 STAGES        = synth floorplan pdn scan place cts grt route eco
 
-.PHONY: all $(STAGES) ci-function ci-layout gds power-sources power-sources-check power-sources-check-bad clock-report clock-report-bad scan-shift scan-shift-bad four-state four-state-bad mutant-proofs mutant-proofs-bad model bench check-floorplan check-floorplan-bad early equivalence rtl-equivalence tools-check signoff ci ci-checks picture doc-picture report clean FORCE
+.PHONY: all $(STAGES) ci-function ci-layout gds power-sources power-sources-check power-sources-check-bad clock-report clock-report-bad scan-shift scan-shift-bad four-state four-state-bad mutant-proofs mutant-proofs-bad model bench check-floorplan check-floorplan-bad early equivalence rtl-equivalence rtl-equivalence-bad tools-check signoff ci ci-checks picture doc-picture report clean FORCE
 
 all: place
 
@@ -256,20 +256,31 @@ equivalence: $(B)/$(EQUIV_STAGE).v
 # gates read as enables. make equivalence proves that netlist equal to
 # this RTL.
 RTL_BEFORE      ?= 3d54a69
-RTL_EQUIV_DIR    = $(B)/rtl_equivalence
+RTL_EQUIV_NAME  ?= rtl_equivalence
+RTL_EQUIV_DIR    = $(B)/$(RTL_EQUIV_NAME)
+RTL_EQUIV_NET   ?= $(B)/1_synth.v
+RTL_EQUIV_HINTS ?= $(B)/synth_stages
 export EQUIV_RTL_JOB
 
-rtl-equivalence: $(B)/1_synth.v
+rtl-equivalence: $(RTL_EQUIV_NET)
 	rm -rf $(RTL_EQUIV_DIR)
 	mkdir -p $(RTL_EQUIV_DIR)/in $(RTL_EQUIV_DIR)/before $(LOGS)
 	git archive $(RTL_BEFORE) rtl design.json | tar -x -C $(RTL_EQUIV_DIR)/before
 	cd $(RTL_EQUIV_DIR)/before && $(REFERENCE_CMD) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
 	  -o ../in/before.v $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	  > $(CURDIR)/$(LOGS)/rtl_equivalence_before.log 2>&1
-	cp $(B)/1_synth.v $(RTL_EQUIV_DIR)/in/netlist.v
-	cp -r $(B)/synth_stages $(RTL_EQUIV_DIR)/in/stages
+	  > $(CURDIR)/$(LOGS)/$(RTL_EQUIV_NAME)_before.log 2>&1
+	cp $(RTL_EQUIV_NET) $(RTL_EQUIV_DIR)/in/netlist.v
+	cp -r $(RTL_EQUIV_HINTS) $(RTL_EQUIV_DIR)/in/stages
 	printf '%s\n' "$$EQUIV_RTL_JOB" > $(RTL_EQUIV_DIR)/job.yaml
-	cd $$(realpath $(RTL_EQUIV_DIR)) && $(EQUIV_CMD) > ../logs/rtl_equivalence.log 2>&1
+	cd $$(realpath $(RTL_EQUIV_DIR)) && $(EQUIV_CMD) > ../logs/$(RTL_EQUIV_NAME).log 2>&1
+
+# The metal revision's synthesized netlist reads another revision byte
+# and refuses byte offsets, so the job must find it unequal (exit 1).
+rtl-equivalence-bad: $(METAL_B)/1_synth.v
+	status=0; $(MAKE) rtl-equivalence RTL_EQUIV_NAME=rtl_equivalence_bad RTL_EQUIV_NET=$(METAL_B)/1_synth.v \
+	  RTL_EQUIV_HINTS=$(METAL_B)/synth_stages || status=$$?; test $$status -ne 0
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(LOGS)/rtl_equivalence_bad.log
+	@echo "rtl-equivalence-bad: failed as expected"
 
 $(B)/$(FINAL_STAGE).v: $(B)/$(FINAL_STAGE).odb
 
@@ -370,12 +381,14 @@ signoff: $(B)/$(DESIGN_NAME).gds
 	$(MAKE) mutant-proofs mutant-proofs-bad
 	$(MAKE) clock-report || $(call listed_miss,clock-skew)
 	$(MAKE) equivalence EQUIV_STAGE=$(FINAL_STAGE)
+	$(MAKE) rtl-equivalence
 	$(MAKE) handoff check-views check-views-bad
 	$(MAKE) eco-gds
 	signoff run signoff/bauru_cls_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) eco-equivalence eco-equivalence-bad eco-disturbed eco-disturbed-bad
 	$(MAKE) handoff check-views REVISION=bauru_cls_eco
 	$(MAKE) metal-gds metal-sources metal-synth
+	$(MAKE) rtl-equivalence-bad
 	signoff run $(METAL_SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) metal-slack-check metal-slack-check-bad
 	$(MAKE) metal-masks metal-masks-bad metal-masks-wire metal-equivalence metal-scan-shift metal-four-state
