@@ -321,10 +321,13 @@ four-state-bad:
 # the ports of the module that holds them, which is enough for the
 # block's ports. The label table's proof reads a behavioral model of
 # its macro on both sides. The labeler's proof needs an invariant,
-# because the mutant differs in registers that no output reads.
+# because the mutant differs in registers that no output reads, and it
+# reads the clock gate cell's model so that its latch is seen.
 LABEL_MODEL     = tests/proofs/RM_IHPSG13_2P_256x16_c2_bm_bist.sv
 LABEL_PROOF     = -t cls_resolver -m $(LABEL_MODEL) -k test_mode=0
-LABELER_PROOF   = -t cls_labeler -i tests/proofs/labeler_empty_flags.svh -r late_valid,row_flag,nw_flag
+LABELER_RELAX   = g_late_reg[*].copy_valid,head_flag,g_row_group[*].group_flag,nw_flag
+LABELER_PROOF   = -t cls_labeler -m tb/sg13g2_slgcp_1.sv -i tests/proofs/labeler_empty_flags.svh \
+                  -r '$(LABELER_RELAX)'
 
 mutant-proofs:
 	scripts/mutant_proof.sh -p tests/cases/label_parent_bit0_low.patch $(LABEL_PROOF)

@@ -37,12 +37,17 @@ def pin(name):
     return name if local(name) == name else f"\\{name} "
 
 
+def pattern(text):
+    # A star stands for any part of a register name, brackets included
+    return re.compile(".*".join(re.escape(part) for part in text.split("*")) + "$")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--exposed", required=True, help="RTLIL of gold with its registers exposed")
     parser.add_argument("--ports", required=True, help="RTLIL of the module as written")
     parser.add_argument("--top", required=True, help="module name in the --ports file")
-    parser.add_argument("--relax", default="", help="registers that may differ, comma separated")
+    parser.add_argument("--relax", default="", help="registers that may differ, comma separated, * for any part")
     parser.add_argument("--invariant", help="include file of further assertions")
     parser.add_argument("--ports-only", action="store_true", help="compare the outputs alone")
     parser.add_argument("-o", "--output", required=True)
@@ -53,10 +58,13 @@ def main():
     if not exposed or not original:
         sys.exit("mutant_miter: no ports found")
 
-    relaxed = {name for name in args.relax.split(",") if name}
-    unknown = relaxed - {name for name, _, _ in exposed}
+    patterns = [text for text in args.relax.split(",") if text]
+    unknown = [text for text in patterns if not any(pattern(text).match(name) for name, _, _ in exposed)]
     if unknown:
-        sys.exit(f"mutant_miter: relaxed registers not found: {', '.join(sorted(unknown))}")
+        sys.exit(f"mutant_miter: relaxed registers not found: {', '.join(unknown)}")
+    relaxed = {name for name, _, _ in exposed if any(pattern(text).match(name) for text in patterns)}
+    if relaxed & original:
+        sys.exit(f"mutant_miter: outputs cannot be relaxed: {', '.join(sorted(relaxed & original))}")
 
     inputs = [(name, width) for name, width, direction in exposed if direction == "input"]
     outputs = [(name, width) for name, width, direction in exposed if direction == "output"]

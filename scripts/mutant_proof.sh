@@ -12,13 +12,14 @@ usage: scripts/mutant_proof.sh -p PATCH -t TOP [-m MODEL]... [-k NAME=VALUE]...
                                [-c NAMES] [-z NAMES] [-i INVARIANT -r NAMES] [-o DIR]
   -p PATCH       the mutation, a patch against rtl/
   -t TOP         module whose outputs are compared
-  -m MODEL       behavioral model of a macro, read on both sides
+  -m MODEL       behavioral model of a macro or kit cell, read on both sides
   -k NAME=VALUE  input held constant (equivalence checker only)
   -c NAMES       clocks, space separated (default clk)
   -z NAMES       active-low resets, space separated (default rst_n)
   -i INVARIANT   prove by induction with these further assertions,
                  instead of with the equivalence checker
-  -r NAMES       registers that may differ, comma separated (with -i)
+  -r NAMES       registers that may differ, comma separated, * for any
+                 part of a name (with -i)
   -o DIR         work folder (default build/mutant_proofs/PATCH)
 Exit status: 0 equal, 1 a difference at the outputs, 2 no answer.
 EOF
@@ -135,10 +136,31 @@ induction=$build/induction
 rm -rf "$induction"
 mkdir -p "$induction"
 
+# Registers behind a clock gate are moved to clk, with the latch input
+# as their enable. The cell's latch is open while clk is low and its
+# output is clk and the latch, so such a register loads at a rising
+# edge exactly when the latch input was high just before it. The latch
+# input first loses the mux on clk with an undefined arm that the latch
+# is read with. The proof takes one step a cycle of clk and would load a
+# gated register in every cycle, so this step stops when a latch has
+# the other polarity or is left over, when a register is clocked by
+# anything but clk, or when clk reaches logic other than clock pins.
+declock=(
+  "select -assert-none t:\$dlatch r:EN_POLARITY=1 %i"
+  "opt_expr -mux_undef"
+  "simplemap t:\$logic_and"
+  "formalff -declockgate"
+  "opt_clean"
+  "select -assert-none t:\$*latch*"
+  "select -assert-none t:\$*dff* w:clk %co1:+[CLK] %d"
+  "select -assert-none w:clk %co1:-[CLK] w:* %d"
+)
+
 {
   echo "read_slang --top $top --ignore-assertions $(tr '\n' ' ' < "$build/golden.f")"
   echo "prep -top $top"
   echo "flatten"
+  printf '%s\n' "${declock[@]}"
   echo "write_rtlil $induction/ports.il"
   echo "expose -dff"
   echo "rename $top gold"
@@ -147,6 +169,7 @@ mkdir -p "$induction"
   echo "read_slang --top $top --ignore-assertions $(tr '\n' ' ' < "$build/candidate.f")"
   echo "prep -top $top"
   echo "flatten"
+  printf '%s\n' "${declock[@]}"
   echo "expose -dff"
   echo "rename $top gate"
   echo "write_rtlil $induction/gate.il"
