@@ -333,8 +333,9 @@ mutant-proofs:
 	scripts/mutant_proof.sh -p tests/cases/label_parent_bit0_low.patch $(LABEL_PROOF)
 	scripts/mutant_proof.sh -p tests/cases/labeler_continuation_relabel.patch $(LABELER_PROOF)
 
-# A label table tail bit and a fold at every continuation pixel reach
-# the ports, and each proof must find the difference.
+# A label table tail bit, a fold at every continuation pixel and a
+# clock gate that never opens reach the ports, and each proof must find
+# the difference.
 mutant-proofs-bad:
 	mkdir -p $(LOGS)
 	status=0; scripts/mutant_proof.sh -p tests/cases/label_tail_bit0_low.patch $(LABEL_PROOF) \
@@ -343,6 +344,9 @@ mutant-proofs-bad:
 	status=0; scripts/mutant_proof.sh -p tests/cases/labeler_fold_always.patch $(LABELER_PROOF) \
 	  > $(LOGS)/mutant_proof_bad_fold.log 2>&1 || status=$$?; test $$status -eq 1
 	grep -q '^MUTANT PROOF FAIL labeler_fold_always: cls_labeler differs' $(LOGS)/mutant_proof_bad_fold.log
+	status=0; scripts/mutant_proof.sh -p tests/cases/labeler_run_gate_closed.patch $(LABELER_PROOF) \
+	  > $(LOGS)/mutant_proof_bad_gate.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -q '^MUTANT PROOF FAIL labeler_run_gate_closed: cls_labeler differs' $(LOGS)/mutant_proof_bad_gate.log
 	@echo "mutant-proofs-bad: failed as expected"
 
 # The kit and the flow's platform files are found through PDK_ROOT and
