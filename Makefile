@@ -332,17 +332,21 @@ four-state-bad:
 # the ports of the module that holds them, which is enough for the
 # block's ports. The label table's proof reads a behavioral model of
 # its macro on both sides. The labeler's proof needs an invariant,
-# because the mutant differs in registers that no output reads.
+# because the mutant differs in registers that no output reads, and it
+# reads the clock gate cell's model so that its latch is seen.
 LABEL_MODEL     = tests/proofs/RM_IHPSG13_2P_256x16_c2_bm_bist.sv
 LABEL_PROOF     = -t cls_resolver -m $(LABEL_MODEL) -k test_mode=0
-LABELER_PROOF   = -t cls_labeler -i tests/proofs/labeler_empty_flags.svh -r late_valid,row_flag,nw_flag
+LABELER_RELAX   = g_late_reg[*].copy_valid,head_flag,g_row_group[*].group_flag,nw_flag
+LABELER_PROOF   = -t cls_labeler -m tb/sg13g2_slgcp_1.sv -i tests/proofs/labeler_empty_flags.svh \
+                  -r '$(LABELER_RELAX)'
 
 mutant-proofs:
 	scripts/mutant_proof.sh -p tests/cases/label_parent_bit0_low.patch $(LABEL_PROOF)
 	scripts/mutant_proof.sh -p tests/cases/labeler_continuation_relabel.patch $(LABELER_PROOF)
 
-# A label table tail bit and a fold at every continuation pixel reach
-# the ports, and each proof must find the difference.
+# A label table tail bit, a fold at every continuation pixel and a
+# clock gate that never opens reach the ports, and each proof must find
+# the difference.
 mutant-proofs-bad:
 	mkdir -p $(LOGS)
 	status=0; scripts/mutant_proof.sh -p tests/cases/label_tail_bit0_low.patch $(LABEL_PROOF) \
@@ -351,6 +355,9 @@ mutant-proofs-bad:
 	status=0; scripts/mutant_proof.sh -p tests/cases/labeler_fold_always.patch $(LABELER_PROOF) \
 	  > $(LOGS)/mutant_proof_bad_fold.log 2>&1 || status=$$?; test $$status -eq 1
 	grep -q '^MUTANT PROOF FAIL labeler_fold_always: cls_labeler differs' $(LOGS)/mutant_proof_bad_fold.log
+	status=0; scripts/mutant_proof.sh -p tests/cases/labeler_run_gate_closed.patch $(LABELER_PROOF) \
+	  > $(LOGS)/mutant_proof_bad_gate.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -q '^MUTANT PROOF FAIL labeler_run_gate_closed: cls_labeler differs' $(LOGS)/mutant_proof_bad_gate.log
 	@echo "mutant-proofs-bad: failed as expected"
 
 # The kit and the flow's platform files are found through PDK_ROOT and
