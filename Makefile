@@ -59,7 +59,7 @@ KEY_eco       = $(KEY_route) $(call hash_files,flow/eco.tcl tools/hooks/routed_r
 
 STAGES        = synth floorplan pdn scan place cts grt route eco
 
-.PHONY: all $(STAGES) ci-function ci-layout gds power-sources power-sources-check power-sources-check-bad clock-report clock-report-bad scan-shift scan-shift-bad four-state four-state-bad mutant-proofs mutant-proofs-bad model bench check-floorplan check-floorplan-bad early equivalence rtl-equivalence tools-check signoff ci ci-checks picture doc-picture report clean FORCE
+.PHONY: all $(STAGES) ci-function ci-layout gds power-sources power-sources-check power-sources-check-bad clock-report clock-report-bad scan-shift scan-shift-bad four-state four-state-bad mutant-proofs mutant-proofs-bad model bench bench-bad check-floorplan check-floorplan-bad early equivalence rtl-equivalence tools-check signoff ci ci-checks picture doc-picture report clean FORCE
 
 all: place
 
@@ -359,6 +359,15 @@ model:
 bench:
 	scripts/run_bench.sh
 
+# With one free-map entry of every strip always taken, the list holds
+# 255 pixels, and the list-full testbench must see the dropped pixel.
+bench-bad:
+	mkdir -p $(LOGS)
+	status=0; scripts/run_bench.sh -o $(B)/bench_bad -b -S -p tests/cases/free_map_entry46_taken.patch \
+	  > $(LOGS)/bench_bad.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -q '^BENCH ERROR .*strip 0 LIST_MIN_FREE reads 1, expected 0' $(B)/bench_bad/logs/verilator_tb_list_full_zero.log
+	@echo "bench-bad: failed as expected"
+
 # The whole sign-off on the GDS, then the project's own checks that it
 # does not make, for the base, the late change revision and the metal
 # revision. After a change that moves the main figures,
@@ -367,7 +376,7 @@ bench:
 signoff: $(B)/$(DESIGN_NAME).gds
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) scan-shift scan-shift-bad four-state four-state-bad check-floorplan check-floorplan-bad clock-report-bad
-	$(MAKE) mutant-proofs mutant-proofs-bad
+	$(MAKE) mutant-proofs mutant-proofs-bad bench-bad
 	$(MAKE) clock-report || $(call listed_miss,clock-skew)
 	$(MAKE) equivalence EQUIV_STAGE=$(FINAL_STAGE)
 	$(MAKE) handoff check-views check-views-bad

@@ -79,6 +79,16 @@ names  = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[12]",
 reason = "registers are word aligned, so the byte offset is not decoded, and no writable field reaches above bit 11 (Bauru-CLS Interface, section 4.1)"
 
 # ------------------------------------------------------------------
+# Further testbenches
+# ------------------------------------------------------------------
+
+# Strip 0's pixel list filled to exactly 256 entries without a drop,
+# which no case of the top-level testbench reaches loss-free
+[[extra_bench]]
+top   = "tb_list_full"
+files = ["tests/bench/tb_list_full.sv"]
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 
