@@ -82,8 +82,8 @@ reason = "registers are word aligned, so the byte offset is not decoded, and no 
 # Further testbenches
 # ------------------------------------------------------------------
 
-# Strip 0's pixel list filled to exactly 256 entries without a drop,
-# which no case of the top-level testbench reaches loss-free
+# Every strip's pixel list filled to exactly 256 entries without a
+# drop, which no case of the top-level testbench reaches loss-free
 [[extra_bench]]
 top   = "tb_list_full"
 files = ["tests/bench/tb_list_full.sv"]
