@@ -90,6 +90,11 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
 
+# The search of this job depends on its thread count: it proved the
+# gated RTL at 4 threads twice and ran out of its budget at 8, so the
+# count is held at 4.
+EQUIV_RTL_THREADS = 4
+
 # The RTL of the release before, written as a reference, against the
 # synthesized netlist of this RTL, which make equivalence proves equal
 # to this RTL. Clock gates stand for enables, so a register that a gate
@@ -113,7 +118,7 @@ constants: {test_mode: 0}
 reset: {rst_n: 0, apb_rst_n: 0}
 reset_cycles: 4
 hints: ['in/stages']
-threads: $(THREADS)
+threads: $(EQUIV_RTL_THREADS)
 budget_wall_s: $(EQUIV_WALL)
 report_json: 'report.json'
 log_file: 'eqcheck.log'
