@@ -37,15 +37,16 @@ Core clock                156.25 MHz, 6.4 ns
 APB clock                 40 MHz, 25 ns, asynchronous
 Strips                    3 (``STRIPS``)
 SRAM macros               12, 0.899 mm\ :sup:`2`
-Standard cells            120,646 synthesized, 146,949 placed
-                          without fill (measured, sign-off)
+Standard cells            127,083 synthesized, 154,846 placed
+                          without fill (measured, sign-off of
+                          release 1.3)
 Planned size              212,000 cells, so the size check allows
                           318,000 synthesized cells (1.5 times)
-Registers                 20,822 scan flops in 32 chains, 12,571
-                          behind 357 clock gates (measured)
+Registers                 20,822 scan flops in 32 chains, 18,397
+                          behind 540 clock gates (measured)
 Core outline              L of three columns, section 5.3
-Utilization over the L    62% planned, 64.0% placed (measured,
-                          floorplan check)
+Utilization over the L    62% planned, 65.2% placed (measured,
+                          floorplan check of release 1.3)
 Clock insertion delay     at most 3.0 ns, skew at most 0.6 ns
 Static drop               at most 1% per rail in the block, 3% in all
 ========================= ==========================================
@@ -1173,35 +1174,35 @@ routed netlist.
 
 The plan's figures were estimated for six strips before any netlist
 existed. The measured figures below are for three strips, from the
-rehearsal build of release 1.1 (runs/2026-12-24_release_1_1.rst,
-section 4) unless the source says otherwise. The macro figures come
-from the kit's characterized Liberty views at three corners and are not
-abstract models.
+release run of commit 5a49739, the candidate of release 1.3
+(runs/2026-12-25_release_1_3.rst), unless the source says otherwise.
+The macro figures come from the kit's characterized Liberty views at
+three corners and are not abstract models.
 
 ====================== ================================ ==================================== ========================================
 Figure                 Estimate (six strips)            Measured (three strips)              Source
 ====================== ================================ ==================================== ========================================
-Cells                  106,000                          120,646 synthesized, 146,949 placed  sign-off
-Registers              23,000                           20,822                               sign-off
-Cell area              2.25 mm\ :sup:`2`                2.238 mm\ :sup:`2` synthesized,      floorplan stage, sign-off
-                                                        2.576 mm\ :sup:`2` routed
+Cells                  106,000                          127,083 synthesized, 154,846 placed  sign-off
+Registers              23,000                           20,822, 18,397 behind 540 gates      sign-off, synthesized netlist
+Cell area              2.25 mm\ :sup:`2`                2.303 mm\ :sup:`2` synthesized,      floorplan stage, sign-off
+                                                        2.682 mm\ :sup:`2` routed
 Outline                3,680 um by 2,046 um             core bounding box of section 5.3     outline table, routed base
-Utilization over the L 62%                              61.8% synthesized, 64.0% placed,     floorplan stage, floorplan check,
-                                                        68.5% routed                         sign-off
+Utilization over the L 62%                              63.3% synthesized, 65.2% placed,     floorplan stage, floorplan check,
+                                                        70.6% routed                         sign-off
 Macro read margins     0.13 to 0.47 ns, no wire         +0.18 to +0.46 ns, placement wires,  Run record: clock trunk and trees below
                                                         release 1.0 layout                   taps, section 4
-Insertion delay        about 2.3 ns                     2.694 ns at most                     clock tree report, slow corner
-Skew                   at most 0.6 ns                   0.362 ns                             clock tree report, slow corner
-Setup slack            at least 0 ns                    +0.112 ns                            sign-off, slow corner
-Recovery slack         at least 0 ns                    +0.911 ns                            sign-off, slow corner
-Hold slack             at least 0 ns                    +0.102 ns                            sign-off, fast corner
-Power                  318 mW bound, 170 mW workload    102.5 mW workload                    sign-off power
-Static drop            1.7 mV                           2.07 mV (VDD), 1.58 mV (VSS)         sign-off static drop
+Insertion delay        about 2.3 ns                     2.590 ns at most                     clock tree report, slow corner
+Skew                   at most 0.6 ns                   0.395 ns                             clock tree report, slow corner
+Setup slack            at least 0 ns                    +0.092 ns                            sign-off, slow corner
+Recovery slack         at least 0 ns                    +1.005 ns                            sign-off, slow corner
+Hold slack             at least 0 ns                    +0.100 ns                            sign-off, fast corner
+Power                  318 mW bound, 170 mW workload    69.1 mW workload                     sign-off power
+Static drop            1.7 mV                           1.21 mV (VDD), 0.95 mV (VSS)         sign-off static drop
 ====================== ================================ ==================================== ========================================
 
 Every endpoint meets timing in both modes at every corner. Routing
-used Metal2 to Metal5 with 7.80 m of wire and left no router violation,
-and DRC and LVS are clean in the rehearsal's sign-off. The macro read
+used Metal2 to Metal5 with 8.13 m of wire and left no router violation,
+and DRC and LVS are clean in the release run's sign-off. The macro read
 margins were last measured per macro on the placed layout of release
 1.0, and neither that run nor the rehearsal reported them per macro on
 a routed layout.

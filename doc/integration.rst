@@ -20,6 +20,15 @@ routed database. The metal revision refuses APB accesses at a byte
 offset and changes only the base's wiring on Metal1 to Metal3
 (section 11).
 
+Release 1.3 is a power respin of the base. It has the function,
+registers, ``ID`` (0x434C5301), outline, pins, pin order, macro places,
+power grid and spare cell places of release 1.2, and it draws 69.1 mW
+on the sustained workload against 102.5 mW (section 7). Its timing and
+power views are new, because the clocks of most register banks that
+loaded in every cycle now pass through clock gates. The late change and
+metal revisions are made again on this base by the same scripts, which
+found every object they use by query and needed no change.
+
 The block's physical properties are listed below.
 
 ===================== =============================================================
@@ -223,18 +232,19 @@ measured figures are listed below.
 =============================== ==============================================
 Figure                          Value
 =============================== ==============================================
-Power on the sustained workload 102.5 mW (clock network 32.3 mW), typical
+Power on the sustained workload 69.1 mW (clock network 27.2 mW), typical
                                 corner, 1.20 V and 25 C
-Static drop, VDD                2.07 mV (0.172%)
-Static drop, VSS                1.58 mV (0.132%)
+Static drop, VDD                1.21 mV (0.101%)
+Static drop, VSS                0.95 mV (0.079%)
 =============================== ==============================================
 
-The figures come from the sign-off of the base revision in the
-rehearsal build of release 1.1 (runs/2026-12-24_release_1_1.rst,
-section 4). The power comes from the routed layout with the sustained
-workload's activity, which was simulated without cell delays, so glitch
-power is left out. The drops are static, with ideal supplies at the
-crossings above.
+The figures come from the sign-off of the base revision in the release
+run of commit 5a49739, the candidate of release 1.3
+(runs/2026-12-25_release_1_3.rst). Release 1.2 drew
+102.5 mW with 2.07 mV and 1.58 mV of drop. The power comes from the
+routed layout with the sustained workload's activity, which was
+simulated without cell delays, so glitch power is left out. The drops
+are static, with ideal supplies at the crossings above.
 
 8 Scan and test mode
 ====================
