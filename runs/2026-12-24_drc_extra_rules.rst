@@ -67,9 +67,37 @@ the decks. It passed with no marker:
 The deck item again reports 862 KLayout rules, and the GDS matched the
 database in every wire and cell.
 
-4 Not run
+4 Late change revision of the release 1.3 candidate
+===================================================
+
+The late change revision had never been checked with the extra rules.
+Its GDS of the release 1.3 candidate was checked with
+``signoff/bauru_cls_eco_drc_extra.toml``, which names the late change's
+files and turns the extra rules on::
+
+    signoff run signoff/bauru_cls_eco_drc_extra.toml -j 4 --only drc --out OUT
+
+The run read ``build/bauru_cls_eco/bauru_cls_eco.gds`` of the working
+build, whose RTL and flow are those of the candidate (input digest
+9ceb7952..., streamed from the revision's routed DEF, digest
+858a762a...), and ran beside ``.ci/run`` on commit cf6c5cd for 87
+minutes. It passed with no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5237 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The deck item reports 862 KLayout rules, and the GDS matched the
+database in every wire and cell. The late change's routed DEF of the
+candidate's release run equals the one checked here byte for byte
+(digest 858a762a...); its GDS differs in its bytes only (digest
+88937c7f...), as two runs' GDS files of one DEF did in release 1.2.
+
+5 Not run
 =========
 
-The extra rules were not run on the late change revision's GDS. Its
-routed DEF is release 1.1's, and the main rules passed on it in every
-release run.
+The extra rules were not run on the base's and the metal revision's
+GDS of the release 1.3 candidate, and the density rules were not run
+on any GDS.
