@@ -111,6 +111,16 @@ from   = ["u_config.snapshot_*"]
 reason = "counter snapshot, read on the APB side only after the synchronized acknowledge"
 
 # ------------------------------------------------------------------
+# Further testbenches
+# ------------------------------------------------------------------
+
+# Every strip's pixel list filled to exactly 256 entries without a
+# drop, as in the base's configuration
+[[extra_bench]]
+top   = "tb_list_full"
+files = ["tests/bench/tb_list_full.sv"]
+
+# ------------------------------------------------------------------
 # Ports outside the specification's budgets
 # ------------------------------------------------------------------
 
