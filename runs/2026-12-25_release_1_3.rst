@@ -72,7 +72,11 @@ verdict, and the run stopped after 60 minutes 2 s with exit 2:
    [eqcheck] Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 878 s
 
 The job had proved the same netlist twice at 4 threads in the working
-build, and ``make`` passed 8 in this run. Commit 192e0dc holds the
+build, and ``make`` passed 8 in this run. Its bad case was first tried
+with release 1.0's RTL (commit bb51aea) as the earlier RTL; that job
+also ended INCONCLUSIVE after its 1,200 s, a failure but not a found
+difference, so ``rtl-equivalence-bad`` gives the metal revision's
+netlist instead, which the job finds unequal in about a minute. Commit 192e0dc holds the
 job at 4 threads. The continuation pulled that commit into the same
 clone and ran the rest of ``make signoff`` from ``rtl-equivalence`` on,
 with ``THREADS=8`` (``tools/tools.mk`` changed only in its equivalence

@@ -12,7 +12,9 @@ usage: scripts/gated_flops.py NETLIST [--flop PREFIX] [--gate PREFIX]
 
 Prints one line: flops, gated flops, share and gates. Exit 1 when the
 netlist holds no flop or no gate, or when a flop or gate has no clock
-pin connection that the script can read.
+pin connection that the script can read. It reads the synthesized
+netlist, with one pin connection a line; the routed netlist, which
+puts a cell on one line, is refused as holding no flop.
 """
 
 import argparse
