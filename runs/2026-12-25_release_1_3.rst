@@ -210,6 +210,10 @@ commits after it up to 192e0dc change ``tools/README.rst``,
 which CI does not run; its sign-off runs are partial and make no record
 check.
 
+``.ci/run`` passed again on a clean clone of commit 753126d, which
+holds every fix above, with an empty home folder and nothing else
+running, in 26 minutes 51 s (177 minutes of processor time), rc 0.
+
 The DRC of the late change's GDS with the kit's extra rules passed with
 no marker in 862 rules, in 87 minutes at four threads
 (runs/2026-12-24_drc_extra_rules.rst, section 4). It read the working
