@@ -1174,7 +1174,7 @@ routed netlist.
 
 The plan's figures were estimated for six strips before any netlist
 existed. The measured figures below are for three strips, from the
-release run of commit 5a49739, the candidate of release 1.3
+release run of commit 6d74bff, release 1.3
 (runs/2026-12-25_release_1_3.rst), unless the source says otherwise.
 The macro figures come from the kit's characterized Liberty views at
 three corners and are not abstract models.
