@@ -275,11 +275,17 @@ release 1.3 runs its trunk through that band, where release 1.2's did
 not.
 
 The late change's route also lengthened the wire by 176 mm, most of it
-on Metal4 and Metal5 (82 and 85 mm). Fixes for the next respin would
-keep the record wires off the tracks beside clock nets, with the band
-placed clear of the trunks or with the clock nets held as special
-wires during the late change's route; none was tried, and the late
-change was not rebuilt for this figure in release 1.3.
+on Metal4 and Metal5 (82 and 85 mm). Its record wires do not keep to a
+narrow band: in the release run's routed DEF, 71 mm of their Metal5
+runs of 20 um and more lie between y = 900 and 1,110 um, spread over
+the whole span, and 7.3 mm of clock nets' Metal5 runs lie in the same
+span. Moving the band (``RECORD_BAND_MARGIN``) would therefore not
+clear the trunks. A fix for the next respin would keep the record
+wires on tracks of their own, away from the clock nets, for example a
+routing corridor above the top rows that the clock tree leaves free, or
+the clock nets held as special wires with a keep-out during the late
+change's route. None was tried, and the late change was not rebuilt for
+this figure in release 1.3.
 
 9 CI and other runs
 ===================
