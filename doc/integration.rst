@@ -239,11 +239,11 @@ Static drop, VSS                0.95 mV (0.079%)
 =============================== ==============================================
 
 The figures come from the sign-off of the base revision in the release
-run of commit 6d74bff, release 1.3 (runs/2026-12-25_release_1_3.rst). Release 1.2 drew
-102.5 mW with 2.07 mV and 1.58 mV of drop. The power comes from the
-routed layout with the sustained workload's activity, which was
-simulated without cell delays, so glitch power is left out. The drops
-are static, with ideal supplies at the crossings above.
+run of commit 6d74bff, release 1.3 (runs/2026-12-25_release_1_3.rst).
+Release 1.2 drew 102.5 mW with 2.07 mV and 1.58 mV of drop. The power
+comes from the routed layout with the sustained workload's activity,
+which was simulated without cell delays, so glitch power is left out.
+The drops are static, with ideal supplies at the crossings above.
 
 8 Scan and test mode
 ====================

@@ -270,9 +270,8 @@ its own layer within 1.5 um. Most of that is record wires on Metal5
 beside the trunk's Metal5 span at y = 985.32 um, for example
 ``record_wire64986`` for 116 um on the next track but two (1.26 um
 centre to centre). The record band is placed 20 um below the top of
-strip 2's rows (``RECORD_BAND_MARGIN``), and the new clock tree of
-release 1.3 runs its trunk through that band, where release 1.2's did
-not.
+strip 2's rows (``RECORD_BAND_MARGIN``), and the trunk's Metal5 span
+lies in it. Release 1.2's layout was not compared in this way.
 
 The late change's route also lengthened the wire by 176 mm, most of it
 on Metal4 and Metal5 (82 and 85 mm). Its record wires do not keep to a
