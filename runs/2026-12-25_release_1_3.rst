@@ -270,8 +270,11 @@ its own layer within 1.5 um. Most of that is record wires on Metal5
 beside the trunk's Metal5 span at y = 985.32 um, for example
 ``record_wire64986`` for 116 um on the next track but two (1.26 um
 centre to centre). The record band is placed 20 um below the top of
-strip 2's rows (``RECORD_BAND_MARGIN``), and the trunk's Metal5 span
-lies in it. Release 1.2's layout was not compared in this way.
+strip 2's rows (``RECORD_BAND_MARGIN``), at about y = 1,072 um there
+(rows end at 1,092.42 um), so the trunk's span lies 87 um below the
+band's line; the record wires reach it because the router spreads them
+far from that line, as the next paragraph shows. Release 1.2's layout
+was not compared in this way.
 
 The late change's route also lengthened the wire by 176 mm, most of it
 on Metal4 and Metal5 (82 and 85 mm). Its record wires do not keep to a
