@@ -306,6 +306,12 @@ empty home folder and nothing else running, in 26 minutes 51 s (177
 minutes of processor time), rc 0. Commit 6d74bff differs from 753126d
 in this record alone, so that is the CI time of release 1.3.
 
+After the release, ``.ci/run`` passed on a clean clone of commit
+6952187 (documents and ``signoff/pending`` changed since 6d74bff),
+with an empty home folder and nothing else running, in 36 minutes 44 s
+(243 minutes of processor time), rc 0, within the aim of 45 minutes.
+Why it took ten minutes longer than on 753126d was not looked into.
+
 The DRC of the late change's GDS with the kit's extra rules passed with
 no marker in 862 rules, in 87 minutes at four threads
 (runs/2026-12-24_drc_extra_rules.rst, section 4). It read the working
