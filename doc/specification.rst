@@ -112,10 +112,16 @@ x = 8c and of row r at y = 8r.
 
 A cluster that is oversize or dropped gives at most one record. It is
 emitted when floor((jmin + jmax) / 2) lies in the own columns (3 to
-130), so that exactly one of two strips that share the cluster reports
-it. Its ``charge`` is Q saturated at 524,287, ``x`` is
-8 (128k - 3) + 4 (jmin + jmax), ``y`` is 4 (rmin + rmax), ``pixels`` is
-n saturated at 63, and ``peaks`` is 0.
+130), so that exactly one of two strips reports a cluster that lies
+within the six columns that both see. Its ``charge`` is Q saturated at
+524,287, ``x`` is 8 (128k - 3) + 4 (jmin + jmax), ``y`` is
+4 (rmin + rmax), ``pixels`` is n saturated at 63, and ``peaks`` is 0.
+
+Each strip stores pixels in its own pixel list, so a cluster of 32
+pixels or fewer in the shared columns may be flagged dropped in one
+strip and split in the other, and is then reported by the rule of each.
+A cluster that reaches past the lanes of both strips is cut differently
+by each, and each may report its own part, with the truncated flag.
 
 2.5 Record format
 -----------------
@@ -172,6 +178,10 @@ without ``pix_sof``, and the samples of a dropped frame.
 A cluster is live at a frame error, and closes truncated, when lane
 column min(c + 1, 133) of the row after its last row had not been
 received, where c is the last column of its last row.
+
+A cluster closes when lane column min(c + 1, 133) of the row after its
+last row is taken, or in the closing pass, and its records follow
+without further samples.
 
 After the last sample of row 767 the strip runs a closing pass over row
 767 as if an empty row followed, driven by its own column counter, so
@@ -260,8 +270,8 @@ record is dropped.
 
 A cluster of up to 25 pixels, isolated from other clusters, yields all
 its records within 360 cycles of the cycle in which its last sample is
-taken at the port, with ``rec_ready`` high and no other traffic on the
-bus.
+taken at the port, with the lane sending a sample every cycle until the
+cluster closes, ``rec_ready`` high and no other traffic on the bus.
 
 Traffic of 5x5 electrons only, at the same rate, exceeds the pixel
 list, and pixels are then dropped and counted. This is a limit of the
@@ -358,7 +368,11 @@ APB domain leaves reset, and then completes. ``STATUS.CORE_RESET`` reads
 most three cycles after the core leaves reset. The core keeps running with the configuration it
 holds, and records keep flowing. After an APB reset the staging
 registers read their reset values, and the core's configuration is
-replaced only by the next commit.
+replaced only by the next commit. The APB side's synchronizer of the
+core's state starts in reset, so ``STATUS.CORE_RESET`` reads 1 in an
+access whose access phase begins before edge 4 of the release, although
+the core runs. Counter reads and snapshot requests in such an access
+are refused.
 
 3.4 Configuration transfer
 --------------------------
