@@ -98,11 +98,14 @@ Offset            Name               Access Reset      Content
                                                        reads 0
 0x008             ``STATUS``         RO     0          see below
 0x00C             ``STRIPS``         RO     3          number of strips
-0x040 + 4k        ``THRESHOLD[k]``   RW     0          bits 11:0, threshold of strip k
+0x040 + 4k        ``THRESHOLD[k]``   RW     0          bits 11:0, threshold of strip k.
+                                                       Bits 31:12 read 0 and ignore
+                                                       writes.
 0x100 + 0x40k+4i  counter i of strip RO     --         snapshot of counter i of strip k
                   k
 0x300             ``RECORDS_OUT``    RO     --         snapshot of records accepted on the
-                                                       record bus
+                                                       record bus, a counter register
+                                                       (section 4.2)
 ================= ================== ====== ========== ====================================
 
 ``ID`` holds the block code 0x434C53 in bits 31:8 and the revision in
@@ -135,6 +138,10 @@ Bit Name               Meaning
 3   ``SNAPSHOT_VALID`` a snapshot has landed since the APB reset
 4   ``CORE_RESET``     the core domain is in reset (synchronized)
 === ================== ======================================================
+
+A snapshot in flight at an APB reset is abandoned, and
+``SNAPSHOT_VALID`` stays 0 until a snapshot requested after the reset
+lands.
 
 The counters of strip k, at offset 0x100 + 0x40k + 4i, are these.
 
@@ -176,7 +183,8 @@ before any rule below applies, so a commit at a byte offset while
 - A counter event in the cycle in which the snapshot is copied is
   counted after the copy.
 - Until ``SNAPSHOT_VALID`` is 1, a counter register reads 0, and the
-  read completes without error.
+  read completes without error unless ``SNAPSHOT_BUSY`` or
+  ``CORE_RESET`` is 1.
 - A write to ``CTRL`` with ``SNAPSHOT`` set while ``CORE_RESET`` is 1
   completes with ``apb_slverr`` high and changes nothing, ``COMMIT``
   included.
@@ -184,7 +192,11 @@ before any rule below applies, so a commit at a byte offset while
   after the core reset. ``CONFIG_BUSY`` stays 1 until then, and a further
   commit is ignored.
 - After a core reset, ``CONFIG_BUSY`` is 1 while the held set is sent
-  again.
+  again. It rises up to two ``apb_clk`` cycles after ``CORE_RESET``
+  falls, because the core's state and its request for the configuration
+  cross on separate synchronizers. Software therefore waits two
+  ``apb_clk`` cycles after ``CORE_RESET`` reads 0, and reads ``STATUS``
+  again, before it relies on ``CONFIG_BUSY`` or commits.
 - A snapshot in flight when a core reset begins completes after it, with
   the counts since that reset.
 - A configuration captured by the core while a frame is in progress is
