@@ -338,6 +338,36 @@ captured one. Every crossing path is bounded by ``set_max_delay`` of
 period is less than the two synchronizer cycles that the held data has
 to settle on either side.
 
+A configuration transfer or a snapshot holds ``STATUS.CONFIG_BUSY`` or
+``STATUS.SNAPSHOT_BUSY`` for one whole four-phase handshake. Its
+longest time is counted below as the minimum reset length is (section
+3.2), in ``apb_clk`` cycles from the edge at which the request register
+rises, which is the edge at which ``apb_ready`` rises for the write to
+``CTRL``. Each step in the core counts as a whole ``apb_clk`` cycle. The
+core answers at the first ``clk`` edge after its synchronizer shows the
+request, because it captures the whole held set, or copies every
+counter, at that one edge. A resend after a core reset runs the same
+handshake.
+
+=============================================================== ==================
+Step                                                            ``apb_clk`` cycles
+=============================================================== ==================
+Request passes the core's synchronizer, sampling phase included 3
+Core captures or copies, and raises the acknowledge             1
+Acknowledge passes the APB side's synchronizer                  3
+Request register falls                                          1
+Falling request passes the core's synchronizer                  3
+Core lowers the acknowledge                                     1
+Falling acknowledge passes the APB side's synchronizer          3
+Longest time to a busy bit of 0                                 15
+=============================================================== ==================
+
+The busy bit is the OR of the request register and the synchronized
+acknowledge, so it falls at the edge that ends the last step, and a
+``STATUS`` read whose access phase begins at that edge reads 0. The
+count holds while the core stays out of reset, because a core reset
+stops the core's side of the handshake until the core leaves reset.
+
 3.4 Clock tree
 --------------
 

@@ -62,12 +62,14 @@ is given in the specification, section 2.5.
 4 APB3 completer
 ================
 
-The completer follows APB3 with one wait state at least: ``apb_ready``
-rises in the second cycle of the access phase at the earliest, and
-``apb_rdata``, ``apb_ready`` and ``apb_slverr`` come from registers.
-A read or write of an unmapped address, and a write to a read-only
-register, completes with ``apb_slverr`` high and changes nothing. While
-``apb_rst_n`` is asserted ``apb_ready`` stays low.
+The completer follows APB3 with one wait state. ``apb_ready`` rises in
+the second cycle of the access phase, and ``apb_rdata``, ``apb_ready``
+and ``apb_slverr`` come from registers. A read or write of an unmapped
+address, and a write to a read-only register, completes with
+``apb_slverr`` high and changes nothing. While ``apb_rst_n`` is asserted
+``apb_ready`` stays low, and an access that meets an APB reset completes
+only after the APB domain leaves reset (Bauru-CLS Specification,
+section 3.3).
 
 Address bits 1 and 0 are treated by revision, as listed below. A
 refused access has the timing of any other access. Its read data is 0,
@@ -175,6 +177,11 @@ before any rule below applies, so a commit at a byte offset while
   at its commit.
 - A commit while ``CONFIG_BUSY`` is 1 is ignored, and the write
   completes without error.
+- While the core is out of reset, ``CONFIG_BUSY`` and ``SNAPSHOT_BUSY``
+  read 0 in every ``STATUS`` read whose access phase begins 15
+  ``apb_clk`` cycles or more after the edge at which ``apb_ready`` rose
+  for the commit or snapshot request (Bauru-CLS Implementation,
+  section 3.3).
 - A snapshot request while ``SNAPSHOT_BUSY`` is 1 is ignored.
 - A read of a counter register while ``SNAPSHOT_BUSY`` is 1 or
   ``CORE_RESET`` is 1 completes with ``apb_slverr`` high and
