@@ -88,6 +88,12 @@ reason = "registers are word aligned, so the byte offset is not decoded, and no 
 top   = "tb_list_full"
 files = ["tests/bench/tb_list_full.sv"]
 
+# Frames that follow a frame error within its closing pass, and
+# clusters that the storage cap must hold to 32 pixels
+[[extra_bench]]
+top   = "tb_labeler_limits"
+files = ["tests/bench/tb_labeler_limits.sv"]
+
 # ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------

@@ -120,6 +120,11 @@ reason = "counter snapshot, read on the APB side only after the synchronized ack
 top   = "tb_list_full"
 files = ["tests/bench/tb_list_full.sv"]
 
+# Frame restarts and the storage cap, as in the base's configuration
+[[extra_bench]]
+top   = "tb_labeler_limits"
+files = ["tests/bench/tb_labeler_limits.sv"]
+
 # ------------------------------------------------------------------
 # Ports outside the specification's budgets
 # ------------------------------------------------------------------
