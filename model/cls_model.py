@@ -362,34 +362,65 @@ def zigzag_isolated(cluster, active):
 # Pixel-list entries of one cluster
 # ====================================================================
 
+# The size feedback reaches the labeler 4 cycles after the event that
+# carries the count, through the event queue, the table read, its read
+# register and the feedback register. A full event queue delays it by up
+# to 3 cycles, and 5 more are allowed for join stalls. An outcome that a
+# feedback from 4 to 12 cycles late would change is refused.
+FEEDBACK_FIRST = 4
+FEEDBACK_LAST  = 12
+
+
 def stored_entries(cluster):
-    # Entries that a cluster stores under the lower bound of section 2.7,
-    # when no other cluster shares its rows. The bound at a pixel counts
-    # the run's pixels before it, one for each label folded into the run
-    # so far and one for a label kept from earlier in the row. Runs are
-    # followed in raster order with the window of the labeler: N, else
-    # NW and NE, at a run start, and NE at each later pixel.
+    # Entries that a cluster stores when no other cluster shares its rows
+    # and no pixel is dropped. Runs are followed in raster order with the
+    # labeler's window (N, else NW and NE, at a run start, and NE at each
+    # later pixel) and its labels, where a fold of label Y by the run of
+    # label X turns every entry holding Y into X. Events are timed by
+    # pixel index and counted as the resolver merges them. A pixel is
+    # stored while the lower bound of section 2.7 is under 32, unless the
+    # run has folded a label whose feedback came before the fold, or its
+    # own label's feedback came after the run started. A kept label's
+    # earlier feedback is not applied.
     if cluster.size <= SPLIT_MAX:
         return cluster.size
     spots = {(row, col) for row, col, _ in cluster.pixels}
-    parent = {}
-
-    def root(spot):
-        while parent[spot] != spot:
-            parent[spot] = parent[parent[spot]]
-            spot = parent[spot]
-        return spot
-
-    def join(first, second):
-        parent[root(first)] = root(second)
-
-    def above(row, col):
-        spot = (row - 1, col)
-        return root(spot) if spot in parent else None
-
+    rows = [row for row, _ in spots]
+    entries = {}
+    totals = {}
+    marks = {}
     stored = 0
-    completed = 0
-    for row in sorted({row for row, _ in spots}):
+
+    def relabel(old, new):
+        for spot, label in entries.items():
+            if label == old:
+                entries[spot] = new
+
+    # The resolver answers a merged count of 32 or more
+    def feedback(time, label, count):
+        if count >= SPLIT_MAX:
+            marks.setdefault(label, []).append(time)
+
+    def fold_capped(time, folded):
+        # (surely, possibly) marked, since the bit is read a cycle after
+        # the feedback
+        if folded not in marks:
+            return False, False
+        first = marks[folded][0]
+        return first + FEEDBACK_LAST < time, first + FEEDBACK_FIRST < time
+
+    def own_capped(time, start, label):
+        # (surely, possibly) stopped by the run label's feedback, which
+        # spares the run's first pixel
+        surely = possibly = False
+        if time > start:
+            for mark in marks.get(label, []):
+                surely |= start <= mark + FEEDBACK_FIRST and mark + FEEDBACK_LAST <= time
+                possibly |= start <= mark + FEEDBACK_LAST and mark + FEEDBACK_FIRST <= time
+        return surely, possibly
+
+    for row in range(min(rows), max(rows) + 1):
+        entries = {(r, c): label for (r, c), label in entries.items() if r == row - 1}
         cols = sorted(col for r, col in spots if r == row)
         runs = []
         for col in cols:
@@ -397,42 +428,61 @@ def stored_entries(cluster):
                 runs[-1].append(col)
             else:
                 runs.append([col])
-        current = set()
+
+        allocated = 0
         for run in runs:
-            # The resolver's own count reaches the labeler a few cycles
-            # late, so a cluster that has 32 pixels before a run starts
-            # has no exact outcome.
-            if completed >= SPLIT_MAX:
-                raise ValueError(f"cluster at {cluster.last} reaches {SPLIT_MAX} pixels before its last run")
+            # Run start: keep a label of the current row, else allocate
             start = run[0]
-            north = above(row, start)
-            side_a = north if north is not None else (above(row, start - 1) if start > 0 else None)
-            side_b = None if north is not None or start == LANE_COLS - 1 else above(row, start + 1)
+            north = entries.get((row - 1, start))
+            side_a = north if north is not None else entries.get((row - 1, start - 1))
+            side_b = None if north is not None else entries.get((row - 1, start + 1))
             if side_a is None or side_b == side_a:
                 side_a, side_b = (side_b if side_a is None else side_a), None
-            current_roots = {root(spot) for spot in current}
-            kept = side_a in current_roots or side_b in current_roots
-            label = side_a if side_a in current_roots else side_b if kept else None
-            folds = sum(1 for side in (side_a, side_b) if side is not None and side != label)
+            kept = True
+            if side_a is not None and side_a[0] == row:
+                label = side_a
+            elif side_b is not None and side_b[0] == row:
+                label = side_b
+            else:
+                label = (row, allocated)
+                allocated += 1
+                kept = False
 
-            bound = int(kept) + folds
-            parent[(row, start)] = (row, start)
-            for side in (side_a, side_b):
-                if side is not None:
-                    join(side, (row, start))
+            # Folds wait in the resolver for the run's event, so a fold's
+            # count leaves out the run's pixels and a kept label's total
+            folded = 0
+            bound = int(kept)
+            surely = possibly = False
+            folds = [side for side in (side_a, side_b) if side is not None and side != label]
+            run_start = LANE_COLS * row + start
             for index, col in enumerate(run):
+                time = LANE_COLS * row + col
                 if index:
-                    parent[(row, col)] = (row, col)
-                    join((row, col), (row, start))
-                    east = above(row, col + 1) if col < LANE_COLS - 1 else None
-                    if east is not None and east != root((row, start)):
-                        bound += 1
-                        join(east, (row, start))
-                if bound < SPLIT_MAX:
+                    east = entries.get((row - 1, col + 1))
+                    folds = [east] if east is not None and east != label else []
+                for side in folds:
+                    folded += totals[side]
+                    feedback(time, label, folded)
+                    fold_surely, fold_possibly = fold_capped(time, side)
+                    surely |= fold_surely
+                    possibly |= fold_possibly
+                    relabel(side, label)
+                    bound += 1
+                entries[(row, col)] = label
+
+                own_surely, own_possibly = own_capped(time, run_start, label)
+                if bound < SPLIT_MAX and not (surely or own_surely):
+                    if possibly or own_possibly:
+                        raise ValueError(f"cluster at {cluster.last} has no exact outcome, "
+                                         f"since the size feedback reaches pixel {(row, col)} "
+                                         f"within the resolver's latency")
                     stored += 1
                 bound += 1
-                current.add((row, col))
-            completed += len(run)
+
+            # Run event at the pixel after the run, or at the last column
+            end = LANE_COLS * row + min(run[-1] + 1, LANE_COLS - 1)
+            totals[label] = (totals.get(label, 0) if kept else 0) + folded + len(run)
+            feedback(end, label, totals[label])
     return stored
 
 

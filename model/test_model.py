@@ -438,6 +438,39 @@ class StoredEntries(unittest.TestCase):
         with self.assertRaises(ValueError):
             model.stored_entries(cluster_of(spots))
 
+    def test_one_pixel_line_stores_thirty_two(self):
+        # Row 31's run event marks its label, which row 32 folds
+        spots = [(row, 60) for row in range(300)]
+        self.assertEqual(model.stored_entries(cluster_of(spots)), 32)
+
+    def test_wide_lines_store_whole_rows(self):
+        # Lines of 2 reach 32 pixels in row 15, and lines of 3 reach 33 in row 10
+        for width, entries in ((2, 32), (3, 33)):
+            spots = [(row, 60 + col) for row in range(100) for col in range(width)]
+            self.assertEqual(model.stored_entries(cluster_of(spots)), entries)
+
+    def test_fold_of_marked_label_stops_the_run(self):
+        # A run of 31 under the end of a line of 40 stores 19 pixels, up
+        # to its NE fold of the line's label
+        spots = [(row, 60) for row in range(40)] + [(40, col) for col in range(40, 71)]
+        self.assertEqual(model.stored_entries(cluster_of(spots)), 32 + 19)
+
+    def test_fold_count_leaves_out_the_kept_label(self):
+        # Row 4 folds the 20-pixel block, then keeps its label and folds
+        # the 15-pixel block with a count of 15, so every pixel is stored
+        spots = [(row, col) for row in range(4) for col in range(10, 15)]
+        spots += [(row, col) for row in range(1, 4) for col in range(30, 35)]
+        spots += [(4, 10), (4, 11)] + [(4, col) for col in range(13, 41)]
+        self.assertEqual(model.stored_entries(cluster_of(spots)), 65)
+
+    def test_feedback_within_a_run_after_the_last_column_is_refused(self):
+        # Row 1 folds row 0's label a cycle after row 0's run event. The
+        # fold's own feedback then stops row 1 after as many pixels as
+        # the resolver takes cycles.
+        spots = [(row, col) for row in range(20) for col in range(model.LANE_COLS)]
+        with self.assertRaises(ValueError):
+            model.stored_entries(cluster_of(spots))
+
 
 # ====================================================================
 # Zigzags under a full join queue
@@ -490,6 +523,13 @@ class Zigzags(unittest.TestCase):
             self.assertEqual((record["pixels"], record["peaks"]), (count, 0))
             self.assertEqual(record["charge"], min(sum(shape.values()), model.CHARGE_MAX))
             self.assertEqual(result.counters[1][model.RECORDS], 1)
+
+    def test_size_feedback_stores_every_zigzag_pixel(self):
+        # Each lower pixel keeps the zigzag's label and folds a fresh
+        # upper label, so only the join queue drops pixels
+        for links, pixels, _, _, _ in ZIGZAG_TABLE:
+            cluster = [c for c in model.strip_frame(zigzag_pixels(links), 1, 20) if c.size == pixels][0]
+            self.assertEqual(model.stored_entries(cluster), pixels)
 
     def test_other_pixels_near_a_zigzag_are_refused(self):
         shape = zigzag_pixels(14)
