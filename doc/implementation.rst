@@ -134,7 +134,9 @@ therefore never runs out. A label allocated in row r is allocated again
 no earlier than row r + 3. A cluster that ends in the last columns of
 row r closes while row r + 1 passes, and the resolver's 8-cycle pipeline
 hands it on during row r + 2 at the latest, before its bank is used
-again.
+again. A cut frame's row and the row above it can hold live labels of
+bank 0, which the next frame's row 0 allocates, so after a frame error
+no frame is accepted until the cut frame's closing pass has ended.
 
 A cluster that continues into a new row moves to a label of that row's
 bank, and its old root is linked to the new label. When two clusters
@@ -174,6 +176,11 @@ to its run's chain in one write. A merge joins two chains with a second
 write, which waits in the join queue for a cycle without a pixel write,
 and a cluster is handed on only once its joins are written. A cluster
 stops storing pixels at 32, although its accumulator keeps counting.
+The resolver's count reaches the labeler as a one-cycle feedback, which
+sets one bit per label (255 flops a strip, in three clock-gated banks).
+A run start clears the bit of the label it may allocate. A run that
+folds a label whose bit is set stores nothing from that pixel on, so a
+cluster that is already known to be oversize stores no further row.
 
 Peak-and-split walks a closed cluster's chain into its 32-pixel scratch
 at two cycles a link, because each address comes from the previous

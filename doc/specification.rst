@@ -165,9 +165,13 @@ samples is a frame error. A short row or a lost sample shows in this
 way, since the lane carries no row marker. The strip then closes every
 live cluster of the cut frame with the truncated flag, drops the new
 frame (counted in ``FRAME_ERRORS``), ignores its samples, and accepts a
-frame again at the next ``pix_sof``. A ``pix_sof`` that arrives while the
-closing pass of a cut frame is still pending is refused in the same way
-and counted in ``FRAME_ERRORS``.
+frame again at the first ``pix_sof`` after the cut frame's closing pass.
+That pass takes 134 cycles, so a ``pix_sof`` in any of the 135 cycles
+after the one that cut the frame is refused in the same way and counted
+in ``FRAME_ERRORS``. When the cut frame had started during the closing
+pass of the frame before it and is cut within its row 0, its own pass
+follows that pass, and a ``pix_sof`` is refused up to the 269th cycle
+after the last sample of the frame before.
 
 A valid sample outside an accepted frame is dropped and counted in
 ``SAMPLES_DROPPED``, except the ``pix_sof`` sample of a dropped frame,
@@ -197,11 +201,25 @@ queue is full, an active pixel is not stored and is counted in
 storing pixels once a lower bound of its pixel count reaches 32,
 although its count and charge still grow. The bound counts the current
 run's pixels, one pixel for each label folded into it and one for a
-label kept from earlier in the row, so a cluster over 32 pixels may
-store a few more than 32 entries. A pixel not stored for this reason
+label kept from earlier in the row. A pixel not stored for this reason
 is not counted in ``PIXELS_DROPPED`` and does not flag the cluster
 dropped. The join queue counts as full when four joins wait in the
 resolver, with up to seven more in the pixel list's queue.
+
+The resolver's count of a cluster reaches the labeler a few cycles
+after each run and each fold. When it is 32 or more it marks the run's
+label, or for a fold the label of the run that folds, and the mark
+lasts until that label is allocated again. A run stores no pixel from
+the one at which it folds a marked label, and its own label is then
+marked as well, so a later run of the same row that keeps that label
+stores nothing either. The resolver's mark of a kept label is not
+applied, which leaves the zigzag below as it is. A cluster that is
+known to hold 32 pixels thus stores no further row. A line one pixel
+wide holds 32 entries, and a block of 20 rows over all 134 lane columns
+holds 36. Parts of a cluster that stay apart while they store add up
+when they join, since each is held below the bound alone, so the most
+entries one cluster can hold is the whole list of 256 (for example a
+comb whose teeth join in their last row).
 
 A pixel that is not stored still adds to its cluster's count, charge
 and bounding box, and its run still merges every label it touches, so

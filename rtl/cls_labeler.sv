@@ -112,7 +112,10 @@ module cls_labeler (
   logic       defer_valid;
   logic       defer_parity;
 
-  assign accept_ready = !defer_valid && !(px_cut && pass_active);
+  // A new frame's row 0 allocates from bank 0, which a cut row and the
+  // row above it may still hold live. So no frame is accepted from the
+  // cut until the pass that closes the cut frame has ended.
+  assign accept_ready = !px_cut && !defer_valid && !(pass_active && pass_cut);
 
   // ------------------------------------------------------------------
   // Window
@@ -169,6 +172,43 @@ module cls_labeler (
   logic        run_capped;
 
   // ------------------------------------------------------------------
+  // Labels known to hold 32 pixels
+  // ------------------------------------------------------------------
+
+  // The resolver's size feedback lasts one cycle, so each label keeps a
+  // bit of it until the label is allocated again. A run that folds a
+  // marked label stops storing at once, and its own label takes a
+  // second mark, which a later run of the row that keeps the label
+  // obeys. A kept label's fed mark is not obeyed, because the rows of a
+  // zigzag keep one label whose count the resolver knows.
+  localparam int LABELS = 3 * BANK_SIZE;
+
+  logic [LABELS-1:0] mark_fed;
+  logic [LABELS-1:0] mark_folded;
+  logic [255:0]      fed_view;
+  logic [255:0]      folded_view;
+
+  assign fed_view    = 256'(mark_fed);
+  assign folded_view = 256'(mark_folded);
+
+  // Each window label is looked up from its register, and the pending
+  // relabel selects the lookup of its new label, so that the lookups
+  // run beside the label decision
+  function automatic logic [1:0] marks_through_pend(input logic [7:0] stored);
+    logic [7:0] looked;
+    looked             = (pend_valid && stored == pend_old) ? pend_new : stored;
+    marks_through_pend = {folded_view[looked], fed_view[looked]};
+  endfunction
+
+  logic [1:0] marks_nw;
+  logic [1:0] marks_n;
+  logic [1:0] marks_ne;
+
+  assign marks_nw = marks_through_pend(nw_label);
+  assign marks_n  = marks_through_pend(row_label[0]);
+  assign marks_ne = marks_through_pend(row_label[1]);
+
+  // ------------------------------------------------------------------
   // Label decision
   // ------------------------------------------------------------------
 
@@ -201,13 +241,18 @@ module cls_labeler (
   logic [7:0] next_pend_old;
   logic       fold_valid [2];
   logic [7:0] fold_label [2];
+  logic       fold_cap [2];
+  logic       kept_cap;
+  logic [1:0] side_a_marks;
 
   always_comb begin
     side_a      = (win_n != NO_LABEL) ? win_n : win_nw;
     side_a_from = (win_n != NO_LABEL) ? FROM_N : FROM_NW;
+    side_a_marks = (win_n != NO_LABEL) ? marks_n : marks_nw;
     side_b      = (win_n != NO_LABEL) ? NO_LABEL : win_ne;
     if (side_a == NO_LABEL || side_b == side_a) begin
       side_a_from = (side_a == NO_LABEL) ? FROM_NE : side_a_from;
+      side_a_marks = (side_a == NO_LABEL) ? marks_ne : side_a_marks;
       side_a      = (side_a == NO_LABEL) ? side_b : side_a;
       side_b      = NO_LABEL;
     end
@@ -226,6 +271,9 @@ module cls_labeler (
     fold_label[0]   = NO_LABEL;
     fold_valid[1]   = 1'b0;
     fold_label[1]   = NO_LABEL;
+    fold_cap[0]     = 1'b0;
+    fold_cap[1]     = 1'b0;
+    kept_cap        = 1'b0;
 
     if (active && run_active) begin
       // Continuation: only the NE neighbour can be new
@@ -236,6 +284,7 @@ module cls_labeler (
         op_new        = run_label;
         fold_valid[0] = 1'b1;
         fold_label[0] = win_ne;
+        fold_cap[0]   = |marks_ne;
       end
     end else if (active) begin
       // Run start: keep a current-row label, else allocate
@@ -270,6 +319,9 @@ module cls_labeler (
       fold_label[0] = side_a;
       fold_valid[1] = side_b != NO_LABEL && side_b != label;
       fold_label[1] = side_b;
+      fold_cap[0]   = |side_a_marks;
+      fold_cap[1]   = |marks_ne;
+      kept_cap      = side_a_cur ? side_a_marks[1] : side_b_cur && marks_ne[1];
     end
   end
 
@@ -302,9 +354,10 @@ module cls_labeler (
   // The cluster's size is bounded from below by the run's own pixels,
   // one pixel for every label folded into it and one for a label kept
   // from earlier in the row. The resolver adds what its tables know, a
-  // few cycles late. A cluster known to hold 32 pixels is oversize
-  // whatever follows, so its further pixels are counted but not stored,
-  // and they neither flag it dropped nor count as dropped pixels.
+  // few cycles late, for the run's own label and for every label it
+  // folds. A cluster known to hold 32 pixels is oversize whatever
+  // follows, so its further pixels are counted but not stored, and they
+  // neither flag it dropped nor count as dropped pixels.
   logic       store_room;
   logic       store_wanted;
   logic       dropped;
@@ -313,8 +366,10 @@ module cls_labeler (
   logic [5:0] known_after;
   logic [5:0] known_sum [4];
   logic       capped;
+  logic       fold_capped;
 
-  assign new_parts = {1'b0, fold_valid[0]} + {1'b0, fold_valid[1]};
+  assign new_parts   = {1'b0, fold_valid[0]} + {1'b0, fold_valid[1]};
+  assign fold_capped = (fold_valid[0] && fold_cap[0]) || (fold_valid[1] && fold_cap[1]);
 
   // Sums for every fold count are formed ahead of the label decision
   always_comb begin
@@ -325,11 +380,11 @@ module cls_labeler (
     if (run_active) begin
       known_before = known_sum[new_parts];
       known_after  = known_sum[new_parts + 2'd1];
-      capped       = run_capped || (cap_valid && cap_label == run_label);
+      capped       = run_capped || (cap_valid && cap_label == run_label) || fold_capped;
     end else begin
       known_before = count_add({5'd0, !fresh}, {4'd0, new_parts});
       known_after  = count_add(known_before, 6'd1);
-      capped       = 1'b0;
+      capped       = fold_capped || kept_cap;
     end
   end
 
@@ -861,10 +916,81 @@ module cls_labeler (
     end
 
     if (active && !run_active) begin
-      run_capped <= cap_valid && cap_label == label && !fresh;
+      run_capped <= (cap_valid && cap_label == label && !fresh) || fold_capped || kept_cap;
     end else if (active) begin
       run_capped <= capped;
     end
+  end
+
+  // ------------------------------------------------------------------
+  // Label marks
+  // ------------------------------------------------------------------
+
+  // A run start clears both marks of the label it may allocate, which no
+  // live cluster holds, so a late feedback of its last use never marks
+  // the new cluster. A fold's mark is set one cycle late, which is still
+  // before the next run of the row can start.
+  logic       mark_clear;
+  logic       fold_mark_valid;
+  logic [7:0] fold_mark_label;
+
+  assign mark_clear = active && !run_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_mark_valid <= 1'b0;
+    end else begin
+      fold_mark_valid <= active && fold_capped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fold_mark_label <= label;
+  end
+
+  // Each bank's marks load only when one of them can change
+  for (genvar b = 0; b < 3; b++) begin : g_mark_bank
+    localparam int FIRST = b * BANK_SIZE;
+
+    logic                 bank_open;
+    logic                 bank_clk;
+    logic [BANK_SIZE-1:0] fed_bits;
+    logic [BANK_SIZE-1:0] folded_bits;
+
+    assign bank_open = (cap_valid && bank_of(cap_label) == 2'(b))
+                    || (fold_mark_valid && bank_of(fold_mark_label) == 2'(b))
+                    || (mark_clear && px_bank == 2'(b)) || !rst_n;
+
+    cls_clock_gate u_clock_gate_mark (
+      .clk       (clk),
+      .enable    (bank_open),
+      .test_mode (test_mode),
+      .gated_clk (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fed_bits    <= '0;
+        folded_bits <= '0;
+      end else begin
+        for (int i = 0; i < BANK_SIZE; i++) begin
+          if (mark_clear && alloc_label == 8'(FIRST + i)) begin
+            fed_bits[i]    <= 1'b0;
+            folded_bits[i] <= 1'b0;
+          end else begin
+            if (cap_valid && cap_label == 8'(FIRST + i)) begin
+              fed_bits[i] <= 1'b1;
+            end
+            if (fold_mark_valid && fold_mark_label == 8'(FIRST + i)) begin
+              folded_bits[i] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+
+    assign mark_fed[FIRST +: BANK_SIZE]    = fed_bits;
+    assign mark_folded[FIRST +: BANK_SIZE] = folded_bits;
   end
 
   // ------------------------------------------------------------------
@@ -956,8 +1082,20 @@ module cls_labeler (
   // r+1 is processed, as its NW or as the pass's entry 0, and its last
   // event is queued then. Row r+3 allocates it again no earlier than
   // 134 pixels later, when the resolver has long taken every event of it.
+  // A freshly allocated label is held nowhere in the row register. The
+  // search is a signal of its own, so that the assertion samples it
+  // before the clock edge, as it does any other signal.
+  logic alloc_live;
+
+  always_comb begin
+    alloc_live = nw_label == alloc_label;
+    for (int k = 0; k < COLS; k++) begin
+      alloc_live = alloc_live || row_label[k] == alloc_label;
+    end
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-                   pixel && active && fresh |-> alloc_base < 7'(BANK_SIZE));
+                   pixel && active && fresh |-> alloc_base < 7'(BANK_SIZE) && !alloc_live);
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    pend_valid && pixel |-> !op_valid);
