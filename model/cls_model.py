@@ -366,9 +366,11 @@ def zigzag_isolated(cluster, active):
 # carries the count, through the event queue, the table read, its read
 # register and the feedback register. A full event queue delays it by up
 # to 3 cycles, and 5 more are allowed for join stalls. An outcome that a
-# feedback from 4 to 12 cycles late would change is refused.
+# feedback from 4 to 12 cycles late would change is refused. A fold's
+# own mark is registered once more, so it is read 2 cycles after the fold.
 FEEDBACK_FIRST = 4
 FEEDBACK_LAST  = 12
+FOLD_MARK_LATE = 2
 
 
 def stored_entries(cluster):
@@ -379,9 +381,10 @@ def stored_entries(cluster):
     # label X turns every entry holding Y into X. Events are timed by
     # pixel index and counted as the resolver merges them. A pixel is
     # stored while the lower bound of section 2.7 is under 32, unless the
-    # run has folded a label whose feedback came before the fold, or its
-    # own label's feedback came after the run started. A kept label's
-    # earlier feedback is not applied.
+    # run has folded a marked label, or keeps a label that a fold of a
+    # marked label marked, or its own label's feedback came after the run
+    # started. A label is marked by its feedback and by such a fold. A
+    # kept label's feedback is not applied at the run start.
     if cluster.size <= SPLIT_MAX:
         return cluster.size
     spots = {(row, col) for row, col, _ in cluster.pixels}
@@ -389,6 +392,7 @@ def stored_entries(cluster):
     entries = {}
     totals = {}
     marks = {}
+    fold_marks = {}
     stored = 0
 
     def relabel(old, new):
@@ -401,13 +405,31 @@ def stored_entries(cluster):
         if count >= SPLIT_MAX:
             marks.setdefault(label, []).append(time)
 
+    # A run that folds a surely or possibly marked label marks its own
+    # label in the same way, from the fold on
+    def mark_fold(time, label, surely, possibly):
+        sure_time, possible_time = fold_marks.get(label, (None, None))
+        if surely and sure_time is None:
+            sure_time = time
+        if possibly and possible_time is None:
+            possible_time = time
+        fold_marks[label] = (sure_time, possible_time)
+
+    def fold_marked(time, label):
+        # (surely, possibly) marked by a fold
+        sure_time, possible_time = fold_marks.get(label, (None, None))
+        return (sure_time is not None and sure_time + FOLD_MARK_LATE <= time,
+                possible_time is not None and possible_time + FOLD_MARK_LATE <= time)
+
     def fold_capped(time, folded):
-        # (surely, possibly) marked, since the bit is read a cycle after
-        # the feedback
-        if folded not in marks:
-            return False, False
-        first = marks[folded][0]
-        return first + FEEDBACK_LAST < time, first + FEEDBACK_FIRST < time
+        # (surely, possibly) marked by feedback or by a fold, since the
+        # feedback's bit is read a cycle after the feedback
+        surely, possibly = fold_marked(time, folded)
+        if folded in marks:
+            first = marks[folded][0]
+            surely |= first + FEEDBACK_LAST < time
+            possibly |= first + FEEDBACK_FIRST < time
+        return surely, possibly
 
     def own_capped(time, start, label):
         # (surely, possibly) stopped by the run label's feedback, which
@@ -452,9 +474,9 @@ def stored_entries(cluster):
             # count leaves out the run's pixels and a kept label's total
             folded = 0
             bound = int(kept)
-            surely = possibly = False
-            folds = [side for side in (side_a, side_b) if side is not None and side != label]
             run_start = LANE_COLS * row + start
+            surely, possibly = fold_marked(run_start, label) if kept else (False, False)
+            folds = [side for side in (side_a, side_b) if side is not None and side != label]
             for index, col in enumerate(run):
                 time = LANE_COLS * row + col
                 if index:
@@ -466,6 +488,7 @@ def stored_entries(cluster):
                     fold_surely, fold_possibly = fold_capped(time, side)
                     surely |= fold_surely
                     possibly |= fold_possibly
+                    mark_fold(time, label, fold_surely, fold_possibly)
                     relabel(side, label)
                     bound += 1
                 entries[(row, col)] = label

@@ -433,10 +433,12 @@ class StoredEntries(unittest.TestCase):
         result = model.run_case(gen_cases.case_latency())
         self.assertEqual([values[model.LIST_MIN_FREE] for values in result.counters], [221] * model.STRIPS)
 
-    def test_early_count_of_32_is_refused(self):
+    def test_run_that_keeps_a_fold_marked_label_stores_nothing(self):
+        # Row 1's pixel folds the row 0 label that its run event marked,
+        # so the run of 8 that keeps row 1's label stores nothing, whenever
+        # the fold's own feedback comes
         spots = [(0, col) for col in range(10, 45)] + [(1, 10)] + [(1, col) for col in range(12, 20)]
-        with self.assertRaises(ValueError):
-            model.stored_entries(cluster_of(spots))
+        self.assertEqual(model.stored_entries(cluster_of(spots)), 32)
 
     def test_one_pixel_line_stores_thirty_two(self):
         # Row 31's run event marks its label, which row 32 folds
@@ -462,6 +464,23 @@ class StoredEntries(unittest.TestCase):
         spots += [(row, col) for row in range(1, 4) for col in range(30, 35)]
         spots += [(4, 10), (4, 11)] + [(4, col) for col in range(13, 41)]
         self.assertEqual(model.stored_entries(cluster_of(spots)), 65)
+
+    def test_two_leg_bar_stops_both_legs(self):
+        # Row 11's runs bring the count to 32 and 33. From row 12 the
+        # first leg folds a marked label and marks its own, which the
+        # second leg keeps: 11 + 2 x 11 entries.
+        spots = [(0, col) for col in range(60, 71)]
+        spots += [(row, col) for row in range(1, 201) for col in (60, 70)]
+        self.assertEqual(model.stored_entries(cluster_of(spots)), 33)
+
+    def test_three_leg_bar_stops_every_leg(self):
+        # Row 4's middle leg brings the count to 32, and its feedback may
+        # come at the third leg's pixel. That pixel keeps the label, whose
+        # feedback is not applied, so it is stored. From row 5 no leg
+        # stores: 21 + 3 x 4 entries.
+        spots = [(0, col) for col in range(60, 81)]
+        spots += [(row, col) for row in range(1, 201) for col in (60, 70, 80)]
+        self.assertEqual(model.stored_entries(cluster_of(spots)), 33)
 
     def test_feedback_within_a_run_after_the_last_column_is_refused(self):
         # Row 1 folds row 0's label a cycle after row 0's run event. The
