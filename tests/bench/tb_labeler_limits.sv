@@ -70,7 +70,8 @@ module tb_labeler_limits;
 
   // Entries held while a cluster is capped
   localparam int LINE_MIN_FREE  = 224;
-  localparam int BLOCK_MIN_FREE = LIST_ENTRIES - 48;
+  localparam int LEGS_MIN_FREE  = LIST_ENTRIES - 33;
+  localparam int BLOCK_MIN_FREE = LIST_ENTRIES - 36;
 
   // Frame error of the restart case
   localparam int CUT_SAMPLES      = 3 * LANE_COLUMNS + 65;
@@ -84,6 +85,10 @@ module tb_labeler_limits;
   localparam int LINE_COLUMN  = 60;
   localparam int LINE_ROWS    = 300;
   localparam int LINE_SENT    = 302;
+  localparam int BAR_FIRST    = 60;
+  localparam int BAR_LAST     = 70;
+  localparam int LEG_ROWS     = 200;
+  localparam int LEGS_SENT    = 203;
   localparam int BLOCK_ROWS   = 20;
   localparam int BLOCK_SENT   = 22;
   localparam int HOT_COLUMN   = 120;
@@ -826,6 +831,44 @@ module tb_labeler_limits;
     check_counters();
   endtask
 
+  // A bar across row 0 with a leg of one pixel under each end, cut two
+  // rows after the legs end. The second leg keeps the first leg's label.
+  task automatic legs_case();
+    longint charge;
+    int     sample;
+    int     legs [2];
+
+    begin_case("cap two legs", 12'd0);
+    legs = '{BAR_FIRST, BAR_LAST};
+    charge = 0;
+    for (int column = BAR_FIRST; column <= BAR_LAST; column++) begin
+      sample = 1 + (11 * column) % 1200;
+      pattern[pattern_key(0, 0, column)] = 12'(sample);
+      charge += sample;
+    end
+    for (int row = 1; row <= LEG_ROWS; row++) begin
+      foreach (legs[i]) begin
+        sample = 1 + (37 * row + 11 * legs[i]) % 1200;
+        pattern[pattern_key(0, row, legs[i])] = 12'(sample);
+        charge += sample;
+      end
+    end
+    expect_oversize(0, 1'b0, 1'b0, BAR_FIRST, BAR_LAST, 0, LEG_ROWS, BAR_LAST - BAR_FIRST + 1 + 2 * LEG_ROWS,
+                    charge);
+
+    send_samples(0, 0, LEGS_SENT * LANE_COLUMNS - 1);
+    send_samples(1, 0, 0);
+    drain();
+
+    expect_counter(COUNTER_FRAMES, 1, 1);
+    expect_counter(COUNTER_FRAME_ERRORS, 1, 1);
+    expect_counter(COUNTER_RECORDS, 1, 1);
+    expect_counter(COUNTER_CLUSTERS, 1, 1);
+    expect_counter(COUNTER_LIST_MIN_FREE, LEGS_MIN_FREE, LEGS_MIN_FREE);
+    check_records();
+    check_counters();
+  endtask
+
   // Every lane column of 20 rows, cut two rows after its end
   task automatic block_case();
     longint charge;
@@ -850,7 +893,7 @@ module tb_labeler_limits;
     expect_counter(COUNTER_FRAME_ERRORS, 1, 1);
     expect_counter(COUNTER_RECORDS, 1, 1);
     expect_counter(COUNTER_CLUSTERS, 1, 1);
-    expect_counter(COUNTER_LIST_MIN_FREE, BLOCK_MIN_FREE, LIST_ENTRIES - CAP_PIXELS);
+    expect_counter(COUNTER_LIST_MIN_FREE, BLOCK_MIN_FREE, BLOCK_MIN_FREE);
     check_records();
     check_counters();
   endtask
@@ -940,6 +983,7 @@ module tb_labeler_limits;
     window_case(ACCEPTED_NEXT, 1'b1);
     deferred_case();
     line_case();
+    legs_case();
     block_case();
     hot_column_case();
 
