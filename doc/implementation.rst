@@ -177,10 +177,14 @@ write, which waits in the join queue for a cycle without a pixel write,
 and a cluster is handed on only once its joins are written. A cluster
 stops storing pixels at 32, although its accumulator keeps counting.
 The resolver's count reaches the labeler as a one-cycle feedback, which
-sets one bit per label (255 flops a strip, in three clock-gated banks).
-A run start clears the bit of the label it may allocate. A run that
-folds a label whose bit is set stores nothing from that pixel on, so a
-cluster that is already known to be oversize stores no further row.
+sets a fed mark of its label (255 flops a strip in three clock-gated
+banks, each cleared at the first pixel of a row of its bank). A run
+that folds a marked label stores nothing from that pixel on, and its
+own label takes a fold mark (85 flops for the row in progress), which a
+later run of the row that keeps the label obeys. The three window labels
+carry their marks in registers that move with the row register, so only
+the label entering the window at entry 2 is looked up, which keeps the
+marks' wiring local.
 
 Peak-and-split walks a closed cluster's chain into its 32-pixel scratch
 at two cycles a link, because each address comes from the previous

@@ -176,37 +176,61 @@ module cls_labeler (
   // ------------------------------------------------------------------
 
   // The resolver's size feedback lasts one cycle, so each label keeps a
-  // bit of it until the label is allocated again. A run that folds a
-  // marked label stops storing at once, and its own label takes a
-  // second mark, which a later run of the row that keeps the label
-  // obeys. A kept label's fed mark is not obeyed, because the rows of a
-  // zigzag keep one label whose count the resolver knows.
+  // fed mark of it until its bank is used again. A run that folds a
+  // marked label stops storing at once, and its own label takes a fold
+  // mark, which a later run of the row that keeps the label obeys. A
+  // kept label's fed mark is not obeyed, because the rows of a zigzag
+  // keep one label whose count the resolver knows. Fold marks matter
+  // within the row only, since the resolver's feedback of the fold
+  // follows before the next row.
+  //
+  // Marks are bits {fold, fed}. The three window labels carry theirs in
+  // registers that move with the row register, so only the label that
+  // enters the window at entry 2 is looked up.
   localparam int LABELS = 3 * BANK_SIZE;
 
-  logic [LABELS-1:0] mark_fed;
-  logic [LABELS-1:0] mark_folded;
-  logic [255:0]      fed_view;
-  logic [255:0]      folded_view;
+  logic [LABELS-1:0]    fed_marks;
+  logic [255:0]         fed_view;
+  logic [BANK_SIZE-1:0] fold_marks;
+  logic [127:0]         fold_view;
+  logic [1:0]           mark_n_reg;
+  logic [1:0]           mark_ne_reg;
+  logic [1:0]           mark_nw_reg;
+  logic [1:0]           run_marks;
+  logic                 fold_mark_valid;
+  logic [7:0]           fold_mark_label;
 
-  assign fed_view    = 256'(mark_fed);
-  assign folded_view = 256'(mark_folded);
+  assign fed_view  = 256'(fed_marks);
+  assign fold_view = 128'(fold_marks);
 
-  // Each window label is looked up from its register, and the pending
-  // relabel selects the lookup of its new label, so that the lookups
-  // run beside the label decision
-  function automatic logic [1:0] marks_through_pend(input logic [7:0] stored);
-    logic [7:0] looked;
-    looked             = (pend_valid && stored == pend_old) ? pend_new : stored;
-    marks_through_pend = {folded_view[looked], fed_view[looked]};
+  function automatic logic [6:0] bank_index(input logic [7:0] label_in);
+    logic [7:0] base;
+    unique case (bank_of(label_in))
+      2'd0:    base = 8'd0;
+      2'd1:    base = 8'(BANK_SIZE);
+      default: base = 8'(2 * BANK_SIZE);
+    endcase
+    bank_index = 7'(label_in - base);
+  endfunction
+
+  // Marks that land this cycle, for a label held in a register
+  function automatic logic [1:0] landing(input logic [7:0] label_in);
+    landing = {fold_mark_valid && fold_mark_label == label_in,
+               cap_valid && cap_label == label_in};
+  endfunction
+
+  function automatic logic [1:0] marks_through_pend(input logic [7:0] stored,
+                                                    input logic [1:0] marks);
+    marks_through_pend = (pend_valid && stored == pend_old) ? run_marks : marks;
   endfunction
 
   logic [1:0] marks_nw;
   logic [1:0] marks_n;
   logic [1:0] marks_ne;
 
-  assign marks_nw = marks_through_pend(nw_label);
-  assign marks_n  = marks_through_pend(row_label[0]);
-  assign marks_ne = marks_through_pend(row_label[1]);
+  assign marks_nw = marks_through_pend(nw_label, mark_nw_reg);
+  assign marks_n  = marks_through_pend(row_label[0], mark_n_reg);
+  assign marks_ne = marks_through_pend(row_label[1], mark_ne_reg);
 
   // ------------------------------------------------------------------
   // Label decision
@@ -905,7 +929,6 @@ module cls_labeler (
   always_ff @(posedge clk) begin
     if (active) begin
       if (!run_active) begin
-        run_label <= label;
         run_fresh <= fresh;
       end
       run_dropped   <= grown_dropped;
@@ -926,20 +949,39 @@ module cls_labeler (
   // Label marks
   // ------------------------------------------------------------------
 
-  // A run start clears both marks of the label it may allocate, which no
-  // live cluster holds, so a late feedback of its last use never marks
-  // the new cluster. A fold's mark is set one cycle late, which is still
-  // before the next run of the row can start.
-  logic       mark_clear;
-  logic       fold_mark_valid;
-  logic [7:0] fold_mark_label;
+  // Marks of the run's label once this pixel is taken. A relabel gives
+  // an entry the run's label, and so these marks.
+  logic [1:0] label_marks;
+  logic [1:0] kept_marks;
 
-  assign mark_clear = active && !run_active;
+  always_comb begin
+    kept_marks = side_a_cur ? side_a_marks : side_b_cur ? marks_ne : 2'b00;
+
+    if (active && run_active) begin
+      label_marks = run_marks | landing(run_label) | {fold_capped, 1'b0};
+    end else if (active) begin
+      label_marks = kept_marks | {fold_capped, 1'b0};
+    end else begin
+      label_marks = run_marks | landing(run_label);
+    end
+  end
+
+  // The run's label is reset, since its marks are read after a run
+  // has ended and before the first run of a frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_label <= NO_LABEL;
+    end else if (active && !run_active) begin
+      run_label <= label;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      run_marks       <= '0;
       fold_mark_valid <= 1'b0;
     end else begin
+      run_marks       <= label_marks;
       fold_mark_valid <= active && fold_capped;
     end
   end
@@ -948,20 +990,78 @@ module cls_labeler (
     fold_mark_label <= label;
   end
 
-  // Each bank's marks load only when one of them can change
-  for (genvar b = 0; b < 3; b++) begin : g_mark_bank
+  // Window marks follow the row register's shift, relabel and row 0
+  // write, with the marks that land this cycle
+  logic [1:0] entry_marks [3];
+  logic [1:0] nw_marks;
+  logic [1:0] mark_n_next;
+  logic [1:0] mark_ne_next;
+  logic [1:0] mark_nw_next;
+  logic       entry2_fold;
+
+  assign entry2_fold = bank_of(current_label[2]) == px_bank
+                    && fold_view[bank_index(current_label[2])];
+
+  always_comb begin
+    entry_marks[0] = mark_n_reg | landing(row_label[0]);
+    entry_marks[1] = mark_ne_reg | landing(row_label[1]);
+    entry_marks[2] = {entry2_fold, fed_view[current_label[2]]} | landing(current_label[2]);
+    nw_marks       = mark_nw_reg | landing(nw_label);
+
+    if (shift) begin
+      mark_n_next  = hit[1] ? label_marks : entry_marks[1];
+      mark_ne_next = hit[2] ? label_marks : entry_marks[2];
+    end else begin
+      mark_n_next  = hit[0] ? label_marks : entry_marks[0];
+      mark_ne_next = hit[1] ? label_marks : entry_marks[1];
+    end
+
+    if (write_en && write_pos == 8'd0) begin
+      mark_n_next = active ? label_marks : 2'b00;
+    end
+    if (write_en && write_pos == 8'd1) begin
+      mark_ne_next = active ? label_marks : 2'b00;
+    end
+
+    if (pixel && !row_zero) begin
+      mark_nw_next = hit[0] ? label_marks : entry_marks[0];
+    end else if (pass_active) begin
+      mark_nw_next = 2'b00;
+    end else begin
+      mark_nw_next = nw_hit ? label_marks : nw_marks;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_n_reg  <= '0;
+      mark_ne_reg <= '0;
+      mark_nw_reg <= '0;
+    end else begin
+      mark_n_reg  <= mark_n_next;
+      mark_ne_reg <= mark_ne_next;
+      mark_nw_reg <= mark_nw_next;
+    end
+  end
+
+  // A row's first pixel clears the fed marks of its bank, whose labels
+  // were last used three rows before, and every fold mark. A fold mark
+  // that lands in that cycle belongs to the row before and is dropped.
+  logic row_start;
+
+  assign row_start = pixel && px_col == 8'd0;
+
+  for (genvar b = 0; b < 3; b++) begin : g_fed_bank
     localparam int FIRST = b * BANK_SIZE;
 
     logic                 bank_open;
     logic                 bank_clk;
-    logic [BANK_SIZE-1:0] fed_bits;
-    logic [BANK_SIZE-1:0] folded_bits;
+    logic [BANK_SIZE-1:0] bank_bits;
 
     assign bank_open = (cap_valid && bank_of(cap_label) == 2'(b))
-                    || (fold_mark_valid && bank_of(fold_mark_label) == 2'(b))
-                    || (mark_clear && px_bank == 2'(b)) || !rst_n;
+                    || (row_start && px_bank == 2'(b)) || !rst_n;
 
-    cls_clock_gate u_clock_gate_mark (
+    cls_clock_gate u_clock_gate_fed (
       .clk       (clk),
       .enable    (bank_open),
       .test_mode (test_mode),
@@ -970,27 +1070,45 @@ module cls_labeler (
 
     always_ff @(posedge bank_clk or negedge rst_n) begin
       if (!rst_n) begin
-        fed_bits    <= '0;
-        folded_bits <= '0;
+        bank_bits <= '0;
+      end else if (row_start && px_bank == 2'(b)) begin
+        bank_bits <= '0;
       end else begin
         for (int i = 0; i < BANK_SIZE; i++) begin
-          if (mark_clear && alloc_label == 8'(FIRST + i)) begin
-            fed_bits[i]    <= 1'b0;
-            folded_bits[i] <= 1'b0;
-          end else begin
-            if (cap_valid && cap_label == 8'(FIRST + i)) begin
-              fed_bits[i] <= 1'b1;
-            end
-            if (fold_mark_valid && fold_mark_label == 8'(FIRST + i)) begin
-              folded_bits[i] <= 1'b1;
-            end
+          if (cap_valid && cap_label == 8'(FIRST + i)) begin
+            bank_bits[i] <= 1'b1;
           end
         end
       end
     end
 
-    assign mark_fed[FIRST +: BANK_SIZE]    = fed_bits;
-    assign mark_folded[FIRST +: BANK_SIZE] = folded_bits;
+    assign fed_marks[FIRST +: BANK_SIZE] = bank_bits;
+  end
+
+  logic fold_open;
+  logic fold_clk;
+
+  assign fold_open = fold_mark_valid || row_start || !rst_n;
+
+  cls_clock_gate u_clock_gate_fold (
+    .clk       (clk),
+    .enable    (fold_open),
+    .test_mode (test_mode),
+    .gated_clk (fold_clk)
+  );
+
+  always_ff @(posedge fold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_marks <= '0;
+    end else if (row_start) begin
+      fold_marks <= '0;
+    end else begin
+      for (int i = 0; i < BANK_SIZE; i++) begin
+        if (fold_mark_valid && bank_index(fold_mark_label) == 7'(i)) begin
+          fold_marks[i] <= 1'b1;
+        end
+      end
+    end
   end
 
   // ------------------------------------------------------------------
