@@ -254,7 +254,9 @@ equivalence: $(B)/$(EQUIV_STAGE).v
 # The RTL of the release before (RTL_BEFORE, a commit), written as a
 # reference, against the synthesized netlist of this RTL, with clock
 # gates read as enables. make equivalence proves that netlist equal to
-# this RTL.
+# this RTL. Release 1.3's power respin was proved so at commit 6d74bff.
+# Release 1.4 changes the labeler's function, so neither target is part
+# of make signoff from then on.
 RTL_BEFORE      ?= 3d54a69
 RTL_EQUIV_NAME  ?= rtl_equivalence
 RTL_EQUIV_DIR    = $(B)/$(RTL_EQUIV_NAME)
@@ -397,14 +399,12 @@ signoff: $(B)/$(DESIGN_NAME).gds
 	$(MAKE) mutant-proofs mutant-proofs-bad bench-bad
 	$(MAKE) clock-report || $(call listed_miss,clock-skew)
 	$(MAKE) equivalence EQUIV_STAGE=$(FINAL_STAGE)
-	$(MAKE) rtl-equivalence
 	$(MAKE) handoff check-views check-views-bad
 	$(MAKE) eco-gds
 	signoff run signoff/bauru_cls_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) eco-equivalence eco-equivalence-bad eco-disturbed eco-disturbed-bad
 	$(MAKE) handoff check-views REVISION=bauru_cls_eco
 	$(MAKE) metal-gds metal-sources metal-synth
-	$(MAKE) rtl-equivalence-bad
 	signoff run $(METAL_SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) metal-slack-check metal-slack-check-bad
 	$(MAKE) metal-masks metal-masks-bad metal-masks-wire metal-equivalence metal-scan-shift metal-four-state
