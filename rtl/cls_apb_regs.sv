@@ -224,8 +224,10 @@ module cls_apb_regs #(
   // Transfer response
   // ------------------------------------------------------------------
 
+  // The error term is kept as one net, since the metal revision joins
+  // a further refusal to it from spare cells
   logic access;
-  logic error;
+  (* keep *) logic error;
   logic write_enable;
   logic commit;
   logic snapshot;
