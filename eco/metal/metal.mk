@@ -92,8 +92,10 @@ metal-patch: $(METAL_B)/patched.def
 $(METAL_B)/patch.key: $(METAL_BASE).odb
 
 $(METAL_B)/patched.def: $(METAL_B)/patch.key
-	$(PYTHON) eco/metal/open_pins.py --def $(METAL_BASE).def --lef $(SC_LEF) --out $(METAL_B)/shut_pins.txt
+	$(PYTHON) eco/metal/open_pins.py --def $(METAL_BASE).def --lef $(SC_LEF) --out $(METAL_B)/shut_pins.txt \
+	  --covers $(METAL_B)/tie_covers.txt
 	INPUT_ODB=$(METAL_BASE).odb RESULT_DEF=$@.tmp RESULT_DIR=$(METAL_B) METAL_SHUT_PINS=$(METAL_B)/shut_pins.txt \
+	  METAL_TIE_COVERS=$(METAL_B)/tie_covers.txt \
 	  $(LAYOUT_CMD) -log $(METAL_LOGS)/patch.log eco/metal/patch.tcl > /dev/null
 	mv $@.tmp $@
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ====================================================================
 # open_pins.py
-# Spare cell pins that the routed base shuts in
+# Spare and revision tie pins that the routed base shuts in
 # ====================================================================
 
 import argparse
@@ -59,7 +59,8 @@ def place(box, origin, orient, size):
 
 
 def metal2_shapes(lines, skip):
-    # Metal2 wires, patches and via pads of every net not in skip
+    # Metal2 wires, patches and via pads of every net not in skip, each
+    # with its net
     shapes = defaultdict(list)
     net = None
     for line in lines:
@@ -91,11 +92,12 @@ def metal2_shapes(lines, skip):
                 continue
             for bucket_x in range(box[0] // BUCKET, box[2] // BUCKET + 1):
                 for bucket_y in range(box[1] // BUCKET, box[3] // BUCKET + 1):
-                    shapes[(bucket_x, bucket_y)].append(box)
+                    shapes[(bucket_x, bucket_y)].append(box + (net,))
     return shapes
 
 
-def pin_open(boxes, shapes):
+def pin_open(boxes, shapes, covers=None):
+    # covers, where given, collects the nets whose shapes block a track
     for x1, y1, x2, y2 in boxes:
         low, high = y1 + CUT_HALF, y2 - CUT_HALF
         if high < low:
@@ -105,9 +107,11 @@ def pin_open(boxes, shapes):
             near = set()
             for bucket_y in range((low - PAD_REACH) // BUCKET, (high + PAD_REACH) // BUCKET + 1):
                 near.update(shapes.get((track // BUCKET, bucket_y), []))
-            for sx1, sy1, sx2, sy2 in near:
+            for sx1, sy1, sx2, sy2, net in near:
                 if sx1 < track + TRACK_CLEARANCE and sx2 > track - TRACK_CLEARANCE:
                     blocked.append((sy1 - PAD_REACH, sy2 + PAD_REACH))
+                    if covers is not None and sy1 - PAD_REACH <= high and sy2 + PAD_REACH >= low:
+                        covers.add(net)
             free_from = low
             for start, end in sorted(blocked):
                 if start > free_from:
@@ -123,10 +127,13 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", required=True, help="cell LEF")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--covers", required=True,
+                        help="revision tie pins that are shut in, each with the nets over it")
     args = parser.parse_args()
 
     lines = open(args.def_path).read().split("\n")
     spares = {}
+    ties = {}
     in_components = False
     for line in lines:
         if line.startswith("COMPONENTS"):
@@ -138,10 +145,18 @@ def main():
             if match:
                 name, master, x, y, orient = match.groups()
                 spares[name] = (master, (int(x), int(y)), orient)
+            match = re.match(r"\s+- (u_apb_regs\.g_revision\\\[\d+\\\]\.u_revision_bit\.u_tie_\w+) (\S+) "
+                             r"\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", line)
+            if match:
+                name, master, x, y, orient = match.groups()
+                ties[name] = (master, (int(x), int(y)), orient)
     if not spares:
         sys.exit("open_pins: no spare cells in the DEF")
+    if len(ties) != 16:
+        sys.exit(f"open_pins: {len(ties)} revision tie cells in the DEF, expected 16")
 
-    pins, sizes = read_pins(args.lef, {master for master, _, _ in spares.values()})
+    masters = {master for master, _, _ in spares.values()} | {master for master, _, _ in ties.values()}
+    pins, sizes = read_pins(args.lef, masters)
     try:
         start = lines.index(next(line for line in lines if line.startswith("NETS ")))
         end = lines.index("END NETS", start)
@@ -163,6 +178,34 @@ def main():
     with open(args.out, "w") as out:
         out.write("".join(entry + "\n" for entry in shut))
     print(f"open_pins: {len(shut)} of {count} spare cell pins shut in by Metal2 of the base")
+
+    # A revision tie has no other cell to take its place, so the nets
+    # over a shut tie pin, but its own, are named for the patch to route
+    # again
+    own_nets = {}
+    for line in lines[start:end]:
+        match = re.match(r"\s+- (\S+)", line)
+        if match:
+            for cell, pin in re.findall(r"\( (\S+) (\S+) \)", line):
+                if cell in ties:
+                    own_nets[(cell, pin)] = match.group(1)
+    covered = []
+    for name, (master, origin, orient) in sorted(ties.items()):
+        for (cell, pin), boxes in pins.items():
+            if cell != master or pin in ("VDD", "VSS"):
+                continue
+            placed = [place(box, origin, orient, sizes[master]) for box in boxes]
+            if pin_open(placed, shapes):
+                continue
+            covers = set()
+            pin_open(placed, shapes, covers)
+            covers.discard(own_nets.get((name, pin)))
+            if not covers:
+                continue
+            covered.append(f"{name.replace(chr(92), '')}/{pin} " + " ".join(sorted(covers)))
+    with open(args.covers, "w") as out:
+        out.write("".join(entry + "\n" for entry in covered))
+    print(f"open_pins: {len(covered)} revision tie pins shut in by Metal2 of the base")
 
 
 if __name__ == "__main__":

@@ -419,7 +419,18 @@ if {[$gate_pin getNet] eq "NULL"} {
 # Revision bits
 # --------------------------------------------------------------------
 
-# Each bit's loads go to the tie cell of the revision's value
+# Each bit's loads go to the tie cell of the revision's value. Held
+# Metal2 over that cell's pin is routed again with the changed nets.
+set tie_covers [dict create]
+set file [open $::env(METAL_TIE_COVERS)]
+foreach line [split [read $file] \n] {
+  if {$line ne ""} {
+    dict set tie_covers [lindex $line 0] [lrange $line 1 end]
+  }
+}
+close $file
+set released {}
+
 set revision $::env(METAL_REVISION)
 for {set bit 0} {$bit < 8} {incr bit} {
   set high [revision_tie $bit high]
@@ -451,6 +462,18 @@ for {set bit 0} {$bit < 8} {incr bit} {
     $load connect $to_net
   }
   puts "metal: revision bit $bit moved to [$to getName]"
+
+  set key "[plain_name $to]/$to_pin"
+  if {[dict exists $tie_covers $key]} {
+    foreach name [dict get $tie_covers $key] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "metal: no net $name over $key"
+      }
+      lappend released $name
+      puts "metal:   net $name over $key is routed again"
+    }
+  }
 }
 
 # --------------------------------------------------------------------
@@ -472,7 +495,8 @@ if {[llength [$block getInsts]] != $base_cells} {
 set changed {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![dict exists $base_pins $name] || [dict get $base_pins $name] ne [net_pins $net]} {
+  if {![dict exists $base_pins $name] || [dict get $base_pins $name] ne [net_pins $net]
+      || $name in $released} {
     lappend changed $name
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
