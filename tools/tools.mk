@@ -131,3 +131,4 @@ endef
 export REPAIR_HOOK        = tools/hooks/repair.tcl
 export ROUTED_REPAIR_HOOK = tools/hooks/routed_repair.tcl
 export ECO_REPAIR_HOOK    = tools/hooks/eco_repair.tcl
+export TAP_LAYER_HOOK     = tools/hooks/tap_layers.tcl
