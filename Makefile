@@ -53,7 +53,7 @@ KEY_scan      = $(KEY_pdn) $(call hash_files,flow/scan.tcl) $(call settings,Scan
 KEY_place     = $(KEY_scan) $(call hash_files,flow/place.tcl flow/spares.tcl flow/spare_places.txt $(SDC_FUNC)) $(call settings,Placement) \
                 $(call settings,Spares)
 KEY_cts       = $(KEY_place) $(call hash_files,flow/cts.tcl) $(call settings,Clock tree and routing)
-KEY_grt       = $(KEY_cts) $(call hash_files,flow/grt.tcl flow/views.tcl flow/route.mk tools/hooks/repair.tcl)
+KEY_grt       = $(KEY_cts) $(call hash_files,flow/grt.tcl flow/views.tcl flow/route.mk tools/hooks/repair.tcl tools/hooks/tap_layers.tcl)
 KEY_route     = $(KEY_grt) $(call hash_files,flow/route.tcl scripts/scale_spef.py)
 KEY_eco       = $(KEY_route) $(call hash_files,flow/eco.tcl tools/hooks/routed_repair.tcl)
 

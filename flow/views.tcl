@@ -60,6 +60,15 @@ proc open_routing_stage {} {
   set_propagated_clock [all_clocks]
   set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock Metal3-$::env(MAX_ROUTING_LAYER)
+  source_tap_hook
+}
+
+# Nets that the metal revision rewires keep to the layers that it may
+# change, through the router's own setting of a net's layers
+proc source_tap_hook {} {
+  if {[info exists ::env(TAP_LAYER_HOOK)] && $::env(TAP_LAYER_HOOK) ne ""} {
+    uplevel #0 [list source $::env(TAP_LAYER_HOOK)]
+  }
 }
 
 proc route_detailed {report} {
