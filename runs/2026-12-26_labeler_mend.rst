@@ -114,16 +114,37 @@ again with the changed ones, on Metal1 to Metal3 like them. Here that
 is ``net2`` alone, and the revision changes 32 nets with 16 spare cells
 (30 and 13 in release 1.3).
 
-5 Base figures
+5 Error term's layers
+=====================
+
+On the base with the kept error term the metal revision routed, but
+its frozen check failed on the upper layers::
+
+   fail layer/Metal4: 1 changes: u_apb_regs.error (Via3_XY gone from 28.32 836.64)
+
+The router had taken the error term up to Metal5, and the revision,
+which routes its changed nets on Metal1 to Metal3 only, removed those
+shapes. Every routing stage now sources ``tools/hooks/tap_layers.tcl``,
+which holds that net to Metal2 and Metal3 in the base, and the
+revision's frozen check passes (15 of 15 items).
+
+6 Base figures
 ==============
 
-The base with the kept error term, ``signoff run --only slack,electrical``
-on the routed database of the build that the release run repeats:
+``signoff run --only size,placement,routing,power,slack,electrical,constrained,exceptions --record``
+on the routed database of the build with both changes, which the
+release run repeats:
 
 ==================================== ============= ===============
 Figure                               Release 1.3   This build
 ==================================== ============= ===============
-Setup slack, func, slow              +0.092 ns     +0.111 ns
+Setup slack, func, slow              +0.092 ns     +0.125 ns
 Hold slack, func, fast               +0.100 ns     +0.099 ns
-Synthesized cells                    127,083       132,284
+Synthesized cells                    127,083       132,272
+Placed cell area                     2.682 mm2     2.811 mm2
+Wire                                 8.13 m        8.73 m
+Workload power                       69.1 mW       69.3 mW
 ==================================== ============= ===============
+
+The late change on this base gives +0.120 ns setup (5 ps below the
+base) and +0.098 ns hold, and the metal revision the base's slacks.

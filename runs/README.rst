@@ -41,6 +41,11 @@ metal_revision, rehearsal     sign-off  +0.112    0.00         +0.102    0      
 metal_revision, guards        metal     +0.11     0.00         +0.10     0        0     3.474
 power_recovery, trial 1       sign-off  -0.120    -0.26        +0.096    0        0     n/a
 power_recovery, trial 2       sign-off  +0.092    0.00         +0.100    0        0     n/a
+labeler_mend, one array       sign-off  -0.211    n/a          +0.100    n/a      0     n/a
+labeler_mend, two arrays      route     -1.61     -30.55       n/a       n/a      n/a   n/a
+labeler_mend, window marks    sign-off  +0.018    0.00         +0.099    n/a      n/a   n/a
+labeler_mend, error kept      sign-off  +0.111    0.00         +0.099    n/a      n/a   n/a
+labeler_mend, tap layers      sign-off  +0.125    0.00         +0.099    n/a      n/a   n/a
 ============================= ========= ========= ============ ========= ======== ===== ===========
 
 The worst setup slack of the final placement is +0.08 ns and that after
@@ -55,6 +60,8 @@ rows come from the metal revision's own stages, timed in the flow's
 extraction (2026-12-24_metal_revision.rst). The power recovery rows
 are sign-off slack groups run alone on each trial's routed layout, with
 the router's own DRC count, and their power is in
-2026-12-25_power_recovery.rst. Hold before
+2026-12-25_power_recovery.rst. The labeler mend rows are the flow's
+route stage or sign-off slack groups run alone on each trial of the
+32-pixel marks (2026-12-26_labeler_mend.rst). Hold before
 the clock tree is read with ideal clocks and is repaired in the clock
 tree stage.

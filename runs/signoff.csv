@@ -1,48 +1,48 @@
 name,figure,value
 bauru_cls,bench_electrons_per_100_pixels,1.03
 bauru_cls,bench_record_latency_cycles,305
-bauru_cls,cell_area_um2,2.68231e+06
+bauru_cls,cell_area_um2,2.81051e+06
 bauru_cls,core_area_um2,5.85937e+06
 bauru_cls,die_area_um2,5.9698e+06
 bauru_cls,excepted_endpoints,318
 bauru_cls,exceptions,15
-bauru_cls,hold_slack_ns,0.099755
+bauru_cls,hold_slack_ns,0.099469
 bauru_cls,max_delays_ns,6.4
 bauru_cls,period_ns,6.4
-bauru_cls,power_mw,69.1031
-bauru_cls,setup_slack_ns,0.092123
-bauru_cls,synth_cells,127083
-bauru_cls,timed_endpoints,93126
-bauru_cls,wire_length_um,8.13338e+06
+bauru_cls,power_mw,69.2807
+bauru_cls,setup_slack_ns,0.125117
+bauru_cls,synth_cells,132272
+bauru_cls,timed_endpoints,98505
+bauru_cls,wire_length_um,8.72753e+06
 bauru_cls_eco,bench_electrons_per_100_pixels,1.03
 bauru_cls_eco,bench_record_latency_cycles,305
-bauru_cls_eco,cell_area_um2,2.68669e+06
+bauru_cls_eco,cell_area_um2,2.81487e+06
 bauru_cls_eco,core_area_um2,5.85937e+06
 bauru_cls_eco,die_area_um2,5.9698e+06
 bauru_cls_eco,eco_disturbed_pct,0.125783
 bauru_cls_eco,excepted_endpoints,318
 bauru_cls_eco,exceptions,15
-bauru_cls_eco,hold_slack_ns,0.097711
+bauru_cls_eco,hold_slack_ns,0.098031
 bauru_cls_eco,max_delays_ns,6.4
 bauru_cls_eco,period_ns,6.4
-bauru_cls_eco,power_mw,69.1716
-bauru_cls_eco,setup_slack_ns,0.063793
-bauru_cls_eco,synth_cells,154846
-bauru_cls_eco,timed_endpoints,93126
-bauru_cls_eco,wire_length_um,8.30935e+06
+bauru_cls_eco,power_mw,69.3389
+bauru_cls_eco,setup_slack_ns,0.120298
+bauru_cls_eco,synth_cells,160830
+bauru_cls_eco,timed_endpoints,98505
+bauru_cls_eco,wire_length_um,8.90625e+06
 bauru_cls_metal,bench_electrons_per_100_pixels,1.03
 bauru_cls_metal,bench_record_latency_cycles,305
-bauru_cls_metal,cell_area_um2,2.68231e+06
+bauru_cls_metal,cell_area_um2,2.81051e+06
 bauru_cls_metal,core_area_um2,5.85937e+06
 bauru_cls_metal,die_area_um2,5.9698e+06
 bauru_cls_metal,excepted_endpoints,318
 bauru_cls_metal,exceptions,15
-bauru_cls_metal,hold_slack_ns,0.099755
+bauru_cls_metal,hold_slack_ns,0.099469
 bauru_cls_metal,max_delays_ns,6.4
 bauru_cls_metal,metal_cells_changed,0
 bauru_cls_metal,period_ns,6.4
-bauru_cls_metal,power_mw,69.1033
-bauru_cls_metal,setup_slack_ns,0.092123
-bauru_cls_metal,synth_cells,126561
-bauru_cls_metal,timed_endpoints,93126
-bauru_cls_metal,wire_length_um,8.13464e+06
+bauru_cls_metal,power_mw,69.2808
+bauru_cls_metal,setup_slack_ns,0.125117
+bauru_cls_metal,synth_cells,132576
+bauru_cls_metal,timed_endpoints,98505
+bauru_cls_metal,wire_length_um,8.72871e+06
