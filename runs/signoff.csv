@@ -19,7 +19,7 @@ bauru_cls_eco,bench_record_latency_cycles,305
 bauru_cls_eco,cell_area_um2,2.81487e+06
 bauru_cls_eco,core_area_um2,5.85937e+06
 bauru_cls_eco,die_area_um2,5.9698e+06
-bauru_cls_eco,eco_disturbed_pct,0.125783
+bauru_cls_eco,eco_disturbed_pct,0.138501
 bauru_cls_eco,excepted_endpoints,318
 bauru_cls_eco,exceptions,15
 bauru_cls_eco,hold_slack_ns,0.098031
