@@ -37,16 +37,16 @@ Core clock                156.25 MHz, 6.4 ns
 APB clock                 40 MHz, 25 ns, asynchronous
 Strips                    3 (``STRIPS``)
 SRAM macros               12, 0.899 mm\ :sup:`2`
-Standard cells            127,083 synthesized, 154,846 placed
+Standard cells            132,272 synthesized, 160,830 placed
                           without fill (measured, sign-off of
-                          release 1.3)
+                          release 1.4)
 Planned size              212,000 cells, so the size check allows
                           318,000 synthesized cells (1.5 times)
-Registers                 20,822 scan flops in 32 chains, 18,397
-                          behind 540 clock gates (measured)
+Registers                 21,893 scan flops in 32 chains, 19,417
+                          behind 552 clock gates (measured)
 Core outline              L of three columns, section 5.3
-Utilization over the L    62% planned, 65.2% placed (measured,
-                          floorplan check of release 1.3)
+Utilization over the L    62% planned, 67.4% placed (measured,
+                          floorplan check of release 1.4)
 Clock insertion delay     at most 3.0 ns, skew at most 0.6 ns
 Static drop               at most 1% per rail in the block, 3% in all
 ========================= ==========================================
@@ -680,7 +680,9 @@ that the die bounding box stays within the locked
 From release 1.3 the outline is held: the floorplan stage sizes the L
 from ``OUTLINE_CELL_AREA``, the 2,237,910 um\ :sup:`2` above, while the
 gated RTL of release 1.3 synthesizes to 2,302,797 um\ :sup:`2` (2.9%
-more), which fills 63.3% of the nominal L. The die, the macro places,
+more), which fills 63.3% of the nominal L, and release 1.4's RTL
+synthesizes to 2,407,455 um\ :sup:`2` (7.6% more), which fills 65.4%.
+The die, the macro places,
 the pins and the power grid therefore equal release 1.2's, compared in
 the floorplan and grid stages' DEFs. The fences, which follow their
 units' cell area, moved by at most 1.44 um (``apb`` is 131.52 um wide
@@ -1047,19 +1049,19 @@ The sign-off's power analysis of the routed layout on the sustained
 workload (typical corner, 1.20 V and 25 C, ``clk`` at 6.4 ns) gave
 102.5 mW for release 1.2 (and its rehearsal build of 1.1). From release
 1.3 the specification holds the workload power to 87.0 mW (Bauru-CLS
-Specification, section 2.9), and the base draws 69.1 mW. The power
-groups of release 1.0's sign-off run 3, which had no clock gate, of
-release 1.2 and of release 1.3 are listed below.
+Specification, section 2.9), and the base of release 1.4 draws
+69.3 mW. The power groups of release 1.0's sign-off run 3, which had no
+clock gate, and of releases 1.2, 1.3 and 1.4 are listed below.
 
-=============================== =================== =================== ===================
-Group                           Run 3, release 1.0  Release 1.2         Release 1.3
-=============================== =================== =================== ===================
-Clock network                   53.8 mW             32.3 mW             27.2 mW
-Sequential cells                122.5 mW            58.2 mW             29.3 mW
-Combinational cells             6.7 mW              5.5 mW              6.0 mW
-Macros                          6.5 mW              6.5 mW              6.5 mW
-Total                           189.6 mW            102.5 mW            69.1 mW
-=============================== =================== =================== ===================
+=============================== =================== =================== =================== ===================
+Group                           Run 3, release 1.0  Release 1.2         Release 1.3         Release 1.4
+=============================== =================== =================== =================== ===================
+Clock network                   53.8 mW             32.3 mW             27.2 mW             26.8 mW
+Sequential cells                122.5 mW            58.2 mW             29.3 mW             29.7 mW
+Combinational cells             6.7 mW              5.5 mW              6.0 mW              6.4 mW
+Macros                          6.5 mW              6.5 mW              6.5 mW              6.5 mW
+Total                           189.6 mW            102.5 mW            69.1 mW             69.3 mW
+=============================== =================== =================== =================== ===================
 
 In release 1.2 the 357 clock gates held 12,571 of the 20,822 flops
 (60%). The 8,251 flops on the free-running clock drew 54.8 mW, 6.7 uW
@@ -1215,35 +1217,35 @@ routed netlist.
 
 The plan's figures were estimated for six strips before any netlist
 existed. The measured figures below are for three strips, from the
-release run of commit 6d74bff, release 1.3
-(runs/2026-12-25_release_1_3.rst), unless the source says otherwise.
+candidate run of commit 9870319 for release 1.4
+(runs/2026-12-26_release_1_4_candidate.rst), unless the source says
+otherwise.
 The macro figures come from the kit's characterized Liberty views at
 three corners and are not abstract models.
 
 ====================== ================================ ==================================== ========================================
 Figure                 Estimate (six strips)            Measured (three strips)              Source
 ====================== ================================ ==================================== ========================================
-Cells                  106,000                          127,083 synthesized, 154,846 placed  sign-off
-Registers              23,000                           20,822, 18,397 behind 540 gates      sign-off, synthesized netlist
-Cell area              2.25 mm\ :sup:`2`                2.303 mm\ :sup:`2` synthesized,      floorplan stage, sign-off
-                                                        2.682 mm\ :sup:`2` routed
+Cells                  106,000                          132,272 synthesized, 160,830 placed  sign-off
+Registers              23,000                           21,893, 19,417 behind 552 gates      sign-off, synthesized netlist
+Cell area              2.25 mm\ :sup:`2`                2.407 mm\ :sup:`2` synthesized,      floorplan stage, sign-off
+                                                        2.811 mm\ :sup:`2` routed
 Outline                3,680 um by 2,046 um             core bounding box of section 5.3     outline table, routed base
-Utilization over the L 62%                              63.3% synthesized, 65.2% placed,     floorplan stage, floorplan check,
-                                                        70.6% routed                         sign-off
+Utilization over the L 62%                              65.4% synthesized, 67.4% placed      floorplan stage, floorplan check
 Macro read margins     0.13 to 0.47 ns, no wire         +0.18 to +0.46 ns, placement wires,  Run record: clock trunk and trees below
                                                         release 1.0 layout                   taps, section 4
-Insertion delay        about 2.3 ns                     2.590 ns at most                     clock tree report, slow corner
-Skew                   at most 0.6 ns                   0.395 ns                             clock tree report, slow corner
-Setup slack            at least 0 ns                    +0.092 ns                            sign-off, slow corner
-Recovery slack         at least 0 ns                    +1.005 ns                            sign-off, slow corner
-Hold slack             at least 0 ns                    +0.100 ns                            sign-off, fast corner
-Power                  318 mW bound, 170 mW workload    69.1 mW workload                     sign-off power
-Static drop            1.7 mV                           1.21 mV (VDD), 0.95 mV (VSS)         sign-off static drop
+Insertion delay        about 2.3 ns                     2.712 ns at most                     clock tree report, slow corner
+Skew                   at most 0.6 ns                   0.463 ns                             clock tree report, slow corner
+Setup slack            at least 0 ns                    +0.125 ns                            sign-off, slow corner
+Recovery slack         at least 0 ns                    +0.657 ns                            sign-off, slow corner
+Hold slack             at least 0 ns                    +0.099 ns                            sign-off, fast corner
+Power                  318 mW bound, 170 mW workload    69.3 mW workload                     sign-off power
+Static drop            1.7 mV                           1.34 mV (VDD), 1.08 mV (VSS)         sign-off static drop
 ====================== ================================ ==================================== ========================================
 
 Every endpoint meets timing in both modes at every corner. Routing
-used Metal2 to Metal5 with 8.13 m of wire and left no router violation,
-and DRC and LVS are clean in the release run's sign-off. The macro read
+used Metal2 to Metal5 with 8.73 m of wire and left no router violation,
+and DRC and LVS are clean in that run's sign-off. The macro read
 margins were last measured per macro on the placed layout of release
 1.0, and neither that run nor the rehearsal reported them per macro on
 a routed layout.

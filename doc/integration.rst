@@ -20,14 +20,16 @@ routed database. The metal revision refuses APB accesses at a byte
 offset and changes only the base's wiring on Metal1 to Metal3
 (section 11).
 
-Release 1.3 is a power respin of the base. It has the function,
-registers, ``ID`` (0x434C5301), outline, pins, pin order, macro places,
-power grid and spare cell places of release 1.2, and it draws 69.1 mW
-on the sustained workload against 102.5 mW (section 7). Its timing and
-power views are new, because the clocks of most register banks that
-loaded in every cycle now pass through clock gates. The late change and
-metal revisions are made again on this base by the same scripts, which
-found every object they use by query and needed no change.
+The release 1.4 candidate mends two defects of every strip's labeler. A ``pix_sof``
+that follows a frame error before the cut frame's closing pass has
+ended is refused and counted in ``FRAME_ERRORS`` (Bauru-CLS
+Specification, section 2.6), and a cluster known to hold 32 pixels no
+longer fills the pixel list (section 2.7). It has the registers,
+``ID`` (0x434C5301), outline, pins, pin order, macro places, power grid
+and spare cell places of release 1.3, and it draws 69.3 mW on the
+sustained workload (section 7). Its timing and power views are new,
+because the base was laid out again. The late change and metal
+revisions are made again on this base by their scripts.
 
 The block's physical properties are listed below.
 
@@ -232,15 +234,16 @@ measured figures are listed below.
 =============================== ==============================================
 Figure                          Value
 =============================== ==============================================
-Power on the sustained workload 69.1 mW (clock network 27.2 mW), typical
+Power on the sustained workload 69.3 mW (clock network 26.8 mW), typical
                                 corner, 1.20 V and 25 C
-Static drop, VDD                1.21 mV (0.101%)
-Static drop, VSS                0.95 mV (0.079%)
+Static drop, VDD                1.34 mV (0.112%)
+Static drop, VSS                1.08 mV (0.090%)
 =============================== ==============================================
 
-The figures come from the sign-off of the base revision in the release
-run of commit 6d74bff, release 1.3 (runs/2026-12-25_release_1_3.rst).
-Release 1.2 drew 102.5 mW with 2.07 mV and 1.58 mV of drop. The power
+The figures come from the sign-off of the base revision in the
+candidate run of commit 9870319 for release 1.4
+(runs/2026-12-26_release_1_4_candidate.rst).
+Release 1.3 drew 69.1 mW with 1.21 mV and 0.95 mV of drop. The power
 comes from the routed layout with the sustained workload's activity,
 which was simulated without cell delays, so glitch power is left out.
 The drops are static, with ideal supplies at the crossings above.
