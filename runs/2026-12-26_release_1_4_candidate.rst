@@ -109,9 +109,24 @@ the same build at eight threads, from 03:40:
 
 The metal revision was then built again (patch, routing and splice of
 32 changed nets from 16 spare cells, its sources and synthesis), and
-its whole sign-off was running when this record was written, with the
-metal revision's own checks and the document and port table checks
-after it.
+its whole sign-off and checks gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS bauru_cls_metal: 31 passed; not applicable: rebuilt, levels, faults
+   SLACK COMPARE PASS: 30 items within 0.020 ns of the base or better
+   PASS no front end layer differs, back end layers that differ: Metal1.drawing, Metal2.drawing, Via1.drawing, Via2.drawing, Metal3.drawing
+   metal-masks-wire: passed with Metal2 changed
+   [eqcheck] Verdict: EQUIVALENT (exit 0)      (make metal-equivalence)
+   SCAN SHIFT PASS: 32 chains, 21893 flops, simulation 4 s
+   four-state: PASS on the netlist .../bauru_cls_metal/revision.v in 0 s
+
+The bad cases of the slack comparison and the masks check failed as
+they must. The metal revision's views matched in 466 items at each
+corner, the document and port table checks passed with their bad cases
+failing, and the continuation ended with exit 0 at 04:41:46. The
+metal revision's routed DEF equals the working build's byte for byte,
+as do the base's and the late change's.
 
 No single run of ``make signoff`` of 0162a9d was made, so release 1.4
 is not declared, and release 1.3 stays the last declared release.
