@@ -381,11 +381,17 @@ bench:
 
 # With one free-map entry of every strip always taken, the list holds
 # 255 pixels, and the list-full testbench must see the dropped pixel.
+# With the deferred pass accepting a pix_sof in its last cycle, the
+# 269th after the full frame, only the deferred edge case must fail.
 bench-bad:
 	mkdir -p $(LOGS)
 	status=0; scripts/run_bench.sh -o $(B)/bench_bad -b -S -p tests/cases/free_map_entry46_taken.patch \
 	  > $(LOGS)/bench_bad.log 2>&1 || status=$$?; test $$status -eq 1
 	grep -q '^BENCH ERROR .*strip 0 LIST_MIN_FREE reads 1, expected 0' $(B)/bench_bad/logs/verilator_tb_list_full_zero.log
+	status=0; scripts/run_bench.sh -o $(B)/bench_bad_edge -b -S -p tests/cases/deferred_refusal_one_short.patch \
+	  > $(LOGS)/bench_bad_edge.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -q '^BENCH ERROR .*deferred edge: strip 0 SAMPLES_DROPPED reads' $(B)/bench_bad_edge/logs/verilator_tb_labeler_limits_zero.log
+	! grep '^BENCH ERROR' $(B)/bench_bad_edge/logs/verilator_tb_labeler_limits_zero.log | grep -v ' deferred edge: '
 	@echo "bench-bad: failed as expected"
 
 # The whole sign-off on the GDS, then the project's own checks that it

@@ -61,12 +61,11 @@ module tb_labeler_limits;
   // Deferred pass, in cycles after the last sample of a full frame.
   // The next frame is cut in its row 0 during the first pass, so a
   // second pass closes it once the first has ended. A pix_sof is
-  // refused at DEFERRED_EARLY and at DEFERRED_PASS_END - 1, and
-  // accepted at DEFERRED_ACCEPTED.
-  localparam int DEFERRED_CUT_COLUMN = 60;
-  localparam int DEFERRED_EARLY      = 150;
-  localparam int DEFERRED_PASS_END   = 269;
-  localparam int DEFERRED_ACCEPTED   = 400;
+  // refused up to DEFERRED_LAST_REFUSED and accepted after it.
+  localparam int DEFERRED_CUT_COLUMN   = 60;
+  localparam int DEFERRED_EARLY        = 150;
+  localparam int DEFERRED_LAST_REFUSED = 269;
+  localparam int DEFERRED_LATE         = 400;
 
   // Entries held while a cluster is capped
   localparam int LINE_MIN_FREE  = 224;
@@ -748,11 +747,13 @@ module tb_labeler_limits;
   endtask
 
   // A full frame, the next frame cut in its row 0 during the closing
-  // pass, two pix_sof during the second pass and one after it
-  task automatic deferred_case();
+  // pass, two refused pix_sof during the second pass, DEFERRED_EARLY
+  // and LAST_REFUSED cycles after the full frame's last sample, and an
+  // accepted one ACCEPTED cycles after it
+  task automatic deferred_case(string name, int last_refused, int accepted);
     int dropped;
 
-    begin_case("deferred", 12'd10);
+    begin_case(name, 12'd10);
 
     // Last rows of the full frame, closed by the first pass
     cluster.delete();
@@ -784,12 +785,12 @@ module tb_labeler_limits;
     send_samples(1, 0, DEFERRED_CUT_COLUMN - 1);
     send_samples(2, 0, 0);
     idle(DEFERRED_EARLY - DEFERRED_CUT_COLUMN - 2);
-    send_samples(3, 0, DEFERRED_PASS_END - 1 - DEFERRED_EARLY - 1);
-    send_samples(4, 0, DEFERRED_ACCEPTED - (DEFERRED_PASS_END - 1) - 1);
+    send_samples(3, 0, last_refused - DEFERRED_EARLY - 1);
+    send_samples(4, 0, accepted - last_refused - 1);
     send_samples(5, 0, NEXT_SAMPLES - 1);
     drain();
 
-    dropped = DEFERRED_ACCEPTED - DEFERRED_EARLY - 2;
+    dropped = accepted - DEFERRED_EARLY - 2;
     expect_counter(COUNTER_FRAMES, 3, 3);
     expect_counter(COUNTER_FRAME_ERRORS, 3, 3);
     expect_counter(COUNTER_SAMPLES_DROPPED, dropped, dropped);
@@ -981,7 +982,8 @@ module tb_labeler_limits;
     window_case(REFUSED_FIRST, 1'b0);
     window_case(REFUSED_LAST, 1'b0);
     window_case(ACCEPTED_NEXT, 1'b1);
-    deferred_case();
+    deferred_case("deferred", DEFERRED_LAST_REFUSED - 1, DEFERRED_LATE);
+    deferred_case("deferred edge", DEFERRED_LAST_REFUSED, DEFERRED_LAST_REFUSED + 1);
     line_case();
     legs_case();
     block_case();
