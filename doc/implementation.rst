@@ -332,15 +332,19 @@ Configuration request            apb_clk to clk   ``u_config.u_config_request_sy
 Configuration acknowledge        clk to apb_clk   ``u_apb_regs.u_config_ack_sync``
 Configuration wanted             clk to apb_clk   ``u_apb_regs.u_config_wanted_sync``, raised after a
                                                   core reset
-Held thresholds (72 bits)        apb_clk to clk   held while the request is high, no reset, captured on a
+Held thresholds (36 bits)        apb_clk to clk   held while the request is high, no reset, captured on a
                                                   rising synchronized request
 Snapshot request                 apb_clk to clk   ``u_config.u_snapshot_request_sync``
 Snapshot acknowledge             clk to apb_clk   ``u_apb_regs.u_snapshot_ack_sync``
-Snapshot set (1,868 bits)        clk to apb_clk   held from the copy on, read only while
+Snapshot set (950 bits)          clk to apb_clk   held from the copy on, read only while
                                                   ``SNAPSHOT_BUSY`` is 0, no reset
 Core reset state                 clk to apb_clk   ``u_apb_regs.u_core_state_sync``, for
                                                   ``STATUS.CORE_RESET``
 ================================ ================ =========================================================
+
+The widths are those of the block as built, with ``STRIPS`` = 3: 12
+threshold bits a strip, and a snapshot of nine 32-bit event counters
+and two 9-bit list counts a strip and the 32-bit ``RECORDS_OUT``.
 
 The APB side sends a configuration only after software has committed a
 complete set, and each strip drops and counts frames until it has
@@ -720,7 +724,7 @@ by the west pins.
 .. include:: generated/fences.rst
 
 The counter read multiplexer stands with the snapshot set in
-``u_config``, so that 32 bits rather than 1,868 cross to the APB region.
+``u_config``, so that 32 bits rather than 950 cross to the APB region.
 
 6.2 Macro groups
 ----------------
