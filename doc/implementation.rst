@@ -1221,9 +1221,8 @@ routed netlist.
 
 The plan's figures were estimated for six strips before any netlist
 existed. The measured figures below are for three strips, from the
-candidate run of commit 9870319 for release 1.4
-(runs/2026-12-26_release_1_4_candidate.rst), unless the source says
-otherwise.
+release run of release 1.4 (runs/2026-12-26_release_1_4.rst), unless
+the source says otherwise.
 The macro figures come from the kit's characterized Liberty views at
 three corners and are not abstract models.
 

@@ -20,7 +20,7 @@ routed database. The metal revision refuses APB accesses at a byte
 offset and changes only the base's wiring on Metal1 to Metal3
 (section 11).
 
-The release 1.4 candidate mends two defects of every strip's labeler. A ``pix_sof``
+Release 1.4 mends two defects of every strip's labeler. A ``pix_sof``
 that follows a frame error before the cut frame's closing pass has
 ended is refused and counted in ``FRAME_ERRORS`` (Bauru-CLS
 Specification, section 2.6), and a cluster known to hold 32 pixels no
@@ -241,8 +241,7 @@ Static drop, VSS                1.08 mV (0.090%)
 =============================== ==============================================
 
 The figures come from the sign-off of the base revision in the
-candidate run of commit 9870319 for release 1.4
-(runs/2026-12-26_release_1_4_candidate.rst).
+release run of release 1.4 (runs/2026-12-26_release_1_4.rst).
 Release 1.3 drew 69.1 mW with 1.21 mV and 0.95 mV of drop. The power
 comes from the routed layout with the sustained workload's activity,
 which was simulated without cell delays, so glitch power is left out.

@@ -128,8 +128,9 @@ failing, and the continuation ended with exit 0 at 04:41:46. The
 metal revision's routed DEF equals the working build's byte for byte,
 as do the base's and the late change's.
 
-No single run of ``make signoff`` of 0162a9d was made, so release 1.4
-is not declared, and release 1.3 stays the last declared release.
+No single run of ``make signoff`` of 0162a9d was made, so this run
+declared no release. Release 1.4 was declared on a whole run of the
+later commit 25a5b7a (runs/2026-12-26_release_1_4.rst).
 
 4 Figures
 =========
