@@ -124,10 +124,25 @@ worst transition 0.289 ns at ``rec_data[52]``, and
 ``scripts/gated_flops.py`` on the synthesized netlist counted 19,417 of
 21,893 flops behind 552 clock gates (88.7%).
 
-5 Not run
+5 CI and other runs
+===================
+
+``.ci/run`` passed on a clean clone of commit ffe9929 inside the
+project's parent folder, with an empty home folder, rc 0, in 47 minutes
+13 s (09:07:58 to 09:55:11). Commit ffe9929 differs from 25a5b7a only
+in the implementation plan's crossing widths. For its first 17 minutes
+three sign-off runs of the kit's extra DRC rules ran beside it, one on
+each revision's GDS of the release run at four threads. The system ran
+out of memory between 09:19 and 09:23: it ended the three sign-off
+drivers and several of their rule-deck processes, whose remaining deck
+processes were then stopped by hand. Those runs decided nothing. The bench group
+of CI noted 129 s of testbench runs, and its mutants group passed in
+1,458 s at six threads.
+
+6 Not run
 =========
 
-The kit's extra DRC rules on any GDS of release 1.4. Density rules,
+The kit's extra DRC rules on the base's GDS of release 1.4. Density rules,
 scan capture patterns and glitch power are not checked, as in release
 1.3. ``signoff run --release``, under which a further testbench does
 not count, was not run. The recovery slack misses the review's aim of
