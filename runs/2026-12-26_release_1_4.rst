@@ -139,10 +139,19 @@ processes were then stopped by hand. Those runs decided nothing. The bench group
 of CI noted 129 s of testbench runs, and its mutants group passed in
 1,458 s at six threads.
 
+After CI, the extra rules ran on the metal revision's GDS of the
+release run, ``signoff run signoff/bauru_cls_metal_drc_extra.toml
+--only drc -j 4``, from 09:55:44 to 11:26:05, and passed with no
+marker in 862 rules (``PASS  drc  3 of 3 items passed, 5415 s``; GDS
+and database equal in every wire and cell). A run on the late change's
+GDS at two threads started beside it and was stopped by hand at 10:25,
+when free memory fell to 5 GB, and decided nothing.
+
 6 Not run
 =========
 
-The kit's extra DRC rules on the base's GDS of release 1.4. Density rules,
+The kit's extra DRC rules on the base's and the late change's GDS of
+release 1.4. Density rules,
 scan capture patterns and glitch power are not checked, as in release
 1.3. ``signoff run --release``, under which a further testbench does
 not count, was not run. The recovery slack misses the review's aim of
