@@ -190,8 +190,9 @@ Peak-and-split walks a closed cluster's chain into its 32-pixel scratch
 at two cycles a link, because each address comes from the previous
 registered read. It applies the total pixel order of the Bauru-CLS
 Specification (section 2.3) both to find peaks and to assign pixels. An
-oversize or dropped cluster gives its single record only in the strip
-that owns the column of its bounding box's centre. A record that finds
+oversize or dropped cluster gives its single record in a strip when the
+centre of its bounding box, as that strip sees it, lies in the strip's
+own columns (Bauru-CLS Specification, section 2.4). A record that finds
 the record queue full is dropped and counted, and the walk goes on, so
 no chain is ever lost.
 
