@@ -50,7 +50,7 @@ KEY_synth     = $(call hash_files,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT)) $(ca
 KEY_floorplan = $(KEY_synth) $(call hash_files,flow/floorplan.tcl flow/common.tcl) $(call settings,Floorplan) $(call section,tools/tools.mk,Layout step)
 KEY_pdn       = $(KEY_floorplan) $(call hash_files,flow/pdn.tcl) $(call settings,Power grid)
 KEY_scan      = $(KEY_pdn) $(call hash_files,flow/scan.tcl) $(call settings,Scan)
-KEY_place     = $(KEY_scan) $(call hash_files,flow/place.tcl flow/spares.tcl flow/spare_places.txt $(SDC_FUNC)) $(call settings,Placement) \
+KEY_place     = $(KEY_scan) $(call hash_files,flow/place.tcl flow/reset_tree.tcl flow/spares.tcl flow/spare_places.txt $(SDC_FUNC)) $(call settings,Placement) \
                 $(call settings,Spares)
 KEY_cts       = $(KEY_place) $(call hash_files,flow/cts.tcl) $(call settings,Clock tree and routing)
 KEY_grt       = $(KEY_cts) $(call hash_files,flow/grt.tcl flow/views.tcl flow/route.mk tools/hooks/repair.tcl tools/hooks/tap_layers.tcl)

@@ -109,6 +109,14 @@ export TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN  = 0.1
 
+# Planned trees of the reset release nets (flow/reset_tree.tcl): at most
+# eight loads a buffer, the Liberty fanout limit, with the leaf, inner
+# and root sizes below.
+export RESET_TREE_FANOUT    = 8
+export RESET_TREE_LEAF_CELL = sg13g2_buf_4
+export RESET_TREE_CELL      = sg13g2_buf_8
+export RESET_TREE_ROOT_CELL = sg13g2_buf_16
+
 # --------------------------------------------------------------------
 # Spares
 # --------------------------------------------------------------------

@@ -4,6 +4,7 @@
 # ====================================================================
 
 source flow/common.tcl
+source flow/reset_tree.tcl
 
 read_db $::env(INPUT_ODB)
 read_timing_views
@@ -26,11 +27,19 @@ source flow/scan.tcl
 stitch_scan_chains $::env(RESULT_DIR)/scan_chains.txt
 
 # --------------------------------------------------------------------
+# Reset release trees
+# --------------------------------------------------------------------
+
+# Each reset stage's release net gets a planned buffer tree before
+# repair, which would otherwise buffer it as a chain.
+build_reset_trees
+
+# --------------------------------------------------------------------
 # Repair and legalization
 # --------------------------------------------------------------------
 
-# Buffer trees for scan_en, the resets and other wide nets come from
-# here, since the flow times scan_en and test_mode as free inputs.
+# Buffer trees for scan_en, the port resets and other wide nets come
+# from here, since the flow times scan_en and test_mode as free inputs.
 buffer_ports
 estimate_parasitics -placement
 repair_design
