@@ -158,6 +158,10 @@ export CTS_PAD_CELLS      = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 # the mean by which routing delayed them against those flops.
 export CTS_MACRO_ADVANCE  = 0.04
 
+# Cell that drives a macro's clock pins, whether a leaf of the tree or
+# a cell of the macro's own
+export CTS_MACRO_CELL     = sg13g2_buf_8
+
 # Distance along x and y from a macro to the driver of the free-running
 # leaf that may clock it. It was 300 um up to release 1.2. From release
 # 1.3 most of the labeler's and pixel list's registers sit behind gates,

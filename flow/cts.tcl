@@ -779,6 +779,11 @@ puts "cts: $count tree cells without loads removed"
 # read data capture flops and never after them. Capture flops behind a
 # gate never share their leaf with the macro, whose clock must not stop.
 #
+# The cell that drives a macro's clock pins is always CTS_MACRO_CELL.
+# A leaf of a weaker cell gave the pixel memory of strip 1 a clock slew
+# of 0.36 ns once routed, 0.32 ns later than the placement estimate, and
+# the slower clock also lengthens the macro's clock-to-output time.
+#
 # Each trial is timed with the macro on it, since the macro's own wire
 # and pins slowed a leaf by up to 0.1 ns, and the latest net that keeps
 # the macro CTS_MACRO_ADVANCE before its earliest capture flop is kept.
@@ -859,11 +864,12 @@ dict for {macro pins} $macro_pins {
     set driver [net_driver $leaf]
     set parent [[$driver findITerm A] getNet]
     set options {}
-    if {[load_count $leaf] + [llength $pins] <= $fanout_limit} {
+    if {[load_count $leaf] + [llength $pins] <= $fanout_limit
+        && [[$driver getMaster] getName] eq $::env(CTS_MACRO_CELL)} {
       lappend options [list $leaf ""]
     }
     if {[load_count $parent] < $fanout_limit} {
-      lappend options [list $parent [[$driver getMaster] getName]]
+      lappend options [list $parent $::env(CTS_MACRO_CELL)]
     }
     foreach option $options {
       lassign $option net master
