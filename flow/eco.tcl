@@ -74,6 +74,88 @@ for {set round 1} {$round <= $::env(ECO_CORNER_ROUNDS)} {incr round} {
   antenna_rounds $::env(RESULT_DIR)/eco_drc.rpt
 }
 
+# --------------------------------------------------------------------
+# Slow drivers on near paths
+# --------------------------------------------------------------------
+
+# Sign-off's own extraction reads a weak cell on a long net slower than
+# the flow's does: a strip's peak-and-split path through three
+# sg13g2_inv_1 on 40 to 92 fF and an sg13g2_nand4_1 on 81 fF met by
+# 0.12 ns here and by 0.005 ns at sign-off, and the rounds above left
+# those cells as they were. A last round takes each combinational cell
+# whose output slew at the slow corner exceeds ECO_SIZE_SLEW, on a path
+# within ECO_SIZE_MARGIN of its required time, one drive size up where
+# the library has one, and routes the touched nets again.
+proc next_drive {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells -quiet */${family}_*] {
+    set name [get_name $cell]
+    if {![regexp {^(.*)_(\d+)$} $name -> cell_family size] || $cell_family ne $family || $size <= $drive} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred && ($best eq "" || $size < [lindex $best 1])} {
+      set best [list $name $size]
+    }
+  }
+  lindex $best 0
+}
+
+proc size_slow_drivers {margin slew_limit} {
+  set block [ord::get_db_block]
+  set sized {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
+        continue
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      if {$slew <= $slew_limit || $inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $sized $inst]
+          || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set bigger [next_drive $master]
+      if {$bigger eq ""} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+      dict set sized $inst [list $master $bigger $slew]
+    }
+  }
+  dict for {inst change} $sized {
+    lassign $change from to slew
+    puts [format "eco: %s %s to %s, output slew %.3f ns" [plain_name $inst] $from $to $slew]
+  }
+  puts "eco: [dict size $sized] slow drivers sized up"
+  dict size $sized
+}
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULT_DIR)/9_eco_round.spef
+read_corner_parasitics $::env(RESULT_DIR)/9_eco_round.spef
+remove_fillers
+global_route -start_incremental
+if {[size_slow_drivers $::env(ECO_SIZE_MARGIN) $::env(ECO_SIZE_SLEW)]} {
+  detailed_placement
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_route -end_incremental
+route_detailed $::env(RESULT_DIR)/eco_drc.rpt
+antenna_rounds $::env(RESULT_DIR)/eco_drc.rpt
+
 global_connect
 check_placement
 

@@ -41,6 +41,11 @@ export ECO_SETUP_MARGIN   = 0.45
 # The last round repairs on the scaled corner SPEF itself, so a small
 # margin covers what rerouting the touched nets moves.
 export ECO_CORNER_MARGIN  = 0.1
+
+# The last round's sizing of slow drivers (flow/eco.tcl): paths within
+# this much of their required time, and output slews above this
+export ECO_SIZE_MARGIN    = 0.3
+export ECO_SIZE_SLEW      = 0.3
 export ECO_CORNER_ROUNDS  = 2
 
 # Rerouting a round's hold buffers can eat most of the hold margin at a
