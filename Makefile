@@ -59,7 +59,7 @@ KEY_eco       = $(KEY_route) $(call hash_files,flow/eco.tcl tools/hooks/routed_r
 
 STAGES        = synth floorplan pdn scan place cts grt route eco
 
-.PHONY: all $(STAGES) ci-function ci-layout gds power-sources power-sources-check power-sources-check-bad clock-report clock-report-bad scan-shift scan-shift-bad four-state four-state-bad mutant-proofs mutant-proofs-bad model bench bench-bad check-floorplan check-floorplan-bad early equivalence rtl-equivalence rtl-equivalence-bad tools-check signoff ci ci-checks picture doc-picture report clean FORCE
+.PHONY: all $(STAGES) ci-function ci-layout gds power-sources power-sources-check power-sources-check-bad clock-report clock-report-bad recovery-aim recovery-aim-bad scan-shift scan-shift-bad four-state four-state-bad mutant-proofs mutant-proofs-bad model bench bench-bad check-floorplan check-floorplan-bad early equivalence rtl-equivalence rtl-equivalence-bad tools-check signoff ci ci-checks picture doc-picture report clean FORCE
 
 all: place
 
@@ -225,6 +225,33 @@ clock-report-bad: $(B)/6_cts.odb
 	    --log-dir $(LOGS)/clock_bad $< > $(LOGS)/clock_report_bad_spares.log 2>&1
 	grep -q "FAIL spares slow" $(LOGS)/clock_report_bad_spares.log
 	@echo "clock-report-bad: failed as expected"
+
+# The worst reset recovery slack of a revision, over every mode and
+# corner of its sign-off report, against the aim of 1 ns that the
+# registered release of each region keeps at the slow corner. The
+# pending row's key is the check's name.
+RECOVERY_AIM     = 1.0
+RECOVERY_REPORT ?= $(BUILD)/signoff/$(REVISION)/report.json
+RECOVERY_CHECK   = $(PYTHON) scripts/recovery_aim.py --aim $(RECOVERY_AIM)
+
+recovery-aim:
+	mkdir -p $(LOGS)
+	$(RECOVERY_CHECK) --report $(RECOVERY_REPORT) | tee $(LOGS)/recovery_aim_$(REVISION).log
+
+# A copy of the report with its slow recovery item 10 ns lower, more
+# than any recovery slack within the period, must fail on that item
+# alone, and a missing report must fail.
+recovery-aim-bad:
+	mkdir -p $(LOGS)
+	$(PYTHON) tests/cases/report_lower_slack.py --report $(RECOVERY_REPORT) \
+	  --item recovery/func/slow_1p08V_125C --lower 10.0 --out $(B)/recovery_bad.json
+	status=0; $(RECOVERY_CHECK) --report $(B)/recovery_bad.json > $(LOGS)/recovery_aim_bad.log 2>&1 \
+	  || status=$$?; test $$status -eq 1
+	grep -q '^recovery/func/slow_1p08V_125C .* FAIL$$' $(LOGS)/recovery_aim_bad.log
+	test $$(grep -c ' FAIL$$' $(LOGS)/recovery_aim_bad.log) -eq 1
+	! $(RECOVERY_CHECK) --report $(B)/missing_report.json > $(LOGS)/recovery_aim_missing.log 2>&1
+	grep -q '^recovery_aim: no slack check in ' $(LOGS)/recovery_aim_missing.log
+	@echo "recovery-aim-bad: failed as expected"
 
 early: $(B)/5_place.odb
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --early $(B)/5_place.def
@@ -401,6 +428,8 @@ bench-bad:
 # the decks take half an hour a revision.
 signoff: $(B)/$(DESIGN_NAME).gds
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) recovery-aim || $(call listed_miss,recovery-aim)
+	$(MAKE) recovery-aim-bad
 	$(MAKE) scan-shift scan-shift-bad four-state four-state-bad check-floorplan check-floorplan-bad clock-report-bad
 	$(MAKE) mutant-proofs mutant-proofs-bad bench-bad
 	$(MAKE) clock-report || $(call listed_miss,clock-skew)
@@ -408,10 +437,12 @@ signoff: $(B)/$(DESIGN_NAME).gds
 	$(MAKE) handoff check-views check-views-bad
 	$(MAKE) eco-gds
 	signoff run signoff/bauru_cls_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) recovery-aim REVISION=bauru_cls_eco || $(call listed_miss,recovery-aim)
 	$(MAKE) eco-equivalence eco-equivalence-bad eco-disturbed eco-disturbed-bad
 	$(MAKE) handoff check-views REVISION=bauru_cls_eco
 	$(MAKE) metal-gds metal-sources metal-synth
 	signoff run $(METAL_SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) recovery-aim REVISION=bauru_cls_metal || $(call listed_miss,recovery-aim)
 	$(MAKE) metal-slack-check metal-slack-check-bad
 	$(MAKE) metal-masks metal-masks-bad metal-masks-wire metal-equivalence metal-scan-shift metal-four-state
 	$(MAKE) handoff check-views REVISION=bauru_cls_metal
@@ -454,6 +485,8 @@ ci-layout:
 	$(MAKE) power-sources-check
 	$(MAKE) power-sources-check-bad
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff_layout_ci
+	$(MAKE) recovery-aim RECOVERY_REPORT=$(BUILD)/signoff_layout_ci/report.json || $(call listed_miss,recovery-aim)
+	$(MAKE) recovery-aim-bad RECOVERY_REPORT=$(BUILD)/signoff_layout_ci/report.json
 	$(MAKE) equivalence EQUIV_STAGE=$(FINAL_STAGE)
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
@@ -469,12 +502,16 @@ ci-layout:
 	$(MAKE) port-loads-check
 	$(MAKE) port-loads-check-bad
 	signoff run signoff/bauru_cls_eco.toml -j $(THREADS) --only frozen,antenna,slack --out $(BUILD)/signoff_eco_ci
+	$(MAKE) recovery-aim REVISION=bauru_cls_eco RECOVERY_REPORT=$(BUILD)/signoff_eco_ci/report.json \
+	  || $(call listed_miss,recovery-aim)
 	$(MAKE) eco-equivalence
 	$(MAKE) eco-disturbed
 	$(MAKE) metal-gds
 	$(MAKE) metal-masks
 	$(MAKE) metal-masks-bad
 	signoff run $(METAL_SIGNOFF_CFG) -j $(THREADS) --only frozen,slack --out $(BUILD)/signoff_metal_ci
+	$(MAKE) recovery-aim REVISION=bauru_cls_metal RECOVERY_REPORT=$(BUILD)/signoff_metal_ci/report.json \
+	  || $(call listed_miss,recovery-aim)
 	$(MAKE) metal-slack-check metal-slack-check-bad METAL_SLACK_BASE=$(BUILD)/signoff_layout_ci/report.json \
 	  METAL_SLACK_REVISION=$(BUILD)/signoff_metal_ci/report.json
 
