@@ -162,6 +162,10 @@ export CTS_MACRO_ADVANCE  = 0.04
 # a cell of the macro's own
 export CTS_MACRO_CELL     = sg13g2_buf_8
 
+# A macro clocked more than this beyond CTS_MACRO_ADVANCE ahead of its
+# capture flops is set back by cells of CTS_PAD_CELLS.
+export CTS_MACRO_SPREAD   = 0.1
+
 # Distance along x and y from a macro to the driver of the free-running
 # leaf that may clock it. It was 300 um up to release 1.2. From release
 # 1.3 most of the labeler's and pixel list's registers sit behind gates,

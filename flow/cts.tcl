@@ -843,6 +843,59 @@ foreach tap $taps {
   }
 }
 
+# A macro that no net reaches late enough is clocked early, by 0.36 and
+# 0.47 ns in one draw, which the skew limit counts against the latest
+# register. Cells of CTS_PAD_CELLS then go between its net and its pins,
+# one at a time, each of the size that brings the macro nearest
+# CTS_MACRO_ADVANCE ahead of its capture flops without coming later, as
+# long as one does.
+proc macro_ahead {pins flop_pins} {
+  estimate_parasitics -placement
+  expr {[earliest_arrival $flop_pins] - [latest_arrival $pins]}
+}
+
+proc macro_pad {macro pins flop_pins place advance} {
+  set ahead [macro_ahead $pins $flop_pins]
+  set sizes {}
+  while {$ahead > $advance + $::env(CTS_MACRO_SPREAD)} {
+    set sta_pins [lmap iterm $pins {sta::find_pin [$macro getName]/[[$iterm getMTerm] getName]}]
+    set pad [insert_buffer -buffer_cell [lindex $::env(CTS_PAD_CELLS) 0] -load_pins $sta_pins \
+      -location $place -buffer_name clk_macro_pad -net_name clk_macro_pad]
+    set pad [[ord::get_db_block] findInst [$pad getName]]
+    set best_cell  ""
+    set best_ahead $ahead
+    foreach cell $::env(CTS_PAD_CELLS) {
+      $pad swapMaster [[ord::get_db] findMaster $cell]
+      set padded [macro_ahead $pins $flop_pins]
+      if {$padded >= $advance - 0.005 && abs($padded - $advance) < abs($best_ahead - $advance)} {
+        set best_cell  $cell
+        set best_ahead $padded
+      }
+    }
+    if {$best_cell eq ""} {
+      set above [[$pad findITerm A] getNet]
+      set below [output_net $pad]
+      foreach iterm [input_pins $below] {
+        $iterm disconnect
+        $iterm connect $above
+      }
+      foreach iterm [$pad getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $below
+      break
+    }
+    $pad swapMaster [[ord::get_db] findMaster $best_cell]
+    set ahead $best_ahead
+    lappend sizes $best_cell
+  }
+  if {[llength $sizes]} {
+    puts [format "cts: %s set back by %d cells (%s), %.3f ns before its capture flops" [plain_name $macro] \
+      [llength $sizes] [join $sizes] $ahead]
+  }
+}
+
 set advance $::env(CTS_MACRO_ADVANCE)
 dict for {macro pins} $macro_pins {
   set flop_pins [lmap flop [capture_flops $macro] {$flop findITerm CLK}]
@@ -902,6 +955,7 @@ dict for {macro pins} $macro_pins {
   set cell [macro_hookup $pins $net $master $place]
   puts [format "cts: %s clocked %s at %.3f ns, %.3f ns before its capture flops" [plain_name $macro] \
     [expr {$cell eq "" ? "from [$net getName]" : "by [$cell getName] beside [$driver getName]"}] $arrival $ahead]
+  macro_pad $macro $pins $flop_pins $place $advance
 }
 detailed_placement
 
