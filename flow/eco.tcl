@@ -148,6 +148,11 @@ read_corner_parasitics $::env(RESULT_DIR)/9_eco_round.spef
 remove_fillers
 global_route -start_incremental
 if {[size_slow_drivers $::env(ECO_SIZE_MARGIN) $::env(ECO_SIZE_SLEW)]} {
+  # The larger cells load their drivers more: one sizing round left a
+  # buffer's output at 301 fF against the 300 fF limit at sign-off,
+  # whose extraction reads a few percent more than the flow's, hence
+  # the margin.
+  repair_design -cap_margin $::env(ECO_SIZE_CAP_MARGIN)
   detailed_placement
 }
 filler_placement $::env(FILL_CELLS)

@@ -46,6 +46,10 @@ export ECO_CORNER_MARGIN  = 0.1
 # this much of their required time, and output slews above this
 export ECO_SIZE_MARGIN    = 0.3
 export ECO_SIZE_SLEW      = 0.3
+
+# Capacitance limits are kept this many percent in hand in the repair
+# after that sizing.
+export ECO_SIZE_CAP_MARGIN = 5
 export ECO_CORNER_ROUNDS  = 2
 
 # Rerouting a round's hold buffers can eat most of the hold margin at a
