@@ -37,16 +37,17 @@ Core clock                156.25 MHz, 6.4 ns
 APB clock                 40 MHz, 25 ns, asynchronous
 Strips                    3 (``STRIPS``)
 SRAM macros               12, 0.899 mm\ :sup:`2`
-Standard cells            132,272 synthesized, 160,830 placed
-                          without fill (measured, sign-off of
-                          release 1.4)
+Standard cells            132,272 synthesized, 162,059 placed
+                          without fill (measured, sign-off of the
+                          release 1.5 candidate)
 Planned size              212,000 cells, so the size check allows
                           318,000 synthesized cells (1.5 times)
 Registers                 21,893 scan flops in 32 chains, 19,417
                           behind 552 clock gates (measured)
 Core outline              L of three columns, section 5.3
-Utilization over the L    62% planned, 67.4% placed (measured,
-                          floorplan check of release 1.4)
+Utilization over the L    62% planned, 67.6% placed (measured,
+                          floorplan check of the release 1.5
+                          candidate)
 Clock insertion delay     at most 3.0 ns, skew at most 0.6 ns
 Static drop               at most 1% per rail in the block, 3% in all
 ========================= ==========================================
@@ -283,11 +284,29 @@ synchronizer, so every region enters reset at once and leaves it in the
 same ``clk`` cycle, one cycle after the synchronizer. The recovery paths
 then start at a flop that the placer sets among its loads, in place of
 one synchronizer whose tree crossed the die. In ``test_mode`` each stage
-is passed by, as the synchronizer is. The worst recovery slack of the
-rehearsal build of release 1.1 is +0.911 ns at the slow corner
-(sign-off slack group), from the strip 1 pixel list's stage
-(``g_strip[1].u_strip.u_pixel_list_reset``) to a flop of that unit's
-free count.
+is passed by, as the synchronizer is.
+
+Each release net with more than eight loads, 20 of the 21, gets a
+planned buffer tree in the placement stage, ahead of repair
+(``flow/reset_tree.tcl``), as the clock has. Its loads are split by
+place into groups of at most eight, the Liberty fanout limit, each
+group is driven by a buffer at its centre, and those buffers are
+grouped the same way, level by level, up to one root. Leaves are
+``sg13g2_buf_4``, inner levels ``sg13g2_buf_8`` and the root
+``sg13g2_buf_16``. The tree's cells and nets are ``dont_touch``, so
+that later repair keeps them, and only the net from the stage's test
+multiplexer to the root is left to repair. Repair alone buffers such a
+net as a chain, each buffer driving seven loads and the next buffer,
+so that its depth grows with the load count. A strip's labeler net,
+about 1,800 loads, has 260 tree buffers in four levels, the core
+configuration's 967 loads 140 in four, and each smaller net two or
+three levels. The aim is at least 1 ns of recovery slack at the slow
+corner in every revision, which ``make recovery-aim`` checks on each
+sign-off report. In release 1.5's run the worst recovery slack of the
+base at the slow corner is +2.470 ns, on the path from ``rst_n`` to the
+core synchronizer; from the synchronizer to a stage it is +3.446 ns,
+and from a stage to its region +3.570 ns (strip 1's resolver), against
++0.657 ns through a labeler's chain in release 1.4.
 
 Only control flops are reset. Datapath registers, the held
 configuration and the snapshot set have no reset, so a reset of one
@@ -459,9 +478,16 @@ each macro's pins are tried on the latest nets of the free-running
 tree whose driver stands within 300 um of the macro (450 um from release
 1.3, ``CTS_MACRO_REACH``, since the free-running tree lost most of the
 labeler's and pixel list's leaves to gates), either on the net
-itself where its fanout allows, or through a cell of their own beside
-the net's driver, of the same kind and on the same parent net. Each
-trial is timed with the macro on it, because the macro's own wire and
+itself where its fanout allows and its driver is ``sg13g2_buf_8``
+(``CTS_MACRO_CELL``), or through an ``sg13g2_buf_8`` of their own
+beside the net's driver, on the same parent net. A leaf of a weaker
+cell gave one pixel memory 0.36 ns of clock slew once routed and a
+clock 0.32 ns later than the placement estimate, which also lengthens
+the macro's clock-to-output time. A macro that no net reaches late
+enough, more than 0.1 ns (``CTS_MACRO_SPREAD``) beyond the advance
+ahead of its capture flops, is set back by cells of ``CTS_PAD_CELLS``
+between its net and its pins, one at a time, as the taps are balanced.
+Each trial is timed with the macro on it, because the macro's own wire and
 pins slowed a net by up to 0.1 ns. The latest trial that keeps the
 macro 0.04 ns (``CTS_MACRO_ADVANCE``) ahead of its earliest capture flop
 is kept, because routing delayed the macros by that much on average
@@ -1054,9 +1080,13 @@ The sign-off's power analysis of the routed layout on the sustained
 workload (typical corner, 1.20 V and 25 C, ``clk`` at 6.4 ns) gave
 102.5 mW for release 1.2 (and its rehearsal build of 1.1). From release
 1.3 the specification holds the workload power to 87.0 mW (Bauru-CLS
-Specification, section 2.9), and the base of release 1.4 draws
-69.3 mW. The power groups of release 1.0's sign-off run 3, which had no
-clock gate, and of releases 1.2, 1.3 and 1.4 are listed below.
+Specification, section 2.9), and the base of the release 1.5 candidate
+draws 71.0 mW (clock network 28.4 mW, sequential cells 29.7 mW,
+combinational cells 6.4 mW, macros 6.5 mW), 1.7 mW more than release
+1.4, all of it in the clock network of the new layout, whose taps
+carry 12 balance cells against 6. The power groups of release 1.0's
+sign-off run 3, which had no clock gate, and of releases 1.2, 1.3 and
+1.4 are listed below.
 
 =============================== =================== =================== =================== ===================
 Group                           Run 3, release 1.0  Release 1.2         Release 1.3         Release 1.4
@@ -1222,29 +1252,29 @@ routed netlist.
 
 The plan's figures were estimated for six strips before any netlist
 existed. The measured figures below are for three strips, from the
-release run of release 1.4 (runs/2026-12-26_release_1_4.rst), unless
-the source says otherwise.
+release run of the release 1.5 candidate
+(runs/2026-12-26_release_1_5.rst), unless the source says otherwise.
 The macro figures come from the kit's characterized Liberty views at
 three corners and are not abstract models.
 
 ====================== ================================ ==================================== ========================================
 Figure                 Estimate (six strips)            Measured (three strips)              Source
 ====================== ================================ ==================================== ========================================
-Cells                  106,000                          132,272 synthesized, 160,830 placed  sign-off
+Cells                  106,000                          132,272 synthesized, 162,059 placed  sign-off
 Registers              23,000                           21,893, 19,417 behind 552 gates      sign-off, synthesized netlist
 Cell area              2.25 mm\ :sup:`2`                2.407 mm\ :sup:`2` synthesized,      floorplan stage, sign-off
-                                                        2.811 mm\ :sup:`2` routed
+                                                        2.827 mm\ :sup:`2` routed
 Outline                3,680 um by 2,046 um             core bounding box of section 5.3     outline table, routed base
-Utilization over the L 62%                              65.4% synthesized, 67.4% placed      floorplan stage, floorplan check
+Utilization over the L 62%                              65.4% synthesized, 67.6% placed      floorplan stage, floorplan check
 Macro read margins     0.13 to 0.47 ns, no wire         +0.18 to +0.46 ns, placement wires,  Run record: clock trunk and trees below
                                                         release 1.0 layout                   taps, section 4
-Insertion delay        about 2.3 ns                     2.712 ns at most                     clock tree report, slow corner
-Skew                   at most 0.6 ns                   0.463 ns                             clock tree report, slow corner
-Setup slack            at least 0 ns                    +0.125 ns                            sign-off, slow corner
-Recovery slack         at least 0 ns                    +0.657 ns                            sign-off, slow corner
-Hold slack             at least 0 ns                    +0.099 ns                            sign-off, fast corner
-Power                  318 mW bound, 170 mW workload    69.3 mW workload                     sign-off power
-Static drop            1.7 mV                           1.34 mV (VDD), 1.08 mV (VSS)         sign-off static drop
+Insertion delay        about 2.3 ns                     2.846 ns at most                     clock tree report, slow corner
+Skew                   at most 0.6 ns                   0.433 ns                             clock tree report, slow corner
+Setup slack            at least 0 ns                    +0.124 ns                            sign-off, slow corner
+Recovery slack         at least 0 ns, aim 1 ns          +2.470 ns                            sign-off, slow corner
+Hold slack             at least 0 ns                    +0.098 ns                            sign-off, fast corner
+Power                  318 mW bound, 170 mW workload    71.0 mW workload                     sign-off power
+Static drop            1.7 mV                           1.31 mV (VDD), 1.39 mV (VSS)         sign-off static drop
 ====================== ================================ ==================================== ========================================
 
 Every endpoint meets timing in both modes at every corner. Routing

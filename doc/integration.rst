@@ -31,6 +31,15 @@ sustained workload (section 7). Its timing and power views are new,
 because the base was laid out again. The late change and metal
 revisions are made again on this base by their scripts.
 
+The release 1.5 candidate has the function, registers, ``ID``,
+outline, pins, pin order, macro places, power grid and spare cell places of release 1.4.
+Its base is laid out again with a planned buffer tree on each reset
+stage's release net, which keeps at least 1 ns of recovery slack at the
+slow corner in every revision, so its timing and power views are new,
+and it draws 71.0 mW on the sustained workload (section 7). The late
+change and metal revisions are made again on this base by their
+scripts.
+
 The block's physical properties are listed below.
 
 ===================== =============================================================
@@ -234,15 +243,17 @@ measured figures are listed below.
 =============================== ==============================================
 Figure                          Value
 =============================== ==============================================
-Power on the sustained workload 69.3 mW (clock network 26.8 mW), typical
+Power on the sustained workload 71.0 mW (clock network 28.4 mW), typical
                                 corner, 1.20 V and 25 C
-Static drop, VDD                1.34 mV (0.112%)
-Static drop, VSS                1.08 mV (0.090%)
+Static drop, VDD                1.31 mV (0.109%)
+Static drop, VSS                1.39 mV (0.116%)
 =============================== ==============================================
 
 The figures come from the sign-off of the base revision in the
-release run of release 1.4 (runs/2026-12-26_release_1_4.rst).
-Release 1.3 drew 69.1 mW with 1.21 mV and 0.95 mV of drop. The power
+release run of the release 1.5 candidate
+(runs/2026-12-26_release_1_5.rst). Release 1.4 drew 69.3 mW with
+1.34 mV and 1.08 mV of drop, and release 1.3 69.1 mW with 1.21 mV and
+0.95 mV. The power
 comes from the routed layout with the sustained workload's activity,
 which was simulated without cell delays, so glitch power is left out.
 The drops are static, with ideal supplies at the crossings above.

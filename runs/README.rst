@@ -46,6 +46,12 @@ labeler_mend, two arrays      route     -1.61     -30.55       n/a       n/a    
 labeler_mend, window marks    sign-off  +0.018    0.00         +0.099    n/a      n/a   n/a
 labeler_mend, error kept      sign-off  +0.111    0.00         +0.099    n/a      n/a   n/a
 labeler_mend, tap layers      sign-off  +0.125    0.00         +0.099    n/a      n/a   n/a
+release_1_5, trial a          sign-off  -0.037    -0.755       +0.102    n/a      0     n/a
+release_1_5, trial b          sign-off  +0.005    0.00         +0.100    n/a      0     n/a
+release_1_5, trial c          sign-off  +0.074    0.00         +0.100    n/a      0     n/a
+release_1_5, trial d          sign-off  +0.130    0.00         +0.100    n/a      0     n/a
+release_1_5, trial e          sign-off  +0.124    0.00         +0.098    n/a      0     n/a
+release_1_5, candidate        sign-off  +0.124    0.00         +0.098    0        0     3.726
 ============================= ========= ========= ============ ========= ======== ===== ===========
 
 The worst setup slack of the final placement is +0.08 ns and that after
@@ -62,6 +68,10 @@ are sign-off slack groups run alone on each trial's routed layout, with
 the router's own DRC count, and their power is in
 2026-12-25_power_recovery.rst. The labeler mend rows are the flow's
 route stage or sign-off slack groups run alone on each trial of the
-32-pixel marks (2026-12-26_labeler_mend.rst). Hold before
+32-pixel marks (2026-12-26_labeler_mend.rst). The release 1.5 trial
+rows are sign-off slack groups run alone on each trial's routed base,
+with the router's own DRC count, and the candidate row is the base's
+sign-off in the candidate run, whose layout is trial f's
+(2026-12-26_release_1_5.rst). Hold before
 the clock tree is read with ideal clocks and is repaired in the clock
 tree stage.
