@@ -271,4 +271,15 @@ A ``make signoff`` end to end that passes the record check with the
 renewed figures, which a declared release needs; the kit's extra DRC
 rules on any GDS of this candidate; density rules, scan capture
 patterns, glitch power and ``signoff run --release``, as in release
-1.4. ``.ci/run`` was not run on any commit of this candidate.
+1.4.
+
+8 CI
+====
+
+``.ci/run`` passed on a clean clone of commit 0356daa inside the
+project's parent folder, with an empty home folder and nothing else
+running, rc 0, in 46 minutes 6 s (17:52 to 18:39). Commit 0356daa differs from
+48283f4 only in documents, pictures and ``runs/signoff.csv``, which CI
+does not read. Its three recovery checks passed (+2.4700, +2.4657 and
++2.4700 ns), ``make recovery-aim-bad`` failed as it must, and the
+metal slack comparison held 30 items within 20 ps.
