@@ -282,4 +282,7 @@ running, rc 0, in 46 minutes 6 s (17:52 to 18:39). Commit 0356daa differs from
 48283f4 only in documents, pictures and ``runs/signoff.csv``, which CI
 does not read. Its three recovery checks passed (+2.4700, +2.4657 and
 +2.4700 ns), ``make recovery-aim-bad`` failed as it must, and the
-metal slack comparison held 30 items within 20 ps.
+metal slack comparison held 30 items within 20 ps. The 46 minutes miss
+the 30-minute aim for CI (earlier runs alone took 27 to 32 minutes);
+the miss is listed in ``signoff/pending`` as ``ci-time``, and its cause
+was not looked into.
