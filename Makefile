@@ -55,11 +55,11 @@ KEY_place     = $(KEY_scan) $(call hash_files,flow/place.tcl flow/reset_tree.tcl
 KEY_cts       = $(KEY_place) $(call hash_files,flow/cts.tcl) $(call settings,Clock tree and routing)
 KEY_grt       = $(KEY_cts) $(call hash_files,flow/grt.tcl flow/views.tcl flow/route.mk tools/hooks/repair.tcl tools/hooks/tap_layers.tcl)
 KEY_route     = $(KEY_grt) $(call hash_files,flow/route.tcl scripts/scale_spef.py)
-KEY_eco       = $(KEY_route) $(call hash_files,flow/eco.tcl tools/hooks/routed_repair.tcl)
+KEY_eco       = $(KEY_route) $(call hash_files,flow/eco.tcl tools/hooks/routed_repair.tcl) $(call settings,Clock aims)
 
 STAGES        = synth floorplan pdn scan place cts grt route eco
 
-.PHONY: all $(STAGES) ci-function ci-layout gds power-sources power-sources-check power-sources-check-bad clock-report clock-report-bad recovery-aim recovery-aim-bad scan-shift scan-shift-bad four-state four-state-bad mutant-proofs mutant-proofs-bad model bench bench-bad check-floorplan check-floorplan-bad early equivalence rtl-equivalence rtl-equivalence-bad tools-check signoff ci ci-checks picture doc-picture report clean FORCE
+.PHONY: all $(STAGES) ci-function ci-layout gds power-sources power-sources-check power-sources-check-bad clock-report clock-report-bad clock-aim clock-aim-bad recovery-aim recovery-aim-bad scan-shift scan-shift-bad four-state four-state-bad mutant-proofs mutant-proofs-bad model bench bench-bad check-floorplan check-floorplan-bad early equivalence rtl-equivalence rtl-equivalence-bad tools-check signoff ci ci-checks picture doc-picture report clean FORCE
 
 all: place
 
@@ -225,6 +225,33 @@ clock-report-bad: $(B)/6_cts.odb
 	    --log-dir $(LOGS)/clock_bad $< > $(LOGS)/clock_report_bad_spares.log 2>&1
 	grep -q "FAIL spares slow" $(LOGS)/clock_report_bad_spares.log
 	@echo "clock-report-bad: failed as expected"
+
+# The clock report's figures at every corner against the aims of
+# flow/config.mk. The pending row's key is the check's name.
+CLOCK_AIM_CHECK = $(PYTHON) scripts/clock_aim.py --max-insertion $(CLOCK_AIM_INSERTION) --max-skew $(CLOCK_AIM_SKEW)
+CLOCK_REPORTS   = $(LOGS)/clock_tree_slow.rpt $(LOGS)/clock_tree_fast.rpt
+
+clock-aim:
+	mkdir -p $(LOGS)
+	$(CLOCK_AIM_CHECK) $(CLOCK_REPORTS) | tee $(LOGS)/clock_aim.log
+
+# Copies of the reports with clk's slow insertion delay and apb_clk's
+# fast skew 1 ns higher must fail on those two figures alone, and a
+# report with a row cut short or none at all must fail.
+clock-aim-bad:
+	awk -v clock=clk -v column=7 -v add=1.0 -f tests/cases/clock_aim_bad.awk $(LOGS)/clock_tree_slow.rpt > $(B)/clock_aim_bad_slow.rpt
+	awk -v clock=apb_clk -v column=8 -v add=1.0 -f tests/cases/clock_aim_bad.awk $(LOGS)/clock_tree_fast.rpt > $(B)/clock_aim_bad_fast.rpt
+	status=0; $(CLOCK_AIM_CHECK) $(B)/clock_aim_bad_slow.rpt $(B)/clock_aim_bad_fast.rpt > $(LOGS)/clock_aim_bad.log 2>&1 \
+	  || status=$$?; test $$status -eq 1
+	grep -q '^FAIL insertion clk slow: ' $(LOGS)/clock_aim_bad.log
+	grep -q '^FAIL skew apb_clk fast: ' $(LOGS)/clock_aim_bad.log
+	test $$(grep -c '^FAIL ' $(LOGS)/clock_aim_bad.log) -eq 2
+	awk '$$1 == "clk" { NF = 7 } { print }' $(LOGS)/clock_tree_slow.rpt > $(B)/clock_aim_cut_slow.rpt
+	! $(CLOCK_AIM_CHECK) $(B)/clock_aim_cut_slow.rpt > $(LOGS)/clock_aim_cut.log 2>&1
+	grep -q '^clock_aim: unparsed line ' $(LOGS)/clock_aim_cut.log
+	! $(CLOCK_AIM_CHECK) $(B)/missing_clock.rpt > $(LOGS)/clock_aim_missing.log 2>&1
+	grep -q '^clock_aim: no clock report ' $(LOGS)/clock_aim_missing.log
+	@echo "clock-aim-bad: failed as expected"
 
 # The worst reset recovery slack of a revision, over every mode and
 # corner of its sign-off report, against the aim of 1 ns that the
@@ -433,6 +460,8 @@ signoff: $(B)/$(DESIGN_NAME).gds
 	$(MAKE) scan-shift scan-shift-bad four-state four-state-bad check-floorplan check-floorplan-bad clock-report-bad
 	$(MAKE) mutant-proofs mutant-proofs-bad bench-bad
 	$(MAKE) clock-report || $(call listed_miss,clock-skew)
+	$(MAKE) clock-aim || $(call listed_miss,clock-aim)
+	$(MAKE) clock-aim-bad
 	$(MAKE) equivalence EQUIV_STAGE=$(FINAL_STAGE)
 	$(MAKE) handoff check-views check-views-bad
 	$(MAKE) eco-gds
@@ -496,6 +525,8 @@ ci-layout:
 	$(MAKE) four-state-bad
 	$(MAKE) clock-report || $(call listed_miss,clock-skew)
 	$(MAKE) clock-report-bad
+	$(MAKE) clock-aim || $(call listed_miss,clock-aim)
+	$(MAKE) clock-aim-bad
 	$(MAKE) eco-revision
 	$(MAKE) doc-tables-check
 	$(MAKE) doc-tables-check-bad

@@ -137,6 +137,20 @@ export SPARE_FENCES       = output_stage record_output apb
 export SPARE_PLACES       = flow/spare_places.txt
 
 # --------------------------------------------------------------------
+# Clock aims
+# --------------------------------------------------------------------
+
+# Aims at every corner, below the specification's limits of 3.0 ns of
+# insertion delay and 0.6 ns of skew
+export CLOCK_AIM_INSERTION = 2.8
+export CLOCK_AIM_SKEW      = 0.5
+
+# The routed ECO sizes tree cells until the latest sink at the slow
+# corner is this far ahead of the insertion aim, which keeps the
+# rerouting of the touched nets in hand.
+export ECO_CLOCK_HAND      = 0.04
+
+# --------------------------------------------------------------------
 # Clock tree and routing
 # --------------------------------------------------------------------
 

@@ -142,12 +142,120 @@ proc size_slow_drivers {margin slew_limit} {
   dict size $sized
 }
 
+# --------------------------------------------------------------------
+# Late clock sinks
+# --------------------------------------------------------------------
+
+# Routed, one branch of strip 1's tap came out 0.1 ns later than the
+# rest of the tree, behind an sg13g2_buf_2 with 0.26 ns of output slew,
+# and took the insertion delay past its aim. While the latest sink at
+# the slow corner is later than ECO_CLOCK_HAND ahead of the aim, the
+# tree cell with the slowest output on its way from the tap takes the
+# smallest larger size of CTS_BUF_LIST that brings that sink there, or
+# the largest. The flow's own trunk, tap, pad and macro cells and the
+# fixed roots keep their size. Latencies are read without derates, as
+# the clock report reads them.
+proc clock_sink_pins {} {
+  set pins [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins]
+  concat $pins [get_pins -quiet -hierarchical {*/A_CLK */B_CLK}]
+}
+
+proc latest_sink {pins} {
+  set latest {}
+  set time   -1e30
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > $time} {
+      set latest $pin
+      set time   $arrival
+    }
+  }
+  list $latest $time
+}
+
+proc output_slew {inst} {
+  set pin [get_pins [$inst getName]/X]
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+# Tree cells that can still grow, from the sink up to its tap
+proc growing_cells {pin} {
+  set inst  [sta::sta_to_db_inst [$pin instance]]
+  set net   [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  set cells {}
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match clk_tap_* [$driver getName]]} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    set index  [lsearch -exact $::env(CTS_BUF_LIST) $master]
+    if {$index > 0 && [$driver getPlacementStatus] ne "FIRM" && ![string match clk_* [$driver getName]]} {
+      lappend cells $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+proc size_late_clock_cells {target} {
+  unset_timing_derate
+  set pins  [clock_sink_pins]
+  set sized 0
+  while {1} {
+    lassign [latest_sink $pins] pin time
+    if {$pin eq "" || $time <= $target} {
+      break
+    }
+    set cell ""
+    foreach candidate [growing_cells $pin] {
+      if {$cell eq "" || [output_slew $candidate] > [output_slew $cell]} {
+        set cell $candidate
+      }
+    }
+    if {$cell eq ""} {
+      puts [format "eco: no tree cell left to size before %s at %.3f ns" [get_full_name $pin] $time]
+      break
+    }
+    set from  [[$cell getMaster] getName]
+    set slew  [output_slew $cell]
+    set sizes [lreverse [lrange $::env(CTS_BUF_LIST) 0 [expr {[lsearch -exact $::env(CTS_BUF_LIST) $from] - 1}]]]
+    foreach size $sizes {
+      $cell swapMaster [[ord::get_db] findMaster $size]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival <= $target} {
+        break
+      }
+    }
+    puts [format "eco: clock cell %s %s to %s, output slew %.3f ns, %s from %.3f to %.3f ns" \
+      [$cell getName] $from $size $slew [get_full_name $pin] $time $arrival]
+    incr sized
+  }
+  puts [format "eco: latest clock sink %s at %.3f ns, target %.3f ns" [get_full_name $pin] $time $target]
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
+  return $sized
+}
+
+# --------------------------------------------------------------------
+# Last round
+# --------------------------------------------------------------------
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULT_DIR)/9_eco_round.spef
 read_corner_parasitics $::env(RESULT_DIR)/9_eco_round.spef
 remove_fillers
 global_route -start_incremental
-if {[size_slow_drivers $::env(ECO_SIZE_MARGIN) $::env(ECO_SIZE_SLEW)]} {
+set sized [size_slow_drivers $::env(ECO_SIZE_MARGIN) $::env(ECO_SIZE_SLEW)]
+incr sized [size_late_clock_cells [expr {$::env(CLOCK_AIM_INSERTION) - $::env(ECO_CLOCK_HAND)}]]
+if {$sized} {
   # The larger cells load their drivers more: one sizing round left a
   # buffer's output at 301 fF against the 300 fF limit at sign-off,
   # whose extraction reads a few percent more than the flow's, hence
