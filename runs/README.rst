@@ -55,6 +55,8 @@ release_1_5, candidate        sign-off  +0.124    0.00         +0.098    0      
 release_1_5, trial g          eco       -0.08     -1.31        +0.06     n/a      n/a   3.722
 release_1_5, trial h          eco       -0.14     -1.60        +0.10     n/a      n/a   3.722
 release_1_5, release run      sign-off  +0.124    0.00         +0.098    0        0     3.726
+release_1_6, trial            sign-off  +0.127    0.00         +0.098    n/a      n/a   n/a
+release_1_6, release run      sign-off  +0.127    0.00         +0.098    0        0     3.726
 ============================= ========= ========= ============ ========= ======== ===== ===========
 
 The worst setup slack of the final placement is +0.08 ns and that after
@@ -78,6 +80,10 @@ sign-off in the candidate run, whose layout is trial f's, and the
 release run row is the base's sign-off in the release run of commit
 94019e1, whose layout equals the candidate's. Trials g and h, the
 clock trees built without the data paths, are timed in the routed ECO
-stage's own extraction (2026-12-26_release_1_5.rst). Hold before
+stage's own extraction (2026-12-26_release_1_5.rst). The release 1.6
+trial row is the sign-off slack group run alone on the routed base
+whose last ECO round sizes a clock tree cell, and the release run row
+is the base's sign-off in the release run of commit 44ba7ba, whose
+routed DEF equals the trial's (2026-12-27_release_1_6.rst). Hold before
 the clock tree is read with ideal clocks and is repaired in the clock
 tree stage.
