@@ -39,14 +39,14 @@ Strips                    3 (``STRIPS``)
 SRAM macros               12, 0.899 mm\ :sup:`2`
 Standard cells            132,272 synthesized, 162,059 placed
                           without fill (measured, sign-off of
-                          release 1.5)
+                          release 1.6)
 Planned size              212,000 cells, so the size check allows
                           318,000 synthesized cells (1.5 times)
 Registers                 21,893 scan flops in 32 chains, 19,417
                           behind 552 clock gates (measured)
 Core outline              L of three columns, section 5.3
 Utilization over the L    62% planned, 67.6% placed (measured,
-                          floorplan check of release 1.5)
+                          floorplan check of release 1.6)
 Clock insertion delay     at most 3.0 ns, skew at most 0.6 ns
 Static drop               at most 1% per rail in the block, 3% in all
 ========================= ==========================================
@@ -301,7 +301,7 @@ about 1,800 loads, has 260 tree buffers in four levels, the core
 configuration's 967 loads 140 in four, and each smaller net two or
 three levels. The aim is at least 1 ns of recovery slack at the slow
 corner in every revision, which ``make recovery-aim`` checks on each
-sign-off report. In release 1.5's run the worst recovery slack of the
+sign-off report. In release 1.6's run the worst recovery slack of the
 base at the slow corner is +2.470 ns, on the path from ``rst_n`` to the
 core synchronizer; from the synchronizer to a stage it is +3.446 ns,
 and from a stage to its region +3.570 ns (strip 1's resolver), against
@@ -502,7 +502,9 @@ registers, ``u_record_output`` and the APB registers) are timed
 against their mean arrival, which the port budgets assume.
 
 The targets are an insertion delay of at most 3.0 ns and a skew of at
-most 0.6 ns over all registers and macro clock pins. Every tap lies
+most 0.6 ns over all registers and macro clock pins. Below them the
+tree aims at 2.8 ns of insertion delay and 0.5 ns of skew at every
+corner, which leaves margin under the limits. Every tap lies
 about 2.5 mm of trunk wire from the pin (0.9 mm to the hub and 1.6 mm
 of branch), so the trunk's delay per millimetre sets much of the
 insertion delay. The kit's slow-corner
@@ -535,6 +537,18 @@ fast     0.985 to 1.207 ns  0.222 ns clock pin B of ``u_label_ram`` in strip 2,
 Both targets are met at both corners (runs/2026-12-24_release_1_1.rst,
 section 4). Release 1.0 had 2.96 ns of insertion and 0.43 ns of skew
 at the slow corner, with 40 balance cells of ``sg13g2_buf_8``.
+
+Routed wires can leave one branch of the tree later than the
+placement estimate gave. In release 1.5 an ``sg13g2_buf_2`` of the tree
+with 0.255 ns of output slew held 37 registers of strip 1 at up to
+2.846 ns, 0.1 ns after the next tap's latest. The last round of the
+routed ECO therefore reads the latest sink at the slow corner without
+derates. While it is later than 40 ps ahead of the insertion aim
+(``ECO_CLOCK_HAND``), the tree cell with the slowest output on its way
+up to the tap takes the smallest larger size of ``CTS_BUF_LIST`` that
+brings the sink there. The trunk, taps, balance and macro cells and the
+roots of the gated trees keep their size. ``make clock-aim`` checks the
+clock report of each corner against both aims.
 
 ``apb_clk`` has a small tree of its own by the west edge, for the APB
 completer and its synchronizers, with the five APB clock gates balanced
@@ -1079,10 +1093,11 @@ The sign-off's power analysis of the routed layout on the sustained
 workload (typical corner, 1.20 V and 25 C, ``clk`` at 6.4 ns) gave
 102.5 mW for release 1.2 (and its rehearsal build of 1.1). From release
 1.3 the specification holds the workload power to 87.0 mW (Bauru-CLS
-Specification, section 2.9), and the base of release 1.5 draws
+Specification, section 2.9), and the base of release 1.6 draws
 71.0 mW (clock network 28.4 mW, sequential cells 29.7 mW,
 combinational cells 6.4 mW, macros 6.5 mW), 1.7 mW more than release
-1.4, all of it in the clock network of the new layout, where the tree
+1.4, all of it in the clock network of release 1.5's layout, which
+release 1.6 keeps, where the tree
 builder made the free-running trees below two taps deeper or wider and
 the other taps were padded up to the later one. The power groups of release 1.0's
 sign-off run 3, which had no clock gate, and of releases 1.2, 1.3 and
@@ -1252,8 +1267,8 @@ routed netlist.
 
 The plan's figures were estimated for six strips before any netlist
 existed. The measured figures below are for three strips, from the
-release run of release 1.5
-(runs/2026-12-26_release_1_5.rst), unless the source says otherwise.
+release run of release 1.6
+(runs/2026-12-27_release_1_6.rst), unless the source says otherwise.
 The macro figures come from the kit's characterized Liberty views at
 three corners and are not abstract models.
 
@@ -1268,9 +1283,9 @@ Outline                3,680 um by 2,046 um             core bounding box of sec
 Utilization over the L 62%                              65.4% synthesized, 67.6% placed      floorplan stage, floorplan check
 Macro read margins     0.13 to 0.47 ns, no wire         +0.18 to +0.46 ns, placement wires,  Run record: clock trunk and trees below
                                                         release 1.0 layout                   taps, section 4
-Insertion delay        about 2.3 ns                     2.846 ns at most                     clock tree report, slow corner
-Skew                   at most 0.6 ns                   0.433 ns                             clock tree report, slow corner
-Setup slack            at least 0 ns                    +0.124 ns                            sign-off, slow corner
+Insertion delay        about 2.3 ns                     2.752 ns at most                     clock tree report, slow corner
+Skew                   at most 0.6 ns                   0.339 ns                             clock tree report, slow corner
+Setup slack            at least 0 ns                    +0.127 ns                            sign-off, slow corner
 Recovery slack         at least 0 ns, aim 1 ns          +2.470 ns                            sign-off, slow corner
 Hold slack             at least 0 ns                    +0.098 ns                            sign-off, fast corner
 Power                  318 mW bound, 170 mW workload    71.0 mW workload                     sign-off power

@@ -40,6 +40,13 @@ and it draws 71.0 mW on the sustained workload (section 7). The late
 change and metal revisions are made again on this base by their
 scripts.
 
+Release 1.6 has the function, registers, ``ID``, outline, pins, pin
+order, macro places, power grid, spare cell places and placement of
+release 1.5. Its routed ECO sizes up one cell of the clock tree, which
+brings the clock insertion delay at the slow corner to 2.75 ns, under
+the block's aim of 2.8 ns, so its timing views are new. The late change
+and metal revisions are made again on this base by their scripts.
+
 The block's physical properties are listed below.
 
 ===================== =============================================================
@@ -250,8 +257,9 @@ Static drop, VSS                1.39 mV (0.116%)
 =============================== ==============================================
 
 The figures come from the sign-off of the base revision in the
-release run of release 1.5
-(runs/2026-12-26_release_1_5.rst). Release 1.4 drew 69.3 mW with
+release run of release 1.6
+(runs/2026-12-27_release_1_6.rst), and release 1.5's were the same.
+Release 1.4 drew 69.3 mW with
 1.34 mV and 1.08 mV of drop, and release 1.3 69.1 mW with 1.21 mV and
 0.95 mV. The power
 comes from the routed layout with the sustained workload's activity,
